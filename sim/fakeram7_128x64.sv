@@ -1,0 +1,25 @@
+// simulation model: a write replaces the word (the kit's model ORs it in);
+// read data follows ce_in by one cycle and is unknown after a cycle without ce_in
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] mem [128];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

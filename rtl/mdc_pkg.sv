@@ -12,4 +12,28 @@ package mdc_pkg;
   localparam int TAG_W = 6;
   localparam int OFFSET_W = 36;
 
+  // bank tables, depths are powers of two
+  localparam int MISS_QUEUE_DEPTH = 4;
+  localparam int WB_TABLE_DEPTH = 4;
+  localparam int RET_FIFO_DEPTH = 4;
+
+  function automatic int index_width(input int depth);
+    int width;
+    width = 1;
+    while ((1 << width) < depth) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  // one request as the bank keeps it (meta is used by stores, tag and lane by loads)
+  typedef struct packed {
+    logic                   store;
+    logic                   lane;
+    logic [TAG_W-1:0]       tag;
+    logic [1:0]             entry;
+    logic [BANK_LINE_W-1:0] line;
+    logic [META_W-1:0]      meta;
+  } bank_req_t;
+
 endpackage

@@ -1,0 +1,554 @@
+module mdc_bank
+  import mdc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_sync_n,
+  input  logic                   scan_en,
+  input  logic [3:0]             scan_in,
+  output logic [3:0]             scan_out,
+
+  input  logic [2:0]             req_valid,
+  input  logic [5:0]             req_slot,
+  input  logic [BANK_LINE_W-1:0] req_ld0_line,
+  input  logic [1:0]             req_ld0_entry,
+  input  logic [TAG_W-1:0]       req_ld0_tag,
+  input  logic                   req_ld0_fresh,
+  input  logic [BANK_LINE_W-1:0] req_ld1_line,
+  input  logic [1:0]             req_ld1_entry,
+  input  logic [TAG_W-1:0]       req_ld1_tag,
+  input  logic                   req_ld1_fresh,
+  input  logic [BANK_LINE_W-1:0] req_st_line,
+  input  logic [1:0]             req_st_entry,
+  input  logic [META_W-1:0]      req_st_meta,
+  output logic                   req_credit,
+
+  output logic                   ret_valid,
+  output logic                   ret_lane,
+  output logic                   ret_marked,
+  output logic [META_W-1:0]      ret_meta,
+  output logic [TAG_W-1:0]       ret_tag,
+  input  logic                   ret_pop,
+
+  output logic                   miss_valid,
+  output logic [BANK_LINE_W-1:0] miss_line,
+  input  logic                   miss_ready,
+
+  input  logic                   fill_valid,
+  input  logic [META_W-1:0]      fill_data,
+  output logic                   fill_ready,
+
+  output logic                   evict_push,
+  output logic                   evict_valid,
+  output logic [BANK_LINE_W-1:0] evict_line,
+  output logic [META_W-1:0]      evict_data,
+  input  logic                   evict_pop,
+  input  logic                   wb_done
+);
+
+  localparam int RET_COUNT_W = index_width(RET_FIFO_DEPTH + 1);
+
+  // the flow stitches the scan chains
+  assign scan_out = '0;
+
+  // request queue
+  bank_req_t [LANES-1:0]         incoming;
+  logic                          queue_valid;
+  logic                          queue_mark;
+  bank_req_t                     queue_req;
+  logic                          queue_issue;
+
+  always_comb begin
+    incoming = '0;
+
+    incoming[0].lane = 1'b0;
+    incoming[0].tag = req_ld0_tag;
+    incoming[0].entry = req_ld0_entry;
+    incoming[0].line = req_ld0_line;
+
+    incoming[1].lane = 1'b1;
+    incoming[1].tag = req_ld1_tag;
+    incoming[1].entry = req_ld1_entry;
+    incoming[1].line = req_ld1_line;
+
+    incoming[2].store = 1'b1;
+    incoming[2].entry = req_st_entry;
+    incoming[2].line = req_st_line;
+    incoming[2].meta = req_st_meta;
+  end
+
+  mdc_bank_queue u_queue (
+    .clk         (clk),
+    .rst_sync_n  (rst_sync_n),
+    .scan_en     (scan_en),
+    .write_valid (req_valid),
+    .write_slot  (req_slot),
+    .write_req   (incoming),
+    .write_fresh ({1'b0, req_ld1_fresh, req_ld0_fresh}),
+    .issue       (queue_issue),
+    .head_valid  (queue_valid),
+    .head_mark   (queue_mark),
+    .head_req    (queue_req),
+    .credit      (req_credit)
+  );
+
+  // pipeline registers
+  logic                          b1_request;
+  logic                          b1_fill;
+  logic                          b1_evict;
+  bank_req_t                     b1_req;
+  logic                          b1_from_replay;
+  logic                          b1_mark;
+  logic                          b1_way;
+  logic                          b1_half;
+  logic                          b1_buffer;
+  logic [1:0]                    b1_valid;
+  logic [1:0]                    b1_dirty;
+  logic [1:0]                    b1_pending;
+  logic                          b1_lru;
+
+  logic                          b2_return;
+  logic                          b2_evict;
+  logic                          b2_mark;
+  logic                          b2_lane;
+  logic [TAG_W-1:0]              b2_tag;
+  logic [1:0]                    b2_entry;
+  logic                          b2_from_fill;
+  logic                          b2_way;
+  logic                          b2_half;
+  logic                          b2_buffer;
+
+  logic [1:0]                    out_valid;
+  logic [1:0]                    out_mark;
+  logic [META_W-1:0]             out_meta;
+  logic [TAG_W-1:0]              out_tag;
+
+  // tables
+  logic [1:0]                    replay_count;
+  bank_req_t                     replay_req;
+  logic                          replay_match;
+  logic                          replay_push;
+  logic                          replay_pop;
+
+  logic                          miss_has_free;
+  bank_req_t                     miss_head_req;
+  logic                          miss_head_way;
+  logic                          miss_match;
+  logic                          miss_alloc;
+
+  logic                          fill_pending;
+  logic                          fill_half;
+  logic                          fill_done;
+  logic [3:0][META_W-1:0]        fill_line;
+
+  logic                          evict_has_free;
+  logic                          evict_read_pending;
+  logic                          evict_read_buffer;
+  logic                          evict_read_half;
+  logic [6:0]                    evict_read_set;
+  logic                          evict_read_way;
+  logic                          evict_match;
+  logic                          evict_alloc;
+
+  logic [1:0]                    state_valid;
+  logic [1:0]                    state_dirty;
+  logic [1:0]                    state_pending;
+  logic                          state_lru;
+
+  logic [1:0]                    fifo_nonempty;
+  logic [1:0][RET_COUNT_W-1:0]   fifo_count;
+  logic [1:0][META_W-1:0]        fifo_meta;
+  logic [1:0][TAG_W-1:0]         fifo_tag;
+  logic                          fifo_lane;
+  logic                          ret_turn;
+
+  // B0 request candidate
+  // The oldest replay entry goes ahead of the queue once a miss-queue entry and an
+  // eviction buffer are free, so its retry always succeeds.
+  logic                          replay_ready;
+  logic                          replay_reserved;
+  logic                          candidate_valid;
+  logic                          candidate_mark;
+  bank_req_t                     candidate_req;
+  logic [6:0]                    candidate_set;
+
+  assign replay_ready = replay_count != 2'd0 && !(b1_request && b1_from_replay) && miss_has_free && evict_has_free;
+  assign replay_reserved = replay_count == 2'd0 || (replay_count == 2'd1 && !(b1_request && !b1_from_replay));
+  assign candidate_valid = replay_ready || queue_valid;
+  assign candidate_mark = !replay_ready && queue_mark;
+  assign candidate_req = replay_ready ? replay_req : queue_req;
+  assign candidate_set = candidate_req.line[6:0];
+
+  // return slots, counting every unmarked return already past B0
+  logic                          b1_returns;
+  logic [1:0]                    slot_free;
+
+  assign b1_returns = (b1_request && !b1_req.store && !b1_mark) || (b1_fill && b1_half && !b1_req.store);
+
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_slot
+    logic [RET_COUNT_W:0] used;
+
+    assign used = (RET_COUNT_W + 1)'(fifo_count[lane])
+                + (RET_COUNT_W + 1)'(b1_returns && b1_req.lane == 1'(lane))
+                + (RET_COUNT_W + 1)'(b2_return && !b2_mark && b2_lane == 1'(lane))
+                + (RET_COUNT_W + 1)'(out_valid[lane] && !out_mark[lane]);
+    assign slot_free[lane] = used < (RET_COUNT_W + 1)'(RET_FIFO_DEPTH);
+  end
+
+  // B0 holds
+  logic                          hold_set;
+  logic                          hold_pending;
+  logic                          hold_return;
+  logic                          hold_line;
+  logic                          hold_reserve;
+  logic                          fill_go;
+  logic                          evict_go;
+  logic                          request_go;
+
+  assign hold_set = (b1_request || b1_fill || b1_evict) && b1_req.line[6:0] == candidate_set;
+  assign hold_pending = &state_pending;
+  assign hold_return = !candidate_req.store && !candidate_mark && !slot_free[candidate_req.lane];
+  assign hold_line = !replay_ready && (miss_match || evict_match || replay_match);
+  assign hold_reserve = !replay_ready && !replay_reserved;
+
+  // B0 order: fill, eviction read, replay, queue
+  // A fill op waits while any eviction read is still to be issued, so a way is never
+  // written before its old line has been read out.
+  assign fill_go = fill_pending && !evict_read_pending && !(fill_half && !miss_head_req.store && !slot_free[miss_head_req.lane]);
+  assign evict_go = !fill_go && evict_read_pending;
+  assign request_go = !fill_go && !evict_go && candidate_valid && !hold_set && !hold_pending && !hold_return && !hold_line && !hold_reserve;
+  assign queue_issue = request_go && !replay_ready;
+
+  // B0 op
+  bank_req_t                     b0_req;
+  logic                          b0_way;
+  logic                          b0_half;
+
+  always_comb begin
+    b0_req = candidate_req;
+    b0_way = 1'b0;
+    b0_half = candidate_req.entry[1];
+    if (fill_go) begin
+      b0_req = miss_head_req;
+      b0_way = miss_head_way;
+      b0_half = fill_half;
+    end else if (evict_go) begin
+      b0_req.line[6:0] = evict_read_set;
+      b0_way = evict_read_way;
+      b0_half = evict_read_half;
+    end
+  end
+
+  // tag SRAMs, read by requests, written by the first fill op
+  logic [1:0]                    tag_ce;
+  logic [6:0]                    tag_addr;
+  logic [1:0][63:0]              tag_rdata;
+
+  assign tag_addr = b0_req.line[6:0];
+
+  for (genvar way = 0; way < 2; way++) begin : g_tag
+    assign tag_ce[way] = request_go || (fill_go && !fill_half && miss_head_way == 1'(way));
+
+    mdc_sram_128x64 u_tag_sram (
+      .clk   (clk),
+      .ce    (tag_ce[way]),
+      .we    (fill_go),
+      .addr  (tag_addr),
+      .wdata (64'(miss_head_req.line[BANK_LINE_W-1:7])),
+      .rdata (tag_rdata[way])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      b1_request <= 1'b0;
+      b1_fill <= 1'b0;
+      b1_evict <= 1'b0;
+    end else begin
+      b1_request <= request_go;
+      b1_fill <= fill_go;
+      b1_evict <= evict_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b1_req <= b0_req;
+    b1_from_replay <= replay_ready;
+    b1_mark <= candidate_mark;
+    b1_way <= b0_way;
+    b1_half <= b0_half;
+    b1_buffer <= evict_read_buffer;
+    b1_valid <= state_valid;
+    b1_dirty <= state_dirty;
+    b1_pending <= state_pending;
+    b1_lru <= state_lru;
+  end
+
+  // B1 tag compare
+  logic [6:0]                    b1_set;
+  logic [1:0]                    tag_match;
+  logic                          hit;
+  logic                          hit_way;
+  logic                          miss;
+
+  assign b1_set = b1_req.line[6:0];
+
+  for (genvar way = 0; way < 2; way++) begin : g_match
+    assign tag_match[way] = b1_valid[way] && tag_rdata[way][32:0] == b1_req.line[BANK_LINE_W-1:7];
+  end
+
+  assign hit = b1_request && |tag_match;
+  assign hit_way = tag_match[1];
+  assign miss = b1_request && !(|tag_match);
+
+  // B1 victim and resources
+  // A miss younger than a waiting replay entry goes to replay as well, so misses take
+  // miss-queue entries and eviction buffers in queue order.
+  logic [1:0]                    free_way;
+  logic                          victim;
+  logic                          victim_dirty;
+  logic                          can_alloc;
+
+  assign free_way = ~b1_valid & ~b1_pending;
+
+  always_comb begin
+    if (free_way[0]) begin
+      victim = 1'b0;
+    end else if (free_way[1]) begin
+      victim = 1'b1;
+    end else if (b1_pending[b1_lru]) begin
+      victim = !b1_lru;
+    end else begin
+      victim = b1_lru;
+    end
+  end
+
+  logic [32:0]                   victim_tag;
+
+  assign victim_tag = victim ? tag_rdata[1][32:0] : tag_rdata[0][32:0];
+  assign victim_dirty = b1_valid[victim] && b1_dirty[victim];
+  assign can_alloc = (b1_from_replay || replay_count == 2'd0) && miss_has_free && (!victim_dirty || evict_has_free);
+  assign miss_alloc = miss && can_alloc;
+  assign evict_alloc = miss_alloc && victim_dirty;
+  assign replay_push = miss && !can_alloc && !b1_from_replay;
+  assign replay_pop = b1_request && b1_from_replay && (hit || can_alloc);
+  assign fill_done = b1_fill && b1_half;
+
+  // data SRAMs, SRAM 2w+j holds entry {half, j} of way w at {set, half}
+  logic [3:0]                    data_ce;
+  logic                          data_we;
+  logic [7:0]                    data_addr;
+  logic [1:0][META_W-1:0]        data_wdata;
+  logic [3:0][META_W-1:0]        data_rdata;
+
+  assign data_we = b1_fill || (b1_request && b1_req.store);
+  assign data_addr = {b1_set, b1_half};
+
+  for (genvar column = 0; column < 2; column++) begin : g_wdata
+    logic merge;
+
+    // a store miss puts its own entry over the filled one
+    assign merge = b1_req.store && b1_req.entry == {b1_half, 1'(column)};
+    assign data_wdata[column] = (b1_fill && !merge) ? fill_line[{b1_half, 1'(column)}] : b1_req.meta;
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_data
+    localparam int WAY = index / 2;
+    localparam int COLUMN = index % 2;
+
+    assign data_ce[index] = (hit && hit_way == 1'(WAY) && b1_req.entry[0] == 1'(COLUMN)) || ((b1_fill || b1_evict) && b1_way == 1'(WAY));
+
+    mdc_sram_256x128 u_data_sram (
+      .clk   (clk),
+      .ce    (data_ce[index]),
+      .we    (data_we),
+      .addr  (data_addr),
+      .wdata (data_wdata[COLUMN]),
+      .rdata (data_rdata[index])
+    );
+  end
+
+  // line state
+  mdc_bank_state u_state (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .read_set     (candidate_set),
+    .read_valid   (state_valid),
+    .read_dirty   (state_dirty),
+    .read_pending (state_pending),
+    .read_lru     (state_lru),
+    .update_set   (b1_set),
+    .update_way   (hit ? hit_way : (b1_fill ? b1_way : victim)),
+    .update_store (b1_req.store),
+    .hit          (hit),
+    .miss         (miss_alloc),
+    .fill         (fill_done)
+  );
+
+  // replay entries
+  mdc_bank_replay u_replay (
+    .clk         (clk),
+    .rst_sync_n  (rst_sync_n),
+    .scan_en     (scan_en),
+    .push        (replay_push),
+    .push_req    (b1_req),
+    .pop         (replay_pop),
+    .count       (replay_count),
+    .head_req    (replay_req),
+    .probe_line  (queue_req.line),
+    .probe_match (replay_match)
+  );
+
+  // miss queue and fill buffer
+  mdc_bank_miss u_miss (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
+    .alloc        (miss_alloc),
+    .alloc_req    (b1_req),
+    .alloc_way    (victim),
+    .release_head (fill_done),
+    .has_free     (miss_has_free),
+    .head_req     (miss_head_req),
+    .head_way     (miss_head_way),
+    .probe_line   (queue_req.line),
+    .probe_match  (miss_match),
+    .miss_valid   (miss_valid),
+    .miss_line    (miss_line),
+    .miss_ready   (miss_ready)
+  );
+
+  mdc_bank_fill u_fill (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
+    .fill_valid   (fill_valid),
+    .fill_data    (fill_data),
+    .fill_ready   (fill_ready),
+    .op_pending   (fill_pending),
+    .op_half      (fill_half),
+    .op_issue     (fill_go),
+    .release_line (fill_done),
+    .line_data    (fill_line)
+  );
+
+  // eviction buffers and writeback table
+  mdc_bank_evict u_evict (
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
+    .alloc          (evict_alloc),
+    .alloc_line     ({victim_tag, b1_set}),
+    .alloc_way      (victim),
+    .has_free       (evict_has_free),
+    .read_pending   (evict_read_pending),
+    .read_buffer    (evict_read_buffer),
+    .read_half      (evict_read_half),
+    .read_set       (evict_read_set),
+    .read_way       (evict_read_way),
+    .read_issue     (evict_go),
+    .capture        (b2_evict),
+    .capture_buffer (b2_buffer),
+    .capture_half   (b2_half),
+    .capture_data   ({data_rdata[{b2_way, 1'b1}], data_rdata[{b2_way, 1'b0}]}),
+    .probe_line     (queue_req.line),
+    .probe_match    (evict_match),
+    .evict_push     (evict_push),
+    .evict_valid    (evict_valid),
+    .evict_line     (evict_line),
+    .evict_data     (evict_data),
+    .evict_pop      (evict_pop),
+    .wb_done        (wb_done)
+  );
+
+  // B2
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      b2_return <= 1'b0;
+      b2_evict <= 1'b0;
+    end else begin
+      b2_return <= (hit || fill_done) && !b1_req.store;
+      b2_evict <= b1_evict;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b2_mark <= hit && b1_mark;
+    b2_lane <= b1_req.lane;
+    b2_tag <= b1_req.tag;
+    b2_entry <= b1_req.entry;
+    b2_from_fill <= b1_fill;
+    b2_way <= hit ? hit_way : b1_way;
+    b2_half <= b1_half;
+    b2_buffer <= b1_buffer;
+  end
+
+  // return register, loaded from the data SRAM or, for a load miss, the fill buffer
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      out_valid <= '0;
+      out_mark <= '0;
+    end else begin
+      for (int lane = 0; lane < LOAD_LANES; lane++) begin
+        out_valid[lane] <= b2_return && b2_lane == 1'(lane);
+        out_mark[lane] <= b2_return && b2_mark && b2_lane == 1'(lane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b2_from_fill) begin
+      out_meta <= fill_line[b2_entry];
+    end else begin
+      out_meta <= data_rdata[{b2_way, b2_entry[0]}];
+    end
+    out_tag <= b2_tag;
+  end
+
+  // return FIFOs
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_return
+    mdc_bank_ret_fifo u_fifo (
+      .clk        (clk),
+      .rst_sync_n (rst_sync_n),
+      .scan_en    (scan_en),
+      .push       (out_valid[lane] && !(out_mark[lane] && ret_pop)),
+      .push_meta  (out_meta),
+      .push_tag   (out_tag),
+      .pop        (ret_pop && !ret_marked && fifo_lane == 1'(lane)),
+      .nonempty   (fifo_nonempty[lane]),
+      .count      (fifo_count[lane]),
+      .head_meta  (fifo_meta[lane]),
+      .head_tag   (fifo_tag[lane])
+    );
+  end
+
+  // one return port: a marked result first, else the lane FIFOs in turn
+  assign fifo_lane = fifo_nonempty[1] && (!fifo_nonempty[0] || ret_turn);
+  assign ret_marked = |out_mark;
+  assign ret_valid = ret_marked || (|fifo_nonempty);
+  assign ret_lane = ret_marked ? out_mark[1] : fifo_lane;
+  assign ret_meta = ret_marked ? out_meta : fifo_meta[fifo_lane];
+  assign ret_tag = ret_marked ? out_tag : fifo_tag[fifo_lane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ret_turn <= 1'b0;
+    end else if (ret_pop && !ret_marked) begin
+      ret_turn <= !fifo_lane;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      assert (!(b1_request && tag_match[0] && tag_match[1]));
+      assert (!miss || !(b1_pending[0] && b1_pending[1]));
+      assert (!replay_push || replay_count != 2'd2);
+      assert (!(b1_request && b1_from_replay && miss && !can_alloc));
+      assert (32'(fill_go) + 32'(evict_go) + 32'(request_go) <= 1);
+      assert (!ret_marked || ret_pop);
+      assert (!ret_pop || ret_valid);
+      assert (!(out_mark[0] && out_mark[1]));
+    end
+  end
+
+endmodule

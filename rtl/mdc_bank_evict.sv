@@ -1,0 +1,255 @@
+module mdc_bank_evict
+  import mdc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_sync_n,
+  input  logic                   scan_en,
+
+  input  logic                   alloc,
+  input  logic [BANK_LINE_W-1:0] alloc_line,
+  input  logic                   alloc_way,
+  output logic                   has_free,
+
+  output logic                   read_pending,
+  output logic                   read_buffer,
+  output logic                   read_half,
+  output logic [6:0]             read_set,
+  output logic                   read_way,
+  input  logic                   read_issue,
+
+  input  logic                   capture,
+  input  logic                   capture_buffer,
+  input  logic                   capture_half,
+  input  logic [1:0][META_W-1:0] capture_data,
+
+  input  logic [BANK_LINE_W-1:0] probe_line,
+  output logic                   probe_match,
+
+  output logic                   evict_push,
+  output logic                   evict_valid,
+  output logic [BANK_LINE_W-1:0] evict_line,
+  output logic [META_W-1:0]      evict_data,
+  input  logic                   evict_pop,
+  input  logic                   wb_done
+);
+
+  localparam int WB_INDEX_W = index_width(WB_TABLE_DEPTH);
+  localparam int WB_COUNT_W = index_width(WB_TABLE_DEPTH + 1);
+
+  logic                          head;
+  logic                          head_next;
+  logic                          alloc_buffer;
+  logic                          last_pop;
+  logic [1:0]                    busy;
+  logic [1:0]                    busy_next;
+  logic [1:0][1:0]               reads;
+  logic [1:0][1:0]               halves;
+  logic [1:0][1:0]               halves_next;
+  logic [1:0][1:0]               pops;
+  logic [BANK_LINE_W-1:0]        line [2];
+  logic [1:0]                    way;
+  logic [1:0][3:0][META_W-1:0]   data;
+  logic [1:0]                    buffer_match;
+
+  logic [WB_INDEX_W-1:0]         wb_head;
+  logic [WB_INDEX_W-1:0]         wb_tail;
+  logic [WB_COUNT_W-1:0]         wb_count;
+  logic [WB_COUNT_W-1:0]         wb_count_next;
+  logic [WB_TABLE_DEPTH-1:0]     wb_valid;
+  logic [WB_TABLE_DEPTH-1:0]     wb_match;
+
+  assign has_free = !busy[0] || !busy[1];
+  assign alloc_buffer = busy[head] ? !head : head;
+  assign last_pop = evict_pop && pops[head] == 2'd3;
+  assign head_next = last_pop ? !head : head;
+
+  // buffers, each with gated line and half registers
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    logic                   line_enable;
+    logic                   line_clk;
+    logic [BANK_LINE_W-1:0] line_contents;
+    logic                   way_contents;
+
+    assign line_enable = alloc && alloc_buffer == 1'(buffer);
+
+    mdc_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (line_enable),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_contents <= alloc_line;
+      way_contents <= alloc_way;
+    end
+
+    assign line[buffer] = line_contents;
+    assign way[buffer] = way_contents;
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic                   half_enable;
+      logic                   half_clk;
+      logic [1:0][META_W-1:0] half_contents;
+
+      assign half_enable = capture && capture_buffer == 1'(buffer) && capture_half == 1'(half);
+
+      mdc_clock_gate u_half_gate (
+        .clk         (clk),
+        .enable      (half_enable),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+      );
+
+      always_ff @(posedge half_clk) begin
+        half_contents <= capture_data;
+      end
+
+      assign data[buffer][2 * half + 1 -: 2] = half_contents;
+    end
+
+    assign buffer_match[buffer] = busy[buffer] && line[buffer] == probe_line;
+
+    always_comb begin
+      busy_next[buffer] = busy[buffer];
+      halves_next[buffer] = halves[buffer];
+      if (line_enable) begin
+        busy_next[buffer] = 1'b1;
+      end
+      if (capture && capture_buffer == 1'(buffer)) begin
+        halves_next[buffer] = halves[buffer] + 2'd1;
+      end
+      if (last_pop && head == 1'(buffer)) begin
+        busy_next[buffer] = 1'b0;
+        halves_next[buffer] = 2'd0;
+      end
+    end
+  end
+
+  // eviction reads, in allocation order
+  always_comb begin
+    read_buffer = !head;
+    if (busy[head] && reads[head] != 2'd2) begin
+      read_buffer = head;
+    end
+  end
+
+  logic [1:0]                    read_count;
+
+  assign read_count = reads[read_buffer];
+  assign read_pending = busy[read_buffer] && read_count != 2'd2;
+  assign read_half = read_count[0];
+  assign read_set = line[read_buffer][6:0];
+  assign read_way = way[read_buffer];
+
+  // buffer state
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      head <= 1'b0;
+      busy <= '0;
+      reads <= '0;
+      halves <= '0;
+      pops <= '0;
+    end else begin
+      head <= head_next;
+      busy <= busy_next;
+      halves <= halves_next;
+
+      if (read_issue) begin
+        reads[read_buffer] <= reads[read_buffer] + 2'd1;
+      end
+
+      if (evict_pop) begin
+        pops[head] <= pops[head] + 2'd1;
+      end
+
+      if (last_pop) begin
+        reads[head] <= 2'd0;
+      end
+    end
+  end
+
+  // writeback table, matched until the B response
+  assign wb_count_next = wb_count + WB_COUNT_W'(last_pop) - WB_COUNT_W'(wb_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      wb_head <= '0;
+      wb_tail <= '0;
+      wb_count <= '0;
+      wb_valid <= '0;
+    end else begin
+      wb_count <= wb_count_next;
+
+      if (last_pop) begin
+        wb_valid[wb_tail] <= 1'b1;
+        wb_tail <= wb_tail + 1'b1;
+      end
+
+      if (wb_done) begin
+        wb_valid[wb_head] <= 1'b0;
+        wb_head <= wb_head + 1'b1;
+      end
+    end
+  end
+
+  for (genvar index = 0; index < WB_TABLE_DEPTH; index++) begin : g_wb_entry
+    logic                   gated_clk;
+    logic [BANK_LINE_W-1:0] contents;
+
+    mdc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (last_pop && wb_tail == WB_INDEX_W'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      contents <= line[head];
+    end
+
+    assign wb_match[index] = wb_valid[index] && contents == probe_line;
+  end
+
+  assign probe_match = |buffer_match || |wb_match;
+
+  // manager side
+  // A complete buffer is offered only while the writeback table can take its line, so the
+  // buffer is never freed into a full table.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      evict_push <= 1'b0;
+      evict_valid <= 1'b0;
+    end else begin
+      evict_push <= capture && capture_half;
+      evict_valid <= busy_next[head_next] && halves_next[head_next] == 2'd2 && wb_count_next != WB_COUNT_W'(WB_TABLE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc && alloc_buffer == head_next) begin
+      evict_line <= alloc_line;
+    end else begin
+      evict_line <= line[head_next];
+    end
+  end
+
+  logic [3:0][META_W-1:0]        head_data;
+  logic [1:0]                    head_pops;
+
+  assign head_data = data[head];
+  assign head_pops = pops[head];
+  assign evict_data = head_data[head_pops];
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      assert (!alloc || has_free);
+      assert (!read_issue || read_pending);
+      assert (!capture || (busy[capture_buffer] && halves[capture_buffer] == 2'(capture_half)));
+      assert (!evict_pop || evict_valid);
+      assert (!wb_done || wb_count != '0);
+      assert (!last_pop || wb_count != WB_COUNT_W'(WB_TABLE_DEPTH) || wb_done);
+    end
+  end
+
+endmodule

@@ -1,0 +1,178 @@
+module mdc_bank_queue
+  import mdc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_sync_n,
+  input  logic                          scan_en,
+
+  input  logic [LANES-1:0]              write_valid,
+  input  logic [LANES-1:0][1:0]         write_slot,
+  input  bank_req_t [LANES-1:0]         write_req,
+  input  logic [LANES-1:0]              write_fresh,
+
+  input  logic                          issue,
+
+  output logic                          head_valid,
+  output logic                          head_mark,
+  output bank_req_t                     head_req,
+  output logic                          credit
+);
+
+  localparam int DEPTH = REQ_QUEUE_DEPTH;
+  localparam int INDEX_W = index_width(DEPTH);
+  localparam int COUNT_W = index_width(DEPTH + 1);
+
+  logic [INDEX_W-1:0]                   head;
+  logic [INDEX_W-1:0]                   tail;
+  logic [COUNT_W-1:0]                   count;
+  logic [COUNT_W-1:0]                   remaining;
+  logic [1:0]                           writes;
+  logic [INDEX_W-1:0]                   head_plus_one;
+  logic [LANES-1:0][INDEX_W-1:0]        position;
+  bank_req_t                            stored [DEPTH];
+  logic [BANK_LINE_W+1:0]               stored_key [DEPTH];
+
+  logic [BANK_LINE_W-1:0]               shadow_line;
+  logic                                 shadow_store;
+  logic                                 shadow_lane;
+  logic                                 shadow_mark;
+
+  function automatic logic [INDEX_W-1:0] advance(input logic [INDEX_W-1:0] index, input logic [1:0] step);
+    logic [INDEX_W:0] sum;
+    sum = {1'b0, index} + (INDEX_W + 1)'(step);
+    if (sum >= (INDEX_W + 1)'(DEPTH)) begin
+      sum = sum - (INDEX_W + 1)'(DEPTH);
+    end
+    return sum[INDEX_W-1:0];
+  endfunction
+
+  // write positions
+  assign writes = 2'(write_valid[0]) + 2'(write_valid[1]) + 2'(write_valid[2]);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_position
+    assign position[lane] = advance(tail, write_slot[lane]);
+  end
+
+  // entries
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic      enable;
+    logic      gated_clk;
+    bank_req_t next;
+    bank_req_t contents;
+
+    // meta always comes from the store lane and the tag from a load lane, because the
+    // other kind of request leaves that field unused
+    always_comb begin
+      enable = 1'b0;
+      next = write_req[0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (write_valid[lane] && position[lane] == INDEX_W'(index)) begin
+          enable = 1'b1;
+          next = write_req[lane];
+        end
+      end
+      next.meta = write_req[LANES-1].meta;
+      if (!(write_valid[1] && position[1] == INDEX_W'(index))) begin
+        next.tag = write_req[0].tag;
+      end
+    end
+
+    mdc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      contents <= next;
+    end
+
+    assign stored[index] = contents;
+    assign stored_key[index] = {contents.line, contents.store, contents.lane};
+  end
+
+  // pointers
+  assign head_plus_one = advance(head, 2'd1);
+  assign remaining = count - COUNT_W'(issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      credit <= 1'b0;
+    end else begin
+      head <= issue ? head_plus_one : head;
+      tail <= advance(tail, writes);
+      count <= remaining + COUNT_W'(writes);
+      credit <= issue;
+    end
+  end
+
+  // head copy
+  // The hold compares in B0 read the head line from its own register, so the head mux
+  // is not in that path. A fresh load written into an empty queue carries its mark here.
+  logic [BANK_LINE_W+1:0]               first_key;
+  logic                                 first_valid;
+  logic                                 first_fresh;
+  logic [LANES-1:0][BANK_LINE_W+1:0]    write_key;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_key
+    assign write_key[lane] = {write_req[lane].line, write_req[lane].store, write_req[lane].lane};
+  end
+
+  always_comb begin
+    first_key = write_key[0];
+    first_valid = 1'b0;
+    first_fresh = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (write_valid[lane] && write_slot[lane] == 2'd0) begin
+        first_key = write_key[lane];
+        first_valid = 1'b1;
+        first_fresh = write_fresh[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      shadow_mark <= 1'b0;
+    end else begin
+      shadow_mark <= remaining == '0 && first_valid && first_fresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (remaining == '0 && first_valid) begin
+      {shadow_line, shadow_store, shadow_lane} <= first_key;
+    end else if (issue) begin
+      {shadow_line, shadow_store, shadow_lane} <= stored_key[head_plus_one];
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_mark = shadow_mark;
+
+  always_comb begin
+    head_req = stored[head];
+    head_req.line = shadow_line;
+    head_req.store = shadow_store;
+    head_req.lane = shadow_lane;
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      assert (int'(count) + int'(writes) <= DEPTH + int'(issue));
+      assert (!issue || head_valid);
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!write_valid[lane] || int'(write_slot[lane]) < int'(writes));
+        for (int other = 0; other < LANES; other++) begin
+          assert (other <= lane || !(write_valid[lane] && write_valid[other] && write_slot[lane] == write_slot[other]));
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+module mdc_ret_xbar
+  import mdc_pkg::*;
+(
+  input  logic                                         clk,
+  input  logic                                         rst_sync_n,
+
+  input  logic [BANKS-1:0]                             bank_valid,
+  input  logic [BANKS-1:0]                             bank_lane,
+  input  logic [BANKS-1:0]                             bank_marked,
+  input  logic [BANKS-1:0][META_W-1:0]                 bank_meta,
+  input  logic [BANKS-1:0][TAG_W-1:0]                  bank_tag,
+  output logic [BANKS-1:0]                             bank_pop,
+
+  input  logic [LOAD_LANES-1:0]                        lane_hold,
+  output logic [LOAD_LANES-1:0]                        lane_valid,
+  output logic [LOAD_LANES-1:0][META_W-1:0]            lane_meta,
+  output logic [LOAD_LANES-1:0][TAG_W-1:0]             lane_tag
+);
+
+  logic [LOAD_LANES-1:0][BANKS-1:0] candidate;
+  logic [LOAD_LANES-1:0][BANKS-1:0] marked;
+  logic [LOAD_LANES-1:0][BANKS-1:0] after_last;
+  logic [LOAD_LANES-1:0][BANKS-1:0] pick;
+  logic [LOAD_LANES-1:0][BANKS-1:0] mask_q;
+  logic [LOAD_LANES-1:0]            rotate;
+
+  function automatic logic [BANKS-1:0] lowest(input logic [BANKS-1:0] request);
+    lowest[0] = request[0];
+    lowest[1] = request[1] & !request[0];
+    lowest[2] = request[2] & !request[1] & !request[0];
+    lowest[3] = request[3] & !request[2] & !request[1] & !request[0];
+  endfunction
+
+  for (genvar l = 0; l < LOAD_LANES; l++) begin : g_lane
+    logic [BANKS-1:0][META_W-1:0] meta_picked;
+    logic [BANKS-1:0][TAG_W-1:0]  tag_picked;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign candidate[l][b] = bank_valid[b] && bank_lane[b] == 1'(l) && !lane_hold[l];
+      assign marked[l][b] = candidate[l][b] && bank_marked[b];
+      assign meta_picked[b] = bank_meta[b] & {META_W{pick[l][b]}};
+      assign tag_picked[b] = bank_tag[b] & {TAG_W{pick[l][b]}};
+    end
+
+    // a marked return always wins, the rest go round robin over the banks
+    assign after_last[l] = candidate[l] & mask_q[l];
+    assign pick[l] = (|marked[l]) ? lowest(marked[l])
+                   : (|after_last[l]) ? lowest(after_last[l])
+                   : lowest(candidate[l]);
+    assign rotate[l] = |candidate[l] && !(|marked[l]);
+
+    // and-or select towards the port return registers
+    assign lane_valid[l] = |candidate[l];
+    assign lane_meta[l] = meta_picked[0] | meta_picked[1] | meta_picked[2] | meta_picked[3];
+    assign lane_tag[l] = tag_picked[0] | tag_picked[1] | tag_picked[2] | tag_picked[3];
+
+    // next search starts above the bank just served
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        mask_q[l] <= '0;
+      end else if (rotate[l]) begin
+        mask_q[l] <= {pick[l][2] | pick[l][1] | pick[l][0], pick[l][1] | pick[l][0], pick[l][0], 1'b0};
+      end
+    end
+  end
+
+  // a bank presents one lane at a time, so at most one lane picks it
+  for (genvar b = 0; b < BANKS; b++) begin : g_pop
+    assign bank_pop[b] = pick[0][b] | pick[1][b];
+  end
+
+  // at most one marked return per lane, never against a hold
+  for (genvar l = 0; l < LOAD_LANES; l++) begin : g_lane_check
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assert property (@(posedge clk) disable iff (!rst_sync_n)
+        !bank_marked[b] || bank_valid[b]);
+      assert property (@(posedge clk) disable iff (!rst_sync_n)
+        !(bank_marked[b] && bank_lane[b] == 1'(l)) || !lane_hold[l]);
+      for (genvar c = b + 1; c < BANKS; c++) begin : g_pair
+        assert property (@(posedge clk) disable iff (!rst_sync_n)
+          !(bank_marked[b] && bank_marked[c] && bank_lane[b] == 1'(l) && bank_lane[c] == 1'(l)));
+      end
+    end
+  end
+
+endmodule

@@ -30,7 +30,10 @@
   "more_resets": [],
   "spec": "doc/spec.rst",
   "model": "model/mdc_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
   "goal": null,
   "lineage": {
@@ -63,19 +66,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 60,
+    "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=misses",
+      "+test=misses +seed=5",
       "+test=bank_full",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
       "+test=violations",
       "+test=enable_off",
-      "+test=axi_random +seed=7",
+      "+test=axi_random",
+      "+test=axi_random +seed=1",
       "+test=latency"
     ]
   },

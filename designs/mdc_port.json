@@ -63,19 +63,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 60,
+    "seconds": 40,
     "instance": "dut.u_port",
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=misses",
+      "+test=misses +seed=5",
       "+test=bank_full",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
       "+test=violations",
       "+test=enable_off",
-      "+test=axi_random +seed=7",
+      "+test=axi_random",
+      "+test=axi_random +seed=1",
       "+test=latency"
     ]
   },

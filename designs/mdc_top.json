@@ -55,7 +55,10 @@
   ],
   "spec": "doc/spec.rst",
   "model": "model/mdc_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
   "goal": null,
   "lineage": {
@@ -74,18 +77,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 60,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=misses",
+      "+test=misses +seed=5",
       "+test=bank_full",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
       "+test=violations",
       "+test=enable_off",
-      "+test=axi_random +seed=7",
+      "+test=axi_random",
+      "+test=axi_random +seed=1",
       "+test=latency"
     ]
   },

@@ -1,0 +1,168 @@
+Charmeuse-MDC integration notes
+===============================
+
+Charmeuse-MDC is placed once per core, beside the core's L1 data cache, and
+connects to the load-store unit on its west edge, to the L2 slice over AXI4 on
+its north edge, and to the AHB-Lite fabric and the test controller on its south
+edge. It is delivered in two revisions of one outline. The ports and registers
+are specified in doc/interface.rst and the design in doc/spec.rst.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - clock
+     - func
+     - shift
+     - note
+   * - clk
+     - 1.0 GHz
+     - 100 MHz
+     - the core clock, also the clock of the AXI4 port
+   * - hclk
+     - 400 MHz
+     - 100 MHz
+     - the AHB-Lite fabric clock, asynchronous to clk
+
+Timing assumes 30 ps setup uncertainty on clk, 75 ps on hclk and 8 ps hold
+uncertainty on both. The block has no generated clocks. Every crossing between
+the two clocks is inside the block, and the chip needs no constraint between
+them beyond declaring them asynchronous.
+
+Resets
+------
+
+rst_n resets the core domain and hresetn the fabric domain. Both are active
+low, may be asserted asynchronously, and are released into their clocks inside
+the block. Each must be held low for at least four cycles of its own clock, with
+both clocks running.
+
+rst_n must also reset the L2's AXI4 interface to this block, because AXI4 resets
+both ends together and the block drops every outstanding transaction at a core
+reset. A core reset also discards the dirty metadata in the cache, so software
+must not expect metadata written before a core reset to reach memory.
+
+The lsu ready outputs and the AXI4 valids fall as soon as rst_n falls. After
+rst_n rises, AHB-Lite transfers wait until the block has finished its reset
+handshake between the domains, and transfers made while the core domain is in
+reset get ERROR. A fabric reset alone leaves the core domain and its traffic
+running.
+
+Pins and edges
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - pins
+   * - west
+     - lsu ports, along the port partition, and clk and rst_n near the
+       south-west corner
+   * - north
+     - AXI4 ports, grouped over the middle of the edge in the order of
+       doc/interface.rst
+   * - south
+     - AHB-Lite ports, hclk and hresetn at the west end, then scan_en,
+       test_mode, scan_in and scan_out
+
+The exact coordinates and layers are in the delivered LEF. Every top port is
+timed with a BUFx4_ASAP7_75t_L driving its inputs and a 10 fF load on its
+outputs, and with these external delays, which the chip must meet on its side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ports
+     - external delay
+     - note
+   * - lsu
+     - 650 ps
+     - input and output, clk
+   * - axi
+     - 450 ps
+     - input and output, clk
+   * - ahb
+     - 1.25 ns
+     - input and output, hclk
+
+Revisions A and B
+-----------------
+
+Revision A is W wide and 1.4W high. Revision B is the southern 90% of A, 1.26W
+high, and leaves the northern band free for the L2 slice. With the current
+estimate W is 274 um, A is 274 x 383.6 um and B is 274 x 345.2 um. These figures
+are replaced by those of the trial synthesis.
+
+The west and south pins are at identical coordinates and layers in A and B.
+The AXI4 pins keep their order and x coordinates and move to B's north edge.
+The bank and port partitions are the same hardened blocks at the same
+coordinates in both revisions, so the logic and its timing inside them do not
+change. In A, the band that B gives up holds only M7 routes to the AXI4 pins,
+decap and filler.
+
+Views
+-----
+
+Both revisions are delivered with these views, built by the repository's
+Makefile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - the full layout, partitions included
+   * - LEF
+     - the abstract, with pins and blockages on M1 to M7
+   * - Liberty
+     - timing model of the top ports
+   * - Verilog netlist
+     - the top with its partitions, after scan insertion
+   * - SPEF
+     - parasitics of the routed top
+   * - SDC
+     - constraints for func and shift
+
+The SRAMs are timed with the kit's fakeram models, which are abstract, so every
+figure that includes an SRAM path is an estimate.
+
+What the chip provides
+----------------------
+
+* Drivers at least as strong as BUFx4_ASAP7_75t_L on every input and loads of
+  at most 10 fF on every output, as assumed in timing.
+* clk and hclk as in Clocks, and rst_n shared with the L2's AXI4 interface to
+  this block.
+* The AXI4 signals that the block does not drive (the cache, protection, lock,
+  QoS and region fields), tied as the chip's convention for the core's data
+  accesses. The L2 must accept two-beat INCR bursts of 32 bytes with 2-bit IDs
+  and full write strobes. Its error responses are ignored by the block.
+* An AHB-Lite decoder giving the block a 256-byte window. HPROT, HBURST and
+  HMASTLOCK are not connected, and only word transfers are accepted.
+* Power on the block's M7 straps from the chip grid above. The block's 3% static
+  IR-drop budget is counted from its own power pins.
+* scan_en and test_mode from the test controller, both 0 in functional use,
+  and the 23 scan chains connected to it. The chains shift at 100 MHz on the clk
+  and hclk ports.
+
+Software
+--------
+
+Software writes SHADOW_LO and then SHADOW_HI, and sets ENABLE only after the
+offset is in place. A new configuration is in effect for every request once
+CFG_STATUS reads update pending as 0. The first violation is read from
+VIOL_STATUS and VIOL_VADDR and cleared by writing 1 to VIOL_STATUS valid.
+
+Metadata that is dirty in one core's cache is not visible to other cores. The
+block has no clean-and-invalidate command and no snoop, so a thread that
+migrates to another core can read stale bounds from the L2. This is an open
+point that needs an agreement on coherence with the chip owner before the
+block is used with thread migration.

@@ -1,0 +1,897 @@
+Charmeuse-MDC interface
+=======================
+
+This is what the block shows at its ports and registers. The operation behind
+it, and every latency rule, is in doc/spec.rst.
+
+Top ports
+---------
+
+In the tables, L stands for each of ld0, ld1 and st, and N for each of ld0 and
+ld1. An input has no reset value. An output marked 0 (gate) is forced low by the
+raw rst_n as soon as rst_n falls. An output marked 0 goes low within three clk
+cycles of rst_n falling, or for the hclk side within three hclk cycles of
+hresetn falling. Data outputs marked with a dash are not reset and are
+meaningful only while their valid is high.
+
+West edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 7 46 12
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+     - reset
+   * - clk
+     - in
+     - 1
+     -
+     - core clock
+     -
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - core reset, active low, asserted asynchronously
+     -
+   * - lsu_L_valid
+     - in
+     - 1
+     - clk
+     - request offered
+     -
+   * - lsu_L_ready
+     - out
+     - 1
+     - clk
+     - request can be accepted (registered, gated by rst_n)
+     - 0 (gate)
+   * - lsu_L_vaddr
+     - in
+     - 64
+     - clk
+     - virtual address of the access
+     -
+   * - lsu_L_paddr
+     - in
+     - 48
+     - clk
+     - physical address of the access
+     -
+   * - lsu_L_size
+     - in
+     - 2
+     - clk
+     - log2 of the access's bytes, 3 for pointer-sized
+     -
+   * - lsu_L_base
+     - in
+     - 64
+     - clk
+     - base of the pointer that formed the address
+     -
+   * - lsu_L_bound
+     - in
+     - 64
+     - clk
+     - bound of that pointer
+     -
+   * - lsu_L_tag
+     - in
+     - 6
+     - clk
+     - returned with a pointer load (lsu_st_tag is not used)
+     -
+   * - lsu_st_meta
+     - in
+     - 128
+     - clk
+     - metadata written by a pointer store, base in [63:0], bound in [127:64]
+     -
+   * - lsu_L_chk_valid
+     - out
+     - 1
+     - clk
+     - check result, exactly two cycles after acceptance
+     - 0
+   * - lsu_L_chk_fail
+     - out
+     - 1
+     - clk
+     - check failed (always 0 while ENABLE is 0)
+     - \-
+   * - lsu_N_ret_valid
+     - out
+     - 1
+     - clk
+     - metadata return of a pointer load
+     - 0
+   * - lsu_N_ret_meta
+     - out
+     - 128
+     - clk
+     - returned metadata, base in [63:0], bound in [127:64]
+     - \-
+   * - lsu_N_ret_tag
+     - out
+     - 6
+     - clk
+     - tag of the load that this return answers
+     - \-
+
+A request is accepted in a cycle in which its valid and ready are both high.
+ready does not depend on valid in the same cycle, and a request that was not
+accepted may be changed or withdrawn. After rst_n rises, lsu_L_ready is high no
+later than the fourth rising clk edge and stays high while every lane head is
+granted each cycle.
+
+North edge
+~~~~~~~~~~
+
+All AXI4 ports are in clk. Every read and write is one 64-byte line as two
+256-bit beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 55 14
+
+   * - name
+     - dir
+     - width
+     - meaning
+     - reset
+   * - axi_arvalid
+     - out
+     - 1
+     - read address valid (gated by rst_n)
+     - 0 (gate)
+   * - axi_arready
+     - in
+     - 1
+     -
+     -
+   * - axi_araddr
+     - out
+     - 48
+     - shadow line address, {line, 6'b0}
+     - \-
+   * - axi_arid
+     - out
+     - 2
+     - bank number
+     - \-
+   * - axi_arlen
+     - out
+     - 8
+     - always 1
+     - \-
+   * - axi_arsize
+     - out
+     - 3
+     - always 5 (32 bytes)
+     - \-
+   * - axi_arburst
+     - out
+     - 2
+     - always 1 (INCR)
+     - \-
+   * - axi_rvalid
+     - in
+     - 1
+     -
+     -
+   * - axi_rready
+     - out
+     - 1
+     - high only when the beat can be forwarded to its bank
+     - 0
+   * - axi_rdata
+     - in
+     - 256
+     - beat 0 holds entries 0 and 1, beat 1 entries 2 and 3
+     -
+   * - axi_rid
+     - in
+     - 2
+     - routes the beat to its bank
+     -
+   * - axi_rresp
+     - in
+     - 2
+     - not used
+     -
+   * - axi_rlast
+     - in
+     - 1
+     - last beat of a read
+     -
+   * - axi_awvalid
+     - out
+     - 1
+     - write address valid (gated by rst_n)
+     - 0 (gate)
+   * - axi_awready
+     - in
+     - 1
+     -
+     -
+   * - axi_awaddr
+     - out
+     - 48
+     - shadow line address of the evicted line
+     - \-
+   * - axi_awid
+     - out
+     - 2
+     - always 0
+     - \-
+   * - axi_awlen
+     - out
+     - 8
+     - always 1
+     - \-
+   * - axi_awsize
+     - out
+     - 3
+     - always 5
+     - \-
+   * - axi_awburst
+     - out
+     - 2
+     - always 1 (INCR)
+     - \-
+   * - axi_wvalid
+     - out
+     - 1
+     - write data valid (gated by rst_n)
+     - 0 (gate)
+   * - axi_wready
+     - in
+     - 1
+     -
+     -
+   * - axi_wdata
+     - out
+     - 256
+     - beat 0 holds entries 0 and 1, beat 1 entries 2 and 3
+     - \-
+   * - axi_wstrb
+     - out
+     - 32
+     - always all ones
+     - \-
+   * - axi_wlast
+     - out
+     - 1
+     - high on beat 1
+     - \-
+   * - axi_bvalid
+     - in
+     - 1
+     -
+     -
+   * - axi_bready
+     - out
+     - 1
+     - high whenever the core domain is out of reset
+     - 0
+   * - axi_bid
+     - in
+     - 2
+     - not used, responses come in AW order
+     -
+   * - axi_bresp
+     - in
+     - 2
+     - not used
+     -
+
+Reads are issued round robin over the banks. A bank can have up to four reads
+outstanding, one per miss-queue entry, and its fills come back in order because
+ARID is the bank number. Writes are issued in eviction order with one AWID, so
+their B responses come back in that order. The block has no error handling on
+AXI4.
+
+South edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 7 48 14
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+     - reset
+   * - hclk
+     - in
+     - 1
+     -
+     - AHB-Lite fabric clock
+     -
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, asserted asynchronously
+     -
+   * - ahb_hsel
+     - in
+     - 1
+     - hclk
+     - subordinate selected
+     -
+   * - ahb_haddr
+     - in
+     - 8
+     - hclk
+     - byte address of the register
+     -
+   * - ahb_htrans
+     - in
+     - 2
+     - hclk
+     - IDLE and BUSY get OKAY and do nothing, SEQ is taken as NONSEQ
+     -
+   * - ahb_hwrite
+     - in
+     - 1
+     - hclk
+     -
+     -
+   * - ahb_hsize
+     - in
+     - 3
+     - hclk
+     - must be 2 (word)
+     -
+   * - ahb_hwdata
+     - in
+     - 32
+     - hclk
+     - write data, in the data phase
+     -
+   * - ahb_hready
+     - in
+     - 1
+     - hclk
+     - previous transfer done, a transfer is taken when hsel, htrans[1] and
+       hready are high
+     -
+   * - ahb_hreadyout
+     - out
+     - 1
+     - hclk
+     - low while a transfer waits
+     - 1
+   * - ahb_hresp
+     - out
+     - 1
+     - hclk
+     - ERROR, given as the usual two-cycle response
+     - 0
+   * - ahb_hrdata
+     - out
+     - 32
+     - hclk
+     - read data
+     - \-
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate, 0 in func
+     -
+   * - test_mode
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers and output reset gates, 0 in func
+     -
+   * - scan_in
+     - in
+     - 23
+     - per chain
+     - chain inputs
+     -
+   * - scan_out
+     - out
+     - 23
+     - per chain
+     - chain outputs
+     - \-
+
+Registers
+---------
+
+The registers are 32-bit words at the byte offsets below. Reserved bits read 0
+and ignore writes. Writes to read-only fields are ignored. An access to any other
+offset, with a size other than word or with haddr[1:0] not 0, gets ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 16 8 8 36
+
+   * - offset
+     - register
+     - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - CTRL
+     - [0]
+     - ENABLE
+     - RW
+     - 0
+     - checks and metadata accesses on
+   * - 0x04
+     - SHADOW_LO
+     - [31:12]
+     - OFFSET_LO
+     - RW
+     - 0
+     - offset[31:12], staged until the next SHADOW_HI write, reads the offset
+       in use
+   * - 0x08
+     - SHADOW_HI
+     - [15:0]
+     - OFFSET_HI
+     - RW
+     - 0
+     - offset[47:32], a write sends the whole offset
+   * - 0x0C
+     - VIOL_STATUS
+     - [0]
+     - VALID
+     - R, W1C
+     - 0
+     - a violation is recorded, writing 1 clears the record
+   * -
+     -
+     - [2:1]
+     - LANE
+     - R
+     - 0
+     - 0 ld0, 1 ld1, 2 st
+   * -
+     -
+     - [4:3]
+     - SIZE
+     - R
+     - 0
+     - size of the failing access
+   * - 0x10
+     - VIOL_VADDR_LO
+     - [31:0]
+     - VADDR
+     - R
+     - 0
+     - vaddr[31:0] of the failing access
+   * - 0x14
+     - VIOL_VADDR_HI
+     - [31:0]
+     - VADDR
+     - R
+     - 0
+     - vaddr[63:32] of the failing access
+   * - 0x18
+     - CFG_STATUS
+     - [0]
+     - UPDATE_PENDING
+     - R
+     - 0
+     - a CTRL or SHADOW_HI write has not yet reached the core domain
+   * -
+     -
+     - [1]
+     - CLEAR_PENDING
+     - R
+     - 0
+     - a violation clear has not yet finished
+
+VIOL_STATUS, VIOL_VADDR_LO and VIOL_VADDR_HI read 0 while the record is empty
+or a clear is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - transfer
+     - response
+   * - CTRL or SHADOW_HI write
+     - waits while a configuration write or read is in progress, then
+       completes at once and sets UPDATE_PENDING
+   * - SHADOW_LO write
+     - completes at once
+   * - CTRL, SHADOW_LO or SHADOW_HI read
+     - waits while a configuration write is in progress, then waits for the
+       read to cross and returns the core's value
+   * - VIOL_STATUS write with bit 0 set
+     - waits while CLEAR_PENDING is 1, then completes at once and sets
+       CLEAR_PENDING
+   * - any other write to VIOL_STATUS, a write to a read-only register
+     - completes at once and does nothing
+   * - VIOL_STATUS, VIOL_VADDR_LO, VIOL_VADDR_HI or CFG_STATUS read
+     - completes at once
+   * - any transfer while the core domain is in reset
+     - ERROR
+   * - any transfer while the reset notice is being acknowledged
+     - waits until the acknowledge ends
+   * - a transfer waiting when a reset notice arrives
+     - ERROR
+
+To set the offset, software writes SHADOW_LO, then SHADOW_HI, and then sets
+ENABLE. A read of any configuration register returns the new value once its
+write has completed.
+
+Meeting requests
+----------------
+
+These are the outcomes wherever requests can meet on one address or resource.
+Where the order is free, the testbench must accept every order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ld0 and ld1 to one line in one cycle
+     - both are served, ld0 ahead of ld1, and both return the same metadata if
+       no older store intervenes. The order of the two returns is free.
+   * - a load and the store to one line in one cycle
+     - the loads are ordered before the store and return the metadata from
+       before it
+   * - two lanes to one line in consecutive cycles
+     - served in acceptance order
+   * - a load after a store to the same entry
+     - returns the store's metadata, unless the store failed its check with
+       ENABLE 1 or was accepted with ENABLE 0, in which case it returns the
+       older metadata
+   * - two stores to one entry
+     - the later store's metadata remains
+   * - requests to different lines of one bank in one cycle
+     - granted in age order up to the bank's credits. Their order has no
+       visible effect, and their returns are in any order.
+   * - a request to a line with a miss outstanding
+     - waits until the fill is written, then hits. A store to that line is
+       applied after the fill and after any store that missed on it.
+   * - a miss to a line being written back
+     - waits until the B response of that writeback, then misses and reads the
+       written data from the L2
+   * - a request to a victim line after the miss that chose it
+     - never hits the old way. If the victim was dirty, the request waits for
+       its writeback's B response and then misses. If it was clean, it misses
+       at once.
+   * - a third miss to a set whose two ways are both being filled
+     - waits until one fill is written
+   * - marked returns on the return ports
+     - always taken, and at most one per load lane in a cycle over all banks,
+       so they never contend
+   * - unmarked returns for one lane from several banks
+     - round robin over the banks, in the cycles that marked returns and local
+       answers leave free. The order between requests is free.
+   * - a local answer (ENABLE 0) and a bank return for one lane
+     - ret_hold reserves the lane's return register in the local answer's
+       cycle t+6, and the bank return waits for a later cycle
+   * - ENABLE cleared with misses outstanding
+     - the misses complete, and their loads return after the local answers
+       that are already under way. No new request reaches the banks.
+   * - a configuration change under traffic
+     - each request uses the configuration the port sees in its cycle t+1,
+       either all old or all new. Once UPDATE_PENDING reads 0, every later
+       request uses the new values. Lines cached under the old offset stay and
+       are written back normally.
+   * - a violation on several lanes in one cycle
+     - the lowest lane (ld0, then ld1, then st) is recorded
+   * - a violation while a clear is in progress
+     - not recorded
+   * - an AHB access during a core reset
+     - ERROR. A posted write that had not reached the core is lost, and
+       UPDATE_PENDING and CLEAR_PENDING clear. The configuration is at its
+       reset values.
+   * - an AHB access in the first cycle after a core reset
+     - waits while the reset notice is acknowledged, then completes normally
+   * - a fabric reset
+     - a transfer in progress is abandoned. A posted configuration write or
+       clear that was under way is performed whole or not at all, and the
+       staged SHADOW_LO returns to 0. The core domain and its traffic are not
+       affected.
+   * - a core reset in mid-traffic
+     - lsu ready and the AXI4 valids fall at once. Outstanding loads get no
+       return, dirty lines are lost, and the L2's AXI4 interface is reset with
+       the block.
+
+Port partition (mdc_port)
+-------------------------
+
+The budget is the external delay at the partition's pins in func mode. Every
+output comes straight from a register (the age bits of req_older and the block
+bits may have one level of logic after registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 7 12 49
+
+   * - name
+     - dir
+     - width
+     - budget
+     - meaning
+   * - clk
+     - in
+     - 1
+     -
+     - core clock
+   * - rst_sync_n
+     - in
+     - 1
+     - 500 ps
+     - synchronized core reset, used synchronously
+   * - rst_n
+     - in
+     - 1
+     - max delay
+     - raw core reset, used only by the lsu ready gates
+   * - test_mode, scan_en
+     - in
+     - 1 each
+     - shift
+     - scan control
+   * - scan_in, scan_out
+     - in, out
+     - 4 each
+     - shift
+     - chains 0 to 3
+   * - lsu ports
+     - in, out
+     - as the top
+     - 670 ps
+     - every lsu port of the top
+   * - cfg_enable
+     - in
+     - 1
+     - 500 ps
+     - ENABLE in the core domain
+   * - cfg_offset
+     - in
+     - 36
+     - 500 ps
+     - offset[47:12]
+   * - viol_clear
+     - in
+     - 1
+     - 500 ps
+     - one-cycle pulse, clears the record
+   * - viol_arm
+     - in
+     - 1
+     - 500 ps
+     - level, a new record may be taken
+   * - viol_valid, viol_lane, viol_size, viol_vaddr
+     - out
+     - 1, 2, 2, 64
+     - 500 ps
+     - the record, stable while viol_valid is 1
+   * - req_L_valid
+     - out
+     - 1
+     - 700 ps
+     - lane head valid (issue register)
+   * - req_L_line
+     - out
+     - 42
+     - 700 ps
+     - shadow line, [1:0] is the bank
+   * - req_L_entry
+     - out
+     - 2
+     - 700 ps
+     - entry in the line
+   * - req_L_block
+     - out
+     - 1
+     - 700 ps
+     - an older non-head entry of another lane targets the same bank
+   * - req_N_tag
+     - out
+     - 6
+     - 700 ps
+     - load tag
+   * - req_N_fresh
+     - out
+     - 1
+     - 700 ps
+     - the head was accepted two cycles earlier and has not waited
+   * - req_st_meta
+     - out
+     - 128
+     - 700 ps
+     - store metadata
+   * - req_older
+     - out
+     - 3
+     - 700 ps
+     - bit 0 ld0 head older than ld1 head, bit 1 ld0 older than st, bit 2 ld1
+       older than st, defined when both heads are valid
+   * - req_grant
+     - in
+     - 3
+     - 650 ps
+     - the lane's head is granted this cycle (0 ld0, 1 ld1, 2 st)
+   * - ret_hold
+     - out
+     - 2
+     - 600 ps
+     - the lane's return register is reserved for a local answer this cycle
+   * - ret_N_valid
+     - in
+     - 1
+     - 700 ps
+     - return from the return crossbar, captured at the end of the cycle
+   * - ret_N_meta
+     - in
+     - 128
+     - 700 ps
+     - returned metadata
+   * - ret_N_tag
+     - in
+     - 6
+     - 700 ps
+     - tag of the return
+
+Bank partition (mdc_bank)
+-------------------------
+
+All ports are in clk. Every output comes from a register, and ret and
+evict_data may have one multiplexer level after registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 7 12 51
+
+   * - name
+     - dir
+     - width
+     - budget
+     - meaning
+   * - clk
+     - in
+     - 1
+     -
+     - core clock
+   * - rst_sync_n
+     - in
+     - 1
+     - 500 ps
+     - synchronized core reset, used synchronously
+   * - scan_en
+     - in
+     - 1
+     - shift
+     - scan enable and clock gate test enable
+   * - scan_in, scan_out
+     - in, out
+     - 4 each
+     - shift
+     - the bank's four chains
+   * - req_valid
+     - in
+     - 3
+     - 700 ps
+     - request granted to this bank, per lane (0 ld0, 1 ld1, 2 st)
+   * - req_slot
+     - in
+     - 6
+     - 700 ps
+     - two bits per lane, position among this cycle's grants (0 oldest)
+   * - req_N_line
+     - in
+     - 40
+     - 500 ps
+     - bank line address, line[41:2]
+   * - req_N_entry, req_N_tag, req_N_fresh
+     - in
+     - 2, 6, 1
+     - 500 ps
+     - load entry, tag and fresh bit
+   * - req_st_line, req_st_entry
+     - in
+     - 40, 2
+     - 500 ps
+     - store line and entry
+   * - req_st_meta
+     - in
+     - 128
+     - 500 ps
+     - store metadata
+   * - req_credit
+     - out
+     - 1
+     - 500 ps
+     - one pulse per entry leaving the request queue
+   * - ret_valid
+     - out
+     - 1
+     - 650 ps
+     - a return is presented
+   * - ret_lane
+     - out
+     - 1
+     - 650 ps
+     - 0 ld0, 1 ld1
+   * - ret_marked
+     - out
+     - 1
+     - 650 ps
+     - the return is a marked B2 result
+   * - ret_meta, ret_tag
+     - out
+     - 128, 6
+     - 650 ps
+     - returned metadata and tag
+   * - ret_pop
+     - in
+     - 1
+     - 600 ps
+     - the presented return is taken this cycle
+   * - miss_valid, miss_line
+     - out
+     - 1, 40
+     - 500 ps
+     - oldest miss not yet requested
+   * - miss_ready
+     - in
+     - 1
+     - 500 ps
+     - AR for this miss accepted this cycle
+   * - fill_valid, fill_data
+     - in
+     - 1, 128
+     - 500 ps
+     - one fill transfer (entries 0 to 3 in order) for the oldest requested
+       miss
+   * - fill_ready
+     - out
+     - 1
+     - 500 ps
+     - the fill buffer takes a transfer
+   * - evict_push
+     - out
+     - 1
+     - 500 ps
+     - one-cycle pulse, an eviction buffer has both halves read
+   * - evict_valid, evict_line
+     - out
+     - 1, 40
+     - 500 ps
+     - a complete eviction buffer waits, with its line
+   * - evict_data
+     - out
+     - 128
+     - 500 ps
+     - its next transfer, entries 0 to 3 in order
+   * - evict_pop
+     - in
+     - 1
+     - 500 ps
+     - the transfer is taken, the fourth frees the buffer
+   * - wb_done
+     - in
+     - 1
+     - 500 ps
+     - one pulse per B response for this bank, in order
+
+Scan ports at both partitions are timed only in shift, with 5 ns (half the
+shift period) outside. scan_en and test_mode are held at 0 in func. The rst_n
+path through the port's ready gates is timed by a maximum delay and not by a
+budget.

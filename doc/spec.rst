@@ -1,0 +1,1041 @@
+Charmeuse-MDC specification
+===========================
+
+Charmeuse-MDC is a bounds-metadata cache for one 64-bit application core. It
+sits beside the core's L1 data cache as its peer, takes the same load and store
+stream from the load-store unit, and has its own AXI4 path to the L2 slice. The
+chip has eight cores and one copy of the block per core.
+
+Every load and store is checked against the base and bound of the pointer that
+formed its address. Pointer-sized loads and stores also read or write the
+128-bit metadata of the pointer value, which lives in a shadow region of
+physical memory at a fixed offset from the data. The shadow mapping, the
+treatment of pointer-sized accesses, the check and the use of a small cache for
+metadata follow the presentation "Watchdog: Hardware for Safe and Secure Manual
+Memory Management and Full Memory Safety" (sections "Shadow Memory for
+Per-Pointer Metadata", "Identifying Loads/Stores of Pointers", "Reducing Cost
+of Check: Lock Location Cache" and "Extend Metadata for Bounds Enforcement").
+
+The ports and registers are specified in doc/interface.rst, and the notes for
+the chip team are in doc/integration.rst.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 50 16
+
+   * - module
+     - instances
+     - contents
+     - cells, estimate
+   * - mdc_port
+     - u_port
+     - three request lanes (accept register, range check, shadow address,
+       lane queue), two return lanes, local answers, first-violation record
+     - 19,000
+   * - mdc_bank
+     - u_bank0 to u_bank3
+     - request queue, B0 to B2 pipeline, miss queue, replay entries, eviction
+       buffers, writeback table, fill buffer, return FIFOs, state flops, two
+       tag SRAMs and four data SRAMs
+     - 22,000 each
+   * - mdc_top
+     - top
+     - request crossbar, return crossbar, AXI4 manager, AHB-Lite registers,
+       reset synchronizers and clock-domain crossings
+     - 11,000 of its own
+
+The bank and port partitions are hardened once and instantiated without
+parameter overrides. Shared constants are in the package mdc_pkg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - constant
+     - value
+     - use
+   * - REQ_QUEUE_DEPTH
+     - 8
+     - request queue entries per bank (4 to 10 are acceptable after trial
+       synthesis, and the throughput figure is restated with the depth)
+   * - LANES, LOAD_LANES
+     - 3, 2
+     - request lanes (ld0, ld1, st) and load lanes
+   * - BANKS
+     - 4
+     - bank partitions, interleaved by line
+   * - LINE_W, BANK_LINE_W
+     - 42, 40
+     - shadow line address at the port and inside a bank
+   * - META_W, TAG_W
+     - 128, 6
+     - metadata word and load tag
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+mdc_sram_256x128 (macro fakeram_256x128), mdc_sram_128x64 (macro
+fakeram7_128x64), mdc_clock_gate (cell ICGx1_ASAP7_75t_R) and mdc_sync (two
+flops, one bit). The testbench uses the project's own models of both SRAM
+macros, in which a write overwrites the word, read data appears the cycle after
+ce_in (old data on a write cycle), and the output is unknown while ce_in was
+low. The kit's models cannot be used, because fakeram_256x128 ORs each write into
+the old word and fakeram7_128x64 has an empty model.
+
+Operation
+---------
+
+Checks
+~~~~~~
+
+A request is accepted in the cycle in which its valid and ready are both high.
+That cycle is called t below. size is the log2 of the access's bytes (0 to 3).
+The check passes when base <= vaddr and vaddr + 2**size <= bound, computed at
+65 bits so that nothing wraps. Every accepted access gets chk_valid exactly two
+cycles after acceptance, with chk_fail. While ENABLE is 0, chk_fail is 0 and no
+violation is recorded, but chk_valid is still given.
+
+Pointer-sized accesses
+~~~~~~~~~~~~~~~~~~~~~~
+
+An access with size 3 is pointer-sized. Other accesses are checked and go no
+further. A pointer load on ld0 or ld1 returns the 128-bit metadata of its
+address on its own lane's return port, with the tag it was accepted with. A
+pointer store on st writes lsu_st_meta and is posted, with no response.
+
+With ENABLE 1, a pointer store whose check fails is dropped in its lane and
+writes nothing. A pointer load whose check fails still reads the cache and
+returns metadata.
+
+Shadow mapping
+~~~~~~~~~~~~~~
+
+The shadow address of a pointer-sized access is::
+
+    shadow = (SHADOW_OFFSET + 16 * paddr[47:3]) mod 2**48
+
+SHADOW_OFFSET is 4 KiB aligned and is held as offset[47:12]. Because the offset
+adds nothing below bit 12, the bank and the entry are taken from paddr without
+the add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 15 40
+
+   * - field
+     - shadow bits
+     - width
+     - note
+   * - line
+     - shadow[47:6]
+     - 42
+     - 64-byte shadow line
+   * - bank
+     - shadow[7:6]
+     - 2
+     - equal to paddr[6:5] and line[1:0]
+   * - set
+     - shadow[14:8]
+     - 7
+     - line[8:2]
+   * - tag
+     - shadow[47:15]
+     - 33
+     - line[41:9]
+   * - entry
+     - shadow[5:4]
+     - 2
+     - equal to paddr[4:3], the 16-byte word in the line
+   * - bank line
+     - line[41:2]
+     - 40
+     - line address inside a bank, {tag, set}
+
+Metadata layout
+~~~~~~~~~~~~~~~
+
+A metadata word is 128 bits, with base in [63:0] and bound in [127:64]. Entry e
+of a line is at bytes 16e to 16e+15 of the line. On AXI4, beat 0 of a line
+carries bytes 0 to 31 (entry 0 in data[127:0], entry 1 in data[255:128]) and
+beat 1 carries bytes 32 to 63.
+
+ENABLE
+~~~~~~
+
+After reset ENABLE is 0 and SHADOW_OFFSET is 0. While ENABLE is 0 no request
+reaches the banks, so pointer stores write nothing and no AXI4 transfer is
+made. A pointer load accepted with ENABLE 0 is answered from its own lane with
+base 0 and bound all ones, seven cycles after acceptance. Lines already in the
+cache stay, and requests accepted with ENABLE 1 before the change complete
+normally. Software must set the offset before it sets ENABLE.
+
+A request uses ENABLE and the offset as the port sees them in cycle t+1. A
+configuration write takes effect whole at one core clock edge, so every request
+sees either the old or the new configuration. Once CFG_STATUS reads update
+pending as 0, every request accepted later uses the new values.
+
+First violation
+~~~~~~~~~~~~~~~
+
+With ENABLE 1, the first failing check is recorded with its lane (0 ld0, 1 ld1,
+2 st), size and vaddr. A record is taken only while the record is empty and
+armed (see Violation clear). When several lanes fail in one cycle, the lowest
+lane is recorded. The record is held until software clears it. Violations that
+occur while a record is held, or while a clear is in progress, are not
+recorded.
+
+Pipeline
+--------
+
+A pointer load that hits and meets no conflict moves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - cycle
+     - where
+     - work
+   * - t
+     - port
+     - request captured in the lane's accept register at the west edge
+   * - t+1
+     - port
+     - range check and shadow address, check result register, request enters
+       the lane queue (whose head is the issue register) or the local-answer
+       delay line
+   * - t+2
+     - top
+     - crossbar grant from the issue registers and the bank credits, request
+       wired to the bank and written into its request queue at the bank edge,
+       chk_valid and chk_fail at the pins
+   * - t+3
+     - bank B0
+     - queue head compared with the miss queue, fill buffer, eviction buffers,
+       writeback table, replay entries and the op in B1, tag SRAM enables
+   * - t+4
+     - bank B1
+     - tag compare, hit way, data SRAM enable (read, or write for a store)
+   * - t+5
+     - bank B2
+     - data SRAM output into the B2 return register
+   * - t+6
+     - top
+     - return crossbar, wire to the port, port return register
+   * - t+7
+     - port
+     - lsu_ldN_ret_valid, meta and tag at the pins
+
+The return wire needs all of t+6, so no stage is spare and the hit latency of
+seven cycles is the minimum. Every return, local answers included, comes at
+least seven cycles after acceptance.
+
+Marked returns
+~~~~~~~~~~~~~~
+
+A load is marked when it was in the issue register at t+2 without waiting
+(req_ld0_fresh or req_ld1_fresh), was granted at t+2, left the bank queue into
+B0 at t+3, exactly three cycles after acceptance, and hit. Any wait in the
+lane, the crossbar, the bank queue or B0 clears the mark. The bank presents a
+marked load's data at t+6 straight from the B2 register, and the return
+crossbar always takes it, so every marked return reaches the pins exactly seven
+cycles after acceptance. A lane accepts at most one request a cycle, so at most
+one marked return per lane exists in a cycle over all banks.
+
+Unmarked returns enter the bank's return FIFO of their lane and are served in
+the cycles that marked returns leave free, round robin over the banks for each
+lane. Their order between requests is free, and the tag identifies them.
+
+A local answer for a pointer load accepted at t with ENABLE 0 leaves its lane at
+t+7. The lane drives ret_hold for that lane during t+6, and the return crossbar
+gives the lane no bank return in that cycle. A hold and a marked return for one
+lane never fall in one cycle, because both belong to the request that lane
+accepted at t. The hold is needed when ENABLE is cleared with a miss
+outstanding, whose return must still be delivered later.
+
+Ordering
+--------
+
+These rules hold between requests.
+
+* Requests to one shadow line are served in acceptance order.
+* Requests accepted in one cycle are ordered ld0, ld1, st.
+* Loads return in any order between requests.
+* Stores are posted. A load accepted after a store to the same entry returns
+  the stored metadata, unless the store was dropped by its check or made with
+  ENABLE 0.
+
+The port and the crossbar keep the first two rules as follows. Every lane queue
+entry records, for each other lane, how many of that lane's entries were older
+when it entered (an entry of a lower lane accepted in the same cycle counts as
+older). The count falls by one when that lane's head is granted. From these
+counts the port sends req_older, which orders the three heads, and a block bit
+per head, which is set when a non-head entry of another lane is older than the
+head and targets the same bank.
+
+For each bank the crossbar walks the valid heads of that bank in age order. It
+grants them while the bank has credits and stops at the first head whose block
+bit is set. Every grant carries a write slot, which is its position among the
+same cycle's grants to that bank (0 for the oldest). The bank writes each
+request at tail plus slot, so grants of one cycle enter the queue in age order
+and not in lane order. A credit counter per bank starts at REQ_QUEUE_DEPTH,
+falls with each grant and rises with each req_credit pulse, which the bank
+gives for each entry that leaves its queue.
+
+Inside a bank, B0 takes one op a cycle and holds any op whose line matches an
+older unfinished op (see B0), so the queue order is kept to the SRAM.
+
+Port
+----
+
+Each request lane has an accept register at the west edge, the t+1 stage and a
+lane queue of four entries, whose head is the issue register. ready is
+registered and never lets the queue overflow, and when the head is granted
+every cycle the lane accepts every cycle. A pointer load accepted with ENABLE 0
+goes into a delay line instead and leaves as a local answer. Each load lane has
+a return register that feeds its lsu return ports, written from the return
+crossbar or the delay line.
+
+The first-violation record (valid, lane, size, vaddr) is kept in the port and
+is stable while valid is 1.
+
+Bank
+----
+
+Memories
+~~~~~~~~
+
+A bank is 2-way set associative with 128 sets of 64-byte lines. Tag SRAM w
+(128 x 64) holds the 33-bit tag of way w at address set. Data SRAM 2w + e[0]
+(256 x 128) holds entry e of way w at address {set, e[1]}, so half b of a line
+(entries 2b and 2b+1) is read or written in one cycle in both data SRAMs of its
+way at address {set, b}.
+
+Valid, dirty and fill-pending bits for each way and set, and one LRU bit per
+set, are flops (896 in all). A reset clears them in one cycle, and the SRAM
+contents are never used after a reset.
+
+Request queue
+~~~~~~~~~~~~~
+
+The request queue holds REQ_QUEUE_DEPTH entries. It takes up to three writes a
+cycle at tail plus slot and issues its head into B0 at most once a cycle. The
+entries are written at the bank edge in t+2, so the crossbar wire is not in the
+B0 compare path. Each entry leaving the queue gives one req_credit pulse.
+
+B0
+~~
+
+B0 picks one op a cycle in this order: fill ops, eviction reads, replay
+entries, the queue head. It holds the chosen op, and enables no SRAM, when any
+of these is true:
+
+* its line matches a miss-queue entry, the fill buffer, an eviction buffer,
+  the writeback table or an older replay entry,
+* its set matches the op in B1,
+* both ways of its set are fill-pending,
+* it is a load and its lane's return FIFO could not take its data, counting
+  the loads of that lane already in B1 and B2.
+
+Replay entries
+~~~~~~~~~~~~~~
+
+A bank has two replay entries, kept in order. A miss that finds no free
+miss-queue entry, or a dirty victim and no free eviction buffer, goes into a
+replay entry and retries from B0 in order, after fill and eviction ops. A
+replayed op that fails again stays in its own entry. Hits never wait for
+miss-queue entries or eviction buffers.
+
+The queue head enters B0 only when a replay entry is reserved for it, that is,
+when the free replay entries outnumber the ops from the queue in B1 that could
+still need one. Without this rule two consecutive misses could find one free
+entry between them.
+
+Misses
+~~~~~~
+
+A miss in B1 picks the LRU way of its set that is not fill-pending, clears that
+way's valid bit and sets its fill-pending bit. The old line can then never hit,
+and no later miss picks the same way. The miss-queue entry keeps the request
+(for a load its lane, tag and entry, for a store its entry and metadata). The
+miss queue has four entries, and its oldest entry not yet requested is offered
+to the AXI4 manager.
+
+Eviction and writeback table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the victim is dirty, the miss takes one of the two eviction buffers and
+injects two eviction reads, one for each half. When both halves are in, the
+bank pulses evict_push. The AXI4 manager reads the buffer as four 128-bit
+transfers (entries 0 to 3). At the fourth transfer the bank frees the buffer
+and moves its line into the writeback table, which B0 matches until the
+matching wb_done. A request to a line that is being written back therefore
+waits for the write's B response and then misses, so it reads what was written.
+
+Fill
+~~~~
+
+The fill buffer takes the line as four 128-bit transfers for the oldest
+requested miss. Two injected ops then write the tag SRAM and the two halves of
+the data SRAMs, clear fill-pending and set valid. A store miss merges its entry
+into the line before the write and sets dirty. A load miss returns its entry
+from the fill buffer through its lane's return FIFO. The fill of a way is never
+written before that way's eviction reads are done.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every request queue entry, miss-queue entry, eviction buffer and the fill buffer
+has its own clock gate (mdc_clock_gate).
+
+Internal depths
+~~~~~~~~~~~~~~~
+
+The bank's table depths are set in mdc_pkg. Depths fixed by the design are
+given here, and the others are entered from the RTL when the bank is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - table
+     - constant
+     - entries
+   * - request queue
+     - REQ_QUEUE_DEPTH
+     - 8
+   * - miss queue
+     - MISS_QUEUE_DEPTH
+     - 4
+   * - eviction buffers
+     -
+     - 2
+   * - fill buffer
+     -
+     - 1
+   * - replay entries
+     -
+     - 2
+   * - writeback table
+     - WB_TABLE_DEPTH
+     - from the RTL
+   * - return FIFO, per load lane
+     - RET_FIFO_DEPTH
+     - from the RTL
+
+Top
+---
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+The request crossbar grants lane heads to banks as described in Ordering. The
+request fields of each lane are broadcast to all four banks, with a valid and a
+slot per lane and bank. req_grant goes back to the port in the same cycle.
+
+Return crossbar
+~~~~~~~~~~~~~~~
+
+Every bank has one return port. A bank presents the marked B2 result if it has
+one, else the head of one of its return FIFOs, alternating between the lanes
+when both wait. A bank produces at most one B2 result a cycle and a lane has at
+most one marked return a cycle, so one port per bank carries the full return
+rate. For each load lane the crossbar takes nothing while ret_hold is high for
+that lane. Otherwise it takes a marked return for the lane if a bank presents
+one, else it goes round robin over the banks presenting a return for the lane.
+ret_pop goes back to the chosen banks in the same cycle. A marked return that is
+not popped goes into its FIFO and loses its latency.
+
+AXI4 manager
+~~~~~~~~~~~~
+
+Reads are issued round robin over the banks' miss requests, with araddr the
+shadow line address ({line, 6'b0}) and ARID equal to the bank number, so the
+fills of one bank return in order. Every read is one 64-byte line as two
+256-bit beats (ARLEN 1, ARSIZE 5, INCR). R beats are routed by RID to the
+column's fill bus as two 128-bit transfers, low half first, and rready is high
+only when a beat can be forwarded.
+
+Writes are issued in eviction order. evict_push pulses enter a FIFO of bank
+numbers (pulses of one cycle in bank-number order). The manager issues AW for
+the bank at the head, with AWID 0, and builds each W beat from two transfers,
+with WLAST on beat 1 and all strobes set. A second FIFO in AW order routes each
+B response to its bank's wb_done. bready is high whenever the core domain is
+out of reset. RRESP, BRESP and BID are not used, and the block has no error
+handling on AXI4.
+
+Registers
+~~~~~~~~~
+
+The AHB-Lite registers (CTRL, SHADOW_LO, SHADOW_HI, VIOL_STATUS,
+VIOL_VADDR_LO, VIOL_VADDR_HI, CFG_STATUS) are listed in doc/interface.rst. The
+configuration and the violation record live in the core domain and are reached
+through the crossings below.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - clk
+     - 1.0 GHz
+     - 100 MHz
+     - ports lsu, axi, every partition and the core half of the top
+   * - hclk
+     - 400 MHz
+     - 100 MHz
+     - AHB-Lite registers and the fabric half of the crossings
+
+clk and hclk are asynchronous. Setup uncertainty is 30 ps on clk and 75 ps on
+hclk, and hold uncertainty 8 ps on both. In shift both clocks keep their names
+and ports. The two modes are func (scan_en and test_mode 0) and shift (scan_en
+and test_mode 1).
+
+Resets
+~~~~~~
+
+rst_n resets the core domain and hresetn the fabric domain. Both are active low
+and asserted asynchronously at the pins. No flop has an asynchronous reset,
+because no ASAP7 scan flop has one. Each reset passes through an mdc_sync into
+its own clock and reaches the partitions as rst_sync_n, which every flop uses
+synchronously. The raw rst_n only feeds its synchronizers and the output gates.
+Because the resets are synchronous inside, rst_n must be held low for at least
+four clk cycles and hresetn for at least four hclk cycles, with both clocks
+running.
+
+Every lsu ready and the AXI4 valids (arvalid, awvalid, wvalid) are registered
+and then gated by the raw reset (out = reg & (rst_n | test_mode)), so they fall
+as soon as rst_n falls. These gate paths carry a set_max_delay in the SDC.
+
+A core reset alone returns the configuration to its reset values (ENABLE 0,
+offset 0), clears the violation record, empties the cache, all queues and the
+AXI4 manager, and drops every dirty line. rst_n is also the reset of the L2's
+AXI4 interface, since AXI4 resets both ends together. The core side then raises
+a reset notice for the fabric side (see Crossings).
+
+A fabric reset alone resets the AHB-Lite interface and the fabric halves of the
+crossings. It clears the crossing requests but not the held address and data.
+The core domain, the cache and the traffic are not affected.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is a four-phase handshake, with request and acknowledge low at
+rest. Each side samples the other's level through an mdc_sync, and the
+synchronizers are not reset, so each side sees the other's real level two
+cycles after any reset. The sending side loads its held address and data before
+raising the request and keeps them until the acknowledge falls. Held-data paths
+are timed with a maximum delay of one period of the receiving clock. The fabric
+side raises a request only while it sees the acknowledge low. After rst_n the
+core acts only on a request that it has first seen low.
+
+Configuration writes
+   CTRL and SHADOW_HI writes cross to the core. A SHADOW_LO write goes into a
+   staging register on the fabric side and never waits. A SHADOW_HI write
+   copies the staging register with its own data, so the offset crosses whole.
+   The write transfer completes at once and sets update pending, which clears
+   when the handshake ends. A later transfer that needs the crossing waits
+   (HREADYOUT low) until it is free.
+
+Configuration reads
+   CTRL, SHADOW_LO and SHADOW_HI reads cross the same way and return the
+   core's current values. The transfer waits for the handshake. SHADOW_LO reads
+   the offset in use, not a staged value.
+
+Violation clear
+   Writing 1 to VIOL_STATUS valid sets clear pending and starts a handshake on
+   its own pair of signals. The core clears the record, drops viol_arm and
+   acknowledges. The fabric side lowers its request only once it has seen the
+   synchronized valid low, and the core raises viol_arm again when it sees the
+   request low. A new record can therefore never be mixed with the old one in
+   a read.
+
+Violation reads
+   VIOL_STATUS, VIOL_VADDR_LO and VIOL_VADDR_HI read the core-domain record
+   directly, qualified by its synchronized valid. They read 0 while that valid
+   is low or a clear is pending. The record does not change while its valid is
+   high.
+
+Reset notice
+   A core reset sets a notice (reset value 1) on the core side, held until the
+   fabric side acknowledges it by a four-phase handshake. On the notice the
+   fabric side drops any outstanding request, ends a waiting transfer with
+   ERROR, and clears update pending and clear pending. rst_n is also brought
+   into hclk through an mdc_sync, and while it shows the core domain in reset,
+   every AHB transfer gets ERROR. While the notice is being acknowledged,
+   transfers wait.
+
+Scan
+----
+
+Scan is full and muxed. The flow swaps every flop for an SDFH scan flop and
+stitches 23 chains, each within one clock domain and one level. The RTL ties
+scan_out to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - level
+     - clock
+   * - 0 to 3
+     - u_port
+     - clk
+   * - 4 to 7, 8 to 11, 12 to 15, 16 to 19
+     - u_bank0, u_bank1, u_bank2, u_bank3
+     - clk
+   * - 20, 21
+     - top
+     - clk
+   * - 22
+     - top
+     - hclk
+
+Every clock gate takes scan_en as its test enable, so gated flops shift.
+test_mode bypasses the reset synchronizers (rst_sync_n follows the reset pin)
+and the output reset gates, so resets and outputs are controlled from the pins
+in test.
+
+Floorplan
+---------
+
+The outline of revision A is W wide and 1.4W high. Revision B is the southern
+90% of A, 1.26W high. West and south pins are at identical coordinates in both
+revisions, and the AXI4 pins keep their order and x coordinates on B's north
+edge. The banks and the port partition are placed at the same coordinates in A
+and B, so all of them lie within B. In A, the band between B's north edge and
+A's north edge holds only M7 routes to the AXI4 pins, decap and filler.
+Partitions route on M1 to M6 and the top on M1 to M7. Top signals cross over
+the partitions north to south on M7 only, so every east-west top signal uses a
+channel.
+
+From west to east, the outline contains the port strip, the crossbar channel,
+the west bank column, the centre channel and the east bank column. From south
+to north, it contains the south channel, the lower bank row, the middle
+channel, the upper bank row and the north channel, whose northern edge is B's
+north edge. Every channel is 12 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - instance
+     - orientation
+     - place
+   * - u_port
+     - R0
+     - west strip, from the top of the south channel to B's north edge
+   * - u_bank0
+     - R0
+     - lower row, west column
+   * - u_bank1
+     - R0
+     - lower row, east column
+   * - u_bank2
+     - MX
+     - upper row, west column
+   * - u_bank3
+     - MX
+     - upper row, east column
+
+The port strip is sized for B's height and used unchanged in both revisions, at
+57% (doc/design_review.rst, row R11). clk and rst_n enter on the west edge at the height of the south channel,
+below the strip. The crossbar cells sit in the crossbar channel at the height
+of the middle channel, and the AXI4 manager sits in the middle channel around
+the centre channel.
+
+A bank's request and return pins, with its clock, reset and scan pins, are on
+its west edge, at the end nearest the middle channel. Its fill, evict, miss and
+writeback pins are on its north edge. The upper row is mirrored about x, so all
+these pins face the middle channel or the centre channel in every bank. The
+west column's request and return pins face the crossbar channel directly. The
+east column's buses run through the south channel (u_bank1) and the north
+channel (u_bank3) and then along the centre channel. Each column has one
+128-bit fill bus and one 128-bit evict bus in the middle channel, with the
+column's evict multiplexer placed below that column.
+
+The port's lsu pins are spread along its west edge, its req and ret pins are on
+its east edge at the height of the crossbar cells, and its cfg and viol pins
+are on its south edge beside the register block, which sits at the west end of
+the south channel. Inside a bank, the four data SRAMs stand in a row with pin
+channels between them, their M4 pins facing the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - pins
+   * - west
+     - lsu ports along the port strip, clk and rst_n at the south channel
+   * - north
+     - AXI4 ports, grouped over the centre channel at two M7 tracks (0.128 um)
+       a pin, so the 690 pins span about 88 um
+   * - south
+     - AHB-Lite, hclk and hresetn below the port strip and the crossbar
+       channel, then scan_en, test_mode, scan_in and scan_out
+
+Sizes and margins
+-----------------
+
+Areas
+~~~~~
+
+Cell areas are estimated at 0.14 um2 a cell until trial synthesis gives the
+real areas, which then replace these figures. The SRAM sizes are those of the
+kit's LEF (fakeram_256x128 is 16.72 x 84 um, fakeram7_128x64 is 16.72 x
+21.6 um). Utilization counts the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - partition
+     - cells
+     - macros
+     - area at target utilization
+   * - bank
+     - 22,000 x 0.14 = 3,080 um2
+     - 4 x 1,404.5 + 2 x 361.2 = 6,340 um2
+     - 9,420 / 0.52 = 18,116 um2
+   * - port
+     - 19,000 x 0.14 = 2,660 um2
+     -
+     - 2,660 / 0.57 = 4,667 um2
+   * - top, own
+     - 11,000 x 0.14 = 1,540 um2
+     -
+     - placed in the channels
+
+Outline
+~~~~~~~
+
+With s the strip width and b x h a bank, the floorplan above gives::
+
+    W        = s + 12 + b + 12 + b
+    1.26 W   = 12 + h + 12 + h + 12
+    b * h    = 18,116 um2
+    s * (1.26 W - 12) = 4,667 um2
+
+The solution is W = 273.2 um, rounded up to 274 um. With W = 274 um, revision A
+is 274 x 383.6 um and revision B is 274 x 345.2 um. A bank is 117.2 x 154.6 um,
+and the port strip is 14.0 x 333.2 um. The 1.6 um left over at the east edge
+and the snapping to the placement grid (rows of 0.270 um, sites of 0.054 um)
+are taken up by the floorplan script. The band that B gives up is 38.4 um.
+
+A strip sized for A's full height at 57% would be about 12.6 um wide and would
+reach about 63.6% in B's height, above the 61% allowed for B. The strip sized
+for B's height reaches 57% in both revisions.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+A 12 um channel has these tracks, from the platform's track definitions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - direction
+     - layer and pitch
+     - tracks
+     - sum
+   * - horizontal
+     - M2 (7 tracks per 0.270 um row), M4 (0.048 um), M6 (0.064 um)
+     - 311, 250, 187
+     - 748
+   * - vertical
+     - M3 (0.036 um), M5 (0.048 um), M7 (0.064 um)
+     - 333, 250, 187
+     - 770
+
+About 71% of them are counted as usable, because the power grid and the pins
+and rails of the channel's own cells take the rest. That gives about 530
+horizontal and 545 vertical tracks. Every channel is at the 12 um limit,
+because the counts below need most of these tracks.
+
+Channel signals
+~~~~~~~~~~~~~~~
+
+The request broadcast is 268 signals (ld0 and ld1 each line 40, entry 2, tag 6
+and fresh 1, st line 40, entry 2 and meta 128). Each bank adds req_valid (3),
+req_slot (6), one return port (137), ret_pop and req_credit, so a bank's
+request and return bus is 416 signals. Clock, reset and scan add 11 per bank.
+On the AXI4 side each column has a fill bus (128) and an evict bus (128), and
+each bank has miss_line and evict_line (40 each) and 8 controls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 12 12 14
+
+   * - channel
+     - worst cut
+     - signals
+     - tracks
+     - margin
+   * - south
+     - u_bank1 bus between the crossbar channel and the centre channel,
+       416 + 11
+     - 427
+     - 530
+     - 103
+   * - north
+     - u_bank3 bus, as in the south channel
+     - 427
+     - 530
+     - 103
+   * - middle
+     - one column between its banks and the AXI4 manager, 128 + 128 +
+       2 x 88 + 1 multiplexer select
+     - 433
+     - 530
+     - 97
+   * - centre
+     - u_bank1 or u_bank3 bus on its way to the bank's pins
+     - 427
+     - 545
+     - 118
+   * - crossbar
+     - south or north of the crossbar cells, one east bank's bus and the
+       clock, reset and scan of two banks
+     - 438
+     - 545
+     - 107
+
+With one return port per lane in every bank (272 return signals a bank) the
+south channel would carry about 552 signals, more than it holds. That is why
+every bank has one return port and both columns are placed R0. The counts are
+estimates, and the global route of the top in A and B without overflow is the
+check.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At the top, the external delays are the specification's, and the time left
+inside is the clock period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ports
+     - clock
+     - outside
+     - inside
+   * - lsu
+     - clk
+     - 650 ps
+     - 320 ps
+   * - axi
+     - clk
+     - 450 ps
+     - 520 ps
+   * - ahb
+     - hclk
+     - 1.25 ns
+     - 1.175 ns
+
+Every lsu input lands in a register at the west edge and every lsu output
+leaves one there, with only a buffer (and for ready, the reset gate) between.
+
+The partition budgets below are external delays at the partition pins. The
+per-port lists are in doc/interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - partition
+     - ports
+     - in
+     - out
+   * - mdc_bank
+     - req_valid, req_slot
+     - 700 ps
+     -
+   * - mdc_bank
+     - other req ports (req_credit out)
+     - 500 ps
+     - 500 ps
+   * - mdc_bank
+     - ret_valid, ret_lane, ret_marked, ret_meta, ret_tag
+     -
+     - 650 ps
+   * - mdc_bank
+     - ret_pop
+     - 600 ps
+     -
+   * - mdc_bank
+     - miss, fill, evict and wb ports
+     - 500 ps
+     - 500 ps
+   * - mdc_port
+     - req ports and req_older
+     -
+     - 700 ps
+   * - mdc_port
+     - req_grant
+     - 650 ps
+     -
+   * - mdc_port
+     - ret_ld0 and ret_ld1 ports
+     - 700 ps
+     -
+   * - mdc_port
+     - ret_hold
+     -
+     - 600 ps
+   * - mdc_port
+     - cfg and viol ports
+     - 500 ps
+     - 500 ps
+   * - mdc_port
+     - lsu ports
+     - 670 ps
+     - 670 ps
+   * - both
+     - rst_sync_n
+     - 500 ps
+     -
+
+The port's lsu budget leaves 20 ps for the top's wire between its own pins and
+the port's. On a path from one partition to another through the top, the top's
+share is the sum of the two external delays less 970 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - path
+     - source inside
+     - top
+     - sink inside
+   * - port req fields to the bank queue
+     - 270 ps
+     - 230 ps
+     - 470 ps
+   * - port heads to bank req_valid and req_slot (grant logic)
+     - 270 ps
+     - 430 ps
+     - 270 ps
+   * - port heads to req_grant (grant logic)
+     - 270 ps
+     - 380 ps
+     - 320 ps
+   * - bank ret to the port return register (return crossbar)
+     - 320 ps
+     - 380 ps
+     - 270 ps
+   * - bank ret to ret_pop
+     - 320 ps
+     - 280 ps
+     - 370 ps
+   * - top lsu pin to port lsu pin
+     - 
+     - 20 ps
+     - 300 ps
+   * - bank AXI side to or from the manager's registers
+     - 470 ps
+     - 470 ps
+     -
+
+IR drop
+~~~~~~~
+
+Static IR drop is limited to 3% per rail. Drops add through the levels, so 1.5%
+is given to each partition and 1.5% to the top. For the analysis the SRAMs are
+taken at full rate, 4 mW per 256x128 and 1.5 mW per 128x64, so a bank carries
+4 x 4 + 2 x 1.5 = 19 mW of SRAM power and the four banks 76 mW.
+
+Throughput
+~~~~~~~~~~
+
+The requirement is 2.4 pointer accesses a cycle with 90% hits. A bank's B0
+takes one op a cycle. At x accesses a cycle spread over four banks, with every
+miss evicting a dirty line, a bank sees x/4 requests plus 0.1 x/4 misses of four
+ops each (two fill ops, two eviction reads), so 0.35x ops a cycle. B0 limits x
+to about 2.86, and 2.4 uses 84% of it. The fill and evict buses of a column are
+busy 48% of the cycles at 2.4 (0.12 lines a cycle, four transfers each). The
+workload run measures the real figure.
+
+Verification
+------------
+
+The reference model (model/, SystemVerilog) is the scoreboard of the top-level
+testbench. The testbench drives only the ports, checks every return, check
+result, AXI4 write and register read against the model, and ends with
+BENCH PASS. It has at most twelve runs, all within 40 s together.
+
+These assertions hold in every run:
+
+* chk_valid comes exactly two cycles after each acceptance.
+* No return comes earlier than seven cycles after its acceptance, and every
+  return matches an outstanding load of its lane and tag.
+* In a cycle in which rst_n is low, no lsu ready, arvalid, awvalid or wvalid is
+  high.
+* The AXI4 fixed fields are as in doc/interface.rst, and a valid never falls
+  before its ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - workload
+     - stores to both ways of every set (all 1,024 lines resident and dirty),
+       then a pointer-sized request on all three lanes every cycle, loads on
+       ld0 and ld1 and stores on st, spread evenly over the banks, 90% to
+       resident lines and 10% to new ones. The L2 model gives the first R beat
+       20 cycles after AR and B 10 cycles after the last W beat and is always
+       ready. After 1,000 cycles of warm-up it measures 4,000 cycles and prints
+       FIGURE accesses_per_cycle with the hit rate and the writebacks
+   * - ordering
+     - same-line requests on two and three lanes in one cycle and in
+       consecutive cycles, a load after a store, and heads that compete for one
+       bank with older entries waiting in another lane
+   * - misses
+     - a store to the victim line right after the miss, three misses to one
+       set, a miss to a line being written back, and the L2 slow to answer B
+   * - bank_full
+     - bursts to one bank that fill its request queue, miss queue, eviction
+       buffers and replay entries, with no lost or reordered request
+   * - core_reset
+     - rst_n alone in mid-traffic and during a configuration handshake, an
+       access in the first cycle after ready rises, and AHB transfers during
+       the reset and the notice
+   * - fabric_reset
+     - hresetn alone in mid-traffic and during a posted write, core traffic
+       unaffected, and an AHB access in the first cycle after the reset
+   * - registers
+     - every register's reset value and access, ERROR for bad offsets and
+       sizes, read after posted write, and an offset change under traffic with
+       the AXI4 addresses checked
+   * - violations
+     - the first violation and the lowest lane in one cycle, a clear followed
+       at once by a new violation, and reads during a clear
+   * - enable_off
+     - traffic with ENABLE 0 makes no AXI4 transfer and gets local answers,
+       ENABLE cleared with misses outstanding, then enabled again
+   * - axi_random
+     - random delays and ready patterns on every AXI4 channel with mixed
+       traffic
+   * - latency
+     - hits that meet no conflict return exactly seven cycles after
+       acceptance while unmarked returns of the same lane wait in other
+       banks, and two banks hold returns for one lane in one cycle
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The Murphi models of the message protocol, the register crossings and the bank
+pipeline, with what they leave out and what they found, are described in
+doc/model_checking.rst.

@@ -677,6 +677,143 @@ module mdc_tb;
       drain();
     endtask
 
+    // directed cases
+    function automatic logic [43:0] entry_key(logic [41:0] line, int entry);
+      return {line, entry[1:0]};
+    endfunction
+
+    // a case whose requests were not accepted in the planned cycles tests nothing, so it fails
+    function automatic void expect_accepted(int lane, longint planned, string what);
+      if (lsu.accepted_at[lane] != planned) begin
+        scoreboard.fail($sformatf("%s: lane %0d last accepted at cycle %0d, planned %0d",
+                                  what, lane, lsu.accepted_at[lane], planned));
+      end
+    endfunction
+
+    // the last return of an entry, from a load accepted at or after a cycle
+    function automatic void expect_returned(logic [41:0] line, int entry, logic [127:0] expected, longint since,
+                                            string what);
+      logic [43:0] key;
+      key = entry_key(line, entry);
+      if (!scoreboard.returned_meta.exists(key) || scoreboard.returned_accepted[key] < since) begin
+        scoreboard.fail($sformatf("%s: no return for line %h entry %0d from a load accepted at or after cycle %0d",
+                                  what, line, entry, since));
+      end else if (scoreboard.returned_meta[key] !== expected) begin
+        scoreboard.fail($sformatf("%s: load of line %h entry %0d accepted at %0d returned %h at cycle %0d, expected %h",
+                                  what, line, entry, scoreboard.returned_accepted[key], scoreboard.returned_meta[key],
+                                  scoreboard.returned_cycle[key], expected));
+      end
+    endfunction
+
+    function automatic longint return_latency(logic [41:0] line, int entry);
+      logic [43:0] key;
+      key = entry_key(line, entry);
+      if (!scoreboard.returned_meta.exists(key)) begin
+        return -1;
+      end
+      return scoreboard.returned_cycle[key] - scoreboard.returned_accepted[key];
+    endfunction
+
+    task automatic expect_load(int lane, logic [41:0] line, int entry, logic [127:0] expected, string what);
+      longint since;
+      since = cycle;
+      pointer(lane, line, entry);
+      drain();
+      expect_returned(line, entry, expected, since, what);
+    endtask
+
+    // index of the first AR (or B) for a line at or after a history position, -1 if none
+    function automatic int first_read(logic [41:0] line, int from);
+      for (int index = from; index < l2.read_history.size(); index++) begin
+        if (l2.read_history[index] == line) begin
+          return index;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic int first_response(logic [41:0] line, int from);
+      for (int index = from; index < l2.response_history.size(); index++) begin
+        if (l2.response_history[index] == line) begin
+          return index;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic int reads_of(logic [41:0] line, int from);
+      int count;
+      count = 0;
+      for (int index = from; index < l2.read_history.size(); index++) begin
+        count += (l2.read_history[index] == line);
+      end
+      return count;
+    endfunction
+
+    // waits for every load to return while the write channel may be held
+    task automatic settle(int limit = 2000);
+      int quiet;
+      quiet = 0;
+      for (int waited = 0; waited < limit; waited++) begin
+        if (lsu.idle() && scoreboard.outstanding() == 0 && l2.reads.size() == 0) begin
+          quiet++;
+        end else begin
+          quiet = 0;
+        end
+        if (quiet >= 10) begin
+          return;
+        end
+        cycles(1);
+      end
+      scoreboard.fail($sformatf("settle: loads or reads still outstanding after %0d cycles", limit));
+    endtask
+
+    // lanes that show ready at a setup point take a request presented in that cycle
+    task automatic wait_ready(logic [2:0] lanes);
+      for (int waited = 0; waited < 2000; waited++) begin
+        cycles(1);
+        if ((lsu_ready & lanes) == lanes) begin
+          return;
+        end
+      end
+      scoreboard.fail($sformatf("lanes %b not ready for 2000 cycles", lanes));
+    endtask
+
+    // keeps ld1 busy with failing accesses, so chk_fail on ld1 shows ENABLE as the port sees it
+    bit probe_on = 1'b0;
+    int probe_level = -1;
+    int probe_rises = 0;
+    int probe_falls = 0;
+    longint probe_last_high = -1;
+
+    task automatic enable_probe();
+      probe_on = 1'b1;
+      probe_level = -1;
+      probe_rises = 0;
+      probe_falls = 0;
+      while (probe_on) begin
+        if (lsu.lane_idle(1)) begin
+          non_pointer(1, 1'b1);
+        end
+        cycles(1);
+        if (rst_n !== 1'b1) begin
+          probe_level = -1;
+        end else if (chk_valid[1] === 1'b1) begin
+          if (probe_level == 0 && chk_fail[1] === 1'b1) begin
+            probe_rises++;
+          end
+          if (probe_level == 1 && chk_fail[1] === 1'b0) begin
+            probe_falls++;
+          end
+          if (chk_fail[1] === 1'b1) begin
+            probe_last_high = cycle;
+          end
+          probe_level = (chk_fail[1] === 1'b1) ? 1 : 0;
+        end
+      end
+      lsu.clear_pending(1);
+    endtask
+
     // reset both domains at the start of a run
     task automatic start();
       fork
@@ -835,9 +972,219 @@ module mdc_tb;
         end
         drain();
       end
+
+      // a load on ld0 and a store to its entry on st a cycle later, then in the same cycle;
+      // with bank 1 full both heads wait, and the store could be granted first
+      resident_line = line(32'h78, 23, 1);
+      for (int variant = 0; variant < 4; variant++) begin
+        bit full;
+        int spacing;
+        logic [127:0] old_value;
+        longint start;
+        string what;
+        full = variant >= 2;
+        spacing = (variant % 2 == 0) ? 1 : 0;
+        if (spacing == 1) begin
+          what = "lane age order, store a cycle after the load";
+        end else begin
+          what = "lane age order, store in the cycle of the load";
+        end
+        if (full) begin
+          what = {what, ", bank full"};
+        end else begin
+          what = {what, ", bank free"};
+        end
+        old_value = random_meta();
+        value = random_meta();
+        pointer(2, resident_line, 3, 1'b0, old_value);
+        drain();
+        if (full) begin
+          missing_line = line(32'h64 + variant, 24, 1);
+          for (int step = 0; step < 16; step++) begin
+            pointer(1, missing_line, step % 4);
+          end
+          cycles(12);
+        end
+        wait_ready(3'b101);
+        start = cycle;
+        pointer(0, resident_line, 3);
+        if (spacing == 1) begin
+          cycles(1);
+        end
+        pointer(2, resident_line, 3, 1'b0, value);
+        cycles(1);
+        expect_accepted(0, start, what);
+        expect_accepted(2, start + spacing, what);
+        drain();
+        expect_returned(resident_line, 3, old_value, start, what);
+        if (full && return_latency(resident_line, 3) < 40) begin
+          scoreboard.fail($sformatf("%s: the load returned %0d cycles after acceptance, so bank 1 was not full",
+                                    what, return_latency(resident_line, 3)));
+        end
+        expect_load(0, resident_line, 3, value, {what, ", later load"});
+      end
       l2.read_latency = 20;
 
       readback(200);
+    endtask
+
+    // store misses to X and Z of one set a cycle apart, then a load of Y in that set, slow l2
+    task automatic two_store_misses();
+      logic [41:0] lines [3];
+      logic [127:0] initial_values [3][4];
+      logic [127:0] stored [2];
+      longint start;
+      for (int index = 0; index < 3; index++) begin
+        lines[index] = line(32'h50 + index, 30, 1);
+      end
+      foreach (initial_values[index, entry]) begin
+        initial_values[index][entry] = model.l2_entry(entry_key(lines[index], entry));
+      end
+      stored[0] = random_meta();
+      stored[1] = random_meta();
+      l2.read_latency = 80;
+
+      wait_ready(3'b101);
+      start = cycle;
+      pointer(2, lines[0], 0, 1'b0, stored[0]);
+      cycles(1);
+      expect_accepted(2, start, "two store misses, store to X");
+      pointer(2, lines[1], 1, 1'b0, stored[1]);
+      cycles(1);
+      expect_accepted(2, start + 1, "two store misses, store to Z");
+      pointer(0, lines[2], 3);
+      cycles(1);
+      expect_accepted(0, start + 2, "two store misses, load of Y");
+      drain();
+      l2.read_latency = 20;
+      expect_returned(lines[2], 3, initial_values[2][3], start, "two store misses, load of Y");
+
+      for (int index = 0; index < 3; index++) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          logic [127:0] expected;
+          expected = initial_values[index][entry];
+          if (index == 0 && entry == 0) begin
+            expected = stored[0];
+          end
+          if (index == 1 && entry == 1) begin
+            expected = stored[1];
+          end
+          expect_load(entry % 2, lines[index], entry, expected, "two store misses, later load");
+        end
+      end
+    endtask
+
+    // V clean in the LRU way, a load of X misses in its set, a store to V the next cycle, then a load of V
+    task automatic store_to_clean_victim();
+      logic [41:0] victim;
+      logic [41:0] kept;
+      logic [41:0] missing;
+      logic [127:0] value;
+      longint reads;
+      int history;
+      longint start;
+      victim = line(32'h53, 31, 1);
+      kept = line(32'h54, 31, 1);
+      missing = line(32'h55, 31, 1);
+      pointer(0, victim, 0);
+      drain();
+      pointer(0, kept, 0);
+      drain();
+      reads = scoreboard.ar_count;
+      pointer(0, victim, 1);
+      drain();
+      pointer(0, kept, 1);
+      drain();
+      if (scoreboard.ar_count != reads) begin
+        scoreboard.fail("store to the clean victim: V and its neighbour were not both resident");
+      end
+
+      value = random_meta();
+      history = l2.read_history.size();
+      wait_ready(3'b101);
+      start = cycle;
+      pointer(0, missing, 2);
+      cycles(1);
+      expect_accepted(0, start, "store to the clean victim, miss");
+      pointer(2, victim, 2, 1'b0, value);
+      cycles(1);
+      pointer(0, victim, 2);
+      cycles(1);
+      expect_accepted(2, start + 1, "store to the clean victim, store");
+      expect_accepted(0, start + 2, "store to the clean victim, load");
+      drain();
+      expect_returned(victim, 2, value, start + 2, "store to the clean victim");
+      if (reads_of(victim, history) != 1 || reads_of(kept, history) != 0) begin
+        scoreboard.fail($sformatf("store to the clean victim: %0d AR for V and %0d for the other way, expected 1 and 0",
+                                  reads_of(victim, history), reads_of(kept, history)));
+      end
+      expect_load(1, victim, 2, value, "store to the clean victim, later load");
+    endtask
+
+    // V dirty and evicted, B held back 30 cycles, a load of V right after the W beats
+    task automatic refetch_before_writeback();
+      logic [41:0] victim;
+      logic [41:0] kept;
+      logic [127:0] value;
+      longint bursts;
+      int reads;
+      int responses;
+      int writes;
+      int read_index;
+      int response_index;
+      longint start;
+      l2.write_latency = 30;
+      victim = line(32'h56, 32, 3);
+      kept = line(32'h57, 32, 3);
+      value = random_meta();
+      pointer(2, victim, 1, 1'b0, value);
+      drain();
+      pointer(2, kept, 1);
+      drain();
+      pointer(0, victim, 0);
+      drain();
+      pointer(0, kept, 0);
+      drain();
+
+      bursts = l2.bursts_received;
+      reads = l2.read_history.size();
+      responses = l2.response_history.size();
+      writes = l2.write_history.size();
+      pointer(0, line(32'h58, 32, 3), 0);
+      for (int waited = 0; waited < 300; waited++) begin
+        if (l2.bursts_received != bursts) begin
+          break;
+        end
+        cycles(1);
+      end
+      wait_ready(3'b010);
+      start = cycle;
+      pointer(1, victim, 1);
+      cycles(1);
+      expect_accepted(1, start, "refetch before the writeback lands, load");
+      drain();
+      l2.write_latency = 60;
+
+      if (l2.write_history.size() <= writes || l2.write_history[writes] != victim) begin
+        scoreboard.fail("refetch before the writeback lands: V was not the line written back");
+        return;
+      end
+      read_index = first_read(victim, reads);
+      response_index = first_response(victim, responses);
+      if (response_index < 0 || read_index < 0) begin
+        scoreboard.fail($sformatf("refetch before the writeback lands: B index %0d, AR index %0d for V",
+                                  response_index, read_index));
+        return;
+      end
+      if (l2.response_cycles[response_index] <= start) begin
+        scoreboard.fail($sformatf("refetch before the writeback lands: B at cycle %0d, not after the load at %0d",
+                                  l2.response_cycles[response_index], start));
+      end
+      if (l2.read_cycles[read_index] <= l2.response_cycles[response_index]) begin
+        scoreboard.fail($sformatf("refetch before the writeback lands: AR for V at cycle %0d, B at %0d",
+                                  l2.read_cycles[read_index], l2.response_cycles[response_index]));
+      end
+      expect_returned(victim, 1, value, start, "refetch before the writeback lands");
     endtask
 
     task automatic run_misses();
@@ -846,6 +1193,10 @@ module mdc_tb;
       logic [41:0] victim;
       l2.write_latency = 60;
       configure(1'b1, OFFSET_A);
+
+      two_store_misses();
+      store_to_clean_victim();
+      refetch_before_writeback();
 
       // dirty A then B in four sets of bank 1; C misses evict the A lines, in order
       for (int set = 0; set < 4; set++) begin
@@ -894,22 +1245,50 @@ module mdc_tb;
         drain();
       end
 
-      // three and four misses to one set within a fill time
-      pointer(0, line(32'h30, 10, 2), 0);
-      pointer(1, line(32'h31, 10, 2), 1);
-      pointer(2, line(32'h32, 10, 2), 2);
-      cycles(1);
-      pointer(0, line(32'h33, 10, 2), 3);
-      pointer(2, line(32'h30, 10, 2), 0);
-      cycles(1);
-      pointer(1, line(32'h32, 10, 2), 2);
-      drain();
-      for (int tag = 32'h30; tag < 32'h34; tag++) begin
-        for (int entry = 0; entry < 4; entry++) begin
-          pointer(entry % 2, line(tag, 10, 2), entry);
+      // three and four misses to one set within a fill time, loads around the stores
+      begin
+        logic [127:0] initial_values [4][4];
+        logic [127:0] stored [2];
+        longint start;
+        foreach (initial_values[index, entry]) begin
+          initial_values[index][entry] = model.l2_entry(entry_key(line(32'h30 + index, 10, 2), entry));
+        end
+        stored[0] = random_meta();
+        stored[1] = random_meta();
+        wait_ready(3'b111);
+        start = cycle;
+        pointer(0, line(32'h30, 10, 2), 0);
+        pointer(1, line(32'h31, 10, 2), 1);
+        pointer(2, line(32'h32, 10, 2), 2, 1'b0, stored[0]);
+        cycles(1);
+        expect_accepted(0, start, "four misses to one set, first cycle");
+        expect_accepted(1, start, "four misses to one set, first cycle");
+        expect_accepted(2, start, "four misses to one set, first cycle");
+        pointer(0, line(32'h33, 10, 2), 3);
+        pointer(2, line(32'h30, 10, 2), 0, 1'b0, stored[1]);
+        cycles(1);
+        expect_accepted(0, start + 1, "four misses to one set, second cycle");
+        expect_accepted(2, start + 1, "four misses to one set, second cycle");
+        pointer(1, line(32'h32, 10, 2), 2);
+        drain();
+        expect_returned(line(32'h30, 10, 2), 0, initial_values[0][0], start, "four misses to one set, load before the store");
+        expect_returned(line(32'h31, 10, 2), 1, initial_values[1][1], start, "four misses to one set");
+        expect_returned(line(32'h33, 10, 2), 3, initial_values[3][3], start, "four misses to one set");
+        expect_returned(line(32'h32, 10, 2), 2, stored[0], start + 2, "four misses to one set, load after the store");
+        for (int index = 0; index < 4; index++) begin
+          for (int entry = 0; entry < 4; entry++) begin
+            logic [127:0] expected;
+            expected = initial_values[index][entry];
+            if (index == 2 && entry == 2) begin
+              expected = stored[0];
+            end
+            if (index == 0 && entry == 0) begin
+              expected = stored[1];
+            end
+            expect_load(entry % 2, line(32'h30 + index, 10, 2), entry, expected, "four misses to one set, later load");
+          end
         end
       end
-      drain();
 
       // a miss to a line while its writeback waits for B
       victim = line(32'h40, 11, 3);
@@ -970,7 +1349,162 @@ module mdc_tb;
       traffic(80);
       traffic_stop();
       drain();
+
+      // dirty evictions taken by bank 3 and the AXI4 manager while AW and W are held
+      begin
+        int absorbed;
+        l2.write_latency = 10;
+        hold_evictions(32'hB0, 100, 8, absorbed);
+        release_writes();
+        $display("bank_full: %0d dirty evictions taken with AW and W held", absorbed);
+        if (absorbed == 8 || absorbed == 0) begin
+          scoreboard.fail($sformatf("%0d dirty evictions taken with AW and W held, so no miss reached a replay entry",
+                                    absorbed));
+        end else begin
+          replay_with_hits(absorbed, 1);
+          replay_with_hits(absorbed, 0);
+        end
+      end
       readback(300);
+    endtask
+
+    // dirty evictions in bank 3 with AW and W held, one set at a time with both ways dirty. The
+    // first miss that sends no AR stops the loop and is left waiting in a replay entry.
+    task automatic hold_evictions(int tag, int first_set, int limit, output int count);
+      for (int set = first_set; set < first_set + limit; set++) begin
+        pointer(2, line(tag, set, 3), 0);
+        pointer(2, line(tag + 1, set, 3), 0);
+      end
+      drain();
+      l2.aw_ready_percent = 0;
+      l2.w_ready_percent = 0;
+      count = 0;
+      for (int set = first_set; set < first_set + limit; set++) begin
+        int history;
+        history = l2.read_history.size();
+        pointer(0, line(tag + 2, set, 3), 1);
+        cycles(40);
+        if (reads_of(line(tag + 2, set, 3), history) == 0) begin
+          break;
+        end
+        count++;
+      end
+    endtask
+
+    task automatic release_writes();
+      l2.aw_ready_percent = 100;
+      l2.w_ready_percent = 100;
+      drain();
+    endtask
+
+    // back-to-back misses to a set of bank 3 whose two lines are dirty, with AW and W held. With one
+    // eviction buffer left the second miss is replayed and bank 3 hits stay at 7 cycles. With none
+    // left both are replayed, the queue head of bank 3 has no reserved entry, and only the other
+    // banks' hits are timed.
+    task automatic replay_with_hits(int absorbed, int left);
+      logic [41:0] dirty [2];
+      logic [41:0] misses [2];
+      logic [41:0] hits [$];
+      logic [127:0] dirty_values [2];
+      logic [127:0] store_value;
+      logic [127:0] miss_value;
+      longint accepted [$];
+      int base;
+      int set;
+      int count;
+      int history;
+      longint start;
+      string what;
+      if (left == 1) begin
+        what = "replay with one eviction buffer left";
+      end else begin
+        what = "replay with no eviction buffer left";
+      end
+      base = 32'hC0 + 32'h10 * left;
+      set = 40 + 10 * left;
+      l2.read_latency = 20;
+      l2.write_latency = 10;
+
+      // dirty lines in both ways of the miss set, and lines to hit in banks 0, 1 and 3
+      for (int way = 0; way < 2; way++) begin
+        dirty[way] = line(base + way, set, 3);
+        misses[way] = line(base + 2 + way, set, 3);
+        dirty_values[way] = random_meta();
+        pointer(2, dirty[way], 0, 1'b0, dirty_values[way]);
+      end
+      for (int index = 0; index < 8; index++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (bank != 2 && !(left == 0 && bank == 3 && index >= 4)) begin
+            hits.push_back(line(base + 4, 60 + index, bank));
+            pointer(index % 2, hits[$], 0);
+          end
+        end
+      end
+      drain();
+
+      hold_evictions(base + 5, set + 1, absorbed - left, count);
+      if (count != absorbed - left) begin
+        scoreboard.fail($sformatf("%s: %0d of %0d evictions held", what, count, absorbed - left));
+      end
+      settle();
+
+      l2.read_latency = 300;
+      history = l2.read_history.size();
+      store_value = random_meta();
+      miss_value = model.l2_entry(entry_key(misses[1], 2));
+      wait_ready(3'b101);
+      start = cycle;
+      pointer(2, misses[0], 1, 1'b0, store_value);
+      cycles(1);
+      pointer(0, misses[1], 2);
+      cycles(1);
+      expect_accepted(2, start, what);
+      expect_accepted(0, start + 1, what);
+      cycles(15);
+
+      // one hit every third cycle, alternating load lanes and banks
+      foreach (hits[index]) begin
+        pointer(index % 2, hits[index], 1);
+        cycles(1);
+        accepted.push_back(lsu.accepted_at[index % 2]);
+        cycles(2);
+      end
+      cycles(20);
+      foreach (hits[index]) begin
+        if (accepted[index] < start) begin
+          scoreboard.fail($sformatf("%s: hit %0d was not accepted", what, index));
+        end else if (left == 1 || model.bank_of_line(hits[index]) != 2'd3) begin
+          expect_returned(hits[index], 1, model.l2_entry(entry_key(hits[index], 1)), accepted[index], what);
+          if (return_latency(hits[index], 1) != 7) begin
+            scoreboard.fail($sformatf("%s: hit to bank %0d accepted at %0d returned %0d cycles later, expected 7",
+                                      what, model.bank_of_line(hits[index]), accepted[index],
+                                      return_latency(hits[index], 1)));
+          end
+        end
+      end
+      if (reads_of(misses[1], history) != 0 || reads_of(misses[0], history) != left) begin
+        scoreboard.fail($sformatf("%s: %0d AR for the first miss and %0d for the second while AW was held, expected %0d and 0",
+                                  what, reads_of(misses[0], history), reads_of(misses[1], history), left));
+      end
+
+      // the misses are served in acceptance order once the write channel moves
+      l2.read_latency = 20;
+      release_writes();
+      if (first_read(misses[0], history) < 0 || first_read(misses[1], history) <= first_read(misses[0], history)) begin
+        scoreboard.fail($sformatf("%s: AR of the first miss at history index %0d, of the second at %0d",
+                                  what, first_read(misses[0], history), first_read(misses[1], history)));
+      end
+      expect_returned(misses[1], 2, miss_value, start + 1, what);
+      foreach (hits[index]) begin
+        if (left == 0 && model.bank_of_line(hits[index]) == 2'd3) begin
+          expect_returned(hits[index], 1, model.l2_entry(entry_key(hits[index], 1)), start, what);
+        end
+      end
+      expect_load(0, misses[0], 1, store_value, {what, ", later load"});
+      expect_load(1, dirty[0], 0, dirty_values[0], {what, ", later load"});
+      expect_load(0, dirty[1], 0, dirty_values[1], {what, ", later load"});
+      l2.read_latency = 30;
+      l2.write_latency = 30;
     endtask
 
     task automatic run_core_reset();
@@ -1059,6 +1593,130 @@ module mdc_tb;
       traffic_stop();
       drain();
       readback(200);
+
+      configure(1'b0, OFFSET_A);
+      fork
+        enable_probe();
+      join_none
+      reset_after_write();
+      reset_with_waiting_transfer();
+      probe_on = 1'b0;
+      cycles(2);
+      drain();
+    endtask
+
+    // rst_n a cycle or two after a CTRL write reaches the port, while its acknowledge is still crossing
+    task automatic reset_after_write();
+      for (int delay = 0; delay < 2; delay++) begin
+        longint seen;
+        longint released;
+        string what;
+        if (delay == 0) begin
+          what = "core reset a cycle after a CTRL write reached the port";
+        end else begin
+          what = "core reset two cycles after a CTRL write reached the port";
+        end
+        cycles(20);
+        scoreboard.configuration_begin(1'b1, model.offset);
+        seen = -1;
+        fork
+          register_write(CTRL, 32'h1);
+          begin
+            for (int waited = 0; waited < 200; waited++) begin
+              cycles(1);
+              if (chk_valid[1] === 1'b1 && chk_fail[1] === 1'b1) begin
+                seen = cycle;
+                break;
+              end
+            end
+            if (seen >= 0) begin
+              cycles(delay);
+              core_reset_level = 1'b0;
+            end
+          end
+        join
+        if (seen < 0) begin
+          scoreboard.fail($sformatf("%s: ENABLE never reached the port", what));
+          scoreboard.configuration_end();
+          continue;
+        end
+        cycles(12);
+        core_reset_level = 1'b1;
+        released = cycle;
+        cycles(300);
+        if (probe_last_high > released) begin
+          scoreboard.fail($sformatf("%s: chk_fail at cycle %0d, so ENABLE was written again after rst_n rose at %0d",
+                                    what, probe_last_high, released));
+        end
+        expect_register(CTRL, 32'h0);
+        expect_register(CFG_STATUS, 32'h0);
+      end
+    endtask
+
+    // a posted write crossing, a CTRL write waiting behind it, then rst_n
+    task automatic reset_with_waiting_transfer();
+      logic [31:0] data;
+      int response;
+      bit waiting;
+      int rises;
+      int falls;
+      longint start;
+      cycles(20);
+      start = cycle;
+      register_write(SHADOW_LO, model.shadow_lo_word(OFFSET_B));
+      register_write(SHADOW_HI, model.shadow_hi_word(OFFSET_B));
+      waiting = 1'b0;
+      response = OKAY;
+      fork
+        register_access(1'b1, CTRL, 32'h1, data, response);
+        begin
+          for (int step = 0; step < 40; step++) begin
+            hclk_cycles(1);
+            if (ahb_hreadyout === 1'b0) begin
+              waiting = 1'b1;
+              break;
+            end
+          end
+          cycles(2);
+          core_reset(12);
+        end
+      join
+      if (!waiting) begin
+        scoreboard.fail("core reset with a transfer waiting: the CTRL write never waited");
+      end
+      if (response != ERROR) begin
+        scoreboard.fail($sformatf("core reset with a transfer waiting: the waiting CTRL write ended with response %0d, expected ERROR",
+                                  response));
+      end
+      cycles(20);
+      expect_register(CFG_STATUS, 32'h0);
+      expect_register(CTRL, 32'h0);
+      expect_register(SHADOW_LO, 32'h0);
+      expect_register(SHADOW_HI, 32'h0);
+      if (probe_last_high >= start) begin
+        scoreboard.fail($sformatf("core reset with a transfer waiting: chk_fail at cycle %0d, so the lost CTRL write was performed",
+                                  probe_last_high));
+      end
+
+      // the next write takes effect once: ENABLE rises once and falls once with the write of 0 after it
+      rises = probe_rises;
+      falls = probe_falls;
+      scoreboard.configuration_begin(1'b1, model.offset);
+      register_write(CTRL, 32'h1);
+      wait_update();
+      scoreboard.configuration_end();
+      expect_register(CTRL, 32'h1);
+      cycles(20);
+      scoreboard.configuration_begin(1'b0, model.offset);
+      register_write(CTRL, 32'h0);
+      wait_update();
+      scoreboard.configuration_end();
+      cycles(200);
+      expect_register(CTRL, 32'h0);
+      if (probe_rises - rises != 1 || probe_falls - falls != 1 || probe_level != 0) begin
+        scoreboard.fail($sformatf("core reset with a transfer waiting: ENABLE rose %0d and fell %0d times for one write of 1 and one of 0, now %0d",
+                                  probe_rises - rises, probe_falls - falls, probe_level));
+      end
     endtask
 
     task automatic run_fabric_reset();
@@ -1117,6 +1775,62 @@ module mdc_tb;
         expect_register(CTRL, 32'h1);
         expect_register(SHADOW_LO, model.shadow_lo_word(OFFSET_A));
         expect_register(SHADOW_HI, model.shadow_hi_word(OFFSET_A));
+        cycles(40);
+      end
+
+      // one hclk cycle of hresetn at each point of a CTRL write of the value already held, so a
+      // write of reset data would show as ENABLE 0
+      for (int delay = 0; delay < 8; delay++) begin
+        fork
+          register_access(1'b1, CTRL, 32'h1, data, response);
+          begin
+            hclk_cycles(delay);
+            fabric_reset(1);
+          end
+        join
+        hclk_cycles(2);
+        expect_register(CTRL, 32'h1);
+        wait_update();
+        cycles(20);
+      end
+
+      // the same after a posted SHADOW_HI write that swaps OFFSET_A and OFFSET_B. Resets before the
+      // write completes are left out, because they clear the staged SHADOW_LO and the write would then
+      // send a third offset.
+      for (int delay = 0; delay < 6; delay++) begin
+        logic [35:0] old_offset;
+        logic [35:0] new_offset;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [35:0] seen;
+        old_offset = model.offset;
+        new_offset = (old_offset == OFFSET_A) ? OFFSET_B : OFFSET_A;
+        lsu.pause[2] = 1'b1;
+        while (lsu.presenting[2]) begin
+          cycles(1);
+        end
+        register_write(SHADOW_LO, model.shadow_lo_word(new_offset));
+        scoreboard.configuration_begin(1'b1, new_offset);
+        register_write(SHADOW_HI, model.shadow_hi_word(new_offset));
+        hclk_cycles(delay);
+        fabric_reset(1);
+        hclk_cycles(2);
+        wait_update();
+        register_read(SHADOW_LO, low);
+        register_read(SHADOW_HI, high);
+        seen = {high[15:0], low[31:12]};
+        if (seen === new_offset) begin
+          scoreboard.configuration_end();
+        end else begin
+          if (seen !== old_offset) begin
+            scoreboard.fail($sformatf("one-cycle hresetn %0d hclk cycles after a SHADOW_HI write: offset %h, expected %h or %h",
+                                      delay, seen, old_offset, new_offset));
+          end
+          scoreboard.configuration_begin(1'b1, old_offset);
+          scoreboard.configuration_end();
+        end
+        expect_register(CTRL, 32'h1);
+        lsu.pause[2] = 1'b0;
         cycles(40);
       end
 

@@ -72,6 +72,13 @@ module mdc_tb_l2 (
   bit b_taken;
   logic [41:0] write_history [$];
 
+  // handshakes by line and cycle, for the directed cases
+  logic [41:0] read_history [$];
+  longint read_cycles [$];
+  logic [41:0] response_history [$];
+  longint response_cycles [$];
+  longint bursts_received;
+
   // manager signals of the previous sample, for the hold rules
   logic previous_arvalid;
   logic previous_arready;
@@ -245,6 +252,8 @@ module mdc_tb_l2 (
       read.due = cycle + longint'(read_latency) + longint'($urandom_range(read_spread, 0));
       read.beat = 0;
       reads.push_back(read);
+      read_history.push_back(araddr[47:6]);
+      read_cycles.push_back(cycle);
       mdc_tb.scoreboard.read_address(araddr[47:6]);
     end
 
@@ -291,6 +300,7 @@ module mdc_tb_l2 (
         write_bursts.push_back({wdata, first_beat});
         write_data_cycles.push_back(cycle);
         write_beat = 0;
+        bursts_received++;
       end
     end
 
@@ -319,12 +329,15 @@ module mdc_tb_l2 (
       response_t response;
       b_taken = 1'b1;
       response = responses.pop_front();
+      response_history.push_back(response.line);
+      response_cycles.push_back(cycle);
       mdc_tb.scoreboard.write_response(response.line);
     end
   endfunction
 
   initial begin
     valid_cycles = 0;
+    bursts_received = 0;
     reset_state();
   end
 

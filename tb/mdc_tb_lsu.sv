@@ -56,6 +56,7 @@ module mdc_tb_lsu (
   bit pause [3];
   int next_tag [3];
   longint accepted [3];
+  longint accepted_at [3];
   longint tag_stalls = 0;
 
   function automatic void push(int lane, logic [63:0] request_vaddr, logic [47:0] request_paddr, logic [1:0] request_size,
@@ -173,6 +174,7 @@ module mdc_tb_lsu (
       if (valid[lane] && ready[lane] === 1'b1) begin
         presenting[lane] = 1'b0;
         accepted[lane]++;
+        accepted_at[lane] = mdc_tb.cycle;
         mdc_tb.scoreboard.accept(lane, vaddr[lane], paddr[lane], size[lane], base[lane], bound[lane], tag[lane],
                                  (lane == 2) ? meta : 128'h0);
       end
@@ -185,6 +187,7 @@ module mdc_tb_lsu (
       pause[lane] = 1'b0;
       next_tag[lane] = 0;
       accepted[lane] = 0;
+      accepted_at[lane] = -1;
       pending[lane] = new();
       valid[lane] = 1'b0;
     end

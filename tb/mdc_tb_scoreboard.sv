@@ -71,6 +71,7 @@ module mdc_tb_scoreboard;
     int window;
     int bank;
     bit waiting;
+    logic [43:0] key;
   } load_t;
 
   class load_table;
@@ -128,6 +129,11 @@ module mdc_tb_scoreboard;
   } due_t;
 
   due_t exact_due [$];
+
+  // last return of every entry, for the directed cases
+  logic [127:0] returned_meta [logic [43:0]];
+  longint returned_accepted [logic [43:0]];
+  longint returned_cycle [logic [43:0]];
 
   // configuration windows: answers of the old value must all come from
   // accesses accepted before those that got the new value
@@ -305,6 +311,7 @@ module mdc_tb_scoreboard;
         touch(mdc_tb.model.line_of(shadow_next));
       end
       load.bank = int'(mdc_tb.model.bank_of_line(mdc_tb.model.line_of(shadow_now)));
+      load.key = mdc_tb.model.entry_key(shadow_now);
       load.waiting = 1'b0;
       if (enable_now && !mdc_tb.model.switching) begin
         load.exact = schedule(cycle, mdc_tb.model.line_of(shadow_now)) && waiting_loads[load.bank] == 0;
@@ -341,6 +348,9 @@ module mdc_tb_scoreboard;
     end
     loads_returned++;
     latency = mdc_tb.cycle - load.accepted;
+    returned_meta[load.key] = meta;
+    returned_accepted[load.key] = load.accepted;
+    returned_cycle[load.key] = mdc_tb.cycle;
     chosen = -1;
     if (meta === load.meta_now) begin
       chosen = 0;

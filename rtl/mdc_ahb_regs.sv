@@ -123,10 +123,10 @@ module mdc_ahb_regs (
   logic cfg_reading;
   logic clear_done;
   logic okay_write;
-  logic raise_cfg_write;
+  logic arm_cfg_write;
+  logic arm_clear;
+  logic arm_shadow_lo;
   logic raise_cfg_read;
-  logic raise_clear;
-  logic store_shadow_lo;
   logic cfg_available;
   logic clear_available;
   logic local_blocked;
@@ -137,14 +137,47 @@ module mdc_ahb_regs (
   assign clear_done = clear_req_q && clear_ack_s && !viol_valid_s;
 
   assign okay_write = (phase_q == PHASE_OKAY) && write_due_q;
-  assign raise_cfg_write = okay_write && ((index_q == REG_CTRL) || (index_q == REG_SHADOW_HI)) && crossing_open;
-  assign raise_clear = okay_write && (index_q == REG_VIOL_STATUS) && ahb_hwdata[0] && crossing_open;
-  assign store_shadow_lo = okay_write && (index_q == REG_SHADOW_LO);
-  assign raise_cfg_read = (phase_q == PHASE_READ_WAIT) && (index_q <= REG_SHADOW_HI) && cfg_idle && crossing_open;
+  assign arm_cfg_write = okay_write && ((index_q == REG_CTRL) || (index_q == REG_SHADOW_HI)) && crossing_open;
+  assign arm_clear = okay_write && (index_q == REG_VIOL_STATUS) && ahb_hwdata[0] && crossing_open;
+  assign arm_shadow_lo = okay_write && (index_q == REG_SHADOW_LO);
 
-  assign cfg_available = cfg_idle && crossing_open && !raise_cfg_write;
+  // write commit, two cycles after the data
+  // hresetn reaches hrst_sync_n two cycles late, and a manager that sees it drops the data
+  // phase and drives other data. A write taken in that window is cancelled by the
+  // synchronized reset before it can start a request or change the staged SHADOW_LO.
+  logic [1:0]       commit_valid_q;
+  logic [1:0][2:0]  commit_index_q;
+  logic [1:0][19:0] commit_data_q;
+  logic             commit_now;
+  logic             commit_cfg;
+  logic             commit_clear;
+  logic             commit_shadow_lo;
+  logic             cfg_armed;
+  logic             clear_armed;
+
+  always_comb begin
+    cfg_armed = 1'b0;
+    clear_armed = 1'b0;
+    for (int stage = 0; stage < 2; stage++) begin
+      if (commit_valid_q[stage] && ((commit_index_q[stage] == REG_CTRL) || (commit_index_q[stage] == REG_SHADOW_HI))) begin
+        cfg_armed = 1'b1;
+      end
+      if (commit_valid_q[stage] && (commit_index_q[stage] == REG_VIOL_STATUS)) begin
+        clear_armed = 1'b1;
+      end
+    end
+  end
+
+  assign commit_now = commit_valid_q[1] && hrst_sync_n;
+  assign commit_cfg = commit_now && ((commit_index_q[1] == REG_CTRL) || (commit_index_q[1] == REG_SHADOW_HI)) && crossing_open;
+  assign commit_clear = commit_now && (commit_index_q[1] == REG_VIOL_STATUS) && crossing_open;
+  assign commit_shadow_lo = commit_now && (commit_index_q[1] == REG_SHADOW_LO);
+
+  assign raise_cfg_read = (phase_q == PHASE_READ_WAIT) && (index_q <= REG_SHADOW_HI) && cfg_idle && crossing_open && !cfg_armed;
+
+  assign cfg_available = cfg_idle && crossing_open && !arm_cfg_write && !cfg_armed;
   assign local_blocked = notice_busy || !settled;
-  assign clear_available = !clear_req_q && !clear_ack_s && crossing_open && !raise_clear;
+  assign clear_available = !clear_req_q && !clear_ack_s && crossing_open && !arm_clear && !clear_armed;
 
   function automatic logic write_ready(input logic [2:0] index, input logic cfg_free, input logic clear_free,
                                        input logic busy);
@@ -182,6 +215,7 @@ module mdc_ahb_regs (
   logic [2:0]  address_index;
   logic        address_legal;
   logic        update_pending;
+  logic        clear_pending;
   logic [31:0] read_now;
   logic [31:0] read_waiting;
 
@@ -189,10 +223,11 @@ module mdc_ahb_regs (
   assign address_index = ahb_haddr[4:2];
   assign address_legal = (ahb_haddr[7:5] == 3'd0) && (ahb_haddr[1:0] == 2'd0) && (address_index != 3'd7)
                          && (ahb_hsize == 3'b010);
-  assign update_pending = cfg_req_q && !cfg_reading;
-  assign read_now = local_read(address_index, viol_valid_s, update_pending, clear_req_q);
+  assign update_pending = cfg_armed || (cfg_req_q && !cfg_reading);
+  assign clear_pending = clear_armed || clear_req_q;
+  assign read_now = local_read(address_index, viol_valid_s, update_pending, clear_pending);
   assign read_waiting = (index_q <= REG_SHADOW_HI) ? config_read(index_q, cfg_rdata)
-                                                   : local_read(index_q, viol_valid_s, update_pending, clear_req_q);
+                                                   : local_read(index_q, viol_valid_s, update_pending, clear_pending);
 
   // data phase
   always_comb begin
@@ -290,11 +325,17 @@ module mdc_ahb_regs (
       notice_seen_q <= 1'b0;
       notice_ack_q <= 1'b0;
       settle_q <= '0;
-      shadow_lo_q <= '0;
+      commit_valid_q <= '0;
     end else begin
       if (notice_new) begin
+        commit_valid_q <= '0;
+      end else begin
+        commit_valid_q <= {commit_valid_q[0], arm_cfg_write || arm_clear || arm_shadow_lo};
+      end
+
+      if (notice_new) begin
         cfg_req_q <= 1'b0;
-      end else if (raise_cfg_write || raise_cfg_read) begin
+      end else if (commit_cfg || raise_cfg_read) begin
         cfg_req_q <= 1'b1;
       end else if (cfg_done) begin
         cfg_req_q <= 1'b0;
@@ -302,7 +343,7 @@ module mdc_ahb_regs (
 
       if (notice_new) begin
         clear_req_q <= 1'b0;
-      end else if (raise_clear) begin
+      end else if (commit_clear) begin
         clear_req_q <= 1'b1;
       end else if (clear_done) begin
         clear_req_q <= 1'b0;
@@ -319,22 +360,37 @@ module mdc_ahb_regs (
       if (settle_q != 3'd7) begin
         settle_q <= settle_q + 3'd1;
       end
-
-      if (store_shadow_lo) begin
-        shadow_lo_q <= ahb_hwdata[31:12];
-      end
     end
+  end
+
+  // staged offset[31:12], held data
+  // hresetn keeps it, so a SHADOW_HI write after a fabric reset still sends the whole offset
+  // software wrote. The reset notice clears it to the core's reset value, which also sets it
+  // after power-up.
+  always_ff @(posedge hclk) begin
+    if (notice_new) begin
+      shadow_lo_q <= '0;
+    end else if (commit_shadow_lo) begin
+      shadow_lo_q <= commit_data_q[1];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    commit_index_q[0] <= index_q;
+    commit_data_q[0] <= (index_q == REG_SHADOW_LO) ? ahb_hwdata[31:12] : {4'd0, ahb_hwdata[15:0]};
+    commit_index_q[1] <= commit_index_q[0];
+    commit_data_q[1] <= commit_data_q[0];
   end
 
   // held request contents, kept through hresetn
   always_ff @(posedge hclk) begin
-    if (raise_cfg_write) begin
-      cfg_write_enable_q <= index_q == REG_CTRL;
-      cfg_write_offset_q <= index_q == REG_SHADOW_HI;
-      if (index_q == REG_CTRL) begin
-        cfg_data_q <= {35'd0, ahb_hwdata[0]};
+    if (commit_cfg) begin
+      cfg_write_enable_q <= commit_index_q[1] == REG_CTRL;
+      cfg_write_offset_q <= commit_index_q[1] == REG_SHADOW_HI;
+      if (commit_index_q[1] == REG_CTRL) begin
+        cfg_data_q <= {35'd0, commit_data_q[1][0]};
       end else begin
-        cfg_data_q <= {ahb_hwdata[15:0], shadow_lo_q};
+        cfg_data_q <= {commit_data_q[1][15:0], shadow_lo_q};
       end
     end else if (raise_cfg_read) begin
       cfg_write_enable_q <= 1'b0;
@@ -351,8 +407,8 @@ module mdc_ahb_regs (
 
   // a request starts only on an idle channel
   assert property (@(posedge hclk) disable iff (!hrst_sync_n)
-    !(raise_cfg_write || raise_cfg_read) || cfg_idle);
+    !(commit_cfg || raise_cfg_read) || cfg_idle);
   assert property (@(posedge hclk) disable iff (!hrst_sync_n)
-    !raise_clear || (!clear_req_q && !clear_ack_s));
+    !commit_clear || (!clear_req_q && !clear_ack_s));
 
 endmodule

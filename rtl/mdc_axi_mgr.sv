@@ -11,13 +11,13 @@ module mdc_axi_mgr
   output logic [BANKS-1:0]                    miss_ready,
 
   output logic [BANKS-1:0]                    fill_valid,
-  output logic [127:0]                        fill_data,
+  output logic [1:0][META_W-1:0]              fill_data,
   input  logic [BANKS-1:0]                    fill_ready,
 
   input  logic [BANKS-1:0]                    evict_push,
   input  logic [BANKS-1:0]                    evict_valid,
   input  logic [BANKS-1:0][BANK_LINE_W-1:0]   evict_line,
-  input  logic [BANKS-1:0][127:0]             evict_data,
+  input  logic [BANKS-1:0][META_W-1:0]        evict_data,
   output logic [BANKS-1:0]                    evict_pop,
   output logic [BANKS-1:0]                    wb_done,
 
@@ -52,8 +52,14 @@ module mdc_axi_mgr
   output logic                                axi_bready
 );
 
-  localparam int ORDER_DEPTH = 8;
-  localparam int WRITE_DEPTH = 8;
+  // bank b sits in column b[0] (west 0, east 1) at row b[1]
+  localparam int COLUMNS = 2;
+  localparam int FILL_BEATS = 2;
+  localparam int ORDER_DEPTH = 16;
+  localparam int COLUMN_ORDER_DEPTH = 4;
+  localparam int WRITE_DEPTH = 16;
+  localparam int FILL_INDEX_W = index_width(FILL_BEATS);
+  localparam int FILL_COUNT_W = index_width(FILL_BEATS + 1);
 
   function automatic logic [BANKS-1:0] lowest(input logic [BANKS-1:0] request);
     lowest[0] = request[0];
@@ -90,18 +96,27 @@ module mdc_axi_mgr
   assign axi_bready = rst_sync_n;
 
   // read address, round robin over the miss queues
-  logic [BANKS-1:0] ar_mask_q;
-  logic [BANKS-1:0] ar_after_last;
-  logic [BANKS-1:0] ar_pick;
-  logic [1:0]       ar_bank;
+  // A skid register takes the miss when the output is stalled, so miss_ready depends on
+  // registers only and never on arready.
+  logic [BANKS-1:0]       ar_mask_q;
+  logic [BANKS-1:0]       ar_after_last;
+  logic [BANKS-1:0]       ar_pick;
+  logic [1:0]             ar_bank;
   logic [BANK_LINE_W-1:0] ar_line;
-  logic [47:0]      araddr_q;
-  logic [1:0]       arid_q;
+  logic                   ar_take;
+  logic                   ar_move;
+  logic                   ar_skid_q;
+  logic [47:0]            ar_skid_addr_q;
+  logic [1:0]             ar_skid_id_q;
+  logic [47:0]            araddr_q;
+  logic [1:0]             arid_q;
 
   assign ar_after_last = miss_valid & ar_mask_q;
   assign ar_pick = (|ar_after_last) ? lowest(ar_after_last) : lowest(miss_valid);
-  assign miss_ready = ar_pick & {BANKS{!ar_valid_q}};
+  assign ar_take = (|miss_valid) && !ar_skid_q;
+  assign miss_ready = ar_pick & {BANKS{!ar_skid_q}};
   assign ar_bank = encode(ar_pick[BANKS-1:1]);
+  assign ar_move = !ar_valid_q || axi_arready;
 
   always_comb begin
     ar_line = '0;
@@ -113,230 +128,371 @@ module mdc_axi_mgr
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ar_valid_q <= 1'b0;
+      ar_skid_q <= 1'b0;
       ar_mask_q <= '0;
-      arid_q <= '0;
-    end else if (!ar_valid_q) begin
-      if (|miss_valid) begin
-        ar_valid_q <= 1'b1;
-        arid_q <= ar_bank;
+    end else begin
+      if (ar_move) begin
+        ar_valid_q <= ar_skid_q || ar_take;
+      end
+      ar_skid_q <= !ar_move && (ar_skid_q || ar_take);
+      if (ar_take) begin
         ar_mask_q[0] <= 1'b0;
         ar_mask_q[1] <= ar_pick[0];
         ar_mask_q[2] <= ar_pick[1] | ar_pick[0];
         ar_mask_q[3] <= ar_pick[2] | ar_pick[1] | ar_pick[0];
       end
-    end else if (axi_arready) begin
-      ar_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!ar_valid_q && |miss_valid) begin
-      araddr_q <= {ar_line, ar_bank, 6'd0};
+    if (ar_move) begin
+      if (ar_skid_q) begin
+        araddr_q <= ar_skid_addr_q;
+        arid_q <= ar_skid_id_q;
+      end else begin
+        araddr_q <= {ar_line, ar_bank, 6'd0};
+        arid_q <= ar_bank;
+      end
+    end
+    if (!ar_move && ar_take) begin
+      ar_skid_addr_q <= {ar_line, ar_bank, 6'd0};
+      ar_skid_id_q <= ar_bank;
     end
   end
 
   assign axi_araddr = araddr_q;
   assign axi_arid = arid_q;
 
-  // read data, two beats buffered, each sent as two halves to the bank of RID
-  logic [1:0][255:0] r_data_q;
-  logic [1:0][1:0]   r_id_q;
-  logic              r_write_q;
-  logic              r_read_q;
-  logic [1:0]        r_count_q;
-  logic              r_half_q;
-  logic              rready_q;
-  logic              r_push;
-  logic              r_pop;
-  logic              fill_taken;
-  logic [1:0]        r_count_next;
-  logic [1:0]        r_head_id;
-  logic [255:0]      r_head_data;
+  // read data, beats of each column buffered and sent to its fill bus as two halves
+  // A beat that finds its column empty sends its low half straight to the fill register.
+  // rready is registered and stays high while both columns have room for a beat, so no
+  // input reaches it.
+  logic                   r_push;
+  logic [COLUMNS-1:0]     r_room;
+  logic                   rready_q;
 
+  assign r_push = axi_rvalid && rready_q;
   assign axi_rready = rready_q;
-  assign r_push = axi_rvalid & rready_q;
-  assign r_head_id = r_id_q[r_read_q];
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_fill
-    assign fill_valid[b] = (r_count_q != 2'd0) && (r_head_id == 2'(b));
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_fill
+    logic [FILL_BEATS-1:0][255:0] beat_data_q;
+    logic [FILL_BEATS-1:0]        beat_row_q;
+    logic [FILL_INDEX_W-1:0]      beat_write_q;
+    logic [FILL_INDEX_W-1:0]      beat_read_q;
+    logic [FILL_COUNT_W-1:0]      beat_count_q;
+    logic [FILL_COUNT_W-1:0]      beat_count_next;
+    logic                         half_q;
+    logic                         empty;
+    logic                         push;
+    logic                         out_free;
+    logic                         out_load;
+    logic                         pop;
+    logic                         out_valid_q;
+    logic                         out_row_q;
+    logic [META_W-1:0]            out_data_q;
+    logic [255:0]                 head_data;
+
+    assign push = r_push && axi_rid[0] == 1'(c);
+    assign head_data = beat_data_q[beat_read_q];
+    assign out_free = !out_valid_q || fill_ready[{out_row_q, 1'(c)}];
+    assign empty = beat_count_q == '0;
+    assign out_load = out_free && (!empty || push);
+    assign pop = out_load && half_q;
+    assign beat_count_next = beat_count_q + FILL_COUNT_W'(push) - FILL_COUNT_W'(pop);
+    assign r_room[c] = beat_count_next != FILL_COUNT_W'(FILL_BEATS);
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        beat_write_q <= '0;
+        beat_read_q <= '0;
+        beat_count_q <= '0;
+        half_q <= 1'b0;
+        out_valid_q <= 1'b0;
+      end else begin
+        beat_count_q <= beat_count_next;
+        if (push) begin
+          beat_write_q <= beat_write_q + 1'b1;
+        end
+        if (pop) begin
+          beat_read_q <= beat_read_q + 1'b1;
+        end
+        if (out_load) begin
+          half_q <= !half_q;
+        end
+        if (out_free) begin
+          out_valid_q <= out_load;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        beat_data_q[beat_write_q] <= axi_rdata;
+        beat_row_q[beat_write_q] <= axi_rid[1];
+      end
+      if (out_load && empty) begin
+        out_row_q <= axi_rid[1];
+        out_data_q <= axi_rdata[127:0];
+      end else if (out_load) begin
+        out_row_q <= beat_row_q[beat_read_q];
+        out_data_q <= half_q ? head_data[255:128] : head_data[127:0];
+      end
+    end
+
+    assign fill_valid[c] = out_valid_q && !out_row_q;
+    assign fill_valid[c + 2] = out_valid_q && out_row_q;
+    assign fill_data[c] = out_data_q;
+
+    assert property (@(posedge clk) disable iff (!rst_sync_n)
+      !push || beat_count_q != FILL_COUNT_W'(FILL_BEATS));
   end
 
-  assign r_head_data = r_data_q[r_read_q];
-  assign fill_data = r_half_q ? r_head_data[255:128] : r_head_data[127:0];
-  assign fill_taken = |(fill_valid & fill_ready);
-  assign r_pop = fill_taken & r_half_q;
-  assign r_count_next = r_count_q + {1'b0, r_push} - {1'b0, r_pop};
-
-  // rready only while a whole beat has room, so no input reaches it
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      r_write_q <= 1'b0;
-      r_read_q <= 1'b0;
-      r_count_q <= '0;
-      r_half_q <= 1'b0;
       rready_q <= 1'b0;
     end else begin
-      r_count_q <= r_count_next;
-      rready_q <= r_count_next != 2'd2;
-      if (r_push) begin
-        r_write_q <= !r_write_q;
-      end
-      if (fill_taken) begin
-        r_half_q <= !r_half_q;
-      end
-      if (r_pop) begin
-        r_read_q <= !r_read_q;
-      end
+      rready_q <= &r_room;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_push) begin
-      r_data_q[r_write_q] <= axi_rdata;
-      r_id_q[r_write_q] <= axi_rid;
-    end
-  end
-
-  // eviction order, same-cycle pushes in bank order
-  logic [ORDER_DEPTH-1:0][1:0] order_q;
-  logic [2:0]                  order_read_q;
-  logic [2:0]                  order_write_q;
-  logic [3:0]                  order_count_q;
-  logic [BANKS-1:0][2:0]       push_offset;
-  logic [2:0]                  push_count;
-  logic                        order_pop;
-  logic [1:0]                  head_bank;
-  logic [1:0]                  next_bank;
+  // eviction order: a column number per line for AW and W, a row per line in each column
+  // for loading; same-cycle pushes go in bank-number order
+  logic [ORDER_DEPTH-1:0]  order_q;
+  logic [3:0]              order_write_q;
+  logic [3:0]              order_read_q;
+  logic [4:0]              order_count_q;
+  logic [3:0]              aw_read_q;
+  logic [4:0]              aw_count_q;
+  logic [BANKS-1:0][3:0]   push_offset;
+  logic [2:0]              push_count;
+  logic                    aw_load;
+  logic                    w_line_done;
 
   always_comb begin
     push_count = 3'd0;
     for (int b = 0; b < BANKS; b++) begin
-      push_offset[b] = push_count;
-      push_count = push_count + {2'b00, evict_push[b]};
+      push_offset[b] = 4'(push_count);
+      push_count = push_count + 3'(evict_push[b]);
     end
   end
-
-  assign head_bank = order_q[order_read_q];
-  assign next_bank = order_q[order_read_q + 3'd1];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (evict_push[b]) begin
-        order_q[order_write_q + push_offset[b]] <= b[1:0];
+        order_q[order_write_q + push_offset[b]] <= b[0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      order_read_q <= '0;
       order_write_q <= '0;
+      order_read_q <= '0;
       order_count_q <= '0;
+      aw_read_q <= '0;
+      aw_count_q <= '0;
     end else begin
-      order_write_q <= order_write_q + push_count;
-      order_count_q <= order_count_q + {1'b0, push_count} - {3'b000, order_pop};
-      if (order_pop) begin
-        order_read_q <= order_read_q + 3'd1;
+      order_write_q <= order_write_q + 4'(push_count);
+      order_count_q <= order_count_q + 5'(push_count) - 5'(w_line_done);
+      aw_count_q <= aw_count_q + 5'(push_count) - 5'(aw_load);
+      if (w_line_done) begin
+        order_read_q <= order_read_q + 4'd1;
+      end
+      if (aw_load) begin
+        aw_read_q <= aw_read_q + 4'd1;
       end
     end
   end
 
-  // write address for the head line, or for the next line when it is in another bank
-  logic aw_head_q;
-  logic aw_next_q;
-  logic aw_free;
-  logic aw_load_head;
-  logic aw_load_next;
-  logic aw_load;
-  logic [1:0] aw_bank;
-  logic [47:0] awaddr_q;
-  logic [3:0] write_count_q;
+  // eviction lines, loaded per column at one transfer a cycle through the column's 2:1
+  // multiplexer; the column waits while its bank's evict_valid is low (writeback table full)
+  logic [COLUMNS-1:0]                     column_address_valid;
+  logic [COLUMNS-1:0]                     column_address_row;
+  logic [COLUMNS-1:0][BANK_LINE_W-1:0]    column_address_line;
+  logic [COLUMNS-1:0]                     column_address_pop;
+  logic [COLUMNS-1:0]                     column_beat_ready;
+  logic [COLUMNS-1:0][255:0]              column_beat;
+  logic [COLUMNS-1:0]                     column_beat_take;
 
-  assign aw_free = !aw_valid_q && (write_count_q != 4'(WRITE_DEPTH));
-  assign aw_load_head = aw_free && !aw_head_q && (order_count_q != 4'd0);
-  assign aw_load_next = aw_free && aw_head_q && !aw_next_q && (order_count_q >= 4'd2) && (next_bank != head_bank);
-  assign aw_load = aw_load_head | aw_load_next;
-  assign aw_bank = aw_load_head ? head_bank : next_bank;
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_evict
+    logic [COLUMN_ORDER_DEPTH-1:0] row_q;
+    logic [1:0]                    row_write_q;
+    logic [1:0]                    row_read_q;
+    logic [2:0]                    row_count_q;
+    logic [1:0]                    row_push_count;
+    logic                          head_row;
+    logic                          head_evict_valid;
+    logic [1:0]                    transfer_q;
+    logic [3:0][META_W-1:0]        line_data_q;
+    logic [2:0]                    data_count_q;
+    logic                          beat_read_q;
+    logic                          load;
+    logic [META_W-1:0]             load_data;
+    logic [1:0]                    address_row_q;
+    logic [1:0][BANK_LINE_W-1:0]   address_line_q;
+    logic                          address_write_q;
+    logic                          address_read_q;
+    logic [1:0]                    address_count_q;
+    logic                          address_push;
+
+    // rows of this column in eviction order
+    assign row_push_count = 2'(evict_push[c]) + 2'(evict_push[c + 2]);
+
+    always_ff @(posedge clk) begin
+      if (evict_push[c]) begin
+        row_q[row_write_q] <= 1'b0;
+      end
+      if (evict_push[c + 2]) begin
+        row_q[row_write_q + 2'(evict_push[c])] <= 1'b1;
+      end
+    end
+
+    assign head_row = row_q[row_read_q];
+    assign head_evict_valid = head_row ? evict_valid[c + 2] : evict_valid[c];
+
+    // one transfer a cycle into the line buffer; the line address is kept for AW at the first
+    assign load = row_count_q != 3'd0 && head_evict_valid && data_count_q != 3'd4
+                  && (transfer_q != 2'd0 || address_count_q != 2'd2);
+    assign load_data = head_row ? evict_data[c + 2] : evict_data[c];
+    assign address_push = load && transfer_q == 2'd0;
+    assign evict_pop[c] = load && !head_row;
+    assign evict_pop[c + 2] = load && head_row;
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        row_write_q <= '0;
+        row_read_q <= '0;
+        row_count_q <= '0;
+        transfer_q <= '0;
+        data_count_q <= '0;
+        beat_read_q <= 1'b0;
+        address_write_q <= 1'b0;
+        address_read_q <= 1'b0;
+        address_count_q <= '0;
+      end else begin
+        row_write_q <= row_write_q + row_push_count;
+        row_count_q <= row_count_q + 3'(row_push_count) - 3'(load && transfer_q == 2'd3);
+        if (load && transfer_q == 2'd3) begin
+          row_read_q <= row_read_q + 2'd1;
+        end
+        if (load) begin
+          transfer_q <= transfer_q + 2'd1;
+        end
+        data_count_q <= data_count_q + 3'(load) - (column_beat_take[c] ? 3'd2 : 3'd0);
+        if (column_beat_take[c]) begin
+          beat_read_q <= !beat_read_q;
+        end
+        if (address_push) begin
+          address_write_q <= !address_write_q;
+        end
+        if (column_address_pop[c]) begin
+          address_read_q <= !address_read_q;
+        end
+        address_count_q <= address_count_q + 2'(address_push) - 2'(column_address_pop[c]);
+      end
+    end
+
+    // a line is always four transfers, so transfer i lands in entry i
+    always_ff @(posedge clk) begin
+      if (load) begin
+        line_data_q[transfer_q] <= load_data;
+      end
+      if (address_push) begin
+        address_row_q[address_write_q] <= head_row;
+        address_line_q[address_write_q] <= head_row ? evict_line[c + 2] : evict_line[c];
+      end
+    end
+
+    assign column_address_valid[c] = address_count_q != 2'd0;
+    assign column_address_row[c] = address_row_q[address_read_q];
+    assign column_address_line[c] = address_line_q[address_read_q];
+    assign column_beat_ready[c] = data_count_q >= 3'd2;
+    assign column_beat[c] = beat_read_q ? {line_data_q[3], line_data_q[2]} : {line_data_q[1], line_data_q[0]};
+
+    assert property (@(posedge clk) disable iff (!rst_sync_n)
+      {1'b0, row_count_q} + 4'(row_push_count) <= 4'(COLUMN_ORDER_DEPTH));
+    assert property (@(posedge clk) disable iff (!rst_sync_n)
+      !column_beat_take[c] || column_beat_ready[c]);
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_pop_check
+    assert property (@(posedge clk) disable iff (!rst_sync_n)
+      !evict_pop[b] || evict_valid[b]);
+  end
+
+  // write address in eviction order, once the line's column has its address
+  logic        aw_column;
+  logic        aw_free;
+  logic [47:0] awaddr_q;
+  logic [4:0]  write_count_q;
+
+  assign aw_column = order_q[aw_read_q];
+  assign aw_free = !aw_valid_q || axi_awready;
+  assign aw_load = aw_free && aw_count_q != 5'd0 && column_address_valid[aw_column]
+                   && write_count_q != 5'(WRITE_DEPTH);
+  assign column_address_pop[0] = aw_load && !aw_column;
+  assign column_address_pop[1] = aw_load && aw_column;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       aw_valid_q <= 1'b0;
-      aw_head_q <= 1'b0;
-      aw_next_q <= 1'b0;
-    end else begin
-      if (aw_load) begin
-        aw_valid_q <= 1'b1;
-      end else if (axi_awready) begin
-        aw_valid_q <= 1'b0;
-      end
-      if (order_pop) begin
-        aw_head_q <= aw_next_q | aw_load_next;
-        aw_next_q <= 1'b0;
-      end else begin
-        aw_head_q <= aw_head_q | aw_load_head;
-        aw_next_q <= aw_next_q | aw_load_next;
-      end
+    end else if (aw_free) begin
+      aw_valid_q <= aw_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (aw_load) begin
-      awaddr_q <= {evict_line[aw_bank], aw_bank, 6'd0};
+      awaddr_q <= {column_address_line[aw_column], column_address_row[aw_column], aw_column, 6'd0};
     end
   end
 
   assign axi_awaddr = awaddr_q;
 
-  // write data, low half staged, a beat leaves every two pops
-  logic [1:0]   transfer_q;
-  logic         pop_ok;
-  logic [127:0] evict_head_data;
-  logic [127:0] stage_q;
+  // write data in the same order, a beat once its column holds both halves and the line has
+  // had its AW
+  logic         w_column;
+  logic         w_free;
+  logic         w_load;
+  logic         w_beat_q;
   logic [255:0] wdata_q;
   logic         wlast_q;
 
-  assign pop_ok = aw_head_q && (order_count_q != 4'd0) && (!transfer_q[0] || !w_valid_q);
-  assign order_pop = pop_ok && (transfer_q == 2'd3);
-  assign evict_head_data = evict_data[head_bank];
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_pop
-    assign evict_pop[b] = pop_ok && (head_bank == 2'(b));
-  end
+  assign w_column = order_q[order_read_q];
+  assign w_free = !w_valid_q || axi_wready;
+  assign w_load = w_free && order_count_q != aw_count_q && column_beat_ready[w_column];
+  assign w_line_done = w_load && w_beat_q;
+  assign column_beat_take[0] = w_load && !w_column;
+  assign column_beat_take[1] = w_load && w_column;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      transfer_q <= '0;
       w_valid_q <= 1'b0;
-      wlast_q <= 1'b0;
+      w_beat_q <= 1'b0;
     end else begin
-      if (pop_ok) begin
-        transfer_q <= transfer_q + 2'd1;
+      if (w_free) begin
+        w_valid_q <= w_load;
       end
-      if (pop_ok && transfer_q[0]) begin
-        w_valid_q <= 1'b1;
-        wlast_q <= transfer_q[1];
-      end else if (axi_wready) begin
-        w_valid_q <= 1'b0;
+      if (w_load) begin
+        w_beat_q <= !w_beat_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop_ok && !transfer_q[0]) begin
-      stage_q <= evict_head_data;
-    end
-    if (pop_ok && transfer_q[0]) begin
-      wdata_q <= {evict_head_data, stage_q};
+    if (w_load) begin
+      wdata_q <= column_beat[w_column];
+      wlast_q <= w_beat_q;
     end
   end
 
   assign axi_wdata = wdata_q;
   assign axi_wlast = wlast_q;
 
-  // write responses come back in address order
+  // write responses come back in AW order
   logic [WRITE_DEPTH-1:0][1:0] write_bank_q;
-  logic [2:0]                  write_read_q;
-  logic [2:0]                  write_write_q;
+  logic [3:0]                  write_read_q;
+  logic [3:0]                  write_write_q;
   logic                        b_taken;
   logic [BANKS-1:0]            wb_done_q;
 
@@ -344,7 +500,7 @@ module mdc_axi_mgr
 
   always_ff @(posedge clk) begin
     if (aw_load) begin
-      write_bank_q[write_write_q] <= aw_bank;
+      write_bank_q[write_write_q] <= {column_address_row[aw_column], aw_column};
     end
   end
 
@@ -355,12 +511,12 @@ module mdc_axi_mgr
       write_count_q <= '0;
       wb_done_q <= '0;
     end else begin
-      write_count_q <= write_count_q + {3'b000, aw_load} - {3'b000, b_taken};
+      write_count_q <= write_count_q + 5'(aw_load) - 5'(b_taken);
       if (aw_load) begin
-        write_write_q <= write_write_q + 3'd1;
+        write_write_q <= write_write_q + 4'd1;
       end
       if (b_taken) begin
-        write_read_q <= write_read_q + 3'd1;
+        write_read_q <= write_read_q + 4'd1;
       end
       for (int b = 0; b < BANKS; b++) begin
         wb_done_q[b] <= b_taken && (write_bank_q[write_read_q] == b[1:0]);
@@ -370,16 +526,12 @@ module mdc_axi_mgr
 
   assign wb_done = wb_done_q;
 
-  // queue limits and bank handshakes
+  // queue limits
   assert property (@(posedge clk) disable iff (!rst_sync_n)
-    {1'b0, order_count_q} + {2'b00, push_count} <= 5'(ORDER_DEPTH));
+    order_count_q + 5'(push_count) <= 5'(ORDER_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_sync_n)
-    !axi_bvalid || (write_count_q != 4'd0));
+    !axi_bvalid || (write_count_q != 5'd0));
   assert property (@(posedge clk) disable iff (!rst_sync_n)
-    !aw_load || evict_valid[aw_bank]);
-  assert property (@(posedge clk) disable iff (!rst_sync_n)
-    !pop_ok || evict_valid[head_bank]);
-  assert property (@(posedge clk) disable iff (!rst_sync_n)
-    !r_push || (r_count_q != 2'd2));
+    aw_count_q <= order_count_q);
 
 endmodule

@@ -4,7 +4,9 @@ module mdc_bank
   input  logic                   clk,
   input  logic                   rst_sync_n,
   input  logic                   scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0]             scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]             scan_out,
 
   input  logic [2:0]             req_valid,
@@ -93,13 +95,15 @@ module mdc_bank
 
   // pipeline registers
   logic                          b1_request;
+  logic                          b1_park;
+  logic                          b1_park_wait;
+  logic [index_width(MISS_QUEUE_DEPTH)-1:0] b1_park_index;
   logic                          b1_fill;
   logic                          b1_evict;
   bank_req_t                     b1_req;
   logic                          b1_from_replay;
   logic                          b1_mark;
   logic                          b1_way;
-  logic                          b1_half;
   logic                          b1_buffer;
   logic [1:0]                    b1_valid;
   logic [1:0]                    b1_dirty;
@@ -113,8 +117,6 @@ module mdc_bank
   logic [TAG_W-1:0]              b2_tag;
   logic [1:0]                    b2_entry;
   logic                          b2_from_fill;
-  logic                          b2_way;
-  logic                          b2_half;
   logic                          b2_buffer;
 
   logic [1:0]                    out_valid;
@@ -123,27 +125,34 @@ module mdc_bank
   logic [TAG_W-1:0]              out_tag;
 
   // tables
-  logic [1:0]                    replay_count;
+  logic [index_width(REPLAY_DEPTH + 1)-1:0] replay_count;
   bank_req_t                     replay_req;
   logic                          replay_match;
   logic                          replay_push;
   logic                          replay_pop;
+  logic                          replay_head_waiting;
+  logic                          replay_retry_waiting;
+  logic                          replay_line_busy;
+  logic                          replay_line_busy_q;
+  logic                          replay_changed_q;
 
   logic                          miss_has_free;
+  logic                          miss_has_two_free;
   bank_req_t                     miss_head_req;
   logic                          miss_head_way;
   logic                          miss_match;
+  logic [index_width(MISS_QUEUE_DEPTH)-1:0] miss_match_index;
+  logic [index_width(MISS_QUEUE_DEPTH)-1:0] miss_head_index;
   logic                          miss_alloc;
 
   logic                          fill_pending;
-  logic                          fill_half;
   logic                          fill_done;
   logic [3:0][META_W-1:0]        fill_line;
 
   logic                          evict_has_free;
+  logic                          evict_all_free;
   logic                          evict_read_pending;
   logic                          evict_read_buffer;
-  logic                          evict_read_half;
   logic [6:0]                    evict_read_set;
   logic                          evict_read_way;
   logic                          evict_match;
@@ -163,7 +172,11 @@ module mdc_bank
 
   // B0 request candidate
   // The oldest replay entry goes ahead of the queue once a miss-queue entry and an
-  // eviction buffer are free, so its retry always succeeds.
+  // eviction buffer are free, so its retry always succeeds. A parked entry waits for its
+  // fill first, and for its line to leave the eviction buffers and the writeback table,
+  // because the filled line can be evicted again before the retry. That line check is
+  // registered to keep it out of the B0 path, so it is not trusted in the cycle after a
+  // push or pop, and a buffer taken in the last cycle counts as a match.
   logic                          replay_ready;
   logic                          replay_reserved;
   logic                          candidate_valid;
@@ -171,8 +184,15 @@ module mdc_bank
   bank_req_t                     candidate_req;
   logic [6:0]                    candidate_set;
 
-  assign replay_ready = replay_count != 2'd0 && !(b1_request && b1_from_replay) && miss_has_free && evict_has_free;
-  assign replay_reserved = replay_count == 2'd0 || (replay_count == 2'd1 && !(b1_request && !b1_from_replay));
+  assign replay_ready = replay_count != '0 && !replay_head_waiting && !replay_line_busy_q && !replay_changed_q
+                        && !(b1_request && b1_from_replay) && miss_has_free && evict_has_free;
+  // Without a reserved entry the head still goes when the op in B1 and the head can both
+  // allocate: two miss-queue entries and both eviction buffers free, no entry waiting to
+  // retry, and no fill in B1 that could end a parked entry's wait.
+  assign replay_reserved = replay_count < $bits(replay_count)'(REPLAY_DEPTH - 1)
+                           || (replay_count == $bits(replay_count)'(REPLAY_DEPTH - 1) && !(b1_request && !b1_from_replay))
+                           || (miss_has_two_free && evict_all_free && !replay_retry_waiting && !b1_fill
+                               && !(b1_request && (b1_from_replay || b1_park)));
   assign candidate_valid = replay_ready || queue_valid;
   assign candidate_mark = !replay_ready && queue_mark;
   assign candidate_req = replay_ready ? replay_req : queue_req;
@@ -182,7 +202,7 @@ module mdc_bank
   logic                          b1_returns;
   logic [1:0]                    slot_free;
 
-  assign b1_returns = (b1_request && !b1_req.store && !b1_mark) || (b1_fill && b1_half && !b1_req.store);
+  assign b1_returns = (b1_request && !b1_park && !b1_req.store && !b1_mark) || (b1_fill && !b1_req.store);
 
   for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_slot
     logic [RET_COUNT_W:0] used;
@@ -203,8 +223,9 @@ module mdc_bank
   logic                          fill_go;
   logic                          evict_go;
   logic                          request_go;
+  logic                          park_go;
 
-  assign hold_set = (b1_request || b1_fill || b1_evict) && b1_req.line[6:0] == candidate_set;
+  assign hold_set = ((b1_request && !b1_park) || b1_fill || b1_evict) && b1_req.line[6:0] == candidate_set;
   assign hold_pending = &state_pending;
   assign hold_return = !candidate_req.store && !candidate_mark && !slot_free[candidate_req.lane];
   assign hold_line = !replay_ready && (miss_match || evict_match || replay_match);
@@ -213,32 +234,33 @@ module mdc_bank
   // B0 order: fill, eviction read, replay, queue
   // A fill op waits while any eviction read is still to be issued, so a way is never
   // written before its old line has been read out.
-  assign fill_go = fill_pending && !evict_read_pending && !(fill_half && !miss_head_req.store && !slot_free[miss_head_req.lane]);
+  assign fill_go = fill_pending && !evict_read_pending && !(!miss_head_req.store && !slot_free[miss_head_req.lane]);
   assign evict_go = !fill_go && evict_read_pending;
   assign request_go = !fill_go && !evict_go && candidate_valid && !hold_set && !hold_pending && !hold_return && !hold_line && !hold_reserve;
-  assign queue_issue = request_go && !replay_ready;
+
+  // a head whose line is still being fetched is parked in a replay entry, so the requests
+  // behind it keep going while the fill is outstanding
+  assign park_go = !fill_go && !evict_go && !replay_ready && queue_valid && miss_match && !evict_match && !replay_match
+                   && !hold_set && !hold_reserve;
+  assign queue_issue = (request_go && !replay_ready) || park_go;
 
   // B0 op
   bank_req_t                     b0_req;
   logic                          b0_way;
-  logic                          b0_half;
 
   always_comb begin
     b0_req = candidate_req;
     b0_way = 1'b0;
-    b0_half = candidate_req.entry[1];
     if (fill_go) begin
       b0_req = miss_head_req;
       b0_way = miss_head_way;
-      b0_half = fill_half;
     end else if (evict_go) begin
       b0_req.line[6:0] = evict_read_set;
       b0_way = evict_read_way;
-      b0_half = evict_read_half;
     end
   end
 
-  // tag SRAMs, read by requests, written by the first fill op
+  // tag SRAMs, read by requests, written by the fill op
   logic [1:0]                    tag_ce;
   logic [6:0]                    tag_addr;
   logic [1:0][63:0]              tag_rdata;
@@ -246,7 +268,7 @@ module mdc_bank
   assign tag_addr = b0_req.line[6:0];
 
   for (genvar way = 0; way < 2; way++) begin : g_tag
-    assign tag_ce[way] = request_go || (fill_go && !fill_half && miss_head_way == 1'(way));
+    assign tag_ce[way] = request_go || (fill_go && miss_head_way == 1'(way));
 
     mdc_sram_128x64 u_tag_sram (
       .clk   (clk),
@@ -261,10 +283,12 @@ module mdc_bank
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       b1_request <= 1'b0;
+      b1_park <= 1'b0;
       b1_fill <= 1'b0;
       b1_evict <= 1'b0;
     end else begin
-      b1_request <= request_go;
+      b1_request <= request_go || park_go;
+      b1_park <= park_go;
       b1_fill <= fill_go;
       b1_evict <= evict_go;
     end
@@ -272,10 +296,11 @@ module mdc_bank
 
   always_ff @(posedge clk) begin
     b1_req <= b0_req;
+    b1_park_wait <= !(fill_done && miss_head_index == miss_match_index);
+    b1_park_index <= miss_match_index;
     b1_from_replay <= replay_ready;
     b1_mark <= candidate_mark;
     b1_way <= b0_way;
-    b1_half <= b0_half;
     b1_buffer <= evict_read_buffer;
     b1_valid <= state_valid;
     b1_dirty <= state_dirty;
@@ -296,9 +321,9 @@ module mdc_bank
     assign tag_match[way] = b1_valid[way] && tag_rdata[way][32:0] == b1_req.line[BANK_LINE_W-1:7];
   end
 
-  assign hit = b1_request && |tag_match;
+  assign hit = b1_request && !b1_park && |tag_match;
   assign hit_way = tag_match[1];
-  assign miss = b1_request && !(|tag_match);
+  assign miss = b1_request && !b1_park && !(|tag_match);
 
   // B1 victim and resources
   // A miss younger than a waiting replay entry goes to replay as well, so misses take
@@ -326,44 +351,50 @@ module mdc_bank
 
   assign victim_tag = victim ? tag_rdata[1][32:0] : tag_rdata[0][32:0];
   assign victim_dirty = b1_valid[victim] && b1_dirty[victim];
-  assign can_alloc = (b1_from_replay || replay_count == 2'd0) && miss_has_free && (!victim_dirty || evict_has_free);
+  assign can_alloc = (b1_from_replay || !replay_retry_waiting) && miss_has_free && (!victim_dirty || evict_has_free);
   assign miss_alloc = miss && can_alloc;
   assign evict_alloc = miss_alloc && victim_dirty;
-  assign replay_push = miss && !can_alloc && !b1_from_replay;
+  assign replay_push = (miss && !can_alloc && !b1_from_replay) || b1_park;
   assign replay_pop = b1_request && b1_from_replay && (hit || can_alloc);
-  assign fill_done = b1_fill && b1_half;
+  assign fill_done = b1_fill;
 
-  // data SRAMs, SRAM 2w+j holds entry {half, j} of way w at {set, half}
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      replay_line_busy_q <= 1'b0;
+      replay_changed_q <= 1'b0;
+    end else begin
+      replay_line_busy_q <= replay_line_busy || evict_alloc;
+      replay_changed_q <= replay_push || replay_pop;
+    end
+  end
+
+  // data SRAMs, SRAM e holds entry e of both ways at {set, way}
+  // A whole line is then one access to all four SRAMs, so a fill and an eviction read take
+  // one B0 slot each. A hit selects its SRAM by entry and its row by the hit way.
   logic [3:0]                    data_ce;
   logic                          data_we;
   logic [7:0]                    data_addr;
-  logic [1:0][META_W-1:0]        data_wdata;
+  logic [3:0][META_W-1:0]        data_wdata;
   logic [3:0][META_W-1:0]        data_rdata;
 
   assign data_we = b1_fill || (b1_request && b1_req.store);
-  assign data_addr = {b1_set, b1_half};
+  assign data_addr = {b1_set, b1_request ? hit_way : b1_way};
 
-  for (genvar column = 0; column < 2; column++) begin : g_wdata
+  for (genvar entry = 0; entry < 4; entry++) begin : g_data
     logic merge;
 
     // a store miss puts its own entry over the filled one
-    assign merge = b1_req.store && b1_req.entry == {b1_half, 1'(column)};
-    assign data_wdata[column] = (b1_fill && !merge) ? fill_line[{b1_half, 1'(column)}] : b1_req.meta;
-  end
-
-  for (genvar index = 0; index < 4; index++) begin : g_data
-    localparam int WAY = index / 2;
-    localparam int COLUMN = index % 2;
-
-    assign data_ce[index] = (hit && hit_way == 1'(WAY) && b1_req.entry[0] == 1'(COLUMN)) || ((b1_fill || b1_evict) && b1_way == 1'(WAY));
+    assign merge = b1_req.store && b1_req.entry == 2'(entry);
+    assign data_wdata[entry] = (b1_fill && !merge) ? fill_line[entry] : b1_req.meta;
+    assign data_ce[entry] = (hit && b1_req.entry == 2'(entry)) || b1_fill || b1_evict;
 
     mdc_sram_256x128 u_data_sram (
       .clk   (clk),
-      .ce    (data_ce[index]),
+      .ce    (data_ce[entry]),
       .we    (data_we),
       .addr  (data_addr),
-      .wdata (data_wdata[COLUMN]),
-      .rdata (data_rdata[index])
+      .wdata (data_wdata[entry]),
+      .rdata (data_rdata[entry])
     );
   end
 
@@ -391,9 +422,15 @@ module mdc_bank
     .scan_en     (scan_en),
     .push        (replay_push),
     .push_req    (b1_req),
+    .push_wait   (b1_park && b1_park_wait),
+    .push_wait_index (b1_park_index),
     .pop         (replay_pop),
+    .release_valid (fill_done),
+    .release_index (miss_head_index),
     .count       (replay_count),
     .head_req    (replay_req),
+    .head_waiting (replay_head_waiting),
+    .retry_waiting (replay_retry_waiting),
     .probe_line  (queue_req.line),
     .probe_match (replay_match)
   );
@@ -408,10 +445,13 @@ module mdc_bank
     .alloc_way    (victim),
     .release_head (fill_done),
     .has_free     (miss_has_free),
+    .has_two_free (miss_has_two_free),
     .head_req     (miss_head_req),
     .head_way     (miss_head_way),
     .probe_line   (queue_req.line),
     .probe_match  (miss_match),
+    .probe_index  (miss_match_index),
+    .head_index   (miss_head_index),
     .miss_valid   (miss_valid),
     .miss_line    (miss_line),
     .miss_ready   (miss_ready)
@@ -425,7 +465,6 @@ module mdc_bank
     .fill_data    (fill_data),
     .fill_ready   (fill_ready),
     .op_pending   (fill_pending),
-    .op_half      (fill_half),
     .op_issue     (fill_go),
     .release_line (fill_done),
     .line_data    (fill_line)
@@ -440,18 +479,19 @@ module mdc_bank
     .alloc_line     ({victim_tag, b1_set}),
     .alloc_way      (victim),
     .has_free       (evict_has_free),
+    .all_free       (evict_all_free),
     .read_pending   (evict_read_pending),
     .read_buffer    (evict_read_buffer),
-    .read_half      (evict_read_half),
     .read_set       (evict_read_set),
     .read_way       (evict_read_way),
     .read_issue     (evict_go),
     .capture        (b2_evict),
     .capture_buffer (b2_buffer),
-    .capture_half   (b2_half),
-    .capture_data   ({data_rdata[{b2_way, 1'b1}], data_rdata[{b2_way, 1'b0}]}),
+    .capture_data   (data_rdata),
     .probe_line     (queue_req.line),
     .probe_match    (evict_match),
+    .replay_line    (replay_req.line),
+    .replay_match   (replay_line_busy),
     .evict_push     (evict_push),
     .evict_valid    (evict_valid),
     .evict_line     (evict_line),
@@ -477,8 +517,6 @@ module mdc_bank
     b2_tag <= b1_req.tag;
     b2_entry <= b1_req.entry;
     b2_from_fill <= b1_fill;
-    b2_way <= hit ? hit_way : b1_way;
-    b2_half <= b1_half;
     b2_buffer <= b1_buffer;
   end
 
@@ -499,7 +537,7 @@ module mdc_bank
     if (b2_from_fill) begin
       out_meta <= fill_line[b2_entry];
     end else begin
-      out_meta <= data_rdata[{b2_way, b2_entry[0]}];
+      out_meta <= data_rdata[b2_entry];
     end
     out_tag <= b2_tag;
   end
@@ -542,7 +580,7 @@ module mdc_bank
     if (rst_sync_n) begin
       assert (!(b1_request && tag_match[0] && tag_match[1]));
       assert (!miss || !(b1_pending[0] && b1_pending[1]));
-      assert (!replay_push || replay_count != 2'd2);
+      assert (!replay_push || replay_count != $bits(replay_count)'(REPLAY_DEPTH));
       assert (!(b1_request && b1_from_replay && miss && !can_alloc));
       assert (32'(fill_go) + 32'(evict_go) + 32'(request_go) <= 1);
       assert (!ret_marked || ret_pop);

@@ -9,21 +9,22 @@ module mdc_bank_evict
   input  logic [BANK_LINE_W-1:0] alloc_line,
   input  logic                   alloc_way,
   output logic                   has_free,
+  output logic                   all_free,
 
   output logic                   read_pending,
   output logic                   read_buffer,
-  output logic                   read_half,
   output logic [6:0]             read_set,
   output logic                   read_way,
   input  logic                   read_issue,
 
   input  logic                   capture,
   input  logic                   capture_buffer,
-  input  logic                   capture_half,
-  input  logic [1:0][META_W-1:0] capture_data,
+  input  logic [3:0][META_W-1:0] capture_data,
 
   input  logic [BANK_LINE_W-1:0] probe_line,
   output logic                   probe_match,
+  input  logic [BANK_LINE_W-1:0] replay_line,
+  output logic                   replay_match,
 
   output logic                   evict_push,
   output logic                   evict_valid,
@@ -42,14 +43,15 @@ module mdc_bank_evict
   logic                          last_pop;
   logic [1:0]                    busy;
   logic [1:0]                    busy_next;
-  logic [1:0][1:0]               reads;
-  logic [1:0][1:0]               halves;
-  logic [1:0][1:0]               halves_next;
+  logic [1:0]                    read_done;
+  logic [1:0]                    full;
+  logic [1:0]                    full_next;
   logic [1:0][1:0]               pops;
   logic [BANK_LINE_W-1:0]        line [2];
   logic [1:0]                    way;
   logic [1:0][3:0][META_W-1:0]   data;
   logic [1:0]                    buffer_match;
+  logic [1:0]                    buffer_replay_match;
 
   logic [WB_INDEX_W-1:0]         wb_head;
   logic [WB_INDEX_W-1:0]         wb_tail;
@@ -57,13 +59,15 @@ module mdc_bank_evict
   logic [WB_COUNT_W-1:0]         wb_count_next;
   logic [WB_TABLE_DEPTH-1:0]     wb_valid;
   logic [WB_TABLE_DEPTH-1:0]     wb_match;
+  logic [WB_TABLE_DEPTH-1:0]     wb_replay_match;
 
   assign has_free = !busy[0] || !busy[1];
+  assign all_free = !busy[0] && !busy[1];
   assign alloc_buffer = busy[head] ? !head : head;
   assign last_pop = evict_pop && pops[head] == 2'd3;
   assign head_next = last_pop ? !head : head;
 
-  // buffers, each with gated line and half registers
+  // buffers, each with gated line and data registers
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     logic                   line_enable;
     logic                   line_clk;
@@ -87,58 +91,53 @@ module mdc_bank_evict
     assign line[buffer] = line_contents;
     assign way[buffer] = way_contents;
 
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      logic                   half_enable;
-      logic                   half_clk;
-      logic [1:0][META_W-1:0] half_contents;
+    logic                   data_enable;
+    logic                   data_clk;
+    logic [3:0][META_W-1:0] data_contents;
 
-      assign half_enable = capture && capture_buffer == 1'(buffer) && capture_half == 1'(half);
+    assign data_enable = capture && capture_buffer == 1'(buffer);
 
-      mdc_clock_gate u_half_gate (
-        .clk         (clk),
-        .enable      (half_enable),
-        .test_enable (scan_en),
-        .gated_clk   (half_clk)
-      );
+    mdc_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
 
-      always_ff @(posedge half_clk) begin
-        half_contents <= capture_data;
-      end
-
-      assign data[buffer][2 * half + 1 -: 2] = half_contents;
+    always_ff @(posedge data_clk) begin
+      data_contents <= capture_data;
     end
 
+    assign data[buffer] = data_contents;
+
     assign buffer_match[buffer] = busy[buffer] && line[buffer] == probe_line;
+    assign buffer_replay_match[buffer] = busy[buffer] && line[buffer] == replay_line;
 
     always_comb begin
       busy_next[buffer] = busy[buffer];
-      halves_next[buffer] = halves[buffer];
+      full_next[buffer] = full[buffer];
       if (line_enable) begin
         busy_next[buffer] = 1'b1;
       end
       if (capture && capture_buffer == 1'(buffer)) begin
-        halves_next[buffer] = halves[buffer] + 2'd1;
+        full_next[buffer] = 1'b1;
       end
       if (last_pop && head == 1'(buffer)) begin
         busy_next[buffer] = 1'b0;
-        halves_next[buffer] = 2'd0;
+        full_next[buffer] = 1'b0;
       end
     end
   end
 
-  // eviction reads, in allocation order
+  // eviction reads, one a line, in allocation order
   always_comb begin
     read_buffer = !head;
-    if (busy[head] && reads[head] != 2'd2) begin
+    if (busy[head] && !read_done[head]) begin
       read_buffer = head;
     end
   end
 
-  logic [1:0]                    read_count;
-
-  assign read_count = reads[read_buffer];
-  assign read_pending = busy[read_buffer] && read_count != 2'd2;
-  assign read_half = read_count[0];
+  assign read_pending = busy[read_buffer] && !read_done[read_buffer];
   assign read_set = line[read_buffer][6:0];
   assign read_way = way[read_buffer];
 
@@ -147,16 +146,16 @@ module mdc_bank_evict
     if (!rst_sync_n) begin
       head <= 1'b0;
       busy <= '0;
-      reads <= '0;
-      halves <= '0;
+      read_done <= '0;
+      full <= '0;
       pops <= '0;
     end else begin
       head <= head_next;
       busy <= busy_next;
-      halves <= halves_next;
+      full <= full_next;
 
       if (read_issue) begin
-        reads[read_buffer] <= reads[read_buffer] + 2'd1;
+        read_done[read_buffer] <= 1'b1;
       end
 
       if (evict_pop) begin
@@ -164,7 +163,7 @@ module mdc_bank_evict
       end
 
       if (last_pop) begin
-        reads[head] <= 2'd0;
+        read_done[head] <= 1'b0;
       end
     end
   end
@@ -209,9 +208,11 @@ module mdc_bank_evict
     end
 
     assign wb_match[index] = wb_valid[index] && contents == probe_line;
+    assign wb_replay_match[index] = wb_valid[index] && contents == replay_line;
   end
 
   assign probe_match = |buffer_match || |wb_match;
+  assign replay_match = |buffer_replay_match || |wb_replay_match;
 
   // manager side
   // A complete buffer is offered only while the writeback table can take its line, so the
@@ -221,8 +222,8 @@ module mdc_bank_evict
       evict_push <= 1'b0;
       evict_valid <= 1'b0;
     end else begin
-      evict_push <= capture && capture_half;
-      evict_valid <= busy_next[head_next] && halves_next[head_next] == 2'd2 && wb_count_next != WB_COUNT_W'(WB_TABLE_DEPTH);
+      evict_push <= capture;
+      evict_valid <= busy_next[head_next] && full_next[head_next] && wb_count_next != WB_COUNT_W'(WB_TABLE_DEPTH);
     end
   end
 
@@ -245,7 +246,7 @@ module mdc_bank_evict
     if (rst_sync_n) begin
       assert (!alloc || has_free);
       assert (!read_issue || read_pending);
-      assert (!capture || (busy[capture_buffer] && halves[capture_buffer] == 2'(capture_half)));
+      assert (!capture || (busy[capture_buffer] && read_done[capture_buffer] && !full[capture_buffer]));
       assert (!evict_pop || evict_valid);
       assert (!wb_done || wb_count != '0);
       assert (!last_pop || wb_count != WB_COUNT_W'(WB_TABLE_DEPTH) || wb_done);

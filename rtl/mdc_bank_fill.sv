@@ -10,7 +10,6 @@ module mdc_bank_fill
   output logic                  fill_ready,
 
   output logic                  op_pending,
-  output logic                  op_half,
   input  logic                  op_issue,
   input  logic                  release_line,
 
@@ -19,7 +18,7 @@ module mdc_bank_fill
 
   logic [2:0] count;
   logic [2:0] count_next;
-  logic [1:0] issued;
+  logic       issued;
   logic       accept;
 
   assign accept = fill_valid && fill_ready;
@@ -46,25 +45,24 @@ module mdc_bank_fill
     assign line_data[index] = contents;
   end
 
-  // transfers in, then two write ops
+  // transfers in, then one write op
   // fill_ready rises the cycle after release, so entry 0 is overwritten no earlier than the
   // end of that cycle, when B2 reads the returned entry of a load miss for the last time.
   assign count_next = release_line ? 3'd0 : count + 3'(accept);
-  assign op_pending = count == 3'd4 && issued != 2'd2;
-  assign op_half = issued[0];
+  assign op_pending = count == 3'd4 && !issued;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       count <= '0;
-      issued <= '0;
+      issued <= 1'b0;
       fill_ready <= 1'b0;
     end else begin
       count <= count_next;
       fill_ready <= count_next != 3'd4;
       if (release_line) begin
-        issued <= '0;
+        issued <= 1'b0;
       end else if (op_issue) begin
-        issued <= issued + 2'd1;
+        issued <= 1'b1;
       end
     end
   end
@@ -72,7 +70,7 @@ module mdc_bank_fill
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       assert (!op_issue || op_pending);
-      assert (!release_line || (count == 3'd4 && issued == 2'd2));
+      assert (!release_line || (count == 3'd4 && issued));
     end
   end
 

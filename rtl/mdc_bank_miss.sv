@@ -10,12 +10,15 @@ module mdc_bank_miss
   input  logic                   alloc_way,
   input  logic                   release_head,
   output logic                   has_free,
+  output logic                   has_two_free,
 
   output bank_req_t              head_req,
   output logic                   head_way,
 
   input  logic [BANK_LINE_W-1:0] probe_line,
   output logic                   probe_match,
+  output logic [index_width(MISS_QUEUE_DEPTH)-1:0] probe_index,
+  output logic [index_width(MISS_QUEUE_DEPTH)-1:0] head_index,
 
   output logic                   miss_valid,
   output logic [BANK_LINE_W-1:0] miss_line,
@@ -68,7 +71,19 @@ module mdc_bank_miss
   end
 
   assign probe_match = |line_match;
+  assign head_index = head;
+
+  // a line is in the miss queue at most once
+  always_comb begin
+    probe_index = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (line_match[index]) begin
+        probe_index = INDEX_W'(index);
+      end
+    end
+  end
   assign has_free = count != COUNT_W'(DEPTH);
+  assign has_two_free = count < COUNT_W'(DEPTH - 1);
   assign head_req = stored_req[head];
   assign head_way = stored_way[head];
 

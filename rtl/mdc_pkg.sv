@@ -16,6 +16,7 @@ package mdc_pkg;
   localparam int MISS_QUEUE_DEPTH = 4;
   localparam int WB_TABLE_DEPTH = 4;
   localparam int RET_FIFO_DEPTH = 4;
+  localparam int REPLAY_DEPTH = 4;
 
   function automatic int index_width(input int depth);
     int width;

@@ -282,7 +282,7 @@ module mdc_top
   logic [BANKS-1:0][BANK_LINE_W-1:0]  miss_line;
   logic [BANKS-1:0]                   miss_ready;
   logic [BANKS-1:0]                   fill_valid;
-  logic [127:0]                       fill_data;
+  logic [1:0][META_W-1:0]             fill_data;
   logic [BANKS-1:0]                   fill_ready;
   logic [BANKS-1:0]                   evict_push;
   logic [BANKS-1:0]                   evict_valid;
@@ -427,7 +427,7 @@ module mdc_top
     .miss_line     (miss_line[0]),
     .miss_ready    (miss_ready[0]),
     .fill_valid    (fill_valid[0]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[0]),
     .fill_ready    (fill_ready[0]),
     .evict_push    (evict_push[0]),
     .evict_valid   (evict_valid[0]),
@@ -467,7 +467,7 @@ module mdc_top
     .miss_line     (miss_line[1]),
     .miss_ready    (miss_ready[1]),
     .fill_valid    (fill_valid[1]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[1]),
     .fill_ready    (fill_ready[1]),
     .evict_push    (evict_push[1]),
     .evict_valid   (evict_valid[1]),
@@ -507,7 +507,7 @@ module mdc_top
     .miss_line     (miss_line[2]),
     .miss_ready    (miss_ready[2]),
     .fill_valid    (fill_valid[2]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[0]),
     .fill_ready    (fill_ready[2]),
     .evict_push    (evict_push[2]),
     .evict_valid   (evict_valid[2]),
@@ -547,7 +547,7 @@ module mdc_top
     .miss_line     (miss_line[3]),
     .miss_ready    (miss_ready[3]),
     .fill_valid    (fill_valid[3]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[1]),
     .fill_ready    (fill_ready[3]),
     .evict_push    (evict_push[3]),
     .evict_valid   (evict_valid[3]),

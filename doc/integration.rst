@@ -45,6 +45,11 @@ both ends together and the block drops every outstanding transaction at a core
 reset. A core reset also discards the dirty metadata in the cache, so software
 must not expect metadata written before a core reset to reach memory.
 
+The load-store unit must hold every lsu valid low while rst_n is low, so it
+should be reset by the same rst_n as the core. A request offered in the cycle
+in which rst_n falls could otherwise be taken inside the block although ready
+is already low at the pin.
+
 The lsu ready outputs and the AXI4 valids fall as soon as rst_n falls. After
 rst_n rises, AHB-Lite transfers wait until the block has finished its reset
 handshake between the domains, and transfers made while the core domain is in
@@ -140,7 +145,7 @@ What the chip provides
 * Drivers at least as strong as BUFx4_ASAP7_75t_L on every input and loads of
   at most 10 fF on every output, as assumed in timing.
 * clk and hclk as in Clocks, and rst_n shared with the L2's AXI4 interface to
-  this block.
+  this block and with the load-store unit.
 * The AXI4 signals that the block does not drive (the cache, protection, lock,
   QoS and region fields), tied as the chip's convention for the core's data
   accesses. The L2 must accept two-beat INCR bursts of 32 bytes with 2-bit IDs

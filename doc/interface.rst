@@ -43,7 +43,7 @@ West edge
      - in
      - 1
      - clk
-     - request offered
+     - request offered, must be low while rst_n is low
      -
    * - lsu_L_ready
      - out
@@ -61,7 +61,7 @@ West edge
      - in
      - 48
      - clk
-     - physical address of the access
+     - physical address of the access, [46:3] used
      -
    * - lsu_L_size
      - in
@@ -130,6 +130,11 @@ accepted may be changed or withdrawn. After rst_n rises, lsu_L_ready is high no
 later than the fourth rising clk edge and stays high while every lane head is
 granted each cycle.
 
+The load-store unit must hold every lsu_L_valid low while rst_n is low, as it
+does when it is reset by the same rst_n as the core. A request offered in the
+cycle in which rst_n falls could otherwise be taken inside although ready is
+low at the pin. lsu_L_paddr[47], lsu_L_paddr[2:0] and lsu_st_tag are not used.
+
 North edge
 ~~~~~~~~~~
 
@@ -188,7 +193,7 @@ All AXI4 ports are in clk. Every read and write is one 64-byte line as two
    * - axi_rready
      - out
      - 1
-     - high only when the beat can be forwarded to its bank
+     - registered, high while both bank columns can take a beat
      - 0
    * - axi_rdata
      - in
@@ -198,7 +203,7 @@ All AXI4 ports are in clk. Every read and write is one 64-byte line as two
    * - axi_rid
      - in
      - 2
-     - routes the beat to its bank
+     - routes the beat to its bank, [0] the column and [1] the row
      -
    * - axi_rresp
      - in
@@ -208,7 +213,7 @@ All AXI4 ports are in clk. Every read and write is one 64-byte line as two
    * - axi_rlast
      - in
      - 1
-     - last beat of a read
+     - not used, every read is two beats
      -
    * - axi_awvalid
      - out
@@ -291,11 +296,14 @@ All AXI4 ports are in clk. Every read and write is one 64-byte line as two
      - not used
      -
 
-Reads are issued round robin over the banks. A bank can have up to four reads
-outstanding, one per miss-queue entry, and its fills come back in order because
-ARID is the bank number. Writes are issued in eviction order with one AWID, so
-their B responses come back in that order. The block has no error handling on
-AXI4.
+Reads are issued round robin over the banks, and an AR can be issued every
+cycle. A bank can have up to four reads outstanding, one per miss-queue entry,
+and its fills come back in order because ARID is the bank number. Beats of
+different banks may interleave. Writes are issued in eviction order with one
+AWID, so their B responses come back in that order. A line is taken from its
+bank only while the bank's evict_valid is high, and a line's W beats are
+presented no earlier than its AW. At most 16 writes await their B responses,
+and AW waits while 16 do. The block has no error handling on AXI4.
 
 South edge
 ~~~~~~~~~~
@@ -439,8 +447,8 @@ offset, with a size other than word or with haddr[1:0] not 0, gets ERROR.
      - OFFSET_LO
      - RW
      - 0
-     - offset[31:12], staged until the next SHADOW_HI write, reads the offset
-       in use
+     - offset[31:12], staged on the fabric side until the next SHADOW_HI
+       write, reads the offset in use
    * - 0x08
      - SHADOW_HI
      - [15:0]
@@ -489,7 +497,8 @@ offset, with a size other than word or with haddr[1:0] not 0, gets ERROR.
      - UPDATE_PENDING
      - R
      - 0
-     - a CTRL or SHADOW_HI write has not yet reached the core domain
+     - a CTRL or SHADOW_HI write has not yet been acknowledged by the core
+       domain
    * -
      -
      - [1]
@@ -498,8 +507,17 @@ offset, with a size other than word or with haddr[1:0] not 0, gets ERROR.
      - 0
      - a violation clear has not yet finished
 
-VIOL_STATUS, VIOL_VADDR_LO and VIOL_VADDR_HI read 0 while the record is empty
-or a clear is pending.
+A write takes effect two hclk cycles after its data phase, and a write whose
+data phase falls while hresetn is low is dropped. The staged SHADOW_LO value is
+not changed by hresetn and is cleared to 0 by a core reset. A SHADOW_HI write
+sends its own data with the staged offset[31:12].
+
+VIOL_STATUS, VIOL_VADDR_LO and VIOL_VADDR_HI show the record while its valid,
+synchronized into hclk, is high, and read 0 while it is low. While
+CLEAR_PENDING is 1 they read either the old record or 0, never a new record.
+These registers and CFG_STATUS take their value in the address phase. A CTRL,
+SHADOW_HI or VIOL_STATUS write (with bit 0 set) counts as pending from its own
+data phase, so a read placed right behind it already shows the pending bit.
 
 .. list-table::
    :header-rows: 1
@@ -515,10 +533,11 @@ or a clear is pending.
    * - CTRL, SHADOW_LO or SHADOW_HI read
      - waits while a configuration write is in progress, then waits for the
        read to cross and returns the core's value
-   * - VIOL_STATUS write with bit 0 set
-     - waits while CLEAR_PENDING is 1, then completes at once and sets
-       CLEAR_PENDING
-   * - any other write to VIOL_STATUS, a write to a read-only register
+   * - VIOL_STATUS write
+     - waits while a clear is in progress, then completes at once. With bit 0
+       set it sets CLEAR_PENDING and starts a clear, otherwise it does
+       nothing.
+   * - VIOL_VADDR_LO, VIOL_VADDR_HI or CFG_STATUS write
      - completes at once and does nothing
    * - VIOL_STATUS, VIOL_VADDR_LO, VIOL_VADDR_HI or CFG_STATUS read
      - completes at once
@@ -528,10 +547,14 @@ or a clear is pending.
      - waits until the acknowledge ends
    * - a transfer waiting when a reset notice arrives
      - ERROR
+   * - a write or a CTRL, SHADOW_LO or SHADOW_HI read within seven hclk cycles
+       after the synchronized hresetn is released
+     - waits until those cycles have passed
 
 To set the offset, software writes SHADOW_LO, then SHADOW_HI, and then sets
-ENABLE. A read of any configuration register returns the new value once its
-write has completed.
+ENABLE. After a fabric reset it must write both SHADOW_LO and SHADOW_HI again,
+because a write made during the reset can be lost. A read of any configuration
+register returns the new value once its write has completed.
 
 Meeting requests
 ----------------
@@ -555,7 +578,7 @@ Where the order is free, the testbench must accept every order.
      - served in acceptance order
    * - a load after a store to the same entry
      - returns the store's metadata, unless the store failed its check with
-       ENABLE 1 or was accepted with ENABLE 0, in which case it returns the
+       ENABLE 1 or sampled ENABLE 0, in which case it returns the
        older metadata
    * - two stores to one entry
      - the later store's metadata remains
@@ -563,7 +586,9 @@ Where the order is free, the testbench must accept every order.
      - granted in age order up to the bank's credits. Their order has no
        visible effect, and their returns are in any order.
    * - a request to a line with a miss outstanding
-     - waits until the fill is written, then hits. A store to that line is
+     - waits in a replay entry until the fill is written and the line is clear
+       of the eviction buffers and the writeback table, then retries. Later
+       requests to other lines go on meanwhile. A store to that line is
        applied after the fill and after any store that missed on it.
    * - a miss to a line being written back
      - waits until the B response of that writeback, then misses and reads the
@@ -585,7 +610,11 @@ Where the order is free, the testbench must accept every order.
        cycle t+6, and the bank return waits for a later cycle
    * - ENABLE cleared with misses outstanding
      - the misses complete, and their loads return after the local answers
-       that are already under way. No new request reaches the banks.
+       that are already under way. No request accepted later reaches the
+       banks.
+   * - ENABLE cleared with requests in the lane queues
+     - requests that sampled ENABLE 1 in their cycle t+1 still reach the
+       banks and complete
    * - a configuration change under traffic
      - each request uses the configuration the port sees in its cycle t+1,
        either all old or all new. Once UPDATE_PENDING reads 0, every later
@@ -596,15 +625,16 @@ Where the order is free, the testbench must accept every order.
    * - a violation while a clear is in progress
      - not recorded
    * - an AHB access during a core reset
-     - ERROR. A posted write that had not reached the core is lost, and
-       UPDATE_PENDING and CLEAR_PENDING clear. The configuration is at its
-       reset values.
+     - ERROR. A posted write that had not reached the core is lost,
+       UPDATE_PENDING and CLEAR_PENDING clear, and the staged SHADOW_LO
+       returns to 0. The configuration is at its reset values.
    * - an AHB access in the first cycle after a core reset
      - waits while the reset notice is acknowledged, then completes normally
    * - a fabric reset
-     - a transfer in progress is abandoned. A posted configuration write or
-       clear that was under way is performed whole or not at all, and the
-       staged SHADOW_LO returns to 0. The core domain and its traffic are not
+     - a transfer in progress is abandoned, and a write whose data phase falls
+       while hresetn is low is dropped. A posted configuration write or clear
+       that was under way is performed whole or not at all. The staged
+       SHADOW_LO keeps its value. The core domain and its traffic are not
        affected.
    * - a core reset in mid-traffic
      - lsu ready and the AXI4 valids fall at once. Outstanding loads get no
@@ -656,7 +686,8 @@ bits may have one level of logic after registers).
      - in, out
      - as the top
      - 670 ps
-     - every lsu port of the top
+     - every lsu port of the top, lsu_L_paddr[47], lsu_L_paddr[2:0] and
+       lsu_st_tag unused
    * - cfg_enable
      - in
      - 1
@@ -853,13 +884,13 @@ evict_data may have one multiplexer level after registers.
      - in
      - 1
      - 500 ps
-     - AR for this miss accepted this cycle
+     - the AXI4 manager takes this miss this cycle
    * - fill_valid, fill_data
      - in
      - 1, 128
      - 500 ps
-     - one fill transfer (entries 0 to 3 in order) for the oldest requested
-       miss
+     - one fill transfer (entries 0 to 3 in order) for the oldest miss-queue
+       entry, fill_data shared by the two banks of a column
    * - fill_ready
      - out
      - 1
@@ -869,12 +900,13 @@ evict_data may have one multiplexer level after registers.
      - out
      - 1
      - 500 ps
-     - one-cycle pulse, an eviction buffer has both halves read
+     - one-cycle pulse, an eviction buffer has been read
    * - evict_valid, evict_line
      - out
      - 1, 40
      - 500 ps
-     - a complete eviction buffer waits, with its line
+     - the oldest complete eviction buffer waits and the writeback table has
+       room, with its line
    * - evict_data
      - out
      - 128

@@ -29,23 +29,27 @@ Levels
    * - module
      - instances
      - contents
-     - cells, estimate
+     - cells, trial synthesis
    * - mdc_port
      - u_port
      - three request lanes (accept register, range check, shadow address,
        lane queue), two return lanes, local answers, first-violation record
-     - 19,000
+     - 8,356
    * - mdc_bank
      - u_bank0 to u_bank3
      - request queue, B0 to B2 pipeline, miss queue, replay entries, eviction
        buffers, writeback table, fill buffer, return FIFOs, state flops, two
        tag SRAMs and four data SRAMs
-     - 22,000 each
+     - 21,976 each
    * - mdc_top
      - top
      - request crossbar, return crossbar, AXI4 manager, AHB-Lite registers,
        reset synchronizers and clock-domain crossings
-     - 11,000 of its own
+     - 16,620 of its own
+
+The cell counts are trial figures from Yosys with generic mapping, the bank's
+at REQ_QUEUE_DEPTH 8. The flow's own counts, recorded with its runs in runs/,
+replace them.
 
 The bank and port partitions are hardened once and instantiated without
 parameter overrides. Shared constants are in the package mdc_pkg.
@@ -73,6 +77,15 @@ parameter overrides. Shared constants are in the package mdc_pkg.
    * - META_W, TAG_W
      - 128, 6
      - metadata word and load tag
+   * - OFFSET_W
+     - 36
+     - shadow offset as held in the core domain, offset[47:12]
+   * - MISS_QUEUE_DEPTH, WB_TABLE_DEPTH
+     - 4, 4
+     - miss-queue and writeback-table entries per bank
+   * - RET_FIFO_DEPTH, REPLAY_DEPTH
+     - 4, 4
+     - return FIFO entries per load lane and replay entries, per bank
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 mdc_sram_256x128 (macro fakeram_256x128), mdc_sram_128x64 (macro
@@ -106,7 +119,7 @@ pointer store on st writes lsu_st_meta and is posted, with no response.
 
 With ENABLE 1, a pointer store whose check fails is dropped in its lane and
 writes nothing. A pointer load whose check fails still reads the cache and
-returns metadata.
+returns metadata. lsu_st_tag is not used.
 
 Shadow mapping
 ~~~~~~~~~~~~~~
@@ -117,7 +130,8 @@ The shadow address of a pointer-sized access is::
 
 SHADOW_OFFSET is 4 KiB aligned and is held as offset[47:12]. Because the offset
 adds nothing below bit 12, the bank and the entry are taken from paddr without
-the add.
+the add. The port adds paddr[46:11] to the offset, so paddr[47], which the
+modulus drops, and paddr[2:0] are not used.
 
 .. list-table::
    :header-rows: 1
@@ -163,17 +177,18 @@ beat 1 carries bytes 32 to 63.
 ENABLE
 ~~~~~~
 
-After reset ENABLE is 0 and SHADOW_OFFSET is 0. While ENABLE is 0 no request
-reaches the banks, so pointer stores write nothing and no AXI4 transfer is
-made. A pointer load accepted with ENABLE 0 is answered from its own lane with
-base 0 and bound all ones, seven cycles after acceptance. Lines already in the
-cache stay, and requests accepted with ENABLE 1 before the change complete
-normally. Software must set the offset before it sets ENABLE.
+After reset ENABLE is 0 and SHADOW_OFFSET is 0. Each request samples ENABLE
+and the offset as the port sees them in cycle t+1. A request that samples
+ENABLE 0 never reaches the banks, so its store writes nothing and it causes no
+AXI4 transfer. A pointer load that samples ENABLE 0 is answered from its own
+lane with base 0 and bound all ones, seven cycles after acceptance. Requests
+that sampled ENABLE 1 are already in the lane queues when ENABLE is cleared,
+and they still reach the banks and complete normally. Lines already in the
+cache stay. Software must set the offset before it sets ENABLE.
 
-A request uses ENABLE and the offset as the port sees them in cycle t+1. A
-configuration write takes effect whole at one core clock edge, so every request
-sees either the old or the new configuration. Once CFG_STATUS reads update
-pending as 0, every request accepted later uses the new values.
+A configuration write takes effect whole at one core clock edge, so every
+request sees either the old or the new configuration. Once CFG_STATUS reads
+update pending as 0, every request accepted later uses the new values.
 
 First violation
 ~~~~~~~~~~~~~~~
@@ -212,14 +227,14 @@ A pointer load that hits and meets no conflict moves as follows.
        chk_valid and chk_fail at the pins
    * - t+3
      - bank B0
-     - queue head compared with the miss queue, fill buffer, eviction buffers,
-       writeback table, replay entries and the op in B1, tag SRAM enables
+     - queue head compared with the miss queue, eviction buffers, writeback
+       table, replay entries and the op in B1, tag SRAM enables
    * - t+4
      - bank B1
      - tag compare, hit way, data SRAM enable (read, or write for a store)
    * - t+5
      - bank B2
-     - data SRAM output into the B2 return register
+     - data SRAM output into the bank's return register
    * - t+6
      - top
      - return crossbar, wire to the port, port return register
@@ -238,7 +253,7 @@ A load is marked when it was in the issue register at t+2 without waiting
 (req_ld0_fresh or req_ld1_fresh), was granted at t+2, left the bank queue into
 B0 at t+3, exactly three cycles after acceptance, and hit. Any wait in the
 lane, the crossbar, the bank queue or B0 clears the mark. The bank presents a
-marked load's data at t+6 straight from the B2 register, and the return
+marked load's data at t+6 straight from its return register, and the return
 crossbar always takes it, so every marked return reaches the pins exactly seven
 cycles after acceptance. A lane accepts at most one request a cycle, so at most
 one marked return per lane exists in a cycle over all banks.
@@ -283,8 +298,9 @@ and not in lane order. A credit counter per bank starts at REQ_QUEUE_DEPTH,
 falls with each grant and rises with each req_credit pulse, which the bank
 gives for each entry that leaves its queue.
 
-Inside a bank, B0 takes one op a cycle and holds any op whose line matches an
-older unfinished op (see B0), so the queue order is kept to the SRAM.
+Inside a bank, B0 takes one op a cycle and holds or parks any request whose
+line matches an older unfinished op (see B0), so the queue order is kept to the
+SRAM.
 
 Port
 ----
@@ -292,7 +308,7 @@ Port
 Each request lane has an accept register at the west edge, the t+1 stage and a
 lane queue of four entries, whose head is the issue register. ready is
 registered and never lets the queue overflow, and when the head is granted
-every cycle the lane accepts every cycle. A pointer load accepted with ENABLE 0
+every cycle the lane accepts every cycle. A pointer load that samples ENABLE 0
 goes into a delay line instead and leaves as a local answer. Each load lane has
 a return register that feeds its lsu return ports, written from the return
 crossbar or the delay line.
@@ -307,10 +323,11 @@ Memories
 ~~~~~~~~
 
 A bank is 2-way set associative with 128 sets of 64-byte lines. Tag SRAM w
-(128 x 64) holds the 33-bit tag of way w at address set. Data SRAM 2w + e[0]
-(256 x 128) holds entry e of way w at address {set, e[1]}, so half b of a line
-(entries 2b and 2b+1) is read or written in one cycle in both data SRAMs of its
-way at address {set, b}.
+(128 x 64) holds the 33-bit tag of way w in bits [32:0] of address set. Data
+SRAM e (256 x 128) holds entry e of both ways, that of way w at address
+{set, w}. A hit reads or writes one data SRAM, the one of its entry, at
+{set, hit way}. A fill or an eviction read accesses all four data SRAMs at
+{set, way} in one cycle, so a whole line takes one B0 slot.
 
 Valid, dirty and fill-pending bits for each way and set, and one LRU bit per
 set, are flops (896 in all). A reset clears them in one cycle, and the SRAM
@@ -322,78 +339,138 @@ Request queue
 The request queue holds REQ_QUEUE_DEPTH entries. It takes up to three writes a
 cycle at tail plus slot and issues its head into B0 at most once a cycle. The
 entries are written at the bank edge in t+2, so the crossbar wire is not in the
-B0 compare path. Each entry leaving the queue gives one req_credit pulse.
+B0 compare path. req_credit pulses once for each entry that leaves the queue,
+in the following cycle.
 
 B0
 ~~
 
-B0 picks one op a cycle in this order: fill ops, eviction reads, replay
-entries, the queue head. It holds the chosen op, and enables no SRAM, when any
-of these is true:
+B0 starts at most one op a cycle, chosen in this order:
 
-* its line matches a miss-queue entry, the fill buffer, an eviction buffer,
-  the writeback table or an older replay entry,
-* its set matches the op in B1,
+#. the fill op, when the fill buffer holds a complete line that is not yet
+   written, no eviction read is waiting to be issued and, for a load miss, its
+   lane has a return slot,
+#. an eviction read, when an eviction buffer waits for its read,
+#. the request candidate, which is the oldest replay entry when that entry is
+   ready (see Replay entries) and the queue head otherwise.
+
+The request candidate is held, and enables no SRAM, when any of these is true:
+
+* its set matches the op in B1 (a request that is not parked, the fill op or an
+  eviction read),
 * both ways of its set are fill-pending,
-* it is a load and its lane's return FIFO could not take its data, counting
-  the loads of that lane already in B1 and B2.
+* it is an unmarked load and its lane has no return slot,
+* it is the queue head and its line matches a miss-queue entry, an eviction
+  buffer, a writeback-table entry or a replay entry, and it is not parked,
+* it is the queue head and no replay entry is reserved for it.
+
+A queue head whose line matches a miss-queue entry, but no eviction buffer,
+writeback-table entry or replay entry, is parked instead, provided its set does
+not match the op in B1 and a replay entry is reserved for it. The parked op
+passes B1 without an SRAM access and takes a replay entry there, which waits
+for the fill of that miss-queue entry. The requests behind it in the queue go
+on while the fill is outstanding. A later request to the same line is held at
+the queue head while a replay entry holds that line, and replay entries retry
+in order, so requests to one line keep their order.
+
+Return slots
+~~~~~~~~~~~~
+
+For each load lane the bank counts the entries of the lane's return FIFO and
+the unmarked returns of that lane still to reach it: a load in B1 (a request
+that is neither parked nor marked, or the fill op of a load miss), a load
+return in B2 and the bank's return register. The lane has a return slot while
+this count is below RET_FIFO_DEPTH. Marked loads are not counted, because the
+return crossbar always takes a marked return.
 
 Replay entries
 ~~~~~~~~~~~~~~
 
-A bank has two replay entries, kept in order. A miss that finds no free
-miss-queue entry, or a dirty victim and no free eviction buffer, goes into a
-replay entry and retries from B0 in order, after fill and eviction ops. A
-replayed op that fails again stays in its own entry. Hits never wait for
-miss-queue entries or eviction buffers.
+A bank has REPLAY_DEPTH replay entries, kept in order. An op takes a replay
+entry in B1 in two cases. A parked queue head waits there for its fill. A miss
+that cannot allocate waits there to retry. A miss from the queue cannot
+allocate when no miss-queue entry is free, when its victim is dirty and no
+eviction buffer is free, or when a replay entry is waiting to retry (any entry
+that is not waiting for a fill). Misses therefore take miss-queue entries and
+eviction buffers in queue order, and hits never wait for them.
 
-The queue head enters B0 only when a replay entry is reserved for it, that is,
-when the free replay entries outnumber the ops from the queue in B1 that could
-still need one. Without this rule two consecutive misses could find one free
-entry between them.
+The oldest replay entry is ready, and goes ahead of the queue head, when all of
+these hold:
+
+* it is not waiting for a fill,
+* its line is in no eviction buffer and no writeback-table entry,
+* no replay entry was added or freed in the previous cycle,
+* the op in B1 is not from a replay entry,
+* a miss-queue entry and an eviction buffer are free.
+
+The line check is registered to keep it out of the B0 path, so an eviction
+buffer taken in the previous cycle counts as a match. A parked entry waits for
+its line to leave the eviction buffers and the writeback table because the
+filled line can be evicted again before the retry. The retry of a ready entry
+always hits or allocates, and the entry is freed in B1.
+
+A replay entry is reserved for the queue head, issued or parked, when the free
+entries outnumber the queue ops in B1, that is, when at most
+REPLAY_DEPTH - 2 entries are in use, or REPLAY_DEPTH - 1 are in use and B1
+holds no op from the queue. Without this rule two consecutive misses could find
+one free entry between them. Without a reserved entry the head still goes when
+two miss-queue entries and both eviction buffers are free, no replay entry is
+waiting to retry, and B1 holds no fill op, no op from a replay entry and no
+parked op, because the op in B1 and the head can then both allocate.
 
 Misses
 ~~~~~~
 
-A miss in B1 picks the LRU way of its set that is not fill-pending, clears that
-way's valid bit and sets its fill-pending bit. The old line can then never hit,
-and no later miss picks the same way. The miss-queue entry keeps the request
-(for a load its lane, tag and entry, for a store its entry and metadata). The
-miss queue has four entries, and its oldest entry not yet requested is offered
-to the AXI4 manager.
+A miss that allocates takes a way of its set in B1: a way that is neither
+valid nor fill-pending (way 0 first), else the LRU way if it is not
+fill-pending, else the other way. It clears that way's valid and dirty bits and
+sets its fill-pending bit, so the old line can never hit and no later miss
+picks the same way. The miss-queue entry keeps the request (for a load its
+lane, tag and entry, for a store its entry and metadata) and the way. The miss
+queue has MISS_QUEUE_DEPTH entries. Its oldest entry not yet requested is
+offered to the AXI4 manager on miss_valid and miss_line, and fills arrive for
+its oldest entry.
 
 Eviction and writeback table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When the victim is dirty, the miss takes one of the two eviction buffers and
-injects two eviction reads, one for each half. When both halves are in, the
-bank pulses evict_push. The AXI4 manager reads the buffer as four 128-bit
-transfers (entries 0 to 3). At the fourth transfer the bank frees the buffer
-and moves its line into the writeback table, which B0 matches until the
-matching wb_done. A request to a line that is being written back therefore
-waits for the write's B response and then misses, so it reads what was written.
+When the victim is dirty, the miss also takes one of the two eviction buffers.
+Eviction reads are issued in allocation order, one B0 slot per line. The line
+is captured into the buffer in B2, and the bank pulses evict_push in the next
+cycle. The oldest complete buffer is offered on evict_valid while the writeback
+table has room for its line. The AXI4 manager reads it as four 128-bit
+transfers (entries 0 to 3) with evict_pop. At the fourth transfer the bank
+frees the buffer and moves its line into the writeback table
+(WB_TABLE_DEPTH entries), which B0 matches until the matching wb_done. A
+request to a line that is being written back therefore waits for the write's
+B response and then misses, so it reads what was written.
 
 Fill
 ~~~~
 
-The fill buffer takes the line as four 128-bit transfers for the oldest
-requested miss. Two injected ops then write the tag SRAM and the two halves of
-the data SRAMs, clear fill-pending and set valid. A store miss merges its entry
-into the line before the write and sets dirty. A load miss returns its entry
-from the fill buffer through its lane's return FIFO. The fill of a way is never
-written before that way's eviction reads are done.
+The fill buffer takes the line of the oldest miss-queue entry as four 128-bit
+transfers. One fill op then writes it, the tag SRAM of its way in B0 and all
+four data SRAMs at {set, way} in B1, with a store miss's entry merged over the
+filled one. In B1 the fill op also sets valid, sets dirty for a store miss and
+clears it otherwise, clears fill-pending, points LRU at the other way, frees
+the miss-queue entry and the fill buffer, and ends the wait of any replay entry
+parked on that miss-queue entry. A load miss returns its entry from the fill
+buffer through its lane's return FIFO. fill_ready falls after the fourth
+transfer and rises again in the cycle after the fill op's B1.
+
+The fill op waits while any eviction read is still to be issued, so a way is
+never written before its old line has been read out.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Every request queue entry, miss-queue entry, eviction buffer and the fill buffer
-has its own clock gate (mdc_clock_gate).
+Every request-queue, miss-queue, replay, writeback-table and return FIFO entry,
+each fill buffer transfer and the line and data registers of each eviction
+buffer have their own clock gate (mdc_clock_gate), enabled in the cycle in
+which they are written.
 
 Internal depths
 ~~~~~~~~~~~~~~~
-
-The bank's table depths are set in mdc_pkg. Depths fixed by the design are
-given here, and the others are entered from the RTL when the bank is frozen.
 
 .. list-table::
    :header-rows: 1
@@ -408,21 +485,21 @@ given here, and the others are entered from the RTL when the bank is frozen.
    * - miss queue
      - MISS_QUEUE_DEPTH
      - 4
+   * - replay entries
+     - REPLAY_DEPTH
+     - 4
+   * - writeback table
+     - WB_TABLE_DEPTH
+     - 4
+   * - return FIFO, per load lane
+     - RET_FIFO_DEPTH
+     - 4
    * - eviction buffers
      -
      - 2
    * - fill buffer
      -
-     - 1
-   * - replay entries
-     -
-     - 2
-   * - writeback table
-     - WB_TABLE_DEPTH
-     - from the RTL
-   * - return FIFO, per load lane
-     - RET_FIFO_DEPTH
-     - from the RTL
+     - 1 line
 
 Top
 ---
@@ -450,20 +527,36 @@ not popped goes into its FIFO and loses its latency.
 AXI4 manager
 ~~~~~~~~~~~~
 
+Bank b sits in column b[0] (west u_bank0 and u_bank2, east u_bank1 and
+u_bank3) and row b[1]. Each column has one 128-bit fill bus, shared by its two
+banks with a fill_valid per bank, and its own R and eviction line buffers, so
+the two columns transfer lines in parallel.
+
 Reads are issued round robin over the banks' miss requests, with araddr the
 shadow line address ({line, 6'b0}) and ARID equal to the bank number, so the
 fills of one bank return in order. Every read is one 64-byte line as two
-256-bit beats (ARLEN 1, ARSIZE 5, INCR). R beats are routed by RID to the
-column's fill bus as two 128-bit transfers, low half first, and rready is high
-only when a beat can be forwarded.
+256-bit beats (ARLEN 1, ARSIZE 5, INCR). A miss is taken into the AR register,
+or into a skid register while AR is stalled, so miss_ready depends on registers
+only and an AR can be issued every cycle.
 
-Writes are issued in eviction order. evict_push pulses enter a FIFO of bank
-numbers (pulses of one cycle in bank-number order). The manager issues AW for
-the bank at the head, with AWID 0, and builds each W beat from two transfers,
-with WLAST on beat 1 and all strobes set. A second FIFO in AW order routes each
-B response to its bank's wb_done. bready is high whenever the core domain is
-out of reset. RRESP, BRESP and BID are not used, and the block has no error
-handling on AXI4.
+Each R beat goes by RID[0] to its column's buffer of two beats, and leaves on
+the column's fill bus as two 128-bit transfers, low half first, for the bank of
+row RID[1]. A beat that finds the buffer empty sends its low half straight to
+the fill register. rready is registered and is high while both columns' buffers
+have room for a beat. RLAST and RRESP are not used.
+
+Writes are issued in eviction order. evict_push pulses enter a queue of column
+numbers (pulses of one cycle in bank-number order) and, for each column, a queue
+of rows. A column loads the line of its oldest bank into its line buffer at one
+transfer a cycle, and only while that bank's evict_valid is high. The line
+address is kept for AW at the first transfer. AW is issued for the line at the
+head of the column queue once its column holds the address, with AWID 0. W
+beats follow in the same order, each built from two transfers once the column
+holds both and the line has had its AW, with WLAST on beat 1 and all strobes
+set. At most 16 writes wait for their B responses. A FIFO in AW order routes
+each B response to its bank's wb_done, one cycle after the response. bready is
+high whenever the core domain is out of reset. BRESP and BID are not used, and
+the block has no error handling on AXI4.
 
 Registers
 ~~~~~~~~~
@@ -496,7 +589,9 @@ Clocks, modes and resets
 clk and hclk are asynchronous. Setup uncertainty is 30 ps on clk and 75 ps on
 hclk, and hold uncertainty 8 ps on both. In shift both clocks keep their names
 and ports. The two modes are func (scan_en and test_mode 0) and shift (scan_en
-and test_mode 1).
+and test_mode 1). The crossings are correct only while clk runs at least twice
+as fast as hclk (see Crossings), so no configuration transfer is made in shift,
+where both clocks run at 100 MHz.
 
 Resets
 ~~~~~~
@@ -512,7 +607,11 @@ running.
 
 Every lsu ready and the AXI4 valids (arvalid, awvalid, wvalid) are registered
 and then gated by the raw reset (out = reg & (rst_n | test_mode)), so they fall
-as soon as rst_n falls. These gate paths carry a set_max_delay in the SDC.
+as soon as rst_n falls. These gate paths carry a set_max_delay in the SDC. The
+load-store unit must hold every lsu valid low while rst_n is low, which it does
+when it shares rst_n with the core. A request offered in the cycle in which
+rst_n falls sees ready low at the pin but can still be taken inside, and its
+chk_valid would then appear during the reset.
 
 A core reset alone returns the configuration to its reset values (ENABLE 0,
 offset 0), clears the violation record, empties the cache, all queues and the
@@ -521,8 +620,13 @@ AXI4 interface, since AXI4 resets both ends together. The core side then raises
 a reset notice for the fabric side (see Crossings).
 
 A fabric reset alone resets the AHB-Lite interface and the fabric halves of the
-crossings. It clears the crossing requests but not the held address and data.
-The core domain, the cache and the traffic are not affected.
+crossings. It clears the crossing requests but not the held address and data,
+and it leaves the staged SHADOW_LO unchanged. The core domain, the cache and the
+traffic are not affected. After the synchronized hresetn is released, writes
+and configuration reads wait seven hclk cycles, because a request cut by the
+reset can still be acknowledged within that time. A transfer whose address
+phase falls between the release of hresetn and that of the synchronized reset
+is kept and served.
 
 Crossings
 ~~~~~~~~~
@@ -536,41 +640,52 @@ are timed with a maximum delay of one period of the receiving clock. The fabric
 side raises a request only while it sees the acknowledge low. After rst_n the
 core acts only on a request that it has first seen low.
 
+The crossings are correct only while clk runs at least twice as fast as hclk.
+This is the condition under which the crossing model passes (Model checking).
+
 Configuration writes
-   CTRL and SHADOW_HI writes cross to the core. A SHADOW_LO write goes into a
-   staging register on the fabric side and never waits. A SHADOW_HI write
-   copies the staging register with its own data, so the offset crosses whole.
-   The write transfer completes at once and sets update pending, which clears
-   when the handshake ends. A later transfer that needs the crossing waits
-   (HREADYOUT low) until it is free.
+   A register write takes effect two hclk cycles after its data phase, and only
+   if the synchronized hresetn is still high then. A write whose data phase
+   falls while hresetn is low is therefore dropped. CTRL and SHADOW_HI writes
+   cross to the core. A SHADOW_LO write goes into a staging register on the
+   fabric side and never crosses on its own. The staging register is held data,
+   so hresetn does not change it, and the core's reset notice clears it to 0. A
+   SHADOW_HI write sends {its data, staged offset[31:12]}, so the offset crosses
+   whole. Because a write inside a fabric reset can be dropped, software must
+   write both SHADOW_LO and SHADOW_HI again after a fabric reset. The write
+   transfer completes at once and sets update pending, which stays set until
+   the fabric side sees the core's acknowledge. A later transfer that needs the
+   crossing waits (HREADYOUT low) until it is free.
 
 Configuration reads
    CTRL, SHADOW_LO and SHADOW_HI reads cross the same way and return the
    core's current values. The transfer waits for the handshake. SHADOW_LO reads
-   the offset in use, not a staged value.
+   the offset in use, not the staged value.
 
 Violation clear
-   Writing 1 to VIOL_STATUS valid sets clear pending and starts a handshake on
-   its own pair of signals. The core clears the record, drops viol_arm and
-   acknowledges. The fabric side lowers its request only once it has seen the
-   synchronized valid low, and the core raises viol_arm again when it sees the
-   request low. A new record can therefore never be mixed with the old one in
-   a read.
+   A write of 1 to VIOL_STATUS valid takes effect like a configuration write,
+   sets clear pending and starts a handshake on its own pair of signals. The
+   core clears the record, drops viol_arm and acknowledges. The fabric side
+   lowers its request only once it has seen the synchronized valid low, and the
+   core raises viol_arm again when it sees the request low. A new record can
+   therefore never be mixed with the old one in a read.
 
 Violation reads
    VIOL_STATUS, VIOL_VADDR_LO and VIOL_VADDR_HI read the core-domain record
-   directly, qualified by its synchronized valid. They read 0 while that valid
-   is low or a clear is pending. The record does not change while its valid is
-   high.
+   directly, qualified only by its synchronized valid, and read 0 while that
+   valid is low. While a clear is pending they show the old record until the
+   synchronized valid falls and 0 after it, never a new record. The record does
+   not change while its valid is high.
 
 Reset notice
    A core reset sets a notice (reset value 1) on the core side, held until the
    fabric side acknowledges it by a four-phase handshake. On the notice the
-   fabric side drops any outstanding request, ends a waiting transfer with
-   ERROR, and clears update pending and clear pending. rst_n is also brought
-   into hclk through an mdc_sync, and while it shows the core domain in reset,
-   every AHB transfer gets ERROR. While the notice is being acknowledged,
-   transfers wait.
+   fabric side drops any outstanding request and any write not yet in effect,
+   ends a waiting transfer with ERROR, clears update pending and clear pending,
+   and clears the staged SHADOW_LO. The core's synchronized reset is also
+   brought into hclk through an mdc_sync, and while it shows the core domain
+   in reset, every AHB transfer gets ERROR. While the notice is being
+   acknowledged, transfers wait.
 
 Scan
 ----
@@ -647,10 +762,10 @@ north edge. Every channel is 12 um wide.
      - upper row, east column
 
 The port strip is sized for B's height and used unchanged in both revisions, at
-57% (doc/design_review.rst, row R11). clk and rst_n enter on the west edge at the height of the south channel,
-below the strip. The crossbar cells sit in the crossbar channel at the height
-of the middle channel, and the AXI4 manager sits in the middle channel around
-the centre channel.
+57% (design review, row R11). clk and rst_n enter on the west edge at the
+height of the south channel, below the strip. The crossbar cells sit in the
+crossbar channel at the height of the middle channel, and the AXI4 manager sits
+in the middle channel around the centre channel.
 
 A bank's request and return pins, with its clock, reset and scan pins, are on
 its west edge, at the end nearest the middle channel. Its fill, evict, miss and
@@ -689,10 +804,13 @@ Sizes and margins
 Areas
 ~~~~~
 
-Cell areas are estimated at 0.14 um2 a cell until trial synthesis gives the
-real areas, which then replace these figures. The SRAM sizes are those of the
-kit's LEF (fakeram_256x128 is 16.72 x 84 um, fakeram7_128x64 is 16.72 x
-21.6 um). Utilization counts the macros.
+The floorplan scripts size each partition from the area that the flow
+synthesizes, with every flop counted as the scan flop that replaces it, a
+buffer for each signal port and the tap cells. The estimate below takes the
+trial cell counts at 0.14 um2 a cell instead, so it only shows the sizes the
+outline must hold. The SRAM sizes are those of the kit's LEF (fakeram_256x128
+is 16.72 x 84 um, fakeram7_128x64 is 16.72 x 21.6 um). Utilization counts the
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -701,39 +819,48 @@ kit's LEF (fakeram_256x128 is 16.72 x 84 um, fakeram7_128x64 is 16.72 x
    * - partition
      - cells
      - macros
-     - area at target utilization
+     - core area at target utilization
    * - bank
-     - 22,000 x 0.14 = 3,080 um2
+     - 21,976 x 0.14 = 3,077 um2
      - 4 x 1,404.5 + 2 x 361.2 = 6,340 um2
-     - 9,420 / 0.52 = 18,116 um2
+     - 9,417 / 0.52 = 18,110 um2
    * - port
-     - 19,000 x 0.14 = 2,660 um2
+     - 8,356 x 0.14 = 1,170 um2
      -
-     - 2,660 / 0.57 = 4,667 um2
+     - 1,170 / 0.57 = 2,052 um2
    * - top, own
-     - 11,000 x 0.14 = 1,540 um2
+     - 16,620 x 0.14 = 2,327 um2
      -
      - placed in the channels
 
 Outline
 ~~~~~~~
 
-With s the strip width and b x h a bank, the floorplan above gives::
+A bank's core is 1.32 times as high as it is wide, and the port strip's core
+is 330 um high. Both partitions have margins of 0.54 um on their west and east
+edges and 2.16 um on their south and north edges. The top's channels are laid
+out as 11.952 um (c below), one M4/M5 pitch under 12 um, because placing the
+partitions on the grid moves them up by less than a pitch. With h the height of
+a bank including its margins, the outline is set by the height::
 
-    W        = s + 12 + b + 12 + b
-    1.26 W   = 12 + h + 12 + h + 12
-    b * h    = 18,116 um2
-    s * (1.26 W - 12) = 4,667 um2
+    1.26 W = c + h + c + h + c
 
-The solution is W = 273.2 um, rounded up to 274 um. With W = 274 um, revision A
-is 274 x 383.6 um and revision B is 274 x 345.2 um. A bank is 117.2 x 154.6 um,
-and the port strip is 14.0 x 333.2 um. The 1.6 um left over at the east edge
-and the snapping to the placement grid (rows of 0.270 um, sites of 0.054 um)
-are taken up by the floorplan script. The band that B gives up is 38.4 um.
+W is rounded down to a multiple of 50 nm, so that 1.4 W and 1.26 W fall on the
+1 nm grid. The width is then checked. From the west edge the row holds a
+0.5 um margin for the lsu pin stubs, the port strip, two channels and two
+banks, and the margin left at the east edge must be between 0.15 um and one
+channel. The port strip must also end no more than one channel below B's north
+edge.
 
-A strip sized for A's full height at 57% would be about 12.6 um wide and would
-reach about 63.6% in B's height, above the 61% allowed for B. The strip sized
-for B's height reaches 57% in both revisions.
+With the estimate above, a bank core is 117.1 x 154.6 um and its outline
+118.2 x 158.9 um, so W = 280.7 um, revision A is 280.7 x 393.0 um and revision
+B is 280.7 x 353.7 um. The port core is about 6.2 um wide, and the width check
+would leave 12.6 um at the east edge, slightly more than one channel. The
+outline that the flow uses follows from the hardened partitions' LEF sizes.
+
+A strip sized for A's full height at 57% would reach about 63.6% in B's height,
+above the 61% allowed for B. The strip sized for B's height reaches 57% in both
+revisions.
 
 Channel tracks
 ~~~~~~~~~~~~~~
@@ -960,11 +1087,16 @@ Throughput
 
 The requirement is 2.4 pointer accesses a cycle with 90% hits. A bank's B0
 takes one op a cycle. At x accesses a cycle spread over four banks, with every
-miss evicting a dirty line, a bank sees x/4 requests plus 0.1 x/4 misses of four
-ops each (two fill ops, two eviction reads), so 0.35x ops a cycle. B0 limits x
-to about 2.86, and 2.4 uses 84% of it. The fill and evict buses of a column are
-busy 48% of the cycles at 2.4 (0.12 lines a cycle, four transfers each). The
-workload run measures the real figure.
+miss evicting a dirty line, a bank sees x/4 requests plus 0.1 x/4 misses of two
+ops each (one fill op, one eviction read), so 0.3x ops a cycle. B0 limits x to
+about 3.3, and 2.4 uses 72% of it. At 2.4 each column moves 0.12 lines a cycle
+in each direction, so its fill bus and its eviction transfers are busy 48% of
+the cycles (four transfers a line), and the R and W channels each carry 0.24
+lines, busy 48% (two beats a line).
+
+The workload run, with REQ_QUEUE_DEPTH 8, measures 2.435 accesses a cycle
+(9,741 pointer accesses in 4,000 cycles, 1,008 AXI4 reads, a hit rate of
+89.7%, 863 writebacks).
 
 Verification
 ------------

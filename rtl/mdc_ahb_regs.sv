@@ -223,8 +223,11 @@ module mdc_ahb_regs (
   assign address_index = ahb_haddr[4:2];
   assign address_legal = (ahb_haddr[7:5] == 3'd0) && (ahb_haddr[1:0] == 2'd0) && (address_index != 3'd7)
                          && (ahb_hsize == 3'b010);
-  assign update_pending = cfg_armed || (cfg_req_q && !cfg_reading);
-  assign clear_pending = clear_armed || clear_req_q;
+  // a write in its data phase already counts as pending, so a status read placed
+  // right behind it never reports the old configuration as current
+  assign update_pending = cfg_armed || (cfg_req_q && !cfg_reading)
+                          || (okay_write && ((index_q == REG_CTRL) || (index_q == REG_SHADOW_HI)));
+  assign clear_pending = clear_armed || clear_req_q || (okay_write && (index_q == REG_VIOL_STATUS) && ahb_hwdata[0]);
   assign read_now = local_read(address_index, viol_valid_s, update_pending, clear_pending);
   assign read_waiting = (index_q <= REG_SHADOW_HI) ? config_read(index_q, cfg_rdata)
                                                    : local_read(index_q, viol_valid_s, update_pending, clear_pending);

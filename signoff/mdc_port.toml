@@ -13,3 +13,57 @@ sdc = ["constraints/mdc_port.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mdc_port.shift.sdc"]
+
+# the team's partition budgets, as constraints/mdc_port.func.sdc derives them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "lsu_*"
+input_ns = [0.0, 0.67]
+output_ns = [0.0, 0.67]
+
+[[timing.port]]
+name = "req_grant*"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "req_*"
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "ret_hold*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "viol_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rst_sync_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# the top's bench instantiates the banks, so their SRAMs need models here too
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]

@@ -10,8 +10,8 @@ checked by explicit-state models written in Murphi and run with Rumur. There are
 * ``mdc_crossing.m`` is the four-phase configuration crossing, clock edge by clock edge, with a reset of
   either domain at any edge.
 * ``mdc_pipeline.m`` is one bank cycle by cycle: B0, B1 and B2 with the request queue head, miss queue,
-  fill buffer and its two fill ops, eviction buffer and its two eviction reads, writeback table, replay
-  entries, and the valid, dirty, fill-pending and LRU state.
+  fill buffer and its fill op, eviction buffers and their eviction reads, writeback table, replay
+  entries (parked and retrying), return slots, and the valid, dirty, fill-pending and LRU state.
 
 Each model runs at the smallest size at which requests collide. ``make model`` runs them outside CI.
 
@@ -24,7 +24,9 @@ exceeds the limit, crashes or fails to build fails the target.
 
 Some runs change one constant of a model with ``sed`` before it is built. The passing runs check the
 protocol as specified. The failing runs put back one fault that a rule of the specification removes,
-and each must stop with one of the errors that the fault can cause. Because the verifiers run several
+and each must stop with one of the errors that the fault can cause. Rumur also reports a cover property
+that is never reached as an error, so a run that changes a size deletes the covers that size cannot
+reach. Because the verifiers run several
 threads, the first error found, and the state count at which it is found, can differ from run to run.
 
 .. list-table:: Runs of ``make model``
@@ -39,7 +41,7 @@ threads, the first error found, and the state count at which it is found, can di
      - ``mdc_message.m``
      - pass
      - 902,957
-     - 13
+     - 11
    * - crossing
      - ``mdc_crossing.m``
      - pass
@@ -48,67 +50,82 @@ threads, the first error found, and the state count at which it is found, can di
    * - pipeline
      - ``mdc_pipeline.m``
      - pass
-     - 3,477,785
-     - 97
+     - 605,230
+     - 25
    * - pipeline_miss1
      - one miss-queue entry
      - pass
-     - 4,842,761
-     - 97
+     - 320,290
+     - 15
    * - pipeline_progress
-     - L2 that answers at once, wait bound of 10 cycles
+     - L2 and return port that answer at once, wait bound of 13 cycles
      - pass
-     - 972,185
-     - 3
+     - 53,116
+     - 0
    * - message_no_wb_hold
      - B0 does not match the writeback table
      - fail
-     - 20,890
+     - 16,430
      - 0
    * - message_any_grant
      - crossbar ignores the age of lane heads
      - fail
-     - 2,733
+     - 944
      - 0
    * - crossing_unarmed
      - core acts on a request it has not seen low after reset
      - fail
-     - 1,040
+     - 880
      - 0
    * - crossing_reset_data
      - hresetn also clears the held data
      - fail
-     - 872
+     - 581
      - 0
    * - crossing_keeps_request
      - fabric keeps its request on the reset notice
      - fail
-     - 150,814
+     - 15,098
      - 0
    * - crossing_short_limit
      - drain bound of 12 hclk edges
      - fail
-     - 5,748
+     - 211,356
      - 0
    * - pipeline_no_pending
      - a miss leaves the victim valid and sets no fill-pending
      - fail
-     - 7,669
+     - 14,928
      - 0
    * - pipeline_no_wb_hold
      - B0 does not match the writeback table
      - fail
-     - 454,552
-     - 4
-   * - pipeline_short_limit
-     - wait bound of 8 cycles
+     - 62,579
+     - 2
+   * - pipeline_early_release
+     - a parked head is pushed as ready to retry
      - fail
-     - 274,846
+     - 2,390
+     - 0
+   * - pipeline_no_reserve
+     - the queue head issues without a reserved replay entry
+     - fail
+     - 4,879
+     - 0
+   * - pipeline_return_count
+     - the return slot count leaves out the return register
+     - fail
+     - 3,086
+     - 0
+   * - pipeline_short_limit
+     - wait bound of 12 cycles
+     - fail
+     - 15,398
      - 0
 
-The figures were measured on a 15-thread host with Rumur 2025.02.02, and the whole target took 5 min 12 s
-including the builds. The times of the two long pipeline runs vary between about 95 s and 180 s from one
-run to the next on the same host.
+The figures were measured with Rumur 2025.02.02 on a 15-thread host that was also running other jobs
+(load average about 19), and the whole target took 198 s including the builds. Run times on a loaded
+host vary, so the 300 s limit leaves the pipeline run about ten times its measured time.
 
 Properties
 ----------
@@ -135,18 +152,24 @@ is served, as an invariant over every reachable state, or as a bound on waiting.
        expects is an error.
    * - deadlock
      - Rumur's deadlock check, and the progress checks below.
+   * - resources
+     - A request that needs a replay entry always finds one, a retry from a replay entry always finds
+       the miss-queue entry and eviction buffer it was issued for, and a return is never pushed into
+       a full return FIFO (pipeline model).
 
-Every request carries the number of older requests still in flight, so the order check is a comparison
-of two small counts. The message model gives each load the value that the last accepted store to its
+In the message model every request carries the number of older requests still in flight, so the order
+check is a comparison of two small counts. In the pipeline model a request carries only the number of
+older requests to its own line, which must be 0 when it is served. The message model gives each load the value that the last accepted store to its
 line wrote, and compares it with the returned value. The pipeline model uses a smaller data abstraction
 in which every copy of a line is either current or out of date, and a store marks every other copy of its
 line out of date.
 
 Progress is checked in three ways. The message model has a Rumur liveness property: from every
 reachable state, a state with no request in flight can be reached. The pipeline run
-``pipeline_progress`` uses an L2 that answers AR, W and B in the cycle they are offered, lets requests
-arrive freely, and asserts that the oldest request in flight is served within 10 cycles of the previous
-oldest one, so every request is served. The crossing model asserts that, while a write is posted or waiting, a
+``pipeline_progress`` uses an L2 that answers AR, W and B in the cycle they are offered and a return
+port that pops every cycle, lets requests arrive freely, and asserts that the oldest request in flight is
+served within 13 cycles of the previous oldest one, so every request is served. The bound is the
+smallest that passes. The crossing model asserts that, while a write is posted or waiting, a
 handshake finishes or the waiting transfer is answered at least every 16 hclk edges, unless a reset
 intervenes. The pipeline
 runs with an L2 of any latency are checked for safety and Rumur deadlock only, because Rumur's liveness
@@ -209,27 +232,59 @@ the drain bound above. A core reset during a write is allowed to lose it, becaus
 returns to its reset values and the notice ends the transfer that waits. A fabric reset is allowed to
 lose a write in flight, because the AHB manager is reset with it.
 
-The model leaves out reads, the violation clear and its arming, SHADOW_LO, and metastability beyond the
-choice of the edge order.
+The model leaves out reads, the violation clear and its arming, and metastability beyond the choice of
+the edge order. A write carries one value, so the model has no offset halves and does not check the
+SHADOW_LO rule (hresetn keeps the staged value, the core's reset notice clears it, a write whose data
+phase falls inside hresetn is dropped, and a SHADOW_HI write sends both halves). The model also posts a
+write at its data phase, while the RTL commits it two hclk cycles later and holds new writes for seven
+cycles after hresetn. Those rules are left to the testbench run ``fabric_reset``.
 
 Pipeline model
 --------------
 
-The pipeline model has one set with two ways, four lines in that set, a request queue of 2 entries, a
-miss queue of 2 entries, one eviction buffer, a writeback table of 2 entries and two replay entries.
-At most one request arrives a cycle, and the credit check keeps the queue from overflowing. AR is
-accepted in the cycle it is offered. The environment chooses in every cycle whether a fill transfer,
-an eviction transfer (AW and W) and a B response happen. A line has two fill transfers and two eviction
-transfers in the model instead of four, and one data value, so the two halves only sequence the fill ops
-and eviction reads.
+The pipeline model has one set with two ways, three lines in that set, a request queue of 1 entry, a miss
+queue of 2 entries, one eviction buffer, a writeback table of 1 entry, two replay entries and one return
+slot, for a single load lane. At most one request arrives a cycle, and the credit check keeps the queue
+from overflowing. The environment chooses in every cycle whether a fill transfer, an eviction transfer
+(AW and W), a B response and a return pop happen. A line is one R transfer and one W transfer, and R may
+come in any cycle after the miss is allocated, so AR is not modelled.
 
-A miss queue of 2 is enough for two misses to collide in one set. Both ways can be fill-pending at once,
-so two fills can be outstanding, and a third miss to the set is held in B0. With one set, however, the
-miss queue can only be full when both ways are pending, and B0 then holds the request before B1 sees it.
-The run ``pipeline_miss1`` therefore repeats the check with one miss-queue entry, where two consecutive
-misses find no free entry and the second goes to a replay entry. Four lines are needed for a dirty
-victim with no free eviction buffer: two dirty lines are resident, a miss to the third line takes the
-buffer, and a miss to the fourth line has to replay.
+The model states the bank rules as the RTL has them.
+
+* B0 takes the fill op, else an eviction read, else one request candidate. The fill op waits while any
+  eviction read is still to be injected, and while a load miss has no return slot.
+* The candidate is the oldest replay entry when it is ready, else the queue head. A replay entry is
+  ready when it is not parked, a miss-queue entry and an eviction buffer are free, its retry is not
+  already in B1, no entry was pushed or popped in the last cycle, and its line did not match an eviction
+  buffer or the writeback table in the last cycle (an eviction buffer taken in the last cycle counts as
+  a match).
+* A queue head whose line matches the miss queue, and neither an eviction buffer, the writeback table
+  nor a replay entry, is parked. The parked entry waits until the fill op of that line is in B1.
+* The queue head issues only with a reserved replay entry: fewer than REPLAY_DEPTH - 1 entries in use, or
+  REPLAY_DEPTH - 1 in use and no queue op in B1. Without one it still issues when two miss-queue entries
+  and every eviction buffer are free, no entry is ready to retry, and B1 holds no fill op, retry or park.
+* A request is held when its set matches a request, fill op or eviction read in B1, when both ways of its
+  set are fill-pending, and when it is a load and the return slots are all taken. A slot is taken by
+  every load return past B0 (a load request or load fill op in B1, B2, the return register and the
+  FIFO).
+* In B1 a miss takes a way that is neither valid nor fill-pending, else the LRU way unless it is
+  fill-pending, else the other way. It allocates when the resources are free and, for a queue op, no
+  replay entry is ready to retry. Otherwise a queue op is pushed into a replay entry.
+
+Two replay entries are enough for the replay rules to collide. Two parked loads to two pending lines fill
+both entries, and the queue head, a third line, then needs the reservation rule. With three replay
+entries and three lines every head is already held by a line match when the entries are full, so the
+reservation could not be shown to matter. A miss queue of 2 lets both ways be fill-pending, so parking
+and the hold on pending ways both occur. The run ``pipeline_miss1`` repeats the check with one
+miss-queue entry, where a second miss finds the queue full and is replayed.
+
+The way state is read in B1 rather than in B0. The set hold keeps every op that changes the state of a
+set out of B1 while a request to that set is in B0, so the two reads give the same value, but the model
+cannot show that the set hold is needed. Marked (fresh) loads, the second load lane and the split of the
+data into entries are left out. The RTL sizes (8 queue entries, 4 miss-queue entries, 2 eviction
+buffers, 4 writeback entries, 4 replay entries and 4 return slots per lane) were not run. The model with
+four lines, or with a queue of 2 entries, did not finish within 300 s when run with 3 to 7 threads on
+the loaded host.
 
 Decisions fixed by the models
 -----------------------------
@@ -237,27 +292,19 @@ Decisions fixed by the models
 The architecture leaves the following points open. The models use these rules, and the RTL must follow
 them.
 
-#. B0 first chooses one op by priority (fill ops, eviction reads, the oldest replay entry, the queue head)
-   and then applies the holds to that op. A held op leaves B0 idle for the cycle.
-#. The oldest replay entry is a candidate only when the resource that it lacked is free: a miss-queue
-   entry, and also an eviction buffer if its last attempt found a dirty victim. Otherwise B0 considers the
-   queue head, so that hits do not wait for miss-queue entries or eviction buffers.
+#. B0 first chooses one op by priority (fill op, eviction read, request candidate) and then applies the
+   holds to that op. A held request leaves B0 idle for the cycle, and a fill op held for a return slot
+   lets the request candidate go.
+#. A fill op writes the whole line in one B0 slot, sets valid, clears fill-pending, sets dirty for a store
+   miss (whose entry is merged into the line), frees the miss-queue entry and the fill buffer, returns the
+   entry of a load miss, and ends the wait of the entry parked on that line.
+#. An eviction read takes one B0 slot for the whole line and is captured in B2. The buffer is offered on
+   AW and W from the next cycle, and only while the writeback table has room.
 #. A replay entry keeps its slot while its retry is in B1 and is freed when the retry hits or allocates a
    miss. Replay entries leave in order.
-#. The queue head is issued only when a replay entry is free for it, counting a queue op in B1 as one that
-   could need an entry.
-#. The hold on a set match with the op in B1 applies to the queue head and replay entries. Fill ops and
-   eviction reads do not check B1.
-#. The victim is the LRU way unless it is fill-pending, then the other way. LRU is updated on a hit and
-   when a fill completes.
-#. Fill op 0 writes the tag and half 0. Fill op 1 writes half 1, sets valid, clears fill-pending, sets
-   dirty for a store miss (whose entry was merged before the write), frees the miss-queue entry and the
-   fill buffer, and returns the entry of a load miss.
-#. The eviction reads of a way count as done when both have passed B1. A fill op for that way may enter
-   B0 in the cycle the second read is in B1, because the read data is already registered at the SRAM
-   output.
-#. The writeback table has 2 entries. A bank keeps ``evict_valid`` low while its table is full, so the
-   buffer is not sent before its line can move into the table.
+#. The hold on a set match with B1 applies to request candidates. Fill ops and eviction reads do not
+   check B1, and a park in B1 holds nothing.
+#. LRU is updated on a hit and when a fill completes.
 #. The fabric side of the crossing starts a new request only when its request, update pending, the
    synchronized acknowledge, the synchronized notice and its notice acknowledge are all low.
 #. The core performs a write only when the synchronized request is high, its acknowledge is low and it
@@ -270,12 +317,29 @@ The faults listed in the run table were each found by the model. The traces belo
 found, with the cycle counts of the models.
 
 Two fills in one way (pipeline_no_pending). This is the failing case of the design review for a miss that
-leaves the victim valid. A store to line 0 misses and picks way 0. A store to line 2 enters B1 two cycles
-later, misses, and picks way 0 again because the LRU way has not changed and nothing marks way 0 as
-taken. The fill of line 0 completes in way 0, and the first fill op of line 2 then writes its tag into
-the same valid way, while line 2 is also in the miss queue. With the fix, the first miss clears the
-valid bit and sets fill-pending, the second miss takes way 1, and a third miss to the set is held in B0
-until one fill completes.
+leaves the victim valid. A miss picks a way and leaves it valid, so a later miss to the same set can pick
+the same way again, and two fills then write one way. With the fix, the first miss clears the valid bit
+and sets fill-pending, the second miss takes the other way, and a third request to the set is held in
+B0 until one fill completes.
+
+Early release of a parked head (pipeline_early_release). A load to line 0 misses, and R is withheld. A
+second load to line 0 reaches the queue head, matches the miss queue and is parked. In this fault the
+entry is ready to retry at once, and it is issued again two cycles later. It misses, because the line
+is still pending, and allocates a second miss for line 0 while the first fill is outstanding. With the
+rule, the entry waits until the fill op of line 0 is in B1 and then hits.
+
+Queue head without a reserved entry (pipeline_no_reserve). A load to line 2 and a store to line 0 miss, so
+both ways are fill-pending. A load to line 0 and a load to line 2 are parked, which fills both replay
+entries. R arrives for line 2, and its fill op ends the wait of the parked load. A store to line 1 then
+reaches the head. In this fault it issues, misses, and, because a replay entry is ready to retry, may not
+allocate. It finds no free replay entry and is lost. With the rule, the head waits until an entry is
+freed.
+
+Return slot count (pipeline_return_count). A store to line 1 misses and a load to line 1 is parked. After
+the fill, the parked load retries and hits, and a second load to line 1 hits while the first return is
+still in the return register. The return port does not pop. With the return register left out of the
+count, the second load is let through, the first return takes the only FIFO slot, and the second is
+pushed into the full FIFO.
 
 Refetch before the writeback lands (pipeline_no_wb_hold, message_no_wb_hold). Line 1 is dirty in way 0.
 A miss to line 0 evicts it. The eviction buffer is read, AW and W are sent, and line 1 moves to the
@@ -323,12 +387,17 @@ Not reached
 
 Some cases of the specification cannot occur at these sizes, so the models say nothing about them:
 
-* two replay entries in use at once, which needs a second queue op in B1 behind the first, and the set
-  hold forbids this in one set;
-* a fill op waiting for the eviction reads of its way, because the earliest fill op comes four cycles
-  after the miss, and the two reads are injected in the two cycles after it;
-* the hold of the queue head on an older replay entry to its line, because a head to that line can only
-  succeed when the replay entry is itself a candidate, and the replay entry goes first;
-* AW order across banks, and the three-lane crossbar.
+* a parked entry whose line is evicted again between its fill and its retry. This needs an older replay
+  entry that retries after the fill and picks the way of the filled line, so at least three replay
+  entries and four lines. A run in which the parked entry ignores the eviction buffers and the
+  writeback table passed at the model size, so the line check of a parked entry is not shown to be
+  needed;
+* the queue head issued without a reserved entry under the third term of the rule. That term needs
+  REPLAY_DEPTH - 1 entries that all wait for a fill, each on its own miss-queue entry, and two more free
+  miss-queue entries, so it can only hold when MISS_QUEUE_DEPTH is at least REPLAY_DEPTH + 1. It never
+  holds at the model size or at the RTL size (4 and 4);
+* the hold of the queue head on an older replay entry to its line combined with a set match, and every
+  case that needs two sets (a request in B0 behind a request to another set in B1);
+* AW order across banks, the three-lane crossbar, and marked returns.
 
 These cases are left to directed testbench runs.

@@ -37,8 +37,8 @@ endef
 $(eval $(call model_case,message,mdc_message,,pass,))
 $(eval $(call model_case,crossing,mdc_crossing,,pass,))
 $(eval $(call model_case,pipeline,mdc_pipeline,,pass,))
-$(eval $(call model_case,pipeline_miss1,mdc_pipeline,-e 's/^  MISS_ENTRIES: 2;/  MISS_ENTRIES: 1;/' -e '/cover "both ways fill-pending"/d',pass,))
-$(eval $(call model_case,pipeline_progress,mdc_pipeline,-e 's/^  EAGER_L2: false;/  EAGER_L2: true;/',pass,))
+$(eval $(call model_case,pipeline_miss1,mdc_pipeline,-e 's/^  MISS_ENTRIES: 2;/  MISS_ENTRIES: 1;/' -e '/cover "both ways fill-pending"/d' -e '/cover "fill op held by an eviction read"/d',pass,))
+$(eval $(call model_case,pipeline_progress,mdc_pipeline,-e 's/^  EAGER_L2: false;/  EAGER_L2: true;/' -e '/cover "replay entries all in use"/d' -e '/cover "retry behind a parked entry"/d',pass,))
 
 # each check must catch the fault it was written for
 $(eval $(call model_case,message_no_wb_hold,mdc_message,-e 's/^  FAULT: 0;/  FAULT: 1;/',fail,writeback\|other than the last))
@@ -47,9 +47,12 @@ $(eval $(call model_case,crossing_unarmed,mdc_crossing,-e 's/^  FAULT: 0;/  FAUL
 $(eval $(call model_case,crossing_reset_data,mdc_crossing,-e 's/^  FAULT: 0;/  FAULT: 2;/',fail,performed with reset data))
 $(eval $(call model_case,crossing_keeps_request,mdc_crossing,-e 's/^  FAULT: 0;/  FAULT: 3;/',fail,neither finished nor answered))
 $(eval $(call model_case,crossing_short_limit,mdc_crossing,-e 's/^  DRAIN_LIMIT: 16;/  DRAIN_LIMIT: 12;/',fail,neither finished nor answered))
-$(eval $(call model_case,pipeline_no_pending,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 1;/',fail,valid copy\|being filled\|written back\|current data\|stale))
+$(eval $(call model_case,pipeline_no_pending,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 1;/',fail,valid copy\|being filled\|written back\|current data\|stale\|L2 current))
 $(eval $(call model_case,pipeline_no_wb_hold,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 3;/',fail,stale value\|being written back\|L2 current))
-$(eval $(call model_case,pipeline_short_limit,mdc_pipeline,-e 's/^  EAGER_L2: false;/  EAGER_L2: true;/' -e 's/^  WAIT_LIMIT: 10;/  WAIT_LIMIT: 8;/',fail,wait limit))
+$(eval $(call model_case,pipeline_early_release,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 4;/',fail,already being filled\|waits for a fill\|older request\|valid copy))
+$(eval $(call model_case,pipeline_no_reserve,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 5;/',fail,no replay entry))
+$(eval $(call model_case,pipeline_return_count,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 6;/',fail,return FIFO overflow))
+$(eval $(call model_case,pipeline_short_limit,mdc_pipeline,-e 's/^  EAGER_L2: false;/  EAGER_L2: true;/' -e 's/^  WAIT_LIMIT: 13;/  WAIT_LIMIT: 12;/',fail,wait limit))
 
 .PHONY: model
 model: $(MODEL_RESULTS)

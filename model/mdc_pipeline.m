@@ -2,20 +2,22 @@ const
   -- nonzero puts back one fault for the failing runs of make model
   FAULT: 0;
   EAGER_L2: false;
-  LINES: 4;
+  SETS: 1;
+  LINES: 3;
   WAYS: 2;
-  QUEUE_ENTRIES: 2;
+  QUEUE_ENTRIES: 1;
   MISS_ENTRIES: 2;
   EVICT_BUFFERS: 1;
-  WB_ENTRIES: 2;
+  WB_ENTRIES: 1;
   REPLAY_ENTRIES: 2;
+  RET_ENTRIES: 1;
   IN_FLIGHT: QUEUE_ENTRIES + 1 + REPLAY_ENTRIES + MISS_ENTRIES;
-  WAIT_LIMIT: 10;
+  WAIT_LIMIT: 13;
 
 type
   line_t: 0..LINES - 1;
+  set_t: 0..SETS - 1;
   way_t: 0..WAYS - 1;
-  half_t: 0..1;
   rank_t: 0..IN_FLIGHT - 1;
   queue_t: 0..QUEUE_ENTRIES - 1;
   miss_t: 0..MISS_ENTRIES - 1;
@@ -28,26 +30,28 @@ type
 
   kind_t: enum { LOAD, STORE };
 
+  -- older is the number of older requests to the same line still in flight, rank counts
+  -- every older request and is kept only for the progress run
   request_t: record
     kind: kind_t;
     line: line_t;
+    older: rank_t;
     rank: rank_t;
   end;
 
-  op_t: enum { OP_NONE, OP_HEAD, OP_REPLAY, OP_FILL, OP_EVICT };
+  op_t: enum { OP_NONE, OP_REQUEST, OP_PARK, OP_FILL, OP_EVICT };
 
   b1_t: record
     op: op_t;
     req: request_t;
-    slot: replay_t;
-    half: half_t;
+    from_replay: boolean;
+    park_wait: boolean;
     buffer: buffer_t;
   end;
 
   b2_t: record
     valid: boolean;
     buffer: buffer_t;
-    half: half_t;
     data: datum_t;
   end;
 
@@ -62,15 +66,11 @@ type
   miss_entry_t: record
     req: request_t;
     way: way_t;
-    requested: boolean;
   end;
 
-  fill_state_t: enum { FILL_EMPTY, FILL_COLLECT, FILL_FULL };
-
   fill_buffer_t: record
-    state: fill_state_t;
-    received: 0..2;
-    injected: 0..2;
+    full: boolean;
+    issued: boolean;
     data: datum_t;
   end;
 
@@ -78,9 +78,8 @@ type
     valid: boolean;
     line: line_t;
     way: way_t;
-    issued: 0..2;
-    received: 0..2;
-    popped: 0..2;
+    read_done: boolean;
+    full: boolean;
     older: 0..EVICT_BUFFERS - 1;
     data: datum_t;
   end;
@@ -92,8 +91,7 @@ type
 
   replay_entry_t: record
     req: request_t;
-    in_b1: boolean;
-    wait_buffer: boolean;
+    waiting: boolean;
   end;
 
 var
@@ -103,8 +101,8 @@ var
   b1: b1_t;
   b2: b2_t;
 
-  ways: array [way_t] of way_state_t;
-  lru: way_t;
+  ways: array [set_t] of array [way_t] of way_state_t;
+  lru: array [set_t] of way_t;
 
   miss: array [miss_t] of miss_entry_t;
   miss_count: 0..MISS_ENTRIES;
@@ -118,6 +116,12 @@ var
 
   replay: array [replay_t] of replay_entry_t;
   replay_count: 0..REPLAY_ENTRIES;
+  replay_line_busy_q: boolean;
+  replay_changed_q: boolean;
+
+  ret_b2: boolean;
+  ret_out: boolean;
+  ret_fifo: 0..RET_ENTRIES;
 
   l2: array [line_t] of datum_t;
 
@@ -131,56 +135,70 @@ begin
   return line + 1;
 end;
 
-procedure check_order(req: request_t);
+function set_of(line: line_t): set_t;
 begin
-  -- an older request to the same line must not be in flight
+  return line % SETS;
+end;
+
+procedure age(var req: request_t; served: request_t);
+begin
+  if req.line = served.line then
+    req.older := req.older - 1;
+  endif;
+  if EAGER_L2 & req.rank > served.rank then
+    req.rank := req.rank - 1;
+  endif;
+end;
+
+procedure retire(served: request_t);
+begin
+  assert served.older = 0 "served ahead of an older request to its line";
   for i: queue_t do
     if i < queue_count then
-      assert !(queue[i].line = req.line & queue[i].rank < req.rank) "served ahead of an older queued request";
+      age(queue[i], served);
     endif;
   endfor;
   for i: replay_t do
     if i < replay_count then
-      assert !(replay[i].req.line = req.line & replay[i].req.rank < req.rank) "served ahead of an older replay entry";
+      age(replay[i].req, served);
     endif;
   endfor;
   for i: miss_t do
     if i < miss_count then
-      assert !(miss[i].req.line = req.line & miss[i].req.rank < req.rank) "served ahead of an older miss";
+      age(miss[i].req, served);
     endif;
   endfor;
-  if b1.op = OP_HEAD then
-    assert !(b1.req.line = req.line & b1.req.rank < req.rank) "served ahead of an older request in B1";
+  in_flight := in_flight - 1;
+  if served.rank = 0 then
+    oldest_wait := 0;
   endif;
 end;
 
-procedure retire(rank: rank_t);
+function older_in_flight(line: line_t): rank_t;
+var
+  n: 0..IN_FLIGHT;
 begin
+  n := 0;
   for i: queue_t do
-    if i < queue_count & queue[i].rank > rank then
-      queue[i].rank := queue[i].rank - 1;
+    if i < queue_count & queue[i].line = line then
+      n := n + 1;
     endif;
   endfor;
   for i: replay_t do
-    if i < replay_count & replay[i].req.rank > rank then
-      replay[i].req.rank := replay[i].req.rank - 1;
+    if i < replay_count & replay[i].req.line = line then
+      n := n + 1;
     endif;
   endfor;
   for i: miss_t do
-    if i < miss_count & miss[i].req.rank > rank then
-      miss[i].req.rank := miss[i].req.rank - 1;
+    if i < miss_count & miss[i].req.line = line then
+      n := n + 1;
     endif;
   endfor;
-  if b1.op = OP_HEAD & b1.req.rank > rank then
-    b1.req.rank := b1.req.rank - 1;
+  -- a retry in B1 keeps its replay entry, so it is counted there
+  if (b1.op = OP_REQUEST | b1.op = OP_PARK) & !b1.from_replay & b1.req.line = line then
+    n := n + 1;
   endif;
-  if b1.op = OP_REPLAY & b1.req.rank > rank then
-    b1.req.rank := b1.req.rank - 1;
-  endif;
-  in_flight := in_flight - 1;
-  if rank = 0 then
-    oldest_wait := 0;
-  endif;
+  return n;
 end;
 
 -- a store makes every other copy of its line out of date
@@ -203,82 +221,82 @@ end;
 
 procedure serve(req: request_t; data: datum_t);
 begin
-  check_order(req);
   if req.kind = LOAD then
     assert data = current(req.line) "load returned a stale value";
   else
     store_current(req.line);
   endif;
-  retire(req.rank);
+  retire(req);
 end;
 
 -- table lookups
 
-function line_busy(line: line_t): boolean;
+function miss_match(line: line_t): boolean;
 begin
   for i: miss_t do
     if i < miss_count & miss[i].req.line = line then
       return true;
     endif;
   endfor;
+  return false;
+end;
+
+function buffer_match(line: line_t): boolean;
+begin
   for b: buffer_t do
     if evict[b].valid & evict[b].line = line then
       return true;
     endif;
   endfor;
-  if FAULT != 3 then
-    for i: wb_t do
-      if i < wb_count & wb[i].line = line then
-        return true;
-      endif;
-    endfor;
-  endif;
   return false;
 end;
 
-function replay_older(line: line_t; before: 0..REPLAY_ENTRIES): boolean;
+function wb_match(line: line_t): boolean;
 begin
-  for i: replay_t do
-    if i < before & i < replay_count & replay[i].req.line = line then
+  for i: wb_t do
+    if i < wb_count & wb[i].line = line then
       return true;
     endif;
   endfor;
   return false;
 end;
 
-function all_pending(): boolean;
+function evict_match(line: line_t): boolean;
+begin
+  if FAULT = 3 then
+    return buffer_match(line);
+  endif;
+  return buffer_match(line) | wb_match(line);
+end;
+
+function replay_match(line: line_t): boolean;
+begin
+  for i: replay_t do
+    if i < replay_count & replay[i].req.line = line then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function retry_waiting(): boolean;
+begin
+  for i: replay_t do
+    if i < replay_count & !replay[i].waiting then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function all_pending(set: set_t): boolean;
 begin
   for w: way_t do
-    if !ways[w].pending then
+    if !ways[set][w].pending then
       return false;
     endif;
   endfor;
   return true;
-end;
-
-function request_held(line: line_t; before: 0..REPLAY_ENTRIES): boolean;
-begin
-  return line_busy(line) | replay_older(line, before) | b1.op != OP_NONE | all_pending();
-end;
-
-function evict_slot_for_way(way: way_t): 0..EVICT_BUFFERS;
-begin
-  for b: buffer_t do
-    if evict[b].valid & evict[b].way = way & evict[b].issued < 2 then
-      return b;
-    endif;
-  endfor;
-  return EVICT_BUFFERS;
-end;
-
-function free_evict(): 0..EVICT_BUFFERS;
-begin
-  for b: buffer_t do
-    if !evict[b].valid then
-      return b;
-    endif;
-  endfor;
-  return EVICT_BUFFERS;
 end;
 
 function evict_count(): 0..EVICT_BUFFERS;
@@ -294,14 +312,24 @@ begin
   return n;
 end;
 
--- the oldest buffer whose reads have not all been injected
+function free_evict(): 0..EVICT_BUFFERS;
+begin
+  for b: buffer_t do
+    if !evict[b].valid then
+      return b;
+    endif;
+  endfor;
+  return EVICT_BUFFERS;
+end;
+
+-- the oldest buffer whose read has not been injected
 function evict_to_read(): 0..EVICT_BUFFERS;
 var
   best: 0..EVICT_BUFFERS;
 begin
   best := EVICT_BUFFERS;
   for b: buffer_t do
-    if evict[b].valid & evict[b].issued < 2 then
+    if evict[b].valid & !evict[b].read_done then
       if best = EVICT_BUFFERS then
         best := b;
       elsif evict[b].older < evict[best].older then
@@ -323,20 +351,76 @@ begin
   return EVICT_BUFFERS;
 end;
 
--- B1: tag compare and data access of a request
-procedure b1_request(op: b1_t);
+-- every unmarked return already past B0 holds a slot
+function slot_free(): boolean;
+var
+  used: 0..RET_ENTRIES + 3;
+begin
+  used := ret_fifo;
+  if b1.op = OP_REQUEST & b1.req.kind = LOAD then
+    used := used + 1;
+  endif;
+  if b1.op = OP_FILL & miss[0].req.kind = LOAD then
+    used := used + 1;
+  endif;
+  if ret_b2 then
+    used := used + 1;
+  endif;
+  if ret_out & FAULT != 6 then
+    used := used + 1;
+  endif;
+  return used < RET_ENTRIES;
+end;
+
+function b1_set(): set_t;
+begin
+  switch b1.op
+    case OP_REQUEST, OP_PARK:
+      return set_of(b1.req.line);
+    case OP_FILL:
+      return set_of(miss[0].req.line);
+    case OP_EVICT:
+      return set_of(evict[b1.buffer].line);
+  endswitch;
+  return 0;
+end;
+
+procedure replay_pop();
+begin
+  for i: replay_t do
+    if i + 1 < replay_count then
+      replay[i] := replay[i + 1];
+    endif;
+  endfor;
+  replay_count := replay_count - 1;
+  undefine replay[replay_count];
+end;
+
+procedure replay_push(req: request_t; waiting: boolean);
+begin
+  assert replay_count < REPLAY_ENTRIES "request found no replay entry and was lost";
+  replay[replay_count].req := req;
+  replay[replay_count].waiting := waiting;
+  replay_count := replay_count + 1;
+end;
+
+-- B1: tag compare, then a hit, a miss allocation or a replay push
+procedure b1_request(op: b1_t; retrying: boolean; var pushed: boolean; var popped: boolean; var evict_alloc: boolean);
 var
   req: request_t;
+  set: set_t;
   hit: boolean;
   hit_way: way_t;
   victim: way_t;
+  victim_dirty: boolean;
   buffer: 0..EVICT_BUFFERS;
-  needs_buffer: boolean;
+  can_alloc: boolean;
 begin
   req := op.req;
+  set := set_of(req.line);
   hit := false;
   for w: way_t do
-    if ways[w].valid & ways[w].tag = req.line then
+    if ways[set][w].valid & ways[set][w].tag = req.line then
       assert !hit "two valid copies of one line";
       hit := true;
       hit_way := w;
@@ -344,128 +428,110 @@ begin
   endfor;
 
   if hit then
+    if op.from_replay then
+      replay_pop();
+      popped := true;
+    endif;
     if req.kind = LOAD then
-      serve(req, ways[hit_way].data);
+      serve(req, ways[set][hit_way].data);
+      ret_b2 := true;
     else
       serve(req, 0);
-      ways[hit_way].data := current(req.line);
-      ways[hit_way].dirty := true;
+      ways[set][hit_way].data := current(req.line);
+      ways[set][hit_way].dirty := true;
     endif;
-    lru := 1 - hit_way;
-    if op.op = OP_REPLAY then
-      assert op.slot = 0 "replay entries must leave in order";
-      for i: replay_t do
-        if i + 1 < replay_count then
-          replay[i] := replay[i + 1];
-        endif;
-      endfor;
-      replay_count := replay_count - 1;
-      undefine replay[replay_count];
-    endif;
+    lru[set] := 1 - hit_way;
     return;
   endif;
 
-  -- victim choice
-  if FAULT = 1 then
-    victim := lru;
-  elsif !ways[lru].pending then
-    victim := lru;
+  -- victim: a free way, else the LRU way unless it is fill-pending
+  if !ways[set][0].valid & !ways[set][0].pending then
+    victim := 0;
+  elsif !ways[set][1].valid & !ways[set][1].pending then
+    victim := 1;
+  elsif ways[set][lru[set]].pending then
+    assert !ways[set][1 - lru[set]].pending "miss with every way fill-pending";
+    victim := 1 - lru[set];
   else
-    assert !ways[1 - lru].pending "miss with every way fill-pending";
-    victim := 1 - lru;
+    victim := lru[set];
   endif;
 
-  needs_buffer := ways[victim].valid & ways[victim].dirty;
+  victim_dirty := ways[set][victim].valid & ways[set][victim].dirty;
   buffer := free_evict();
+  can_alloc := (op.from_replay | !retrying) & miss_count < MISS_ENTRIES & (!victim_dirty | buffer != EVICT_BUFFERS);
 
-  if miss_count = MISS_ENTRIES | (needs_buffer & buffer = EVICT_BUFFERS) then
-    -- no resources, so the request waits in a replay entry
-    if op.op = OP_HEAD then
-      assert replay_count < REPLAY_ENTRIES "miss found no replay entry and was lost";
-      replay[replay_count].req := req;
-      replay[replay_count].in_b1 := false;
-      replay[replay_count].wait_buffer := needs_buffer;
-      replay_count := replay_count + 1;
-    else
-      replay[op.slot].in_b1 := false;
-      replay[op.slot].wait_buffer := needs_buffer;
-    endif;
+  if !can_alloc then
+    assert !op.from_replay "replay retry found its resources taken";
+    replay_push(req, false);
+    pushed := true;
     return;
   endif;
 
   -- allocate the miss
+  assert !miss_match(req.line) "second miss for a line already being filled";
+  assert !(buffer_match(req.line) | wb_match(req.line)) "miss for a line still being written back";
   miss[miss_count].req := req;
   miss[miss_count].way := victim;
-  miss[miss_count].requested := false;
   miss_count := miss_count + 1;
 
-  if needs_buffer then
+  if victim_dirty then
     evict[buffer].valid := true;
-    evict[buffer].line := ways[victim].tag;
+    evict[buffer].line := ways[set][victim].tag;
     evict[buffer].way := victim;
-    evict[buffer].issued := 0;
-    evict[buffer].received := 0;
-    evict[buffer].popped := 0;
+    evict[buffer].read_done := false;
+    evict[buffer].full := false;
     evict[buffer].older := evict_count() - 1;
     undefine evict[buffer].data;
+    evict_alloc := true;
   endif;
 
   -- the victim can neither hit nor be picked again until its fill is written
   if FAULT != 1 then
-    ways[victim].valid := false;
-    ways[victim].dirty := false;
-    ways[victim].pending := true;
-    undefine ways[victim].tag;
-    if !needs_buffer then
-      undefine ways[victim].data;
+    ways[set][victim].valid := false;
+    ways[set][victim].dirty := false;
+    ways[set][victim].pending := true;
+    undefine ways[set][victim].tag;
+    if !victim_dirty then
+      undefine ways[set][victim].data;
     endif;
   endif;
 
-  if op.op = OP_REPLAY then
-    assert op.slot = 0 "replay entries must leave in order";
-    for i: replay_t do
-      if i + 1 < replay_count then
-        replay[i] := replay[i + 1];
-      endif;
-    endfor;
-    replay_count := replay_count - 1;
-    undefine replay[replay_count];
+  if op.from_replay then
+    replay_pop();
+    popped := true;
   endif;
 end;
 
--- B1: fill op 0 writes the tag and the half with the data, op 1 completes the line
-procedure b1_fill(op: b1_t);
+-- B1: the fill op writes the whole line, sets valid and returns the miss
+procedure b1_fill();
 var
   entry: miss_entry_t;
+  set: set_t;
   w: way_t;
 begin
   entry := miss[0];
+  set := set_of(entry.req.line);
   w := entry.way;
 
-  if op.half = 0 then
-    ways[w].tag := entry.req.line;
-    if entry.req.kind = STORE then
-      ways[w].data := current(entry.req.line);
-    else
-      ways[w].data := fill.data;
-    endif;
-    return;
-  endif;
-
-  if FAULT = 1 & ways[w].valid then
-    ways[w].valid := false;
+  if FAULT = 1 & ways[set][w].valid then
+    ways[set][w].valid := false;
   endif;
   for x: way_t do
-    if x != w & ways[x].valid & ways[x].tag = entry.req.line then
+    if x != w & ways[set][x].valid & ways[set][x].tag = entry.req.line then
       error "fill makes a second valid copy of a line";
     endif;
   endfor;
-  ways[w].valid := true;
-  ways[w].pending := false;
-  ways[w].dirty := entry.req.kind = STORE;
-  lru := 1 - w;
+  ways[set][w].tag := entry.req.line;
+  ways[set][w].valid := true;
+  ways[set][w].pending := false;
+  ways[set][w].dirty := entry.req.kind = STORE;
+  if entry.req.kind = STORE then
+    ways[set][w].data := current(entry.req.line);
+  else
+    ways[set][w].data := fill.data;
+  endif;
+  lru[set] := 1 - w;
 
-  -- the miss is served from the fill buffer
   for i: miss_t do
     if i + 1 < miss_count then
       miss[i] := miss[i + 1];
@@ -475,105 +541,146 @@ begin
   undefine miss[miss_count];
   if entry.req.kind = LOAD then
     serve(entry.req, fill.data);
+    ret_b2 := true;
   else
     serve(entry.req, 0);
   endif;
 
-  fill.state := FILL_EMPTY;
-  fill.received := 0;
-  fill.injected := 0;
+  -- parked entries of this line may retry
+  for i: replay_t do
+    if i < replay_count & replay[i].req.line = entry.req.line then
+      replay[i].waiting := false;
+    endif;
+  endfor;
+
+  fill.full := false;
+  fill.issued := false;
   undefine fill.data;
 end;
 
-procedure b1_evict(op: b1_t);
-var
-  w: way_t;
-begin
-  w := evict[op.buffer].way;
-  b2.valid := true;
-  b2.buffer := op.buffer;
-  b2.half := op.half;
-  if op.half = 0 then
-    b2.data := ways[w].data;
-  else
-    undefine ways[w].data;
-  endif;
-end;
-
-procedure b2_evict(old: b2_t);
-begin
-  if old.half = 0 then
-    evict[old.buffer].data := old.data;
-  endif;
-  evict[old.buffer].received := evict[old.buffer].received + 1;
-end;
-
--- B0: choose the op for B1 from the values before the edge
-function b0_choice(): b1_t;
-var
-  next: b1_t;
-  slot: 0..EVICT_BUFFERS;
-  reserved: boolean;
-begin
-  undefine next;
-  next.op := OP_NONE;
-
-  -- fill ops
-  if fill.state = FILL_FULL & fill.injected < 2 then
-    if evict_slot_for_way(miss[0].way) = EVICT_BUFFERS then
-      next.op := OP_FILL;
-      next.half := fill.injected;
-      return next;
-    endif;
-  endif;
-
-  -- eviction reads
-  slot := evict_to_read();
-  if slot != EVICT_BUFFERS then
-    next.op := OP_EVICT;
-    next.buffer := slot;
-    next.half := evict[slot].issued;
-    return next;
-  endif;
-
-  -- oldest replay entry, once the resources it lacked are free
-  if replay_count > 0 then
-    if !replay[0].in_b1 & miss_count < MISS_ENTRIES & (!replay[0].wait_buffer | free_evict() != EVICT_BUFFERS) then
-      if !request_held(replay[0].req.line, 0) then
-        next.op := OP_REPLAY;
-        next.req := replay[0].req;
-        next.slot := 0;
-      endif;
-      return next;
-    endif;
-  endif;
-
-  -- queue head, only with a replay entry reserved for it
-  reserved := replay_count < REPLAY_ENTRIES;
-  if b1.op = OP_HEAD then
-    reserved := replay_count + 1 < REPLAY_ENTRIES;
-  endif;
-  if queue_count > 0 & reserved then
-    if !request_held(queue[0].line, REPLAY_ENTRIES) then
-      next.op := OP_HEAD;
-      next.req := queue[0];
-    endif;
-  endif;
-  return next;
-end;
-
 procedure cycle(arrive: boolean; kind: kind_t; line: line_t;
-                fill_valid: boolean; evict_pop: boolean; wb_done: boolean);
+                fill_valid: boolean; evict_pop: boolean; wb_done: boolean; ret_pop: boolean);
 var
+  fill_go: boolean;
+  evict_go: boolean;
+  evict_slot: 0..EVICT_BUFFERS;
+  replay_ready: boolean;
+  replay_reserved: boolean;
+  candidate: request_t;
+  candidate_valid: boolean;
+  candidate_set: set_t;
+  hold_set: boolean;
+  hold_line: boolean;
+  hold_reserve: boolean;
+  request_go: boolean;
+  park_go: boolean;
+  head_miss: boolean;
+  head_evict: boolean;
+  head_replay: boolean;
+  reserve_plain: boolean;
+  retrying: boolean;
+  line_busy: boolean;
   next: b1_t;
   old_b1: b1_t;
   old_b2: b2_t;
   oldest: 0..EVICT_BUFFERS;
   entry: wb_entry_t;
+  pushed: boolean;
+  popped: boolean;
+  evict_alloc: boolean;
 begin
-  next := b0_choice();
+  -- B0, from the values before the edge
+  fill_go := fill.full & !fill.issued & evict_to_read() = EVICT_BUFFERS
+             & !(miss[0].req.kind = LOAD & !slot_free());
+  evict_slot := evict_to_read();
+  evict_go := !fill_go & evict_slot != EVICT_BUFFERS;
+
+  retrying := retry_waiting();
+  replay_ready := replay_count > 0 & !replay_line_busy_q & !replay_changed_q
+                  & !(b1.op = OP_REQUEST & b1.from_replay)
+                  & miss_count < MISS_ENTRIES & free_evict() != EVICT_BUFFERS;
+  if replay_ready then
+    replay_ready := !replay[0].waiting;
+  endif;
+
+  -- a reserved replay entry, or room for both the op in B1 and the head to allocate
+  reserve_plain := replay_count + 1 < REPLAY_ENTRIES
+                   | (replay_count + 1 = REPLAY_ENTRIES
+                      & !((b1.op = OP_REQUEST | b1.op = OP_PARK) & !b1.from_replay));
+  replay_reserved := reserve_plain
+                     | (miss_count + 2 <= MISS_ENTRIES & evict_count() = 0 & !retrying & b1.op != OP_FILL
+                        & !((b1.op = OP_REQUEST | b1.op = OP_PARK) & (b1.from_replay | b1.op = OP_PARK)));
+  if FAULT = 5 then
+    replay_reserved := true;
+  endif;
+
+  candidate_valid := replay_ready | queue_count > 0;
+  if replay_ready then
+    candidate := replay[0].req;
+  elsif queue_count > 0 then
+    candidate := queue[0];
+  endif;
+
+  request_go := false;
+  park_go := false;
+  if !fill_go & !evict_go & candidate_valid then
+    candidate_set := set_of(candidate.line);
+    hold_set := (b1.op = OP_REQUEST | b1.op = OP_FILL | b1.op = OP_EVICT) & b1_set() = candidate_set;
+    hold_reserve := !replay_ready & !replay_reserved;
+    head_miss := false;
+    head_evict := false;
+    head_replay := false;
+    if !replay_ready then
+      head_miss := miss_match(candidate.line);
+      head_evict := evict_match(candidate.line);
+      head_replay := replay_match(candidate.line);
+    endif;
+    hold_line := head_miss | head_evict | head_replay;
+    request_go := !hold_set & !all_pending(candidate_set) & !hold_line & !hold_reserve
+                  & !(candidate.kind = LOAD & !slot_free());
+    park_go := !replay_ready & head_miss & !head_evict & !head_replay & !hold_set & !hold_reserve;
+  endif;
+
+  undefine next;
+  next.op := OP_NONE;
+  if fill_go then
+    next.op := OP_FILL;
+  elsif evict_go then
+    next.op := OP_EVICT;
+    next.buffer := evict_slot;
+  elsif request_go | park_go then
+    next.req := candidate;
+    next.from_replay := replay_ready;
+    if park_go then
+      next.op := OP_PARK;
+      next.park_wait := !(b1.op = OP_FILL & miss[0].req.line = candidate.line);
+      if FAULT = 4 then
+        next.park_wait := false;
+      endif;
+    else
+      next.op := OP_REQUEST;
+    endif;
+  endif;
+
+  -- registered line check of the replay head
+  line_busy := false;
+  if replay_count > 0 then
+    line_busy := buffer_match(replay[0].req.line) | wb_match(replay[0].req.line);
+  endif;
+
   old_b1 := b1;
   old_b2 := b2;
+
+  -- return FIFO and the stages ahead of it
+  if ret_pop & ret_fifo > 0 then
+    ret_fifo := ret_fifo - 1;
+  endif;
+  if ret_out then
+    assert ret_fifo < RET_ENTRIES "return FIFO overflow";
+    ret_fifo := ret_fifo + 1;
+  endif;
+  ret_out := ret_b2;
+  ret_b2 := false;
 
   -- writeback response
   if wb_done & wb_count > 0 then
@@ -588,88 +695,78 @@ begin
     l2[entry.line] := entry.data;
   endif;
 
-  -- AW and W transfers of the oldest complete buffer
+  -- AW and W of the oldest complete buffer, offered while the table has room
   oldest := evict_oldest();
   if evict_pop & oldest != EVICT_BUFFERS & wb_count < WB_ENTRIES then
-    if evict[oldest].received = 2 then
-      evict[oldest].popped := evict[oldest].popped + 1;
-      if evict[oldest].popped = 2 then
-        wb[wb_count].line := evict[oldest].line;
-        wb[wb_count].data := evict[oldest].data;
-        wb_count := wb_count + 1;
-        undefine evict[oldest];
-        evict[oldest].valid := false;
-        for b: buffer_t do
-          if evict[b].valid then
-            evict[b].older := evict[b].older - 1;
-          endif;
-        endfor;
-      endif;
+    if evict[oldest].full then
+      wb[wb_count].line := evict[oldest].line;
+      wb[wb_count].data := evict[oldest].data;
+      wb_count := wb_count + 1;
+      undefine evict[oldest];
+      evict[oldest].valid := false;
+      for b: buffer_t do
+        if evict[b].valid then
+          evict[b].older := evict[b].older - 1;
+        endif;
+      endfor;
     endif;
   endif;
 
-  -- R transfers for the oldest requested miss
-  if fill_valid & miss_count > 0 & fill.state != FILL_FULL then
-    if miss[0].requested then
-      fill.state := FILL_COLLECT;
-      if fill.received = 0 then
-        fill.data := l2[miss[0].req.line];
-      endif;
-      fill.received := fill.received + 1;
-      if fill.received = 2 then
-        fill.state := FILL_FULL;
-      endif;
-    endif;
-  endif;
-
-  -- AR for the oldest miss not yet requested, always accepted
-  if true then
-    for i: miss_t do
-      if i < miss_count & !miss[i].requested & (i = 0 | miss[i - 1].requested) then
-        miss[i].requested := true;
-      endif;
-    endfor;
+  -- R for the oldest miss, while the fill buffer is empty
+  if fill_valid & miss_count > 0 & !fill.full then
+    fill.full := true;
+    fill.data := l2[miss[0].req.line];
   endif;
 
   -- B2
+  undefine b2;
   b2.valid := false;
-  undefine b2.buffer;
-  undefine b2.half;
-  undefine b2.data;
   if old_b2.valid then
-    b2_evict(old_b2);
+    evict[old_b2.buffer].data := old_b2.data;
+    evict[old_b2.buffer].full := true;
   endif;
 
   -- B1
+  pushed := false;
+  popped := false;
+  evict_alloc := false;
   undefine b1;
   b1.op := OP_NONE;
   switch old_b1.op
-    case OP_HEAD, OP_REPLAY:
-      b1_request(old_b1);
+    case OP_REQUEST:
+      b1_request(old_b1, retrying, pushed, popped, evict_alloc);
+    case OP_PARK:
+      replay_push(old_b1.req, old_b1.park_wait);
+      pushed := true;
     case OP_FILL:
-      b1_fill(old_b1);
+      b1_fill();
     case OP_EVICT:
-      b1_evict(old_b1);
+      b2.valid := true;
+      b2.buffer := old_b1.buffer;
+      b2.data := ways[set_of(evict[old_b1.buffer].line)][evict[old_b1.buffer].way].data;
   endswitch;
+  replay_line_busy_q := line_busy | evict_alloc;
+  replay_changed_q := pushed | popped;
 
   -- B0 issue
   switch next.op
     case OP_FILL:
-      fill.injected := fill.injected + 1;
+      fill.issued := true;
     case OP_EVICT:
-      evict[next.buffer].issued := evict[next.buffer].issued + 1;
-    case OP_REPLAY:
-      next.req := replay[next.slot].req;
-      replay[next.slot].in_b1 := true;
-    case OP_HEAD:
-      next.req := queue[0];
-      for i: queue_t do
-        if i + 1 < queue_count then
-          queue[i] := queue[i + 1];
-        endif;
-      endfor;
-      queue_count := queue_count - 1;
-      undefine queue[queue_count];
+      evict[next.buffer].read_done := true;
+    case OP_REQUEST, OP_PARK:
+      if next.from_replay then
+        next.req := replay[0].req;
+      else
+        next.req := queue[0];
+        for i: queue_t do
+          if i + 1 < queue_count then
+            queue[i] := queue[i + 1];
+          endif;
+        endfor;
+        queue_count := queue_count - 1;
+        undefine queue[queue_count];
+      endif;
   endswitch;
   b1 := next;
 
@@ -677,7 +774,11 @@ begin
   if arrive & queue_count < QUEUE_ENTRIES then
     queue[queue_count].kind := kind;
     queue[queue_count].line := line;
-    queue[queue_count].rank := in_flight;
+    queue[queue_count].older := older_in_flight(line);
+    queue[queue_count].rank := 0;
+    if EAGER_L2 then
+      queue[queue_count].rank := in_flight;
+    endif;
     queue_count := queue_count + 1;
     in_flight := in_flight + 1;
   endif;
@@ -696,19 +797,20 @@ begin
   b1.op := OP_NONE;
   undefine b2;
   b2.valid := false;
-  for w: way_t do
-    undefine ways[w];
-    ways[w].valid := false;
-    ways[w].dirty := false;
-    ways[w].pending := false;
+  for s: set_t do
+    for w: way_t do
+      undefine ways[s][w];
+      ways[s][w].valid := false;
+      ways[s][w].dirty := false;
+      ways[s][w].pending := false;
+    endfor;
+    lru[s] := 0;
   endfor;
-  lru := 0;
   undefine miss;
   miss_count := 0;
   undefine fill;
-  fill.state := FILL_EMPTY;
-  fill.received := 0;
-  fill.injected := 0;
+  fill.full := false;
+  fill.issued := false;
   for b: buffer_t do
     undefine evict[b];
     evict[b].valid := false;
@@ -717,6 +819,11 @@ begin
   wb_count := 0;
   undefine replay;
   replay_count := 0;
+  replay_line_busy_q := false;
+  replay_changed_q := false;
+  ret_b2 := false;
+  ret_out := false;
+  ret_fifo := 0;
   for x: line_t do
     l2[x] := current(x);
   endfor;
@@ -725,65 +832,79 @@ begin
 end;
 
 -- environment inputs of one cycle
-ruleset kind: kind_t; line: line_t; fill_valid: boolean; evict_pop: boolean; wb_done: boolean do
+ruleset kind: kind_t; line: line_t; fill_valid: boolean; evict_pop: boolean; wb_done: boolean; ret_pop: boolean do
   rule "cycle with a request"
     queue_count < QUEUE_ENTRIES
-    & (!EAGER_L2 | (fill_valid & evict_pop & wb_done))
+    & (!EAGER_L2 | (fill_valid & evict_pop & wb_done & ret_pop))
   ==>
   begin
-    cycle(true, kind, line, fill_valid, evict_pop, wb_done);
+    cycle(true, kind, line, fill_valid, evict_pop, wb_done, ret_pop);
   end;
 end;
 
-ruleset fill_valid: boolean; evict_pop: boolean; wb_done: boolean do
+ruleset fill_valid: boolean; evict_pop: boolean; wb_done: boolean; ret_pop: boolean do
   rule "cycle without a request"
-    !EAGER_L2 | (fill_valid & evict_pop & wb_done)
+    !EAGER_L2 | (fill_valid & evict_pop & wb_done & ret_pop)
   ==>
   begin
-    cycle(false, LOAD, 0, fill_valid, evict_pop, wb_done);
+    cycle(false, LOAD, 0, fill_valid, evict_pop, wb_done, ret_pop);
   end;
 end;
 
 -- ownership
 
 invariant "at most one valid copy"
-  forall x: line_t do
+  forall s: set_t do
     forall w: way_t do
       forall v: way_t do
-        (w != v & ways[w].valid & ways[v].valid) -> (ways[w].tag != x | ways[v].tag != x)
+        (w != v & ways[s][w].valid & ways[s][v].valid) -> ways[s][w].tag != ways[s][v].tag
       endforall
     endforall
   endforall;
 
 invariant "a cached line is not also being written back"
-  forall w: way_t do
-    ways[w].valid ->
-      (forall b: buffer_t do !(evict[b].valid & evict[b].line = ways[w].tag) endforall
-       & forall i: wb_t do !(i < wb_count & wb[i].line = ways[w].tag) endforall)
+  forall s: set_t do
+    forall w: way_t do
+      ways[s][w].valid -> !(buffer_match(ways[s][w].tag) | wb_match(ways[s][w].tag))
+    endforall
   endforall;
 
 invariant "a cached line is not also being filled"
-  forall w: way_t do
-    ways[w].valid ->
-      forall i: miss_t do !(i < miss_count & miss[i].req.line = ways[w].tag) endforall
+  forall s: set_t do
+    forall w: way_t do
+      ways[s][w].valid -> !miss_match(ways[s][w].tag)
+    endforall
+  endforall;
+
+invariant "a parked entry waits for a fill of its line"
+  forall i: replay_t do
+    (i < replay_count & replay[i].waiting) -> miss_match(replay[i].req.line)
   endforall;
 
 -- data
 
 invariant "valid ways hold current data"
-  forall w: way_t do
-    ways[w].valid -> ways[w].data = current(ways[w].tag)
+  forall s: set_t do
+    forall w: way_t do
+      ways[s][w].valid -> ways[s][w].data = current(ways[s][w].tag)
+    endforall
   endforall;
 
 invariant "L2 current when the bank is quiet"
   (in_flight = 0 & b1.op = OP_NONE & !b2.valid & evict_count() = 0 & wb_count = 0)
   -> forall x: line_t do
        l2[x] = current(x)
-       | exists w: way_t do ways[w].valid & ways[w].dirty & ways[w].tag = x endexists
+       | exists w: way_t do
+           ways[set_of(x)][w].valid & ways[set_of(x)][w].dirty & ways[set_of(x)][w].tag = x
+         endexists
      endforall;
 
 -- reachability of the cases of interest
 
-cover "replay entry in use" replay_count = 1;
-cover "both ways fill-pending" all_pending();
+cover "parked entry" exists i: replay_t do i < replay_count & replay[i].waiting endexists;
+cover "replay entries all in use" replay_count = REPLAY_ENTRIES;
+cover "retry behind a parked entry" replay_count > 1 & replay[0].waiting & !replay[1].waiting;
+cover "both ways fill-pending" all_pending(0);
+cover "fill op held by an eviction read" fill.full & !fill.issued & evict_to_read() != EVICT_BUFFERS;
+cover "return slots all in use" ret_fifo = RET_ENTRIES;
 cover "writeback waiting for B" wb_count > 0;

@@ -951,26 +951,41 @@ module mdc_tb;
       resident_line = line(32'h50, 20, 0);
       pointer(2, resident_line, 2);
       drain();
-      for (int variant = 0; variant < 2; variant++) begin
+      // the later variants load on ld1, with S1 second, third and fourth in the store lane
+      for (int variant = 0; variant < 5; variant++) begin
         longint stores;
+        int load_lane;
+        int fillers;
+        load_lane = (variant < 2) ? 0 : 1;
+        fillers = (variant < 2) ? 0 : variant - 2;
         missing_line = line(32'h60 + variant, 21, 1);
         for (int step = 0; step < 16; step++) begin
-          pointer(1, missing_line, step % 4);
+          pointer(1 - load_lane, missing_line, step % 4);
         end
         cycles(12);
         stores = lsu.accepted[2];
         pointer(2, line(32'h70 + variant, 22, 1), 0);
-        wait_accepted(2, stores + 1);
+        for (int filler = 0; filler < fillers; filler++) begin
+          pointer(2, line(32'h74, 22, 2), filler);
+        end
+        wait_accepted(2, stores + 1 + fillers);
         value = random_meta();
-        if (variant == 0) begin
+        if (variant == 1) begin
           pointer(2, resident_line, 2, 1'b0, value);
-          wait_accepted(2, stores + 2);
           pointer(0, resident_line, 2);
         end else begin
           pointer(2, resident_line, 2, 1'b0, value);
-          pointer(0, resident_line, 2);
+          wait_accepted(2, stores + 2 + fillers);
+          pointer(load_lane, resident_line, 2);
         end
         drain();
+        if (variant >= 2) begin
+          expect_returned(resident_line, 2, value, lsu.accepted_at[2], "load on ld1 behind a waiting store");
+          if (return_latency(resident_line, 2) < 30) begin
+            scoreboard.fail($sformatf("load on ld1 behind a waiting store: returned %0d cycles after acceptance, so the store lane did not wait",
+                                      return_latency(resident_line, 2)));
+          end
+        end
       end
 
       // a load on ld0 and a store to its entry on st a cycle later, then in the same cycle;
@@ -1187,6 +1202,91 @@ module mdc_tb;
       expect_returned(victim, 1, value, start, "refetch before the writeback lands");
     endtask
 
+    // one request per line for every set of every bank, in line order within a set. ld0 serves
+    // banks 0 and 1 and ld1 banks 2 and 3, so a bank held by a full set stalls one lane only.
+    function automatic int sweep_entry(int set, int bank);
+      return (set + bank) % 4;
+    endfunction
+
+    function automatic void sweep_loads(int tags [$]);
+      for (int set = 0; set < 128; set++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          foreach (tags[index]) begin
+            pointer(bank / 2, line(tags[index], set, bank), sweep_entry(set, bank));
+          end
+        end
+      end
+    endfunction
+
+    function automatic void sweep_stores(int tags [$]);
+      for (int set = 0; set < 128; set++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          foreach (tags[index]) begin
+            pointer(2, line(tags[index], set, bank), sweep_entry(set, bank));
+          end
+        end
+      end
+    endfunction
+
+    // AR and AW counts of a sweep step, after the step has drained
+    task automatic sweep_step(string what, int reads, int writes);
+      int read_start;
+      int write_start;
+      read_start = l2.read_history.size();
+      write_start = l2.write_history.size();
+      drain(20000);
+      $display("set sweep, %s: done at cycle %0d", what, cycle);
+      if (l2.read_history.size() - read_start != reads || l2.write_history.size() - write_start != writes) begin
+        scoreboard.fail($sformatf("set sweep, %s: %0d AR and %0d AW, expected %0d and %0d", what,
+                                  l2.read_history.size() - read_start, l2.write_history.size() - write_start,
+                                  reads, writes));
+      end
+    endtask
+
+    // Every set of every bank from a core reset, with offset 0 so that line tags start at 0.
+    // Lines L0 to L7 of a set have tags 0 to 7. The victim is the way not used last, where a
+    // hit and a fill both count as a use, and only dirty victims are written back.
+    task automatic set_sweep();
+      core_reset(20);
+      cycles(40);
+      model.violation_known_empty();
+      configure(1'b1, 36'h0);
+      l2.read_latency = 2;
+      l2.write_latency = 10;
+
+      // a tag SRAM never written may read 0, and L0 must still miss. L2 waits for the first
+      // fill and replaces L0, and L0 must miss again right behind it and replace L1.
+      sweep_loads('{0, 1, 2, 0});
+      sweep_step("four misses to each set", 4 * 512, 0);
+
+      // a store hit to L2, then L3 replaces the clean L0 and L2 still hits
+      sweep_stores('{2});
+      sweep_step("store hits to L2", 0, 0);
+      sweep_loads('{3, 2});
+      sweep_step("L3 replaces L0 and L2 still hits", 512, 0);
+
+      // L3 used last, L4 replaces L2, whose store must be written back
+      sweep_loads('{3, 4, 3});
+      sweep_step("L4 replaces the dirty L2 and L3 still hits", 512, 512);
+
+      // a store hit to L3, then a store miss to L5 replaces the clean L4
+      sweep_stores('{3, 5});
+      sweep_step("store hit to L3 and store miss to L5", 512, 0);
+
+      // two misses back to back with both victims dirty and B held back
+      l2.write_latency = 40;
+      l2.aw_ready_percent = 50;
+      sweep_loads('{6, 7});
+      sweep_step("L6 and L7 replace the dirty L3 and L5", 2 * 512, 2 * 512);
+      l2.write_latency = 10;
+      l2.aw_ready_percent = 100;
+
+      // the stores of a hit and of a miss come back from the L2
+      sweep_loads('{3, 5});
+      sweep_step("L3 and L5 read back", 2 * 512, 0);
+      l2.read_latency = 20;
+    endtask
+
     task automatic run_misses();
       logic [41:0] expected [$];
       logic [41:0] seen [$];
@@ -1324,6 +1424,7 @@ module mdc_tb;
       traffic_stop();
       drain();
       readback(300);
+      set_sweep();
     endtask
 
     task automatic run_bank_full();

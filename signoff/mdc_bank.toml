@@ -21,3 +21,61 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+
+# the team's partition budgets, as constraints/mdc_bank.func.sdc derives them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "req_valid*"
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "req_slot*"
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "req_credit"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ret_pop"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ret_*"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "miss_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "evict_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "wb_done"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rst_sync_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

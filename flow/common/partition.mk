@@ -1,0 +1,42 @@
+# settings shared by the hardened partitions, included by flow/NAME/config.mk after DESIGN_NAME
+
+export PLATFORM = asap7
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
+MDC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR := $(MDC_ROOT)/flow
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(MDC_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# timing at two corners, srams by their typical views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/setrc.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/post_place.tcl
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl

@@ -1,0 +1,22 @@
+export DESIGN_NAME = mdc_bank
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common/partition.mk
+
+export VERILOG_FILES ?= $(MDC_ROOT)/rtl/mdc_pkg.sv \
+                        $(sort $(wildcard $(MDC_ROOT)/rtl/mdc_bank*.sv)) \
+                        $(MDC_ROOT)/rtl/mdc_sram_256x128.sv \
+                        $(MDC_ROOT)/rtl/mdc_sram_128x64.sv \
+                        $(MDC_ROOT)/rtl/mdc_clock_gate.sv
+
+# srams
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# floorplan: sized by floorplan.tcl at 52% with the srams, halos as row cuts around them
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.32
+export CORE_MARGIN = 2.16
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# placement
+export PLACE_DENSITY = 0.60

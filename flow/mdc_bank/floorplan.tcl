@@ -1,0 +1,86 @@
+source [file join [file dirname [file normalize [info script]]] .. common floorplan_util.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# core at 52% with the srams and taps, 1.32 times as high as wide like the top's bank slot,
+# found in a few steps because the taps grow with the core
+set utilization 0.52
+set aspect 1.32
+# the margins keep the north pins clear of the M5 straps (2.16 um is a whole number of rows and of M4
+# tracks, so the srams' pins stay on track), while the west and east edges need only room for the pins.
+set margin_x 0.54
+set margin_y 2.16
+set area [sized_area]
+set core_width [expr {sqrt($area / $utilization / $aspect)}]
+for {set step 0} {$step < 4} {incr step} {
+  set taps [tap_area $core_width [expr {$core_width * $aspect}]]
+  set core_width [expr {sqrt(($area + $taps) / $utilization / $aspect)}]
+}
+make_core $core_width [expr {$core_width * $aspect}] $margin_x $margin_y
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# srams by master, in instance name order (data sram 2w+j, tag sram w)
+set data_srams {}
+set tag_srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend data_srams [$inst getName] }
+    fakeram7_128x64 { lappend tag_srams [$inst getName] }
+  }
+}
+set data_srams [lsort -dictionary $data_srams]
+set tag_srams [lsort -dictionary $tag_srams]
+if {[llength $data_srams] != 4 || [llength $tag_srams] != 2} {
+  utl::error FLW 910 "expected 4 data and 2 tag srams, found [llength $data_srams] and [llength $tag_srams]"
+}
+
+# data srams stand in a row on the south edge, the last one flush with the east edge. Their pins
+# are all on the west side, so each one faces a 10 um channel for its drivers, hold buffers and
+# read registers, and the first one faces the logic along the west edge.
+set sram_width 16.72
+set sram_height 84.0
+set channel 10.0
+set index 0
+foreach name $data_srams {
+  set x [expr {$core_right - (4 - $index) * $sram_width - (3 - $index) * $channel}]
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0
+  incr index
+}
+
+# tag srams sit on top of the middle two data srams, in the same pin channels, so that the
+# tag compare reaches the enables at the top of every data sram
+set index 1
+foreach name $tag_srams {
+  set x [expr {$core_right - (4 - $index) * $sram_width - (3 - $index) * $channel}]
+  place_macro -macro_name $name -location [list $x [expr {$core_bottom + $sram_height}]] -orientation R0
+  incr index
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# requests and returns on the west edge, which faces the crossbars: returns low beside the
+# read registers, requests above them beside the request queue
+set die_height [expr {$core_top + $margin_y}]
+set die_width [expr {$core_right + $margin_x}]
+set returns [ports_in_order {ret_valid ret_lane ret_marked ret_pop ret_tag* ret_meta*}]
+set requests [ports_in_order {req_credit req_valid* req_slot* req_ld0_* req_ld1_* req_st_line* req_st_entry* req_st_meta*}]
+set split [expr {2 + ($die_height - 4) * [llength $returns] / double([llength $returns] + [llength $requests])}]
+spread_pins $returns west 2 $split
+spread_pins $requests west $split [expr {$die_height - 2}]
+
+# misses, fills, evictions and write-backs on the north edge, which faces the middle channel
+set control [ports_in_order {clk rst_sync_n scan_en scan_in* scan_out*}]
+set axi [ports_in_order {miss_ready miss_valid miss_line* wb_done fill_valid fill_ready fill_data* evict_pop evict_push evict_valid evict_line* evict_data*}]
+spread_pins $control north 2 6
+spread_pins $axi north 8 [expr {$die_width - 2}]
+
+check_pins_placed

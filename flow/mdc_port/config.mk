@@ -1,0 +1,14 @@
+export DESIGN_NAME = mdc_port
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common/partition.mk
+
+export VERILOG_FILES ?= $(MDC_ROOT)/rtl/mdc_pkg.sv \
+                        $(sort $(wildcard $(MDC_ROOT)/rtl/mdc_port*.sv)) \
+                        $(MDC_ROOT)/rtl/mdc_clock_gate.sv
+
+# floorplan: a strip of fixed height, sized by floorplan.tcl at 57%
+export CORE_UTILIZATION = 57
+export CORE_ASPECT_RATIO = 20
+export CORE_MARGIN = 2.16
+
+# placement
+export PLACE_DENSITY = 0.68

@@ -1,0 +1,58 @@
+export DESIGN_NAME = mdc_top
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common/partition.mk
+
+# revision A is the base outline, B its southern 90%, each under its own FLOW_VARIANT
+REVISION ?= A
+export REVISION
+export FLOW_VARIANT = $(REVISION)
+
+# synthesis of the top's own logic; mdc_port and mdc_bank are black boxes from their Liberty
+export VERILOG_FILES ?= $(MDC_ROOT)/rtl/mdc_pkg.sv \
+                        $(MDC_ROOT)/rtl/mdc_top.sv \
+                        $(MDC_ROOT)/rtl/mdc_req_xbar.sv \
+                        $(MDC_ROOT)/rtl/mdc_ret_xbar.sv \
+                        $(MDC_ROOT)/rtl/mdc_axi_mgr.sv \
+                        $(MDC_ROOT)/rtl/mdc_ahb_regs.sv \
+                        $(MDC_ROOT)/rtl/mdc_cfg_core.sv \
+                        $(MDC_ROOT)/rtl/mdc_reset_sync.sv \
+                        $(MDC_ROOT)/rtl/mdc_sync.sv
+
+# partitions as hardened once, the same views in both revisions
+PARTITION_RESULTS ?= $(MDC_ROOT)/build/flow/results/asap7
+BANK_VIEWS ?= $(PARTITION_RESULTS)/mdc_bank/base
+PORT_VIEWS ?= $(PARTITION_RESULTS)/mdc_port/base
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/mdc_bank.lef $(PORT_VIEWS)/mdc_port.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/mdc_bank_slow.lib $(PORT_VIEWS)/mdc_port_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/mdc_bank_fast.lib $(PORT_VIEWS)/mdc_port_fast.lib
+
+# floorplan: outline from the partitions' sizes, partitions and pins placed by floorplan.tcl
+export DIE_AREA := $(shell tclsh $(FLOW_DIR)/mdc_top/outline.tcl $(ADDITIONAL_LEFS) $(REVISION) die)
+export CORE_AREA := $(shell tclsh $(FLOW_DIR)/mdc_top/outline.tcl $(ADDITIONAL_LEFS) $(REVISION) core)
+ifeq ($(DIE_AREA),)
+$(error no outline for revision $(REVISION) from $(ADDITIONAL_LEFS))
+endif
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# The macro placer finds every partition fixed and places nothing, but it first checks
+# each one with its halo against the core. The platform's 10 um halo makes the strip
+# taller than B's core.
+export MACRO_PLACE_HALO = 2 2
+export POST_TAPCELL_TCL = $(FLOW_DIR)/mdc_top/post_tapcell.tcl
+
+# supply straps: width spacing pitch offset (um); pins.tcl keeps the edge pins clear of them
+export PDN_M5 = 0.12 0.072 4.32 1.08
+export PDN_M6 = 0.288 0.096 8.64 2.16
+export PDN_M7 = 0.288 0.096 10.8 2.0
+
+# placement: the top's cells go only in the channels. Routability-driven placement
+# diverged here (GPL-0305, overflow still 0.9 after ten minutes), while timing-driven
+# placement alone converged in two.
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# This hook replaces the partitions' scan stitching, which would chain the top's flops
+# onto all 23 scan_in ports, while the top owns only chains 20 to 22.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mdc_top/post_global_place.tcl

@@ -1,0 +1,56 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set corner $::env(VIEW_CORNER)
+set name $::env(DESIGN_NAME)
+set out_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::env(RESULTS_DIR)}]
+
+# latest placed or routed database
+set stage 0
+foreach stem {6_final 5_route 4_cts 3_place} {
+  if { [file exists $::env(RESULTS_DIR)/$stem.odb] } {
+    set stage [string index $stem 0]
+    break
+  }
+}
+if { $stage == 0 } {
+  utl::error FLW 130 "$name has no placed database in $::env(RESULTS_DIR)"
+}
+
+# one corner only
+source $::env(PLATFORM_TCL)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$stem.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# write_timing_model counts the driving cell of the clock port into every arc, so the
+# view is written from the constraints without set_driving_cell
+set stream [open $::env(FLOW_SDC_FILE)]
+set constraints [read $stream]
+close $stream
+set view_sdc $out_dir/${name}_view_$corner.sdc
+set stream [open $view_sdc w]
+foreach line [split $constraints \n] {
+  if { ![regexp {^\s*set_driving_cell\M} $line] } {
+    puts $stream $line
+  }
+}
+close $stream
+if { $stage >= 4 } {
+  set ::clock_tree_built 1
+}
+read_sdc $view_sdc
+
+if { $stage == 6 && [file exists $::env(RESULTS_DIR)/6_final.spef] } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+if { $stage >= 4 } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${name}_$corner -cell_name $name $out_dir/${name}_$corner.lib
+utl::info FLW 131 "wrote ${name}_$corner.lib from $stem.odb"

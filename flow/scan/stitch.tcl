@@ -1,0 +1,87 @@
+# scan chains stitched by location after global placement, one for each scan_in port (four per
+# partition, every flop on clk). The flops are cut into equal bands along the long side of the core,
+# and each band is walked in a serpentine of 10 um strips across it.
+# SDFH has only QN, so every stage inverts: scan_out shows scan_in after N clocks, inverted when the
+# chain's length N is odd. The lengths and their parity are printed below for the scan test.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tall [expr {[$core dy] >= [$core dx]}]
+set strip [expr {10.0 * $dbu}]
+
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+if {!$chains} {
+  utl::error FLW 930 "the design has no scan_in ports"
+}
+
+# flops by position: along is the long side of the core, across the short side
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$tall} {
+    lappend flops [list $y $x $inst]
+  } else {
+    lappend flops [list $x $y $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set total [llength $flops]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+
+  # serpentine inside the band
+  set ordered {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop along across inst
+    set row [expr {int($along / $strip)}]
+    set key [expr {$row % 2 ? -$across : $across}]
+    lappend ordered [list $row $key $inst]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $net
+  }
+  foreach flop $ordered {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  # scan_out leaves its tie cell for the last flop
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$port getNet]
+  if {$tie ne "NULL"} {
+    $port disconnect
+    set loads [expr {[llength [$tie getBTerms]] + [llength [$tie getITerms]]}]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && $loads == 1} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$tie getITerms]] == 0 && [llength [$tie getBTerms]] == 0} {
+      odb::dbNet_destroy $tie
+    }
+  }
+  $port connect $net
+
+  set length [llength $ordered]
+  utl::info FLW 931 "scan chain $chain: $length flops, scan_out [expr {$length % 2 ? {inverts} : {follows}}] scan_in"
+}

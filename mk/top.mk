@@ -1,0 +1,95 @@
+# top level mdc_top through placement, revision A or B:  make place-mdc_top REVISION=B
+# timing views of a placed or routed partition:         make liberty-mdc_bank
+
+ifndef PARTITIONS
+include $(dir $(lastword $(MAKEFILE_LIST)))/flow.mk
+endif
+
+REVISION ?= A
+PARTITION_VARIANT ?= base
+BANK_VIEWS ?= $(FLOW_WORK)/results/asap7/mdc_bank/$(PARTITION_VARIANT)
+PORT_VIEWS ?= $(FLOW_WORK)/results/asap7/mdc_port/$(PARTITION_VARIANT)
+TOP_RESULTS = $(FLOW_WORK)/results/asap7/mdc_top
+TOP_REPORTS = $(FLOW_WORK)/reports/asap7/mdc_top
+
+top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(MDC_ROOT)/flow/mdc_top/config.mk \
+	WORK_HOME=$(FLOW_WORK) REVISION=$(REVISION) FLOW_VARIANT=$(REVISION) NUM_CORES=$(FLOW_CORES) \
+	BANK_VIEWS=$(BANK_VIEWS) PORT_VIEWS=$(PORT_VIEWS)
+
+partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(MDC_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(PARTITION_VARIANT) NUM_CORES=$(FLOW_CORES)
+
+TOP_VIEWS = $(BANK_VIEWS)/mdc_bank.lef $(BANK_VIEWS)/mdc_bank_slow.lib $(BANK_VIEWS)/mdc_bank_fast.lib \
+	$(PORT_VIEWS)/mdc_port.lef $(PORT_VIEWS)/mdc_port_slow.lib $(PORT_VIEWS)/mdc_port_fast.lib
+
+.PHONY: synth-mdc_top floorplan-mdc_top place-mdc_top timing-mdc_top picture-mdc_top \
+	check-mdc_top check-top-floorplan-case liberty-mdc_bank liberty-mdc_port
+
+# Timing views, one OpenROAD session a corner: with both corners loaded, the fast view
+# gets the slow clock-to-output. Made from the latest placed or routed database.
+liberty-mdc_bank liberty-mdc_port: liberty-%:
+	$(call partition_orfs,$*) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/timing_view.tcl \
+		VIEW_CORNER=slow RUN_LOG_NAME_STEM=view_slow
+	$(call partition_orfs,$*) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/timing_view.tcl \
+		VIEW_CORNER=fast RUN_LOG_NAME_STEM=view_fast
+
+$(BANK_VIEWS)/mdc_bank.lef:
+	$(MAKE) -f $(MDC_ROOT)/mk/flow.mk abstract-mdc_bank FLOW_VARIANT=$(PARTITION_VARIANT)
+
+$(PORT_VIEWS)/mdc_port.lef:
+	$(MAKE) -f $(MDC_ROOT)/mk/flow.mk abstract-mdc_port FLOW_VARIANT=$(PARTITION_VARIANT)
+
+# the views follow the database, which the abstract's target builds first
+$(BANK_VIEWS)/mdc_bank_slow.lib $(BANK_VIEWS)/mdc_bank_fast.lib: | $(BANK_VIEWS)/mdc_bank.lef
+	$(MAKE) -f $(MDC_ROOT)/mk/top.mk liberty-mdc_bank
+
+$(PORT_VIEWS)/mdc_port_slow.lib $(PORT_VIEWS)/mdc_port_fast.lib: | $(PORT_VIEWS)/mdc_port.lef
+	$(MAKE) -f $(MDC_ROOT)/mk/top.mk liberty-mdc_port
+
+# B is built from A's netlist, so that both revisions place the same logic. The copies
+# keep A's times, so the flow sees them newer than the RTL and does not synthesize again.
+ifeq ($(REVISION),B)
+synth-mdc_top: $(TOP_VIEWS)
+	$(MAKE) -f $(MDC_ROOT)/mk/top.mk synth-mdc_top REVISION=A
+	mkdir -p $(TOP_RESULTS)/B
+	cmp -s $(TOP_RESULTS)/A/1_2_yosys.v $(TOP_RESULTS)/B/1_2_yosys.v || \
+		cp -p $(TOP_RESULTS)/A/1_1_yosys_canonicalize.rtlil $(TOP_RESULTS)/A/1_2_yosys.v \
+		$(TOP_RESULTS)/A/1_2_yosys.sdc $(TOP_RESULTS)/A/clock_period.txt \
+		$(TOP_RESULTS)/B/
+	$(top_orfs) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+else
+synth-mdc_top: $(TOP_VIEWS)
+	$(top_orfs) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+endif
+
+floorplan-mdc_top: synth-mdc_top
+	$(top_orfs) DONT_USE_CELLS="$(DONT_USE)" floorplan
+
+place-mdc_top: floorplan-mdc_top
+	$(top_orfs) DONT_USE_CELLS="$(DONT_USE)" place
+
+# slack of the top's own paths and of those into and out of the partitions, slow corner
+timing-mdc_top:
+	$(top_orfs) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/report_timing.tcl RUN_LOG_NAME_STEM=timing_place
+
+# small picture of the placed layout for runs/
+picture-mdc_top:
+	cd $(TOP_RESULTS)/$(REVISION) && $(OPENROAD) -no_init -exit $(MDC_ROOT)/flow/common/picture.tcl > picture.log 2>&1
+	$(PYTHON_EXE) $(MDC_ROOT)/flow/common/picture.py $(TOP_RESULTS)/$(REVISION)/placed_shapes.txt \
+		$(MDC_ROOT)/runs/mdc_top_$(REVISION)_placed.png 600
+
+# floorplan targets of both revisions, on their placed (or, with CHECK_STAGE=6_final, final) databases
+CHECK_STAGE ?= 3_place
+check-mdc_top:
+	for revision in A B; do \
+		TOP_ODB=$(TOP_RESULTS)/$$revision/$(CHECK_STAGE).odb TOP_SUMMARY=$(TOP_REPORTS)/$$revision/floorplan.txt \
+			$(OPENROAD) -no_init -exit $(MDC_ROOT)/scripts/check_top_floorplan.tcl || exit 1; \
+	done
+	tclsh $(MDC_ROOT)/scripts/check_top_floorplan.tcl $(TOP_REPORTS)/A/floorplan.txt $(TOP_REPORTS)/B/floorplan.txt
+
+# the check must reject the kept bad floorplan
+check-top-floorplan-case:
+	! tclsh $(MDC_ROOT)/scripts/check_top_floorplan.tcl \
+		$(MDC_ROOT)/tests/cases/top_floorplan_bad/A.txt $(MDC_ROOT)/tests/cases/top_floorplan_bad/B.txt

@@ -1,0 +1,123 @@
+mdc_bank placement
+==================
+
+The bank was taken through synthesis, the scan swap, the floorplan of
+flow/mdc_bank/floorplan.tcl and placement with timing-driven global placement
+and a setup repair after detailed placement. Timing is at the slow corner with
+ideal clocks, OCV derates (10% on the typical-only SRAM views) and the setup
+uncertainty, so every figure here is an estimate.
+
+Pin shapes
+----------
+
+The first floorplan gave every pin a 0.024 x 0.288 um shape. On the west edge
+that made M4 pins 0.288 um tall at a pitch of 0.288 um, so the pin placer moved
+each one up to keep the spacing rule, and 53 request pins ended above the die
+(req_st_meta[100] at y = 178.0 um on a die 169.8 um high). The pins now take the
+placer's default shape (0.024 um along the edge, 0.084 um deep) and no pin
+leaves its edge. scripts/check_floorplan.tcl holds every port to its edge.
+
+Return port
+-----------
+
+The RTL moved to one return port per bank (ret_valid, ret_lane, ret_marked,
+ret_meta, ret_tag, ret_pop) between the first and the second run, and the
+floorplan stopped with ``[ERROR FLW-0902] no port matches ret_ld0_tag*``. The
+pin lists and the constraints were changed to the new ports, and the west edge
+is now split between returns (south) and requests (north) by their pin counts.
+
+Core size
+---------
+
+The core is sized at 52% for the cells with their scan flip-flops, the SRAMs, a
+BUFx2 for each port and the taps of the rows, at a height of 1.32 times the
+width. The fourth run narrowed the west and east margins to 0.54 um. The RTL
+also grew between the third and fourth runs, from 6,802 to 7,174 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - run
+     - core (um)
+     - utilization
+     - WNS (ps)
+     - TNS (ns)
+   * - 1, two return ports, pins off the die
+     - 125.23 x 165.51
+     - 52.9%
+     - -33.4
+     - -4.3
+   * - 2, one return port
+     - stopped in the floorplan
+     -
+     -
+     -
+   * - 3, default pin shapes, ports and taps in the sizing
+     - 126.14 x 166.59
+     - 52.1%
+     - -46.6
+     - -10.3
+   * - 4, narrow side margins
+     - 128.20 x 169.29
+     - 52.4%
+     - -42.5
+     - -13.5
+   * - 5, same flow, current RTL
+     - 127.93 x 169.02 (die 129.006 x 173.34)
+     - 52.0%
+     - -37.2
+     - -9.2
+
+The fifth run differs from the fourth only by an RTL update (7,176 flip-flops
+for 7,174), so the 5 ps between them shows how far a small netlist change moves
+the placed slack. Running the fifth run again gave the same figures to the
+hundredth of a picosecond. It has 29,577 cells (7,176 scan flip-flops in four chains of 1,794, 36
+clock gates, 5.0% SLVT), 4,300 taps and the six SRAMs, and
+scripts/check_floorplan.tcl passes on it (utilization, halos, pin sides,
+orientation, chains, layers).
+
+The worst path groups of the fifth run, from a fresh session on the placed
+database::
+
+      -37.2   383  req_slot[*] -> u_queue.g_entry[*].contents[*]
+      -27.9   110  u_evict.head -> evict_data[*]
+      -25.7    39  req_slot[*] -> u_queue.shadow_line[*]
+      -22.0     8  req_slot[*] -> u_queue.g_entry[*].u_clock_gate.u_icg
+      -15.3     3  req_valid[*] -> u_queue.count[*]
+       -6.4     9  g_return[*].u_fifo.head[*] -> ret_meta[*]
+
+The fourth run also had the eviction transfer counter (u_evict.pops to
+evict_data, -37.1 ps), the replay head into the queue's shadow register
+(-33.6 ps) and the tag SRAM compare into the valid bits (-21.7 ps) below
+-20 ps.
+
+req_slot and req_valid arrive at 700 ps and go through the tail-plus-slot
+decode before they select each entry's contents and clock-gate enable (eight
+gate levels). evict_data and ret_meta are read through their buffers' pointers,
+with two to four gate levels between the registers and the pins, where the
+interface allows one mux level. A registered next transfer and a registered
+FIFO head would leave one mux level on those outputs.
+
+Scan
+----
+
+flow/scan/swap.tcl replaces every DFFHQN by the SDFH of its drive after the
+floorplan, and flow/scan/stitch.tcl stitches four chains by location after
+global placement, in bands across the long side of the core. SDFHx1 has only
+QN, so every stage inverts, and scan_out shows scan_in after N clocks, inverted
+when N is odd. The bank's chains hold 1,794 flip-flops each and pass the data
+through upright, all of them on clk. No chain was shifted in simulation.
+
+Power grid
+----------
+
+An estimate with analyze_power_grid on the placed bank, at the slow corner,
+with an input activity of 0.2, the SRAMs at their Liberty power (17.1 mW for the
+six) and the M6 straps as sources, gave a worst drop of 3.05 mV on VDD (0.48%)
+and 1.97 mV on VSS (0.31%), against the 1.5% share of a partition. The same
+estimate on the port partition gave 0.21% on each rail.
+
+Not run here: clock tree, hold repair, routing, extraction and the timing views
+of the abstract. The abstract LEF of the placed bank is
+build/flow/results/asap7/mdc_bank/base/mdc_bank.lef.

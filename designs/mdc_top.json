@@ -57,7 +57,9 @@
   "model": "model/mdc_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "mdc_bank",
+    "mdc_port"
   ],
   "platform": "asap7",
   "goal": null,

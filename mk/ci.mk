@@ -19,9 +19,9 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 
 # the bank through global placement, held to its constraints and to the floorplan and scan targets
 ci-flow:
-	$(MAKE) -f mk/flow.mk place-mdc_bank FLOW_CORES=$(CI_JOBS)
-	$(MAKE) -f mk/ci.mk check-placed-mdc_bank check-placed-case
-	$(MAKE) -f mk/flow.mk check-mdc_bank check-floorplan-case FLOW_CORES=$(CI_JOBS)
+	$(MAKE) -j1 -f mk/flow.mk place-mdc_bank FLOW_CORES=$(CI_JOBS)
+	$(MAKE) -j1 -f mk/ci.mk check-placed-mdc_bank check-placed-case
+	$(MAKE) -j1 -f mk/flow.mk check-mdc_bank check-floorplan-case FLOW_CORES=$(CI_JOBS)
 
 # constraints of every level: the bank on its placed database, the others on netlists
 ci-early:

@@ -691,12 +691,12 @@ bits may have one level of logic after registers).
    * - cfg_enable
      - in
      - 1
-     - 500 ps
+     - 300 ps
      - ENABLE in the core domain
    * - cfg_offset
      - in
      - 36
-     - 500 ps
+     - 300 ps
      - offset[47:12]
    * - viol_clear
      - in

@@ -48,8 +48,17 @@ Levels
      - 16,620 of its own
 
 The cell counts are trial figures from Yosys with generic mapping, the bank's
-at REQ_QUEUE_DEPTH 8. The flow's own counts, recorded with its runs in runs/,
-replace them.
+at REQ_QUEUE_DEPTH 8. The flow's own synthesis gives 29,876 cells for the bank
+(about 27,200 without buffers, 7,176 flip-flops), 11,600 for the port partition
+and 18,062 for the top's own logic (runs/index.rst).
+
+REQ_QUEUE_DEPTH stays at 8. A queue entry costs about 290 cells, so the bank
+would be about 26,000 cells without buffers at the smallest accepted depth of 4,
+still above its estimate of 22,000, and the workload run falls to 2.27 accesses
+a cycle at that depth, below the specification's 2.4. Depths that are not a
+power of two add pointer logic. The bank exceeds its estimate mainly through
+its state flops (128 sets of valid, dirty, fill-pending and LRU bits), the four
+replay entries and the return FIFOs.
 
 The bank and port partitions are hardened once and instantiated without
 parameter overrides. Shared constants are in the package mdc_pkg.
@@ -1021,7 +1030,11 @@ per-port lists are in doc/interface.rst.
      -
      - 600 ps
    * - mdc_port
-     - cfg and viol ports
+     - cfg ports
+     - 300 ps
+     -
+   * - mdc_port
+     - viol ports
      - 500 ps
      - 500 ps
    * - mdc_port
@@ -1034,7 +1047,9 @@ per-port lists are in doc/interface.rst.
      -
 
 The port's lsu budget leaves 20 ps for the top's wire between its own pins and
-the port's. On a path from one partition to another through the top, the top's
+the port's. The configuration inputs arrive at 300 ps (a register in the top
+beside the strip and its wire), because at 500 ps the shadow address adder and
+the ENABLE paths inside the port missed by up to 213 ps. On a path from one partition to another through the top, the top's
 share is the sum of the two external delays less 970 ps.
 
 .. list-table::

@@ -39,7 +39,7 @@ ci-early:
 PLACED_LOGS := build/flow/logs/asap7/mdc_bank/base
 check_placed = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mdc_bank/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
-	CHECK_ODB=3_place.odb CHECK_SDC=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+	CHECK_ODB=3_place.odb CHECK_SDC=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) NUM_CORES=$(CI_JOBS)
 
 .PHONY: check-placed-mdc_bank check-placed-case
 check-placed-mdc_bank:

@@ -116,7 +116,7 @@ module mdc_port
   logic [LANES-1:0][LINE_W-1:0] line;
   logic [LANES-1:0][1:0]        entry;
   logic [LANES-1:0][2:0]        count;
-  logic [LANES-1:0][3:1][1:0]   bank_next;
+  logic [LANES-1:0][1:0][3:1][1:0] bank_next;
   logic [LANES-1:0][1:0][2:0]   head_age;
   logic [LANES-1:0]             head_fresh;
   logic [TAG_W-1:0]             ld0_tag;

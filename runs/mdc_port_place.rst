@@ -76,6 +76,11 @@ and south pins need to stay clear of the M5 straps.
      - 58.1%
      - -177.6
      - -101.1
+   * - 5, lane queue with a head pointer
+     - 11.07 x 330.21 (die 12.15 x 334.53)
+     - 59.8%
+     - -62.6
+     - -11.5
 
 Utilization counts cells, taps and macros over the core. The fourth run has
 13,603 cells (2,455 scan flip-flops, 4.4% SLVT) and 2,446 taps. The stock adder
@@ -86,29 +91,47 @@ The four scan chains hold 613, 614, 614 and 614 flip-flops, all on clk. Every
 SDFH stage inverts through QN, so chain 0 (odd length) delivers scan_in
 inverted at scan_out and the other three upright.
 
-Open
-----
+Lane queue
+----------
 
-The placed slack misses the -50 ps goal. Every path below -60 ps starts at
-req_grant and ends in a lane queue (rtl/mdc_port_lane_queue.sv)::
+Every path below -60 ps in run 4 started at req_grant (650 ps into the cycle)
+and ended in rtl/mdc_port_lane_queue.sv::
 
       -151.2   512  req_grant[*] -> u_st_queue.slot_payload[*][*]
       -149.4     1  req_grant[*] -> u_ld0_queue.head_block
       -141.2   160  req_grant[*] -> u_st_queue.slot_line[*][*]
-      -123.7    12  req_grant[*] -> u_ld0_queue.slot_age[*][*]
-      -117.6    58  cfg_offset[*] -> u_ld0_queue.slot_line[*][*]
 
-The grant arrives at 650 ps and first passes through count - grant, the
-write_new decode and the shift select of every slot (about 530 loads in the
-store lane), and for head_block through age_next and line_next of all three
-lanes, 14 gate levels in all. Placement and repair cannot close this. The queue
-needs the grant as a late select: compute the next slot contents, ages and
-block bit for each value of the own and the other lanes' grants from registers,
-and let req_grant pick among them at the last gate. The shadow address adder
-path was at -21.9 ps in the second run and at -117.6 ps in the fourth, depending
-on how far repair got past the grant paths, and needs another look once those
-are fixed.
+The queue shifted on a grant, so the grant steered the multiplexer of every
+slot, and the block bit was built from next-state values of all three lanes.
+The queue now has an issue register and a three-slot buffer that never moves.
+Every next-state value is built from registers for both values of each grant,
+and the grants only select among them at the last gate. A first version that
+read the head through a four-way multiplexer on the buffer pointer gave
+-62.6 ps at req_st_meta, so the head became a register of its own.
 
-Not run here: clock tree, hold repair, routing and the abstract's timing views.
-The figures rest on typical-only SRAM views where SRAMs are involved (none in
-this partition) and on placement parasitics, and are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - WNS (ps)
+     - TNS (ns)
+     - worst endpoint
+   * - 4, shift queue
+     - -151.2
+     - -108.3
+     - u_st_queue.slot_payload
+   * - 5a, four-slot circular buffer
+     - -62.6
+     - -11.5
+     - req_st_meta
+   * - 5, issue register and three-slot buffer (variant lanefix)
+     - -0.48
+     - -0.0005
+     - u_ld0_queue.head_line (cfg_offset)
+
+The repair stops at zero, so many paths of run 5 lie within a few picoseconds
+of it. The grant's buffer tree still takes about 160 ps, because each grant
+drives about 180 multiplexer selects in the store lane. The worst path is now
+the shadow address adder into the issue register. Hold on req_grant, the clock
+tree, routing and the shift mode were not run.

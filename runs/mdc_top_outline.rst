@@ -55,6 +55,34 @@ strip of 13.5 x 365.3 um fits, which keeps its utilization. In general the strip
 is 2 h + 23.904 um high, less the rounding of W and B's last part row, and it is
 at most W - 2 b - 24.554 um wide.
 
+The abstracts that the partition flow wrote next (bank 129.006 x 173.340 um,
+strip 11.448 x 334.530 um) give W = 303.6 um and B = 382.536 um, and still fail
+on the strip::
+
+    outline: port strip ends 36.054 um below B's north edge
+
+Both of these close the outline, as computed by the same procedure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - bank (um)
+     - strip (um)
+     - W x A, B (um)
+     - east margin (um)
+   * - 129.006 x 173.340, as now
+     - 10.368 x 370.170
+     - 303.6 x 425.04, 382.536
+     - 10.816
+   * - 131.490 x 170.100 (aspect 1.29)
+     - 10.530 x 363.780
+     - 298.45 x 417.83, 376.047
+     - 0.536
+
+The first keeps the bank and wastes a 10.8 um strip at the east edge. The
+second reshapes the bank at the same area and gives the smaller outline.
+
 What was not checked
 --------------------
 

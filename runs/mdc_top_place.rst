@@ -3,13 +3,14 @@ mdc_top placement, revisions A and B
 
 Both revisions were taken through detailed placement with
 ``make place-mdc_top REVISION=A`` and ``REVISION=B`` on 4 cores, B from A's
-netlist, and measured with ``make timing-mdc_top`` and ``make check-mdc_top``.
+netlist, and measured with ``make timing-mdc_top``, ``make check-mdc_top`` and
+check_power_grid.
 
 The partitions were not yet at the size that closes the outline (see
 mdc_top_outline.rst). The runs used the bank's abstract and both partitions'
 timing views written from their placed databases, and a stand-in LEF of
-13.608 x 365.310 um for the port strip with the port's real pins on the edges
-that doc/spec.rst gives. Parasitics are estimated from placement. Every slack
+13.608 x 365.310 um for the port strip, with the port's real pin names, the
+lsu_* pins on its west edge and the pins that face the top on its east edge. Parasitics are estimated from placement. Every slack
 below is therefore an estimate.
 
 Results
@@ -32,30 +33,34 @@ Results
      - 0.528, 0.708, 0.360
      - the same
    * - top cells after synthesis / placed, without taps
-     - 17,962 / 20,719
-     - 17,962 / 20,745
+     - 18,062 / 20,750
+     - 18,062 / 20,787
    * - cells in the band or over a partition
      - 0
      - 0
    * - worst slack, all paths (ps)
-     - -135.3
-     - -142.4
+     - -129.8
+     - -137.5
    * - top's own paths, scan_en held at 0: WNS / TNS (ps), failing
-     - -93.5 / -15,010, 443
-     - -100.8 / -11,164, 378
+     - -110.4 / -25,166, 460
+     - -81.1 / -7,931, 352
    * - into and out of partitions, scan_en held at 0: WNS / TNS (ps)
-     - -65.0 / -115
-     - -70.0 / -236
+     - -66.4 / -259 and -244
+     - -99.8 / -418 and -329
    * - rst_n to the AXI4 valids, maximum delay (ps)
-     - -37.3
-     - -25.6
+     - -51.9
+     - -25.3
    * - AHB-Lite domain, hclk (ps)
-     - +696.0
-     - +681.4
+     - +597.2
+     - +678.8
+   * - VDD and VSS, check_power_grid
+     - connected
+     - connected
 
 ``make check-mdc_top`` passed on the two placed databases::
 
     outline A 299.700 x 419.580 um, B 299.700 x 377.622 um
+    A: channels 0.528 11.976 11.976 11.952 11.952 0.708 0.708 11.952 11.952 11.952 11.964 11.964 11.886 11.886 0.360 um
     1288 west and south pins identical in A and B, 690 AXI4 pins in A
     top floorplan: pass
 
@@ -65,20 +70,24 @@ Worst paths
 As constrained, the worst paths start at scan_en, whose functional constraint
 is a 500 ps input delay to the 3,301 scan enables of the top and to the five
 partitions. Held at 0 (in the report only), the top's own worst paths start at
-AXI4 inputs: axi_arready to the AR address registers in A, and axi_rvalid to
-the fill data registers in B. Each input reaches hundreds of register enables
-in the manager, after the wire from the north edge to the middle channel (about
-270 ps of buffers in A)::
+axi_awready in both revisions and end at the AW address registers (A) or the
+write counter (B) of the manager. The input is buffered over the wire from the
+north edge to the middle channel and then fans out to the AW and W registers::
 
-    axi_arready (in)                              467.15
-    place14727/Y (BUFx6f_ASAP7_75t_SL)            599.26
-    place11302/Y (BUFx3_ASAP7_75t_L)              918.59
-    u_axi_mgr.axi_araddr[13]$_DFFE_PP_/D         1039.64   slack -93.46
+    axi_awready (in)                              466.18
+    place14919/Y (BUFx6f_ASAP7_75t_L)             601.48
+    place12037/Y (BUFx2_ASAP7_75t_L)              903.88   fanout 15
+    u_axi_mgr.axi_awaddr[12]$_DFFE_PP_/D         1056.20   slack -110.41
 
-The worst path into a partition is the return handshake: u_port/ret_hold[1]
-through the return crossbar to u_bank1/ret_pop. The port's clock-to-output is
-247 ps, the crossbar 215 ps, and the wire from the crossbar channel to the east
-column 275 ps (slack -65.0 ps in A, -70.0 ps in B).
+The worst path into a partition is the return handshake in both revisions:
+u_port/ret_hold[1] through the return crossbar to u_bank1/ret_pop. The port's
+clock-to-output is 248 ps, the crossbar about 220 ps, and the wire to the east
+column about 300 ps (slack -66.4 ps in A, -99.8 ps in B). The next ones are
+req_valid[2] of u_bank1 and u_bank3 (-40 ps).
+
+In the pictures (mdc_top_A_placed.png, mdc_top_B_placed.png) the red line
+along the lower east edge is the first shape of an M7 supply pin, which the
+picture draws like a signal pin.
 
 Fixes made while getting here
 -----------------------------
@@ -109,10 +118,24 @@ partition fixed. MACRO_PLACE_HALO is 2 um now. The strip must also end at B's
 last row (377.46 um), because place_macro keeps a partition inside the core
 (MPL-0034).
 
+The first grids left the VSS rail of the lowest row unconnected, because the
+core started on the die's edge, so half the rail lay outside the die and
+pdngen dropped its vias::
+
+    [WARNING PDN-0195] Removing 7 via(s) between M2 and M5 at (238.6800 um, 0.0010 um) for VSS
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The core now starts one row above the die's south edge and ends half a row
+under its north edge, and check_power_grid finds both nets connected.
+
 Not run or not checked
 ----------------------
 
 Clock tree, routing, hold, IR drop and sign-off were not run. The top's scan
 chains 20 to 22 are not stitched. Global routing congestion of the channels is
-unknown. The cell count after synthesis (17,962) is above the specification's
-14,667 for the top.
+unknown. The partitions' views come from placed databases with ideal clocks,
+and the port's view from a strip of the old size. The lsu_* ports reach the
+strip's pins with no buffer of the top, and whether sign-off counts the
+strip's own port buffers for its rule of a buffer at every port was not tried.
+The cell count after synthesis (18,062) is above the specification's 14,667
+for the top.

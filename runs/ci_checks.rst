@@ -1,0 +1,35 @@
+Checks of the placed bank in CI
+===============================
+
+CI places the bank and runs scripts/check_placed.tcl on it, through the flow's
+own environment, then scripts/check_floorplan.tcl. check_placed reads the
+project's SDC again on the placed database and fails on an unconstrained or
+unclocked endpoint, a port without a delay, a name that matches nothing, a
+macro that is not fixed, lies outside the core or overlaps another, a supply pin
+on no net, a supply net in pieces and an illegal placement.
+
+Its first run failed on the bank as then placed::
+
+    macros: 6 checked
+    FAIL supplies: place5469/VDD is on no net
+    FAIL supplies: place5469/VSS is on no net
+    ...
+    FAIL supplies: 5044 more supply pins on no net
+    check_placed: 11 failures
+
+The buffers that the setup repair adds after detailed placement
+(flow/common/post_place.tcl) had no supply connections, because the flow's
+global connection ran with the power grid, before them. The hook now runs
+global_connect after the repair, and the check passes on a clean clone::
+
+    macros: 6 checked
+    check_placed: passed
+
+tests/cases/mdc_bank_unmatched.sdc adds one delay on a port the bank does not
+have. ``make -f mk/ci.mk check-placed-case`` shows the check failing on it::
+
+    [WARNING STA-0366] port 'req_no_such_port' not found.
+    check_placed failed on tests/cases/mdc_bank_unmatched.sdc, as it must
+
+The run of ``make ci`` on a clean clone took about 22 minutes for the bank's
+flow and checks at four threads, beside the three levels' bench and mutant runs.

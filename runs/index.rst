@@ -1,0 +1,129 @@
+Runs
+====
+
+Every physical run that decided something is listed here, with a record of its
+own beside this page. Slack is at the slow corner with the setup uncertainty and
+the OCV derates, after placement with ideal clocks and parasitics estimated from
+placement, so every slack below is an estimate. No run has reached clock tree
+synthesis, routing or DRC yet, so hold, overflow and DRC are not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 10 10 8 9 7 22
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - mdc_bank 1, two return ports (mdc_bank_place.rst)
+     - placement
+     - -33.4
+     - -4.3
+     - not run
+     - not run
+     - not run
+     - core 125.23 x 165.51 um, 52.9%
+   * - mdc_bank 2, one return port
+     - floorplan, stopped (FLW-0902)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - mdc_bank 3, default pin shapes
+     - placement
+     - -46.6
+     - -10.3
+     - not run
+     - not run
+     - not run
+     - core 126.14 x 166.59 um, 52.1%
+   * - mdc_bank 4, narrow side margins
+     - placement
+     - -42.5
+     - -13.5
+     - not run
+     - not run
+     - not run
+     - core 128.20 x 169.29 um, 52.4%
+   * - mdc_bank 5, current RTL
+     - placement
+     - -37.2
+     - -9.2
+     - not run
+     - not run
+     - not run
+     - core 127.93 x 169.02 um, 52.0%, 29,577 cells
+   * - mdc_port 1, first reset bound (mdc_port_place.rst)
+     - placement repair
+     - -648.6
+     - -18.0
+     - not run
+     - not run
+     - not run
+     - core 9.23 x 330.21 um
+   * - mdc_port 2, reset bound, cfg at 300 ps
+     - placement
+     - -143.9
+     - -104.4
+     - not run
+     - not run
+     - not run
+     - core 9.23 x 330.21 um, 65.1%
+   * - mdc_port 3, ports and taps in the sizing
+     - placement
+     - -171.0
+     - -108.2
+     - not run
+     - not run
+     - not run
+     - core 10.37 x 330.21 um, 58.1%
+   * - mdc_port 4, narrow side margins
+     - placement
+     - -151.2
+     - -108.3
+     - not run
+     - not run
+     - not run
+     - core 10.37 x 330.21 um, 58.1%, 13,603 cells
+   * - mdc_port 5, lane queue with an issue register (mdc_port_place.rst)
+     - placement
+     - -0.48
+     - -0.0005
+     - not run
+     - not run
+     - not run
+     - 58%, 12,255 cells after synthesis
+   * - mdc_top A, routability-driven placement (mdc_top_gpl.rst)
+     - global placement, diverged (GPL-0305)
+     -
+     -
+     -
+     - 0.912 (placement density)
+     -
+     -
+   * - mdc_top A (mdc_top_place.rst)
+     - placement
+     - -135.3
+     - -15.0 (own paths)
+     - not run
+     - not run
+     - not run
+     - die 299.7 x 419.58 um, 20,719 cells
+   * - mdc_top B (mdc_top_place.rst)
+     - placement
+     - -142.4
+     - -11.2 (own paths)
+     - not run
+     - not run
+     - not run
+     - die 299.7 x 377.622 um, 20,745 cells
+
+The top's runs used a stand-in abstract for the port strip at the size that the
+outline needs (mdc_top_outline.rst). The bench and mutant figures are in the
+README and in the commit messages of the testbench.

@@ -12,27 +12,33 @@ registers are in doc/interface.rst.
 
 ## Status
 
-Revision A is placed at every level; no level is routed yet, and nothing is signed off. The design is not
-signed off: no `signoff run` without `--only` or `--early` has been made, and the open items stand in
+Every level is synthesized at full size and placed on its designed floorplan in revision A, and the top also in
+revision B. No level has a clock tree or routing yet, so nothing is signed off, and no `signoff run` without
+`--only` or `--early` has been made. Closed: the bench (twelve runs) and the mutant bars at every level, the
+throughput target, the Murphi models, the early constraint checks of every level, and placed setup slack of the
+two partitions. Open: placed setup slack of the top, a port strip built at the height that the outline needs,
+scan chains of the top's own flip-flops, and everything from the clock tree on. The open items stand in
 signoff/pending.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| sustained accesses a cycle, 8 queue entries, at least 2.4 | 2.435 | bench run workload | RESULT_COMMIT |
-| pointer-load hit latency, within 8 cycles | 7 cycles, every never-held hit | bench run latency | RESULT_COMMIT |
-| core clock 1.0 GHz, setup slack at the slow corner | bank -37 ps, port -151 ps, top -135 ps (placed, estimates) | runs/mdc_bank_place.rst, runs/mdc_port_place.rst, runs/mdc_top_place.rst | RESULT_COMMIT |
-| bank partition utilization 52% | 52.0% | runs/mdc_bank_place.rst | RESULT_COMMIT |
-| port partition utilization 57% | 58.1% | runs/mdc_port_place.rst | RESULT_COMMIT |
-| top channels at most 12 um | 11.952 um | runs/mdc_top_place.rst | RESULT_COMMIT |
-| outline height 1.4 W (A), southern 90% (B) | A 299.7 x 419.58 um, B 299.7 x 377.622 um | runs/mdc_top_place.rst | RESULT_COMMIT |
-| B's west and south pins at A's coordinates | 1,288 pins identical | make check-mdc_top | RESULT_COMMIT |
-| SLVT at most 25% of cells | bank 5.0%, port 4.4% (placed) | runs/mdc_bank_place.rst, runs/mdc_port_place.rst | RESULT_COMMIT |
-| static IR drop 1.5% per partition rail | bank 0.48%, port 0.21% (placed, estimate) | runs/mdc_bank_place.rst | RESULT_COMMIT |
-| cells: bank 22,000, port 19,000, top 11,000 | bank 29,577, port 13,603, top 20,719 (placed, with scan) | runs/index.rst | RESULT_COMMIT |
-| hold, routing, DRC, LVS, sign-off | not run | | |
+| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.435 (hit rate 89.7%) | bench run workload | b487bc9 |
+| pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | b487bc9 |
+| mutant bars (85% of 30, 70% of 20) | bank 27/30 and 19/20, port 27/30 and 19/20, top 30/30 and 14/20 | signoff --only mutants | b487bc9 (port), 60f7954 |
+| core clock 1.0 GHz, setup slack at the slow corner (placed, estimate) | bank -37.2 ps, port -0.48 ps, top A -135.3 ps, B -142.4 ps | runs/index.rst | 8525711, b487bc9, e88d601 |
+| bank partition utilization 52% | 52.0% | mdc_bank run 5 | 8525711 |
+| port partition utilization 57% (61% allowed in B) | 58% | mdc_port run 5 | b487bc9 |
+| top channels at most 12 um | 11.886 to 11.976 um | mdc_top A and B | e88d601 |
+| outline 1.4 W (A), southern 90% (B) | A 299.7 x 419.58 um, B 299.7 x 377.622 um | mdc_top A and B | e88d601 |
+| B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in order | make check-mdc_top | e88d601 |
+| SLVT at most 25% of cells | bank 5.0%, port 4.4% | mdc_bank run 5, mdc_port run 4 | 8525711, 375e2c9 |
+| static IR drop, 1.5% share per partition rail (estimate) | bank 0.48% VDD, 0.31% VSS; port 0.21% | runs/mdc_bank_place.rst | 8525711 |
+| cells: bank 22,000, port 19,000, top 11,000 (estimates) | 29,876, 12,255 and 18,062 after the flow's synthesis | runs/index.rst | 8525711, b487bc9, e88d601 |
+| hold, routing, DRC, LVS, IR at the top, sign-off | not run | | |
 
-Figures marked as estimates come from placement with ideal clocks and no extracted parasitics, and the SRAMs have
-only a typical timing view.
+Slack, IR drop and utilization come from placement with ideal clocks and estimated parasitics, and the SRAMs
+have only a typical timing view, so they are estimates. The top's runs used a stand-in abstract for the port
+strip at the height that the outline needs (runs/mdc_top_outline.rst).
 
 ## Building
 

@@ -188,3 +188,14 @@ run.
        or eviction read in one B0 slot, and queue heads parked while their
        line is fetched (2.435 accesses a cycle).
      - workload
+   * - R17
+     - With four queue entries, two requests to one line reached the queue
+       head in consecutive cycles and both were parked on one fill. The
+       line was evicted again before the second retried, and that retry
+       allocated a second miss for a line whose fill was outstanding.
+     - duplicate fetch, lost ordering
+     - The queue head is also held while an op to its line is being parked
+       in B1, so a line has at most one replay entry. The miss queue asserts
+       that a line is never allocated twice.
+     - fabric_reset at REQ_QUEUE_DEPTH 4 (not a configuration that CI runs);
+       at 8 the bench has no case that builds the pair

@@ -379,8 +379,9 @@ not match the op in B1 and a replay entry is reserved for it. The parked op
 passes B1 without an SRAM access and takes a replay entry there, which waits
 for the fill of that miss-queue entry. The requests behind it in the queue go
 on while the fill is outstanding. A later request to the same line is held at
-the queue head while a replay entry holds that line, and replay entries retry
-in order, so requests to one line keep their order.
+the queue head while a replay entry holds that line, or while an op to that
+line is being parked in B1, so a line never has more than one replay entry.
+Replay entries retry in order, so requests to one line keep their order.
 
 Return slots
 ~~~~~~~~~~~~

@@ -220,6 +220,7 @@ module mdc_bank
   logic                          hold_return;
   logic                          hold_line;
   logic                          hold_reserve;
+  logic                          park_match;
   logic                          fill_go;
   logic                          evict_go;
   logic                          request_go;
@@ -228,7 +229,11 @@ module mdc_bank
   assign hold_set = ((b1_request && !b1_park) || b1_fill || b1_evict) && b1_req.line[6:0] == candidate_set;
   assign hold_pending = &state_pending;
   assign hold_return = !candidate_req.store && !candidate_mark && !slot_free[candidate_req.lane];
-  assign hold_line = !replay_ready && (miss_match || evict_match || replay_match);
+  // A parked op in B1 is not yet in the replay entries, so a head to its line is compared
+  // with it here. Parking both on one fill would let the second retry miss again while the
+  // first one's new fill is outstanding.
+  assign park_match = b1_request && b1_park && b1_req.line == queue_req.line;
+  assign hold_line = !replay_ready && (miss_match || evict_match || replay_match || park_match);
   assign hold_reserve = !replay_ready && !replay_reserved;
 
   // B0 order: fill, eviction read, replay, queue
@@ -241,7 +246,7 @@ module mdc_bank
   // a head whose line is still being fetched is parked in a replay entry, so the requests
   // behind it keep going while the fill is outstanding
   assign park_go = !fill_go && !evict_go && !replay_ready && queue_valid && miss_match && !evict_match && !replay_match
-                   && !hold_set && !hold_reserve;
+                   && !park_match && !hold_set && !hold_reserve;
   assign queue_issue = (request_go && !replay_ready) || park_go;
 
   // B0 op

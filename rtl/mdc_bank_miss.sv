@@ -39,6 +39,7 @@ module mdc_bank_miss
   logic                   requested_now;
   logic [DEPTH-1:0]       valid;
   logic [DEPTH-1:0]       line_match;
+  logic [DEPTH-1:0]       alloc_match;
   bank_req_t              stored_req [DEPTH];
   logic [BANK_LINE_W-1:0] stored_line [DEPTH];
   logic [DEPTH-1:0]       stored_way;
@@ -68,6 +69,7 @@ module mdc_bank_miss
     assign stored_line[index] = contents.line;
     assign stored_way[index] = way;
     assign line_match[index] = valid[index] && contents.line == probe_line;
+    assign alloc_match[index] = valid[index] && contents.line == alloc_req.line;
   end
 
   assign probe_match = |line_match;
@@ -137,6 +139,7 @@ module mdc_bank_miss
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       assert (!alloc || has_free);
+      assert (!alloc || alloc_match == '0);
       assert (!release_head || count != unrequested);
     end
   end

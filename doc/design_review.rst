@@ -4,7 +4,7 @@ Charmeuse-MDC design review
 The plan was reviewed before design work, and every finding below was shown
 with a failing case. Rows R1 to R13 come from the first review and were fixed
 in the plan. R14 comes from the channel count made before the bank pins were
-fixed. Rows S1 to S6 come from a second review of the fixed plan. R15 and R16
+fixed. Rows S1 to S6 come from a second review of the fixed plan. R15 to R17
 were found by the testbench on the RTL. The test column names runs of the
 testbench (specification, section Verification) and of the Murphi models
 (Model checking). The checks of the top's layout marked planned have not been

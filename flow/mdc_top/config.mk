@@ -40,6 +40,8 @@ export MACRO_ROWS_HALO_Y = 2
 # each one with its halo against the core. The platform's 10 um halo makes the strip
 # taller than B's core.
 export MACRO_PLACE_HALO = 2 2
+
+# no taps under the band's blockage
 export POST_TAPCELL_TCL = $(FLOW_DIR)/mdc_top/post_tapcell.tcl
 
 # supply straps: width spacing pitch offset (um); pins.tcl keeps the edge pins clear of them

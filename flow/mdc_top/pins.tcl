@@ -64,21 +64,6 @@ proc track_at {tracks x} {
   return $index
 }
 
-# the partition that a top pin's net reaches, if any
-proc pin_partition {bterm} {
-  set net [$bterm getNet]
-  if { $net eq "NULL" } {
-    return {}
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { [$master getType] eq "BLOCK" } {
-      return $iterm
-    }
-  }
-  return {}
-}
-
 set placed {}
 
 # core ports at the port strip's own pins, same layer and height
@@ -87,8 +72,13 @@ foreach bterm [$block getBTerms] {
   if { ![string match lsu_* $name] } {
     continue
   }
-  set iterm [pin_partition $bterm]
-  if { $iterm eq {} || [[[$iterm getInst] getMaster] getName] ne "mdc_port" } {
+  set iterm {}
+  foreach pin [[$bterm getNet] getITerms] {
+    if { [[[$pin getInst] getMaster] getName] eq "mdc_port" } {
+      set iterm $pin
+    }
+  }
+  if { $iterm eq {} } {
     utl::error FLW 111 "$name does not reach the port partition"
   }
   set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]

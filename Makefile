@@ -13,10 +13,20 @@ help:
 	@echo "make ci        checks run on every landing (README, section Testing)"
 	@echo "make bench     testbench on the RTL through signoff (design, bench)"
 	@echo "make model     Murphi models of the protocols (outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, then signoff at every level"
+	@echo "make signoff   every level through the flow, then signoff at every level"
 
 bench:
 	signoff run signoff/mdc_top.toml --only lock,design,bench --out build/signoff-ci/bench-mdc_top
+
+# every level as far as the flow goes now (placement), then the whole sign-off of each level;
+# the routed databases and GDS that sign-off reads do not exist yet, so it fails until they do
+signoff:
+	$(MAKE) -j1 -f mk/flow.mk place-mdc_bank place-mdc_port
+	$(MAKE) -j1 -f mk/top.mk place-mdc_top REVISION=A
+	$(MAKE) -j1 -f mk/top.mk place-mdc_top REVISION=B
+	status=0; for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; exit $$status
 
 include $(wildcard mk/*.mk)
 

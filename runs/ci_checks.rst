@@ -31,5 +31,5 @@ have. ``make -f mk/ci.mk check-placed-case`` shows the check failing on it::
     [WARNING STA-0366] port 'req_no_such_port' not found.
     check_placed failed on tests/cases/mdc_bank_unmatched.sdc, as it must
 
-The run of ``make ci`` on a clean clone took about 22 minutes for the bank's
+X
 flow and checks at four threads, beside the three levels' bench and mutant runs.

@@ -59,6 +59,14 @@ synthesis, routing or DRC yet, so hold, overflow and DRC are not measured.
      - not run
      - not run
      - core 127.93 x 169.02 um, 52.0%, 29,577 cells
+   * - mdc_bank 6, line hold of R17, clean-clone CI run
+     - placement
+     - -63.5
+     - -17.9
+     - not run
+     - not run
+     - not run
+     - 52%
    * - mdc_port 1, first reset bound (mdc_port_place.rst)
      - placement repair
      - -648.6

@@ -109,6 +109,24 @@ QN, so every stage inverts, and scan_out shows scan_in after N clocks, inverted
 when N is odd. The bank's chains hold 1,794 flip-flops each and pass the data
 through upright, all of them on clk. No chain was shifted in simulation.
 
+Sixth run
+---------
+
+The CI run on a clean clone at commit 298ccf8, after the hold on a line being
+parked (design review R17), placed the bank at -63.5 ps and -17.9 ns. Its worst
+paths start at req_valid (700 ps into the cycle) and end at the queue's count
+and shadow line registers::
+
+      -63.54  req_valid[2] -> u_queue.count[2]
+      -59.48  req_valid[2] -> u_queue.count[3]
+      -54.60  req_valid[2] -> u_queue.shadow_line[26]
+
+The count adds up to three writes and takes away the issue, and the issue now
+also waits for the new line compare, so the grant's late arrival and the hold
+meet in one cone. A count built for each number of writes from registers, and
+selected by req_valid at the last gate, would take req_valid out of the adder,
+as the lane queues of the port partition now do with req_grant.
+
 Power grid
 ----------
 

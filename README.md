@@ -16,7 +16,7 @@ Every level is synthesized at full size and placed on its designed floorplan in 
 revision B. No level has a clock tree or routing yet, so nothing is signed off, and no `signoff run` without
 `--only` or `--early` has been made. Closed: the bench (twelve runs) and the mutant bars at every level, the
 throughput target, the Murphi models, the early constraint checks of every level, and placed setup slack of the
-two partitions. Open: placed setup slack of the top, a port strip built at the height that the outline needs,
+port partition. Open: placed setup slack of the bank (-63.5 ps, goal -50 ps) and of the top, a port strip built at the height that the outline needs,
 scan chains of the top's own flip-flops, and everything from the clock tree on. The open items stand in
 signoff/pending.
 
@@ -25,7 +25,7 @@ signoff/pending.
 | sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.435 (hit rate 89.7%) | bench run workload | b487bc9 |
 | pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | b487bc9 |
 | mutant bars (85% of 30, 70% of 20) | bank 27/30 and 19/20, port 27/30 and 19/20, top 30/30 and 14/20 | signoff --only mutants | b487bc9 (port), 60f7954 |
-| core clock 1.0 GHz, setup slack at the slow corner (placed, estimate) | bank -37.2 ps, port -0.48 ps, top A -135.3 ps, B -142.4 ps | runs/index.rst | 8525711, b487bc9, e88d601 |
+| core clock 1.0 GHz, setup slack at the slow corner (placed, estimate) | bank -63.5 ps, port -0.48 ps, top A -135.3 ps, B -142.4 ps | runs/index.rst | 298ccf8, b487bc9, e88d601 |
 | bank partition utilization 52% | 52.0% | mdc_bank run 5 | 8525711 |
 | port partition utilization 57% (61% allowed in B) | 58% | mdc_port run 5 | b487bc9 |
 | top channels at most 12 um | 11.886 to 11.976 um | mdc_top A and B | e88d601 |

@@ -31,5 +31,8 @@ have. ``make -f mk/ci.mk check-placed-case`` shows the check failing on it::
     [WARNING STA-0366] port 'req_no_such_port' not found.
     check_placed failed on tests/cases/mdc_bank_unmatched.sdc, as it must
 
-X
-flow and checks at four threads, beside the three levels' bench and mutant runs.
+A whole ``bash .ci/run`` on a clean clone at commit 03fa8ea took 26 minutes
+and ended with "ci: every check passed": the three levels' bench and mutant runs
+beside the bank's flow and checks, then the three early runs. That is over the
+20-minute aim, mostly for the top's mutant run (about 9 minutes) and the bank's
+placement with its setup repair (about 22 minutes at four threads).

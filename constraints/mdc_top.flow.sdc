@@ -5,3 +5,5 @@ source $::env(MDC_CONSTRAINTS)/mdc_top.func.sdc
 # functional clocks. It changes only at the tester's pace, so its setup is not chased at speed.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+# Its path into hclk otherwise counts the reference register's latency against the crossing bound.
+set_false_path -setup -from [get_ports scan_en]

@@ -70,8 +70,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[22]}]
 # rst_n and hresetn are asynchronous, so each gets a bound of one functional period of its domain and no hold check.
 # the zero input delays only give the bounds a start.
 # test_mode holds the output reset gates open, so in shift they reach only the bypassed reset synchronizers.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
+# They count from the ideal edge: an input delay with a reference pin would add that register's clock
+# latency, which -ignore_clock_latency does not take off.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

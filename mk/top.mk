@@ -12,10 +12,15 @@ PORT_VIEWS ?= $(FLOW_WORK)/results/asap7/mdc_port/$(PARTITION_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/mdc_top
 TOP_REPORTS = $(FLOW_WORK)/reports/asap7/mdc_top
 
-top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Placement times the partitions from views of their placed databases, with ideal clocks
+# like the top's own registers then. From the clock tree on, the routed views carry each
+# partition's clock tree path, which the top's tree balances.
+IDEAL_VIEWS ?= $(FLOW_WORK)/views/ideal
+top_orfs_common = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(MDC_ROOT)/flow/mdc_top/config.mk \
-	WORK_HOME=$(FLOW_WORK) REVISION=$(REVISION) FLOW_VARIANT=$(REVISION) NUM_CORES=$(FLOW_CORES) \
-	BANK_VIEWS=$(BANK_VIEWS) PORT_VIEWS=$(PORT_VIEWS)
+	WORK_HOME=$(FLOW_WORK) REVISION=$(REVISION) FLOW_VARIANT=$(REVISION) NUM_CORES=$(FLOW_CORES)
+top_orfs_placed = $(top_orfs_common) BANK_VIEWS=$(IDEAL_VIEWS)/mdc_bank PORT_VIEWS=$(IDEAL_VIEWS)/mdc_port
+top_orfs = $(top_orfs_common) BANK_VIEWS=$(BANK_VIEWS) PORT_VIEWS=$(PORT_VIEWS)
 
 partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(MDC_ROOT)/flow/$(1)/config.mk \
@@ -23,10 +28,12 @@ partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_VIEWS = $(BANK_VIEWS)/mdc_bank.lef $(BANK_VIEWS)/mdc_bank_slow.lib $(BANK_VIEWS)/mdc_bank_fast.lib \
 	$(PORT_VIEWS)/mdc_port.lef $(PORT_VIEWS)/mdc_port_slow.lib $(PORT_VIEWS)/mdc_port_fast.lib
+IDEAL_TOP_VIEWS = $(foreach p,mdc_bank mdc_port,$(addprefix $(IDEAL_VIEWS)/$(p)/$(p),.lef _slow.lib _fast.lib))
 
 .PHONY: synth-mdc_top floorplan-mdc_top place-mdc_top cts-mdc_top route-mdc_top final-mdc_top \
 	resume-cts-mdc_top resume-grt-mdc_top timing-mdc_top picture-mdc_top \
-	check-mdc_top check-top-floorplan-case liberty-mdc_bank liberty-mdc_port
+	check-mdc_top check-top-floorplan-case liberty-mdc_bank liberty-mdc_port \
+	ideal-views-mdc_bank ideal-views-mdc_port
 
 # Timing views, one OpenROAD session a corner: with both corners loaded, the fast view
 # gets the slow clock-to-output. Made from the latest placed or routed database.
@@ -35,6 +42,21 @@ liberty-mdc_bank liberty-mdc_port: liberty-%:
 		VIEW_CORNER=slow RUN_LOG_NAME_STEM=view_slow
 	$(call partition_orfs,$*) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/timing_view.tcl \
 		VIEW_CORNER=fast RUN_LOG_NAME_STEM=view_fast
+
+# ideal-clock views, one session a corner, with the abstract beside them
+ideal-views-mdc_bank ideal-views-mdc_port: ideal-views-%:
+	mkdir -p $(IDEAL_VIEWS)/$*
+	cp -p $(FLOW_WORK)/results/asap7/$*/$(PARTITION_VARIANT)/$*.lef $(IDEAL_VIEWS)/$*/
+	for corner in slow fast; do \
+		$(call partition_orfs,$*) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/timing_view.tcl VIEW_CORNER=$$corner \
+			VIEW_STAGE=3_place VIEW_DIR=$(IDEAL_VIEWS)/$* RUN_LOG_NAME_STEM=view_ideal_$$corner || exit 1; \
+	done
+
+$(IDEAL_VIEWS)/mdc_bank/%: | $(BANK_VIEWS)/mdc_bank.lef
+	$(MAKE) -f $(MDC_ROOT)/mk/top.mk ideal-views-mdc_bank
+
+$(IDEAL_VIEWS)/mdc_port/%: | $(PORT_VIEWS)/mdc_port.lef
+	$(MAKE) -f $(MDC_ROOT)/mk/top.mk ideal-views-mdc_port
 
 $(BANK_VIEWS)/mdc_bank.lef:
 	$(MAKE) -f $(MDC_ROOT)/mk/flow.mk abstract-mdc_bank FLOW_VARIANT=$(PARTITION_VARIANT)
@@ -52,24 +74,24 @@ $(PORT_VIEWS)/mdc_port_slow.lib $(PORT_VIEWS)/mdc_port_fast.lib: | $(PORT_VIEWS)
 # B is built from A's netlist, so that both revisions place the same logic. The copies
 # keep A's times, so the flow sees them newer than the RTL and does not synthesize again.
 ifeq ($(REVISION),B)
-synth-mdc_top: $(TOP_VIEWS)
+synth-mdc_top: $(TOP_VIEWS) $(IDEAL_TOP_VIEWS)
 	$(MAKE) -f $(MDC_ROOT)/mk/top.mk synth-mdc_top REVISION=A
 	mkdir -p $(TOP_RESULTS)/B
 	cmp -s $(TOP_RESULTS)/A/1_2_yosys.v $(TOP_RESULTS)/B/1_2_yosys.v || \
 		cp -p $(TOP_RESULTS)/A/1_1_yosys_canonicalize.rtlil $(TOP_RESULTS)/A/1_2_yosys.v \
 		$(TOP_RESULTS)/A/1_2_yosys.sdc $(TOP_RESULTS)/A/clock_period.txt \
 		$(TOP_RESULTS)/B/
-	$(top_orfs) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+	$(top_orfs_placed) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 else
-synth-mdc_top: $(TOP_VIEWS)
-	$(top_orfs) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+synth-mdc_top: $(TOP_VIEWS) $(IDEAL_TOP_VIEWS)
+	$(top_orfs_placed) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 endif
 
 floorplan-mdc_top: synth-mdc_top
-	$(top_orfs) DONT_USE_CELLS="$(DONT_USE)" floorplan
+	$(top_orfs_placed) DONT_USE_CELLS="$(DONT_USE)" floorplan
 
 place-mdc_top: floorplan-mdc_top
-	$(top_orfs) DONT_USE_CELLS="$(DONT_USE)" place
+	$(top_orfs_placed) DONT_USE_CELLS="$(DONT_USE)" place
 
 cts-mdc_top: place-mdc_top
 	$(top_orfs) DONT_USE_CELLS="$(DONT_USE)" cts
@@ -91,7 +113,7 @@ resume-grt-mdc_top:
 
 # slack of the top's own paths and of those into and out of the partitions, slow corner
 timing-mdc_top:
-	$(top_orfs) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/report_timing.tcl RUN_LOG_NAME_STEM=timing_place
+	$(top_orfs_placed) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/report_timing.tcl RUN_LOG_NAME_STEM=timing_place
 
 # small picture of the placed layout for runs/
 picture-mdc_top:

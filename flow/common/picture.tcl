@@ -1,5 +1,5 @@
-# outlines of the placed block for flow/common/picture.py, in um
-read_db 3_place.odb
+# outlines of the placed block (or of PICTURE_DB) for flow/common/picture.py, in um
+read_db [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "3_place.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open placed_shapes.txt w]

@@ -64,8 +64,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mdc_top/post_global_place.tcl
 # so the partitions' own hook, which moves sram clock pins, is not used here
 export PRE_CTS_TCL =
 export POST_CTS_TCL = $(FLOW_DIR)/mdc_top/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/pre_grt.tcl
+# The first pass goes on to detailed routing with the overflow that 15 iterations leave, and
+# counts it in the reports.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/post_grt.tcl
 
-# Detailed routing stops after 24 iterations, so that a whole pass of the top ends in one
-# session; the markers that remain are counted in the final report.
-export DETAILED_ROUTE_END_ITERATION = 24
+# Detailed routing stops after 12 iterations, so that a whole pass of the top, which starts
+# it with the global router's overflow, ends in one session; the markers that remain are
+# counted in the final report.
+export DETAILED_ROUTE_END_ITERATION = 12

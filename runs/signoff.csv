@@ -13,3 +13,18 @@ mdc_bank,setup_slack_ns,-0.089683
 mdc_bank,synth_cells,28933
 mdc_bank,timed_endpoints,30768
 mdc_bank,wire_length_um,300016
+mdc_port,bench_accesses_per_cycle,2.435
+mdc_port,bench_cycles,7302
+mdc_port,cell_area_um2,2490.29
+mdc_port,core_area_um2,3567.3
+mdc_port,die_area_um2,4004.53
+mdc_port,excepted_endpoints,6
+mdc_port,exceptions,5
+mdc_port,hold_slack_ns,0.008245
+mdc_port,max_delays_ns,1.02
+mdc_port,period_ns,1
+mdc_port,power_mw,11.9368
+mdc_port,setup_slack_ns,-0.094259
+mdc_port,synth_cells,12256
+mdc_port,timed_endpoints,11142
+mdc_port,wire_length_um,142944

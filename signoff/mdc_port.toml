@@ -74,3 +74,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+
+# doc/interface.rst, section Top ports: the metadata address drops paddr[47] and paddr[2:0], and stores
+# return nothing, so their tag is not used
+[[allow]]
+what = "unread_input"
+names = ["lsu_ld0_paddr[0]", "lsu_ld0_paddr[1]", "lsu_ld0_paddr[2]", "lsu_ld0_paddr[47]",
+         "lsu_ld1_paddr[0]", "lsu_ld1_paddr[1]", "lsu_ld1_paddr[2]", "lsu_ld1_paddr[47]",
+         "lsu_st_paddr[0]", "lsu_st_paddr[1]", "lsu_st_paddr[2]", "lsu_st_paddr[47]",
+         "lsu_st_tag[0]", "lsu_st_tag[1]", "lsu_st_tag[2]", "lsu_st_tag[3]", "lsu_st_tag[4]", "lsu_st_tag[5]"]
+reason = "the specification leaves these bits unused: the shadow address is built from paddr[46:3], and a store returns no data"

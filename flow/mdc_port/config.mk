@@ -15,3 +15,8 @@ export PLACE_DENSITY = 0.68
 
 # routing: layer adjustments for a tall strip
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_port/pre_grt.tcl
+
+# Detailed routing of the strip stood at 3 M3 spacing markers from the 13th to the 21st
+# iteration of its first run; it stops after 24 and the markers left are counted in the
+# final report.
+export DETAILED_ROUTE_END_ITERATION = 24

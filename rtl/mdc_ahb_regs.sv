@@ -408,10 +408,20 @@ module mdc_ahb_regs (
   assign clear_req = clear_req_q;
   assign notice_ack = notice_ack_q;
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a request starts only on an idle channel
-  assert property (@(posedge hclk) disable iff (!hrst_sync_n)
+  assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
     !(commit_cfg || raise_cfg_read) || cfg_idle);
-  assert property (@(posedge hclk) disable iff (!hrst_sync_n)
+  assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
     !commit_clear || (!clear_req_q && !clear_ack_s));
 
 endmodule

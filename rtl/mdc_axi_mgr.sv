@@ -164,6 +164,16 @@ module mdc_axi_mgr
   assign axi_araddr = araddr_q;
   assign axi_arid = arid_q;
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // read data, beats of each column buffered and sent to its fill bus as two halves
   // A beat that finds its column empty sends its low half straight to the fill register.
   // rready is registered and stays high while both columns have room for a beat, so no
@@ -244,7 +254,7 @@ module mdc_axi_mgr
     assign fill_valid[c + 2] = out_valid_q && out_row_q;
     assign fill_data[c] = out_data_q;
 
-    assert property (@(posedge clk) disable iff (!rst_sync_n)
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
       !push || beat_count_q != FILL_COUNT_W'(FILL_BEATS));
   end
 
@@ -410,14 +420,14 @@ module mdc_axi_mgr
     assign column_beat_ready[c] = data_count_q >= 3'd2;
     assign column_beat[c] = beat_read_q ? {line_data_q[3], line_data_q[2]} : {line_data_q[1], line_data_q[0]};
 
-    assert property (@(posedge clk) disable iff (!rst_sync_n)
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
       {1'b0, row_count_q} + 4'(row_push_count) <= 4'(COLUMN_ORDER_DEPTH));
-    assert property (@(posedge clk) disable iff (!rst_sync_n)
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
       !column_beat_take[c] || column_beat_ready[c]);
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_pop_check
-    assert property (@(posedge clk) disable iff (!rst_sync_n)
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
       !evict_pop[b] || evict_valid[b]);
   end
 
@@ -550,11 +560,11 @@ module mdc_axi_mgr
   assign wb_done = wb_done_q;
 
   // queue limits
-  assert property (@(posedge clk) disable iff (!rst_sync_n)
+  assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
     order_count_q + 5'(push_count) <= 5'(ORDER_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_sync_n)
+  assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
     !axi_bvalid || (write_count_q != 5'd0));
-  assert property (@(posedge clk) disable iff (!rst_sync_n)
+  assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
     aw_count_q <= order_count_q);
 
 endmodule

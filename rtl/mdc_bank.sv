@@ -580,9 +580,19 @@ module mdc_bank
     end
   end
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_sync_n) begin
+    if (rst_sync_n && reset_seen) begin
       assert (!(b1_request && tag_match[0] && tag_match[1]));
       assert (!miss || !(b1_pending[0] && b1_pending[1]));
       assert (!replay_push || replay_count != $bits(replay_count)'(REPLAY_DEPTH));

@@ -246,8 +246,18 @@ module mdc_bank_evict
   assign head_pops = pops[head];
   assign evict_data = head_data[head_pops];
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_sync_n) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && reset_seen) begin
       assert (!alloc || has_free);
       assert (!read_issue || read_pending);
       assert (!capture || (busy[capture_buffer] && read_done[capture_buffer] && !full[capture_buffer]));

@@ -136,8 +136,18 @@ module mdc_bank_miss
     end
   end
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_sync_n) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && reset_seen) begin
       assert (!alloc || has_free);
       assert (!alloc || alloc_match == '0);
       assert (!release_head || count != unrequested);

@@ -59,6 +59,16 @@ module mdc_bank_queue
     end
   end
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // entries
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic [INDEX_W-1:0] distance;
@@ -108,7 +118,7 @@ module mdc_bank_queue
     end
 
     always_ff @(posedge clk) begin
-      if (rst_sync_n) begin
+      if (rst_sync_n && reset_seen) begin
         assert (!(|select) || enable);
       end
     end
@@ -194,7 +204,7 @@ module mdc_bank_queue
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_sync_n) begin
+    if (rst_sync_n && reset_seen) begin
       assert (int'(count) + int'(writes) <= DEPTH + int'(issue));
       assert (!issue || head_valid);
       for (int lane = 0; lane < LANES; lane++) begin

@@ -73,6 +73,16 @@ module mdc_bank_state (
     assign lru[set] = set_lru;
   end
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   logic [1:0] updated_valid;
   logic [1:0] updated_pending;
@@ -81,7 +91,7 @@ module mdc_bank_state (
   assign updated_pending = pending[update_set];
 
   always_ff @(posedge clk) begin
-    if (rst_sync_n) begin
+    if (rst_sync_n && reset_seen) begin
       assert (32'(hit) + 32'(miss) + 32'(fill) <= 1);
       assert (!hit || updated_valid[update_way]);
       assert (!miss || !updated_pending[update_way]);

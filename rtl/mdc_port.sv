@@ -355,12 +355,22 @@ module mdc_port
     .record_vaddr (viol_vaddr)
   );
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one of two valid heads is always the older
-  older_ld0_ld1: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  older_ld0_ld1: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
     !(req_ld0_valid && req_ld1_valid) || (req_older[0] != (head_age[LD0][0] != 3'd0)));
-  older_ld0_st: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  older_ld0_st: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
     !(req_ld0_valid && req_st_valid) || (req_older[1] != (head_age[LD0][1] != 3'd0)));
-  older_ld1_st: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  older_ld1_st: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
     !(req_ld1_valid && req_st_valid) || (req_older[2] != (head_age[LD1][1] != 3'd0)));
 
 endmodule

@@ -207,12 +207,22 @@ module mdc_port_lane_queue
     end
   end
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_sync_n) !(enter && !grant && count == 3'(DEPTH)));
-  grant_needs_head: assert property (@(posedge clk) disable iff (!rst_sync_n) !(grant && !head_valid));
-  count_bounded: assert property (@(posedge clk) disable iff (!rst_sync_n) count <= 3'(DEPTH));
-  valid_from_count: assert property (@(posedge clk) disable iff (!rst_sync_n) head_valid == (count != 3'd0));
-  first_in_buffer: assert property (@(posedge clk) disable iff (!rst_sync_n) first < 2'(BUFFER_DEPTH));
-  head_age_bounded: assert property (@(posedge clk) disable iff (!rst_sync_n) !head_valid || (head_age[0] <= other_count[0] && head_age[1] <= other_count[1]));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen) !(enter && !grant && count == 3'(DEPTH)));
+  grant_needs_head: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen) !(grant && !head_valid));
+  count_bounded: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen) count <= 3'(DEPTH));
+  valid_from_count: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen) head_valid == (count != 3'd0));
+  first_in_buffer: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen) first < 2'(BUFFER_DEPTH));
+  head_age_bounded: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen) !head_valid || (head_age[0] <= other_count[0] && head_age[1] <= other_count[1]));
 
 endmodule

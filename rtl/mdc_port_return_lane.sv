@@ -55,6 +55,16 @@ module mdc_port_return_lane (
     lsu_ret_tag <= hold ? pending_tag[STAGES-1] : ret_tag;
   end
 
-  hold_slot_free: assert property (@(posedge clk) disable iff (!rst_sync_n) !(hold && ret_valid));
+  // The assertion waits until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  hold_slot_free: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen) !(hold && ret_valid));
 
 endmodule

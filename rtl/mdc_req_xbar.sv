@@ -79,13 +79,23 @@ module mdc_req_xbar
     end
   end
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credits stay within the queue depth
   for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (!rst_sync_n)
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
       credit_q[b] <= CREDIT_W'(REQ_QUEUE_DEPTH));
-    assert property (@(posedge clk) disable iff (!rst_sync_n)
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
       {2'b00, granted_count[b]} <= credit_q[b]);
-    assert property (@(posedge clk) disable iff (!rst_sync_n)
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
       !(bank_credit[b] && credit_q[b] == CREDIT_W'(REQ_QUEUE_DEPTH) && granted_count[b] == 2'd0));
   end
 

@@ -73,15 +73,25 @@ module mdc_ret_xbar
     assign bank_pop[b] = pick[0][b] | pick[1][b];
   end
 
+  // The assertions wait until the synchronized reset has been low once, because gate-level
+  // runs start every flop at random. Nothing else reads this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // at most one marked return per lane, never against a hold
   for (genvar l = 0; l < LOAD_LANES; l++) begin : g_lane_check
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assert property (@(posedge clk) disable iff (!rst_sync_n)
+      assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
         !bank_marked[b] || bank_valid[b]);
-      assert property (@(posedge clk) disable iff (!rst_sync_n)
+      assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
         !(bank_marked[b] && bank_lane[b] == 1'(l)) || !lane_hold[l]);
       for (genvar c = b + 1; c < BANKS; c++) begin : g_pair
-        assert property (@(posedge clk) disable iff (!rst_sync_n)
+        assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
           !(bank_marked[b] && bank_marked[c] && bank_lane[b] == 1'(l) && bank_lane[c] == 1'(l)));
       end
     end

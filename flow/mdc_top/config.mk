@@ -65,9 +65,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mdc_top/post_global_place.tcl
 export PRE_CTS_TCL =
 export POST_CTS_TCL = $(FLOW_DIR)/mdc_top/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/pre_grt.tcl
-# The first pass goes on to detailed routing with the overflow that 15 iterations leave, and
+# The first pass goes on to detailed routing with the overflow that 10 iterations leave, and
 # counts it in the reports.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/post_grt.tcl
 
 # Detailed routing stops after 12 iterations, so that a whole pass of the top, which starts

@@ -15,11 +15,12 @@ foreach layer {M3 M4 M5 M6 M7} {
 # A net between the crossbar channel and the centre channel runs straight across the west
 # banks in placement and in the router's first patterns, where no horizontal track is free,
 # and the router never found the detour through a horizontal channel (overflow about 25,000
-# after ten iterations, 779 nets). Each such net gets a buffer in the horizontal channel
-# that is nearest to its driver and far pins, so that both halves are L-shaped routes inside
-# the channels. Pins within 12 um of the west banks' west and east edges count with the
-# channel that they face, and the middle channel, which also carries the AXI4 buses, counts
-# 100 um further.
+# after ten iterations, 779 nets). Each such net gets a buffer in the south channel for its
+# far pins in the lower row and in the north channel for those in the upper row, as the
+# specification's channel plan routes the east banks' buses, so that both halves are L-shaped
+# routes inside the channels. The middle channel keeps the AXI4 buses: with repeaters there
+# too, the centre channel carried both east banks' buses past it and overflowed. Pins within
+# 12 um of the west banks' west and east edges count with the channel that they face.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -47,12 +48,8 @@ set bottoms [lsort -integer -unique $bottoms]
 set tops [lsort -integer -unique $tops]
 lassign $bottoms row0_y0 row1_y0
 lassign $tops row0_y1 row1_y1
-set channel_y [dict create \
-  south [expr {$row0_y0 / 2}] \
-  middle [expr {($row0_y1 + $row1_y0) / 2}] \
-  north [expr {$row1_y1 + ($row0_y0 / 2)}]]
+set channel_y [dict create south [expr {$row0_y0 / 2}] north [expr {$row1_y1 + ($row0_y0 / 2)}]]
 set side [expr {12 * $dbu}]
-set middle_penalty [expr {100 * $dbu}]
 
 proc term_location {term} {
   if { [$term getObjectType] eq "dbITerm" } {
@@ -72,7 +69,7 @@ proc term_drives {term} {
 
 set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set inserted 0
-set slot [dict create south 0 middle 0 north 0]
+set slot [dict create south 0 north 0]
 set span [expr {$west_x1 - $west_x0 - 16 * $dbu}]
 foreach net [$block getNets] {
   if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
@@ -105,23 +102,12 @@ foreach net [$block getNets] {
   }
 
   # the pins on the far side of the west banks, split by row
-  lassign [term_location $driver] driver_x driver_y
+  lassign [term_location $driver] driver_x
   set far [expr {$driver_x < $west_x0 ? $east : $west}]
   set groups [dict create]
   foreach entry $far {
     lassign $entry term y
-    set best {}
-    dict for {channel level} $channel_y {
-      set cost [expr {abs($y - $level) + abs($driver_y - $level)}]
-      if { $channel eq "middle" } {
-        set cost [expr {$cost + $middle_penalty}]
-      }
-      if { $best eq {} || $cost < $best_cost } {
-        set best $channel
-        set best_cost $cost
-      }
-    }
-    dict lappend groups $best $term
+    dict lappend groups [expr {$y < ($row0_y1 + $row1_y0) / 2 ? "south" : "north"}] $term
   }
 
   dict for {channel sinks} $groups {
@@ -142,8 +128,31 @@ foreach net [$block getNets] {
     incr inserted
   }
 }
-utl::info FLW 980 "channel repeaters: $inserted buffers, [dict get $slot south] south, [dict get $slot middle] middle, [dict get $slot north] north"
+utl::info FLW 980 "channel repeaters: $inserted buffers, [dict get $slot south] south, [dict get $slot north] north"
 
 global_connect
 detailed_placement
 check_placement
+
+# The router leaves the clock roots' non-default rule off, a few nets a round, each time
+# its iterations end congested, and starts the iterations again. The rule is left off
+# from the start.
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The flow's incremental routes after repair would stop on the overflow that this pass takes
+# on to detailed routing. repair_antennas clears the router's leave to keep it, and the
+# estimate of parasitics that follows then finds no route (EST-0005), so it is set again.
+rename global_route global_route_checked
+proc global_route {args} {
+  global_route_checked -allow_congestion {*}$args
+}
+rename repair_antennas repair_antennas_checked
+proc repair_antennas {args} {
+  set result [repair_antennas_checked {*}$args]
+  grt::set_allow_congestion 1
+  return $result
+}

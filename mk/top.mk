@@ -31,7 +31,7 @@ TOP_VIEWS = $(BANK_VIEWS)/mdc_bank.lef $(BANK_VIEWS)/mdc_bank_slow.lib $(BANK_VI
 IDEAL_TOP_VIEWS = $(foreach p,mdc_bank mdc_port,$(addprefix $(IDEAL_VIEWS)/$(p)/$(p),.lef _slow.lib _fast.lib))
 
 .PHONY: synth-mdc_top floorplan-mdc_top place-mdc_top cts-mdc_top route-mdc_top final-mdc_top \
-	resume-cts-mdc_top resume-grt-mdc_top timing-mdc_top picture-mdc_top \
+	resume-cts-mdc_top resume-grt-mdc_top resume-route-mdc_top timing-mdc_top picture-mdc_top \
 	check-mdc_top check-top-floorplan-case liberty-mdc_bank liberty-mdc_port \
 	ideal-views-mdc_bank ideal-views-mdc_port
 
@@ -110,6 +110,9 @@ resume-cts-mdc_top:
 resume-grt-mdc_top:
 	$(top_orfs) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 		do-finish do-gds
+
+resume-route-mdc_top:
+	$(top_orfs) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # slack of the top's own paths and of those into and out of the partitions, slow corner
 timing-mdc_top:

@@ -201,3 +201,20 @@ Not run or not checked
 
 Revision B was not taken past placement in this pass. No scan chain was
 shifted on a routed netlist.
+
+Continuation
+------------
+
+The pass was carried on from the same RTL, with the assertions held off until
+the synchronized reset has been low (commit 791dc0b), which the gate-level runs
+needed.
+
+* The bank's whole sign-off was run again on the same routed database (same
+  command): SIGNOFF FAIL with 23 checks passed. gatesim now passes (24 of 24),
+  and slack, clocks, electrical and routing fail with the figures above.
+* The port strip was routed to GDS and signed off (runs/mdc_port_route.rst):
+  SIGNOFF FAIL with 22 checks passed. The scan shift check traced and flushed its
+  four chains of 616, 617, 617 and 617 flops on the routed netlist
+  (``make -f mk/checks.mk scan-mdc_port``: SCAN PASS).
+* The top was placed again, given its tree and globally routed
+  (runs/mdc_top_route.rst).

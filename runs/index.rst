@@ -196,6 +196,30 @@ slack from extracted parasitics where the level was routed.
      - 31,956 after five extra iterations
      - not run
      - channels
+   * - mdc_port, routed from the first pass's global route (mdc_port_route.rst)
+     - GDS, whole sign-off (FAIL)
+     - -94.4
+     - -16.5
+     - +33.2 (slow), +8.2 (fast)
+     - 0
+     - 3
+     - 58% placed, 3,567 um2 core
+   * - mdc_top A, placed again with the aligned port pins (mdc_top_route.rst)
+     - placement
+     - -94.8
+     - -2.1
+     - not run
+     - not run
+     - not run
+     - die 302.7 x 423.78 um
+   * - mdc_top A, global route with M7 open over the partitions and channel repeaters (mdc_top_route.rst)
+     - global route
+     - -379.1 (after the tree)
+     - -52.5
+     - -92.9 (not repaired)
+     - 25,296 after ten extra iterations
+     - not run
+     - channels
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

@@ -10,7 +10,7 @@ mdc_bank,hold_slack_ns,-0.013287
 mdc_bank,period_ns,1
 mdc_bank,power_mw,47.7537
 mdc_bank,setup_slack_ns,-0.089683
-mdc_bank,synth_cells,28933
+mdc_bank,synth_cells,29057
 mdc_bank,timed_endpoints,30768
 mdc_bank,wire_length_um,300016
 mdc_port,bench_accesses_per_cycle,2.435

@@ -70,7 +70,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/post_grt.tcl
 
-# Detailed routing stops after 12 iterations, so that a whole pass of the top, which starts
-# it with the global router's overflow, ends in one session; the markers that remain are
-# counted in the final report.
-export DETAILED_ROUTE_END_ITERATION = 12
+# Detailed routing stops after 3 iterations, so that a whole pass of the top, which starts
+# it with the global router's overflow, ends in one session (its first iteration alone
+# takes about 35 minutes on eight threads); the markers that remain are counted in the
+# final report.
+export DETAILED_ROUTE_END_ITERATION = 3

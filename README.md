@@ -12,39 +12,43 @@ registers are in doc/interface.rst.
 
 ## Status
 
-The RTL is frozen at commit 7a3f3b6 (doc/spec.rst, section RTL freeze). The first full pass took revision A from
-that RTL into the clock tree and routing at every level. The bank reached GDS, and its whole `signoff run`
-gave SIGNOFF FAIL (22 checks pass; gatesim, routing, slack, clocks and electrical fail), with its figures in
-runs/signoff.csv. The port strip was still in detailed routing (3 markers after eight
-iterations) when this was written, and the top's global routing did not converge and was stopped, so neither has a GDS or a whole sign-off run, and
-nothing is signed off.
+The RTL is frozen at commit 7a3f3b6 (doc/spec.rst, section RTL freeze); since then the only RTL change holds the
+assertions off until the synchronized reset has been low (commit 791dc0b), which the gate-level runs needed.
+Revision A has been taken from that RTL into routing at every level. The bank and the port strip have GDS and a
+whole `signoff run` each: both give SIGNOFF FAIL, with 23 and 22 checks passing (gatesim, lvs, drc, equiv, ir,
+power, coverage and mutants among them), and their figures are in runs/signoff.csv. The top has been placed again,
+given its clock tree and globally routed with M7 open over the partitions and repeaters in the channels
+(runs/mdc_top_route.rst); it went into detailed routing with an overflow of 25,296 and has no GDS or sign-off run
+yet. Nothing is signed off.
+
 Closed: the bench (twelve runs), coverage and the mutant bars at every level, the throughput target, the Murphi
-models, the early constraint checks of every level, and the placed slack of the two partitions. Open: the routed slack
-of the bank, the placed slack of the top since the port's pins were aligned, the routing of the port strip and of the top (whose partitions' abstracts block their own pins),
-hold at the top, the gate-level runs, revision B past placement, and S3 and R19 of the design review. The open
-items stand in signoff/pending, and the pass is recorded in runs/full_pass.rst.
+models, the early constraint checks of every level, the placed slack of the two partitions, the gate-level runs of
+both partitions, and the scan shift through every chain of both routed partitions. Open: the routed slack, slew and
+routing markers of both partitions, the top's placed slack (-94.8 ps at the AXI4 read address), its clock tree
+(about 150 ps of spread) and hold, its routing and sign-off, flat timing, revision B past placement, and S3 and R19
+of the design review. The open items stand in signoff/pending; the runs are recorded in runs/.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.435 (hit rate 89.7%) | bench run workload | 7a3f3b6 |
-| pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | 7a3f3b6 |
-| coverage of lines and branches, at least 90% | bank and port 100%, top 99.8% of lines and 99.8% of branches | signoff --only coverage | 7a3f3b6 |
-| mutant bars (85% of 30, 70% of 20) | bank 28/30 and 18/20, port 28/30 and 19/20, top 29/30 and 16/20 | signoff --only mutants | 7a3f3b6 |
-| core clock 1.0 GHz, setup slack at the slow corner | bank routed -89.7 ps; placed (estimates): port -15.95 ps, top A -229.6 ps (after the port's pin alignment; -17.7 ps and B -14.9 ps before it) | runs/index.rst | 7a3f3b6 |
-| hold slack, slow and fast corners | bank routed -9.8 and -1.5 ps | first full pass | 7a3f3b6 |
+| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.435 (hit rate 89.7%) | bench run workload | 791dc0b |
+| pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | 791dc0b |
+| coverage of lines and branches, at least 90% | bank and port 100%, top 943/945 lines and 441/442 branches | signoff --only coverage | 791dc0b |
+| mutant bars (85% of 30, 70% of 20) | bank 26/30 and 18/20, port 28/30 and 19/20, top 29/30 and 16/20 | signoff --only mutants | 791dc0b |
+| core clock 1.0 GHz, setup slack at the slow corner | routed: bank -89.7 ps, port -94.3 ps; top -94.8 ps placed (estimate), -458.3 ps at global route | runs/signoff.csv, runs/mdc_top_route.rst | 7a3f3b6, 78591c6 |
+| hold slack, slow and fast corners | bank -13.3 and -3.6 ps; port +33.2 and +8.2 ps; top not repaired (-321.1 ps at global route) | runs/signoff.csv, runs/mdc_top_route.rst | 7a3f3b6, 78591c6 |
 | bank partition utilization 52% | 52% placed, 57% routed (with hold and clock buffers) | first full pass | 7a3f3b6 |
 | port partition utilization 57% (61% allowed in B) | 58% placed | mdc_port run 6 | b0345c1 |
 | top channels at most 12 um | 11.874 to 11.982 um | mdc_top A and B, real strip | 1ee383f |
 | outline 1.4 W (A), southern 90% (B) | A 302.7 x 423.78 um, B 302.7 x 381.402 um | mdc_top A and B, real strip | 1ee383f |
 | B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in order | make check-mdc_top | 1ee383f |
 | SLVT at most 25% of cells | bank 4.3%, port 2.1%, top 0.4% (placed) | runs/index.rst | 7a3f3b6, b0345c1, 1ee383f |
-| static IR drop, 1.5% share per partition rail (estimate) | bank 0.48% VDD, 0.31% VSS; port 0.21% | runs/mdc_bank_place.rst | 8525711 |
-| cells: bank 22,000, port 19,000, top 11,000 (estimates) | 28,939 after synthesis and 40,884 routed; 12,255 and 18,342 after synthesis | runs/index.rst | 7a3f3b6, b0345c1, 1ee383f |
-| DRC | bank 2 M4 markers where the tag SRAMs abut the data SRAMs | first full pass | 7a3f3b6 |
-| sign-off | bank SIGNOFF FAIL (gatesim, routing, slack, clocks, electrical); port and top not run whole | runs/signoff.csv, runs/full_pass.rst | 7a3f3b6 |
+| static IR drop, 1.5% share per partition rail | bank and port pass the sign-off ir check | runs/signoff.csv | 7a3f3b6 |
+| cells: bank 22,000, port 19,000, top 11,000 (estimates) | 29,057 after synthesis and 40,884 routed; 12,256 and 18,342 after synthesis | runs/signoff.csv, runs/index.rst | 791dc0b, 1ee383f |
+| DRC | bank 2 M4 markers (stacked SRAMs), port 3 M3 markers (west margin); top not routed | runs/signoff.csv | 7a3f3b6 |
+| sign-off | bank SIGNOFF FAIL (slack, clocks, electrical, routing), port SIGNOFF FAIL (structure, slack, electrical, routing); top not run | runs/mdc_port_route.rst, runs/full_pass.rst | 791dc0b |
 
-Slack and utilization from placement come with ideal clocks and estimated parasitics, IR drop is an estimate
-from placement, and the SRAMs have only a typical timing view, so those figures are estimates.
+Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
+typical timing view, so those figures are estimates.
 
 ## Building
 

@@ -220,6 +220,14 @@ slack from extracted parasitics where the level was routed.
      - 25,296 after ten extra iterations
      - not run
      - channels
+   * - mdc_top A, detailed route, 4 iterations (mdc_top_route.rst)
+     - GDS
+     - -360.3
+     - -135.1
+     - -243.2 (slow), -215.4 (fast), not repaired
+     - 25,296 at global route
+     - 350
+     - die 302.7 x 423.78 um
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

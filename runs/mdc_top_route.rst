@@ -181,5 +181,36 @@ Detailed routing
 
 The first detailed route, set to 8 iterations, was stopped during its first
 iteration (about 35 minutes for it on eight threads), so that the pass ends in
-this session; the run now stops after 3 iterations. Its first iteration ended
-with 59,245 violations.
+this session; the run now stops after 3 iterations (numbered 0 to 3). On eleven
+threads the markers were 59,245, 4,699, 3,953 and 350, in 105 minutes. Of the
+350 left, 134 are end-of-line keep-outs, 86 metal spacing, 71 shorts and 36
+end-of-line spacing.
+
+The first GDS merge left both partitions empty (the top's configuration named
+no partition GDS); flow/mdc_top/config.mk now gives ADDITIONAL_GDS, and the GDS
+was written again from the same final database (140.8 MB).
+
+The routed top, with parasitics extracted for each corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slow
+     - fast
+   * - setup WNS / TNS (ps / ns)
+     - -360.3 / -135.1
+     - -171.1 / -5.7
+   * - hold WNS / TNS (ps / ns)
+     - -243.2 / -27.0
+     - -215.4 / -73.4
+   * - registers' clock arrival, min / mean / max (ps)
+     - 596.7 / 664.7 / 936.6
+     - 366.8 / 418.5 / 658.0
+
+The top's registers spread over 340 ps at the slow corner after routing, against
+150 ps after the tree: clock nets that go through the congested channels are
+longer than their estimates. The worst setup skew is 659.8 ps, from
+u_cfg_core.viol_arm (992.4 ps) to the port's clock pin (347.9 ps). Hold at the
+top is not repaired in this pass.

@@ -24,6 +24,8 @@ BANK_VIEWS ?= $(PARTITION_RESULTS)/mdc_bank/base
 PORT_VIEWS ?= $(PARTITION_RESULTS)/mdc_port/base
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/mdc_bank.lef $(PORT_VIEWS)/mdc_port.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/mdc_bank_slow.lib $(PORT_VIEWS)/mdc_port_slow.lib
+# the partitions' layouts, merged into the top's GDS
+export ADDITIONAL_GDS = $(PARTITION_RESULTS)/mdc_bank/base/6_final.gds $(PARTITION_RESULTS)/mdc_port/base/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/mdc_bank_fast.lib $(PORT_VIEWS)/mdc_port_fast.lib
 

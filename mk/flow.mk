@@ -79,7 +79,7 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 $(addprefix views-,$(PARTITIONS)): views-%: final-%
 	cd $(call results,$*) && DESIGN_NAME=$* $(OPENROAD) -no_init -exit -threads $(FLOW_CORES) \
 		-log abstract.log $(MDC_ROOT)/flow/common/abstract.tcl
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		$(call orfs,$*) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/timing_view.tcl \
 			VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=view_$$corner || exit 1; \
 	done

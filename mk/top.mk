@@ -38,10 +38,10 @@ IDEAL_TOP_VIEWS = $(foreach p,mdc_bank mdc_port,$(addprefix $(IDEAL_VIEWS)/$(p)/
 # Timing views, one OpenROAD session a corner: with both corners loaded, the fast view
 # gets the slow clock-to-output. Made from the latest placed or routed database.
 liberty-mdc_bank liberty-mdc_port: liberty-%:
-	$(call partition_orfs,$*) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/timing_view.tcl \
-		VIEW_CORNER=slow RUN_LOG_NAME_STEM=view_slow
-	$(call partition_orfs,$*) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/timing_view.tcl \
-		VIEW_CORNER=fast RUN_LOG_NAME_STEM=view_fast
+	for corner in slow fast typical; do \
+		$(call partition_orfs,$*) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/timing_view.tcl \
+			VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=view_$$corner || exit 1; \
+	done
 
 # ideal-clock views, one session a corner, with the abstract beside them
 ideal-views-mdc_bank ideal-views-mdc_port: ideal-views-%:

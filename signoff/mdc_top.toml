@@ -23,19 +23,20 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
-# hardened partitions, from their routed databases; the timing views are written one corner a session
+# hardened partitions, from their routed databases; the timing views are written one corner a session,
+# and the typical one serves power and IR analysis
 [[macro]]
 name = "mdc_bank"
 lef = "build/flow/results/asap7/mdc_bank/base/mdc_bank.lef"
 gds = "build/flow/results/asap7/mdc_bank/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/mdc_bank/base/mdc_bank_slow.lib", fast = "build/flow/results/asap7/mdc_bank/base/mdc_bank_fast.lib" }
+lib = { slow = "build/flow/results/asap7/mdc_bank/base/mdc_bank_slow.lib", fast = "build/flow/results/asap7/mdc_bank/base/mdc_bank_fast.lib", typical = "build/flow/results/asap7/mdc_bank/base/mdc_bank_typical.lib" }
 report = "build/signoff/mdc_bank/report.json"
 
 [[macro]]
 name = "mdc_port"
 lef = "build/flow/results/asap7/mdc_port/base/mdc_port.lef"
 gds = "build/flow/results/asap7/mdc_port/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/mdc_port/base/mdc_port_slow.lib", fast = "build/flow/results/asap7/mdc_port/base/mdc_port_fast.lib" }
+lib = { slow = "build/flow/results/asap7/mdc_port/base/mdc_port_slow.lib", fast = "build/flow/results/asap7/mdc_port/base/mdc_port_fast.lib", typical = "build/flow/results/asap7/mdc_port/base/mdc_port_typical.lib" }
 report = "build/signoff/mdc_port/report.json"
 
 # scan ports, and the functional ports in the shift mode, keep the budgets the SDC gives them

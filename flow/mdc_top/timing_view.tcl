@@ -21,9 +21,18 @@ if { $stage == 0 } {
   utl::error FLW 130 "$name has no placed database in $::env(RESULTS_DIR)"
 }
 
-# one corner only
+# one corner only; the typical view, which power and IR analysis at the top read, takes
+# the platform's typical libraries
 source $::env(PLATFORM_TCL)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+if { $corner eq "typical" } {
+  set libraries $::env(TC_NLDM_LIB_FILES)
+  if { [info exists ::env(ADDITIONAL_LIBS)] } {
+    lappend libraries {*}$::env(ADDITIONAL_LIBS)
+  }
+} else {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$stem.odb

@@ -47,6 +47,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 
 # routing
+# a 70-load net read 331 ps of slew at the fast corner from extracted parasitics, over the 320 ps limit
+export SLEW_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/pre_route.tcl

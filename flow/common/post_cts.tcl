@@ -54,6 +54,110 @@ foreach entry $::sram_clock_pins {
   lappend twins [list $sram $buffer]
   incr index
 }
+
+# Some leaf buffers of the eviction buffer's gated trees were legalized into the channel on the
+# other side of a data sram from their registers, and their wires alone broke the 60 ps clock slew
+# limit at the typical corner. A leaf buffer that stands more than leaf_reach outside its registers'
+# box goes back to its middle. A leaf whose registers spread over more than leaf_span is cut at the
+# widest gap between them, and a twin of its buffer takes the far part, until no leaf spans more.
+set leaf_span [expr {20 * $dbu}]
+set leaf_reach [expr {5 * $dbu}]
+set leaves_split 0
+set leaves_moved 0
+set leaf_nets [$block getNets]
+while { [llength $leaf_nets] } {
+  set net [lindex $leaf_nets 0]
+  set leaf_nets [lrange $leaf_nets 1 end]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  # dummy loads of the builder (a buffer with its output open) stay with the leaf buffer
+  set sinks {}
+  set dummies {}
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      continue
+    }
+    set inst [$pin getInst]
+    if { [string match SDFH* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "CLK" } {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $x $y $pin]
+    } elseif { [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] eq "NULL" } {
+      lappend dummies $inst
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if { ![llength $sinks] } {
+    continue
+  }
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 0 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  if { $buffer_x < [lindex $xs 0] - $leaf_reach || $buffer_x > [lindex $xs end] + $leaf_reach
+       || $buffer_y < [lindex $ys 0] - $leaf_reach || $buffer_y > [lindex $ys end] + $leaf_reach } {
+    set middle_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set middle_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    foreach inst [concat [list $buffer] $dummies] {
+      $inst setLocation $middle_x $middle_y
+    }
+    incr leaves_moved
+  }
+  if { [llength $sinks] < 4 } {
+    continue
+  }
+  set axis 0
+  set span 0
+  foreach candidate {0 1} {
+    set sorted [lsort -integer -index $candidate $sinks]
+    set extent [expr {[lindex $sorted end $candidate] - [lindex $sorted 0 $candidate]}]
+    if { $extent > $span } {
+      set axis $candidate
+      set span $extent
+    }
+  }
+  if { $span <= $leaf_span } {
+    continue
+  }
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest 0
+  for { set i 1 } { $i < [llength $sorted] } { incr i } {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if { $gap > $widest } {
+      set cut $i
+      set widest $gap
+    }
+  }
+  set near [lrange $sorted 0 [expr {$cut - 1}]]
+  set far [lrange $sorted $cut end]
+  set buffer_position [lindex [$buffer getLocation] $axis]
+  if { abs([lindex $far 0 $axis] - $buffer_position) < abs([lindex $near end $axis] - $buffer_position) } {
+    lassign [list $far $near] near far
+  }
+  set twin [odb::dbInst_create $block [$buffer getMaster] clock_split_$leaves_split]
+  set twin_net [odb::dbNet_create $block clock_split_net_$leaves_split]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink x y pin
+    $pin disconnect
+    $pin connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  lappend leaf_nets $net $twin_net
+  incr leaves_split
+}
+utl::info FLW 964 "$leaves_split leaf clock nets split, $leaves_moved leaf buffers moved to their registers"
 global_connect
 detailed_placement
 
@@ -108,6 +212,174 @@ foreach twin $twins {
   lassign $twin sram buffer
   utl::info FLW 961 [format "%s clocked by %s from %s at %.1f ps, registers' mean %.1f ps" [$sram getName] [$buffer getName] \
     [[[$buffer findITerm A] getNet] getName] [expr {[slow_arrival "[$sram getName]/clk"] * 1e12}] [expr {$mean * 1e12}]]
+}
+
+# useful skew
+# req_valid and req_slot reach the request queue 700 ps into the cycle, and the queue takes them
+# through wide fanouts into its entries, tail, count, head copy (shadow) and head_mark, whose
+# outputs have 80 ps or more to spare. The entries' gates get delay buffers ahead of their clock
+# pins, and the other queue registers get one between their leaf net and themselves. The return
+# FIFOs' gates take ret_pop, 600 ps into the cycle, against a setup time of 70 ps, so they get
+# delay buffers ahead of their clock pins too, and the registers behind them (70 ps to spare into
+# ret_meta) follow. A register on a port path must stay within 50 ps of the registers' mean at
+# every corner, so a group gets another buffer (about 28 ps) only while its latest register stays
+# within latest_lag of the mean, and leaves whose registers all run more than early_lead ahead of
+# the mean get one as well.
+set latest_lag 42e-12
+set early_lead 30e-12
+set delay_step 28e-12
+proc registers_below {net} {
+  set found {}
+  if { $net eq "NULL" } {
+    return $found
+  }
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] } {
+      lappend found $inst
+    } elseif { [string match BUF* $master] } {
+      lappend found {*}[registers_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set late_groups {}
+set queue_leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^u_queue\.(shadow_|tail|count|head_mark)} $name] && [string match SDFH* [[$inst getMaster] getName]] } {
+    dict lappend queue_leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  } elseif { [regexp {^(g_return.*\.u_fifo|u_queue)\.g_entry.*\.u_clock_gate\.u_icg$} $name] } {
+    lappend late_groups [list [list [$inst findITerm CLK]] [registers_below [[$inst findITerm GCLK] getNet]]]
+  }
+}
+dict for {net registers} $queue_leaves {
+  lappend late_groups [list [lmap register $registers { $register findITerm CLK }] $registers]
+}
+proc latest_arrival {registers} {
+  set latest 0.0
+  foreach register $registers {
+    set latest [expr {max($latest, [slow_arrival "[$register getName]/CLK"])}]
+  }
+  return $latest
+}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delays 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set added 0
+  set now [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+  foreach group $late_groups {
+    lassign $group pins registers
+    if { [latest_arrival $registers] + $delay_step > $now + $latest_lag } {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $delay_master clock_delay_$delays]
+    set net [odb::dbNet_create $block clock_delay_net_$delays]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    incr delays
+    incr added
+  }
+  if { !$added } {
+    break
+  }
+  estimate_parasitics -placement
+}
+set now [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+set early_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set pins {}
+  foreach pin [$net getITerms] {
+    if { ![$pin isOutputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]
+         && [[$pin getMTerm] getName] eq "CLK" } {
+      lappend pins $pin
+    }
+  }
+  if { ![llength $pins] || [latest_arrival [lmap pin $pins { $pin getInst }]] > $now - $early_lead } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_delay_$delays]
+  set delayed [odb::dbNet_create $block clock_delay_net_$delays]
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $delayed
+  }
+  $buffer setLocation {*}[[[lindex $pins 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr delays
+  incr early_leaves
+}
+estimate_parasitics -placement
+
+# The eviction head and pop count select evict_data through a 1,024-bit multiplexer, against the
+# output budget. Their registers move up the tree to the net that clocks them closest to
+# evict_lead ahead of the mean. Their other paths have over 300 ps to spare.
+set evict_lead 25e-12
+set mean [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_evict\.(head|pops)} [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set best $net
+  set best_error [expr {abs([slow_arrival "[$inst getName]/CLK"] - ($mean - $evict_lead))}]
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set arrival [slow_arrival "[[$driver getInst] getName]/A"]
+    if { $arrival eq {} } {
+      break
+    }
+    set error [expr {abs($arrival - ($mean - $evict_lead))}]
+    if { $error < $best_error && $arrival > $mean - 40e-12 } {
+      set best $net
+      set best_error $error
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+}
+detailed_placement
+estimate_parasitics -placement
+set now [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+set latest 0.0
+foreach group $late_groups {
+  set latest [expr {max($latest, [latest_arrival [lindex $group 1]])}]
+}
+utl::info FLW 962 [format "%d clock delay buffers, %d of them on early leaves, latest queue or FIFO register at %.1f ps, registers' mean %.1f ps" \
+  $delays $early_leaves [expr {$latest * 1e12}] [expr {$now * 1e12}]]
+foreach inst [$block getInsts] {
+  if { [regexp {^u_evict\.(head|pops)} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] } {
+    utl::info FLW 963 [format "%s clocked from %s at %.1f ps" [$inst getName] [[[$inst findITerm CLK] getNet] getName] \
+      [expr {[slow_arrival "[$inst getName]/CLK"] * 1e12}]]
+  }
 }
 
 source [file join [file dirname [info script]] corner_report.tcl]

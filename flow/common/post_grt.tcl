@@ -1,11 +1,19 @@
-# Repair on global-route parasitics. The stock repair (skipped by SKIP_INCREMENTAL_REPAIR) spent
-# ten minutes on the queue's clock gate enables, which miss by 200 ps, without moving the worst
-# slack, so only hold is repaired here, with the same buffer limit as after the tree.
+# Repair on global-route parasitics, in place of the stock repair (skipped by
+# SKIP_INCREMENTAL_REPAIR), so that setup is repaired ahead of hold and hold keeps the buffer limit
+# of the tree.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# The hold buffers after the tree load some setup paths, such as the return FIFOs' heads into
+# ret_meta, which then miss by 10 to 15 ps, so setup is repaired once more before hold.
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 estimate_parasitics -global_routing
 repair_timing_helper -hold -max_buffer_percent 40

@@ -53,11 +53,14 @@ foreach name $data_srams {
 }
 
 # tag srams sit on top of the middle two data srams, in the same pin channels, so that the
-# tag compare reaches the enables at the top of every data sram
+# tag compare reaches the enables at the top of every data sram. They stand 2.16 um above them,
+# because the tag sram's lowest pin (rd_out[0], 0.048 um above its edge) breaks M4 spacing to the
+# data sram's obstruction when the two abut.
+set stack_gap 2.16
 set index 1
 foreach name $tag_srams {
   set x [expr {$core_right - (4 - $index) * $sram_width - (3 - $index) * $channel}]
-  place_macro -macro_name $name -location [list $x [expr {$core_bottom + $sram_height}]] -orientation R0
+  place_macro -macro_name $name -location [list $x [expr {$core_bottom + $sram_height + $stack_gap}]] -orientation R0
   incr index
 }
 

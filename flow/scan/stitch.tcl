@@ -58,3 +58,36 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   stitch_chain $block $chain $insts
 }
+
+# Port buffering runs ahead of global placement, while scan_in is still open and scan_out still
+# tied, so the chains above meet their ports with no buffer between. Each scan port gets one at
+# its pin here.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffered_ports 0
+foreach port [$block getBTerms] {
+  if {![regexp {^(scan_in|scan_out)\[(\d+)\]$} [$port getName] -> kind index]} {
+    continue
+  }
+  set net [$port getNet]
+  set buffer [odb::dbInst_create $block $buffer_master ${kind}_${index}_buffer]
+  set buffered [odb::dbNet_create $block ${kind}_${index}_buffered]
+  if {$kind eq "scan_in"} {
+    foreach load [$net getITerms] {
+      $load disconnect
+      $load connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+  } else {
+    $port disconnect
+    $port connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+  }
+  set pin [$port getBBox]
+  $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  incr buffered_ports
+}
+utl::info FLW 932 "$buffered_ports scan ports buffered"

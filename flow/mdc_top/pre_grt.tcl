@@ -51,8 +51,8 @@ lassign $tops row0_y1 row1_y1
 set channel_y [dict create south [expr {$row0_y0 / 2}] north [expr {$row1_y1 + ($row0_y0 / 2)}]]
 set side [expr {12 * $dbu}]
 
-proc term_location {term} {
-  if { [$term getObjectType] eq "dbITerm" } {
+proc term_location {kind term} {
+  if { $kind eq "iterm" } {
     lassign [$term getAvgXY] found x y
     return [list $x $y]
   }
@@ -60,8 +60,10 @@ proc term_location {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc term_drives {term} {
-  if { [$term getObjectType] eq "dbITerm" } {
+# An instance's output pin or a top-level input port drives the net. getObjectType gives a
+# number, so the kind of each pin is carried along from the list it came from.
+proc term_drives {kind term} {
+  if { $kind eq "iterm" } {
     return [$term isOutputSignal]
   }
   return [expr {[$term getIoType] eq "INPUT"}]
@@ -75,16 +77,23 @@ foreach net [$block getNets] {
   if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
     continue
   }
-  set terms [concat [$net getITerms] [$net getBTerms]]
+  set terms {}
+  foreach term [$net getITerms] {
+    lappend terms [list iterm $term]
+  }
+  foreach term [$net getBTerms] {
+    lappend terms [list bterm $term]
+  }
   set driver {}
   set west {}
   set east {}
   set crossing 0
   set skip 0
-  foreach term $terms {
-    lassign [term_location $term] x y
-    if { [term_drives $term] } {
-      set driver $term
+  foreach entry $terms {
+    lassign $entry kind term
+    lassign [term_location $kind $term] x y
+    if { [term_drives $kind $term] } {
+      set driver $entry
     }
     if { $x < $west_x0 + $side } {
       lappend west [list $term $y]
@@ -102,8 +111,8 @@ foreach net [$block getNets] {
   }
 
   # the pins on the far side of the west banks, split by row
-  lassign [term_location $driver] driver_x
-  set far [expr {$driver_x < $west_x0 ? $east : $west}]
+  lassign [term_location {*}$driver] driver_x
+  set far [expr {$driver_x < $west_x0 + $side ? $east : $west}]
   set groups [dict create]
   foreach entry $far {
     lassign $entry term y
@@ -126,6 +135,25 @@ foreach net [$block getNets] {
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     incr inserted
+  }
+}
+# every net that a repeater touches keeps exactly one driver
+foreach inst [$block getInsts] {
+  if { ![string match channel_buf_* [$inst getName]] } {
+    continue
+  }
+  foreach pin {A Y} {
+    set drivers 0
+    set pin_net [[$inst findITerm $pin] getNet]
+    foreach term [$pin_net getITerms] {
+      incr drivers [term_drives iterm $term]
+    }
+    foreach term [$pin_net getBTerms] {
+      incr drivers [term_drives bterm $term]
+    }
+    if { $drivers != 1 } {
+      utl::error FLW 983 "[$pin_net getName] at [$inst getName]/$pin has $drivers drivers"
+    }
   }
 }
 utl::info FLW 980 "channel repeaters: $inserted buffers, [dict get $slot south] south, [dict get $slot north] north"

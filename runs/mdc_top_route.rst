@@ -214,3 +214,62 @@ The top's registers spread over 340 ps at the slow corner after routing, against
 longer than their estimates. The worst setup skew is 659.8 ps, from
 u_cfg_core.viol_arm (992.4 ps) to the port's clock pin (347.9 ps). Hold at the
 top is not repaired in this pass.
+
+Sign-off of the routed top, and what it found
+---------------------------------------------
+
+The routed top was copied to build/flow and signed off with
+``signoff run signoff/mdc_top.toml -j 8 --record --out build/signoff/mdc_top``.
+The first attempt stopped almost every check at once, because the partitions'
+timing views had no typical corner (``a macro's lib has no entry for TT,
+typical or typical``); each partition now also has a typical view, which power
+and IR analysis read.
+
+The second attempt found that this routed top is functionally wrong at 538 of
+the 665 channel repeaters::
+
+    structure  undriven: 538 undriven nets and pins: _21591_.B, channel_buf_0.A, channel_buf_1.A ...
+               drivers: 538 nets with drivers that can fight: channel_net_0, channel_net_1 ...
+    equiv      registers: 11 of 3344 registers' next states differ from the synthesised netlist
+               macros: 1182 of 2874 macro inputs differ from the synthesised netlist
+    power, ir  the workload test=workload fails on the final netlist: BENCH FAIL cycle 126:
+               AR for line 00000000000, which no accepted request maps to
+
+The repeater script told input pins from ports with getObjectType, which gives a
+number, so it took every pin for a port and every input pin for a driver. On
+538 nets it then moved the real driver behind the new buffer, whose input was
+left undriven. The script now carries each pin's kind from getITerms or
+getBTerms, judges the driver's side with the same 12 um margin as the other
+pins, and stops the stage if any net at a repeater has other than one driver.
+That check fails on this routed top (FLW-0983, net13935 at
+channel_buf_382/A has 0 drivers) and passes on its database after the tree (665
+repeaters, 335 south and 330 north; commit 5a24d5e). The top must be routed
+again from its clock tree; that did not fit in this session.
+
+The figures of this sign-off run therefore rest on a wrong netlist at those
+nets, and are kept only as a first reading of the checks on a routed top:
+setup at SS -373.8 ps (2,088 of 8,869 endpoints, worst axi_wready into the W
+clock gate's enable), hold at SS -232.0 ps (651 endpoints, axi_rdata into the
+fill beat registers), slew at 130 pins up to 814.7 ps, and 263 crossings with
+no [[crossing]] entry; the crossings and the top's constant outputs and unread
+inputs are now listed in signoff/mdc_top.toml with their reasons from the
+specification.
+
+Own checks on the routed top
+----------------------------
+
+Both ran on the routed top of this pass, with its wrong repeaters, and are kept
+as a first reading:
+
+* Flat timing (``make -f mk/checks.mk flat-timing``, the top's and every
+  partition's routed netlists and SPEF read together): FLAT FAIL. func at the
+  slow corner: setup -357.7 ps, from bank 1's out_mark through the return
+  crossbar into bank 3's return FIFO, hold -283.2 ps; func fast: setup
+  -147.9 ps, hold -238.2 ps; shift slow: setup -87.3 ps, hold -258.5 ps. The worst
+  hold paths across a boundary run from the lsu inputs into the port's accept
+  registers (-50.6 ps).
+* Scan shift (``make -f mk/checks.mk scan-mdc_top``): TRACE FAIL. 19 of the 23
+  chains trace whole (1,794 flops in each bank chain, 171 in the hclk chain);
+  chains 17, 19, 20 and 21 break at a net with no driver, which is one of the
+  repeater nets above, and six AXI4 manager registers lie outside every chain
+  behind them.

@@ -69,3 +69,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+
+# clock domain crossings, as doc/spec.rst (section Registers, crossings, resets) has them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.clear_req", "u_ahb_regs.notice_ack", "u_cfg_core.cfg_ack", "u_cfg_core.clear_ack", "u_cfg_core.reset_notice", "u_port.viol_valid"]
+reason = "four-phase handshake levels and the violation record's valid, each through an mdc_sync in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset.u_sync.stage1"]
+reason = "raw fabric reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+reason = "raw core reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync.q"]
+reason = "the core domain's reset, seen in hclk through a synchronizer so that transfers during a core reset end in ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_write_offset", "u_ahb_regs.cfg_write_enable", "u_ahb_regs.cfg_data"]
+reason = "held on the fabric side from before cfg_req rises until cfg_ack is seen; the core takes them when its synchronized cfg_req rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_core.cfg_rdata", "u_port.viol_lane", "u_port.viol_size", "u_port.viol_vaddr"]
+reason = "held on the core side while the fabric side reads them: read data until cfg_ack falls, the violation record while its synchronized valid is high"
+
+# doc/interface.rst, section Top ports: fields that the AXI4 manager and the AHB-Lite registers hold
+# constant or leave unread by design
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+         "axi_arburst", "axi_arlen", "axi_arsize", "axi_awburst", "axi_awid", "axi_awlen", "axi_awsize", "axi_wstrb"]
+reason = "addresses are line-aligned, every burst is two full-width INCR beats, writes use AWID 0 and every strobe"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "axi_bid", "axi_bresp", "axi_rlast", "axi_rresp"]
+reason = "responses come in AW order and are not checked, beats are counted, and NONSEQ and SEQ transfers are taken alike"

@@ -8,25 +8,27 @@ tag SRAMs and four 256x128 data SRAMs each), one port partition (`mdc_port`) and
 revision A (W x 1.4W) and revision B (the southern 90% of A). The specification is doc/spec.rst, the ports and
 registers are in doc/interface.rst.
 
-![placed revision A](runs/mdc_top_A_placed.png)
+![routed revision A](runs/mdc_top_A_routed.png)
 
 ## Status
 
 The RTL is frozen at commit 7a3f3b6 (doc/spec.rst, section RTL freeze); since then the only RTL change holds the
 assertions off until the synchronized reset has been low (commit 791dc0b), which the gate-level runs needed.
-Revision A has been taken from that RTL into routing at every level. The bank and the port strip have GDS and a
-whole `signoff run` each: both give SIGNOFF FAIL, with 23 and 22 checks passing (gatesim, lvs, drc, equiv, ir,
-power, coverage and mutants among them), and their figures are in runs/signoff.csv. The top has been placed again,
-given its clock tree and globally routed with M7 open over the partitions and repeaters in the channels
-(runs/mdc_top_route.rst); it went into detailed routing with an overflow of 25,296 and has no GDS or sign-off run
-yet. Nothing is signed off.
+Revision A has been taken from that RTL to GDS at every level, and `signoff run` has been made on each: all three
+give SIGNOFF FAIL, and nothing is signed off. The bank passes 23 checks and the port strip 22 (gatesim, lvs, drc,
+equiv, ir, power, coverage and mutants among them); their figures are in runs/signoff.csv. The routed top is
+functionally wrong at 538 of its 665 channel repeaters, because the script that inserted them moved each net's
+driver behind the buffer; sign-off found it (structure, equiv, gatesim, power and ir), the script is fixed and
+checked on the database after the tree, and the top must be routed again from there (runs/mdc_top_route.rst). A
+second bank run with new clock-tree and scan hooks removed the bank's routing markers and its hold, slew and
+port-buffer misses and left setup at -67.5 ps (runs/mdc_bank_route2.rst); the pass still uses the first bank.
 
 Closed: the bench (twelve runs), coverage and the mutant bars at every level, the throughput target, the Murphi
 models, the early constraint checks of every level, the placed slack of the two partitions, the gate-level runs of
-both partitions, and the scan shift through every chain of both routed partitions. Open: the routed slack, slew and
-routing markers of both partitions, the top's placed slack (-94.8 ps at the AXI4 read address), its clock tree
-(about 150 ps of spread) and hold, its routing and sign-off, flat timing, revision B past placement, and S3 and R19
-of the design review. The open items stand in signoff/pending; the runs are recorded in runs/.
+both partitions, the scan shift through every chain of both routed partitions, and the top's crossings. Open: the
+routed slack, slew and markers of both partitions, the top's repeaters, routing (350 markers), timing, clock tree
+and hold, its placed slack (-94.8 ps at the AXI4 read address), flat timing, revision B past placement, and S3 and
+R19 of the design review. The open items stand in signoff/pending; the runs are recorded in runs/.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -34,8 +36,8 @@ of the design review. The open items stand in signoff/pending; the runs are reco
 | pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | 791dc0b |
 | coverage of lines and branches, at least 90% | bank and port 100%, top 943/945 lines and 441/442 branches | signoff --only coverage | 791dc0b |
 | mutant bars (85% of 30, 70% of 20) | bank 26/30 and 18/20, port 28/30 and 19/20, top 29/30 and 16/20 | signoff --only mutants | 791dc0b |
-| core clock 1.0 GHz, setup slack at the slow corner | routed: bank -89.7 ps, port -94.3 ps; top -94.8 ps placed (estimate), -458.3 ps at global route | runs/signoff.csv, runs/mdc_top_route.rst | 7a3f3b6, 78591c6 |
-| hold slack, slow and fast corners | bank -13.3 and -3.6 ps; port +33.2 and +8.2 ps; top not repaired (-321.1 ps at global route) | runs/signoff.csv, runs/mdc_top_route.rst | 7a3f3b6, 78591c6 |
+| core clock 1.0 GHz, setup slack at the slow corner | routed: bank -89.7 ps (second run -67.5 ps), port -94.3 ps; top -94.8 ps placed (estimate), -360.3 ps routed with the wrong repeaters | runs/signoff.csv, runs/mdc_top_route.rst | 7a3f3b6, 7fc3527 |
+| hold slack, slow and fast corners | bank -13.3 and -3.6 ps (second run +5.0 and +5.5 ps); port +33.2 and +8.2 ps; top not repaired (-243.2 and -215.4 ps routed) | runs/signoff.csv, runs/mdc_top_route.rst | 7a3f3b6, 7fc3527 |
 | bank partition utilization 52% | 52% placed, 57% routed (with hold and clock buffers) | first full pass | 7a3f3b6 |
 | port partition utilization 57% (61% allowed in B) | 58% placed | mdc_port run 6 | b0345c1 |
 | top channels at most 12 um | 11.874 to 11.982 um | mdc_top A and B, real strip | 1ee383f |
@@ -44,8 +46,8 @@ of the design review. The open items stand in signoff/pending; the runs are reco
 | SLVT at most 25% of cells | bank 4.3%, port 2.1%, top 0.4% (placed) | runs/index.rst | 7a3f3b6, b0345c1, 1ee383f |
 | static IR drop, 1.5% share per partition rail | bank and port pass the sign-off ir check | runs/signoff.csv | 7a3f3b6 |
 | cells: bank 22,000, port 19,000, top 11,000 (estimates) | 29,057 after synthesis and 40,884 routed; 12,256 and 18,342 after synthesis | runs/signoff.csv, runs/index.rst | 791dc0b, 1ee383f |
-| DRC | bank 2 M4 markers (stacked SRAMs), port 3 M3 markers (west margin); top not routed | runs/signoff.csv | 7a3f3b6 |
-| sign-off | bank SIGNOFF FAIL (slack, clocks, electrical, routing), port SIGNOFF FAIL (structure, slack, electrical, routing); top not run | runs/mdc_port_route.rst, runs/full_pass.rst | 791dc0b |
+| DRC | bank 2 M4 markers (none in the second run), port 3 M3 markers (west margin), top 350 markers after four iterations | runs/mdc_bank_route2.rst, runs/mdc_port_route.rst, runs/mdc_top_route.rst | 7a3f3b6, 7fc3527 |
+| sign-off | bank SIGNOFF FAIL (slack, clocks, electrical, routing), port SIGNOFF FAIL (structure, slack, electrical, routing), top SIGNOFF FAIL (on the wrong repeaters) | runs/signoff.csv, runs/mdc_port_route.rst, runs/mdc_top_route.rst | 791dc0b, 7fc3527 |
 
 Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
 typical timing view, so those figures are estimates.

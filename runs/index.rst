@@ -220,13 +220,21 @@ slack from extracted parasitics where the level was routed.
      - 25,296 after ten extra iterations
      - not run
      - channels
-   * - mdc_top A, detailed route, 4 iterations (mdc_top_route.rst)
+   * - mdc_top A, detailed route, 4 iterations, wrong at 538 repeaters (mdc_top_route.rst)
      - GDS
      - -360.3
      - -135.1
      - -243.2 (slow), -215.4 (fast), not repaired
      - 25,296 at global route
      - 350
+     - die 302.7 x 423.78 um
+   * - mdc_top A, global route again with the fixed repeaters (mdc_top_route.rst)
+     - global route
+     - -448.9
+     - -91.8
+     - -281.8 (slow), -249.6 (fast), not repaired
+     - 30,036 after ten extra iterations
+     - not run
      - die 302.7 x 423.78 um
 
 The top's first runs used a stand-in abstract for the port strip at the size

@@ -273,3 +273,15 @@ as a first reading:
   chains 17, 19, 20 and 21 break at a net with no driver, which is one of the
   repeater nets above, and six AXI4 manager registers lie outside every chain
   behind them.
+
+Global route again with the fixed repeaters
+-------------------------------------------
+
+The global route was run again from the same database after the tree with the
+fixed script (665 repeaters, 335 south and 330 north, every touched net with one
+driver). After ten iterations the overflow is 30,036 (M6 20,101). With
+global-route parasitics after repair, the slow corner stands at -448.9 ps setup
+(TNS -91.8 ns) and -281.8 ps hold, the fast corner at -229.1 ps and -249.6 ps,
+and the registers are clocked at 604.5 to 985.7 ps. Its database
+(5_1_grt.odb) is where the top's detailed routing starts next; it was not
+routed further in this session.

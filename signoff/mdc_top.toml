@@ -24,17 +24,20 @@ name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
 # hardened partitions, from their routed databases; the timing views are written one corner a session,
-# and the typical one serves power and IR analysis
+# and the typical one serves power and IR analysis. The LEF is the abstract that the top was floorplanned
+# and routed with, written from the partition's placed database (mk/top.mk, ideal views): its pins are
+# those of the routed partition, and its obstructions are checked against the routed layout by drc and lvs
+# on the merged GDS.
 [[macro]]
 name = "mdc_bank"
-lef = "build/flow/results/asap7/mdc_bank/base/mdc_bank.lef"
+lef = "build/flow/views/ideal/mdc_bank/mdc_bank.lef"
 gds = "build/flow/results/asap7/mdc_bank/base/6_final.gds"
 lib = { slow = "build/flow/results/asap7/mdc_bank/base/mdc_bank_slow.lib", fast = "build/flow/results/asap7/mdc_bank/base/mdc_bank_fast.lib", typical = "build/flow/results/asap7/mdc_bank/base/mdc_bank_typical.lib" }
 report = "build/signoff/mdc_bank/report.json"
 
 [[macro]]
 name = "mdc_port"
-lef = "build/flow/results/asap7/mdc_port/base/mdc_port.lef"
+lef = "build/flow/views/ideal/mdc_port/mdc_port.lef"
 gds = "build/flow/results/asap7/mdc_port/base/6_final.gds"
 lib = { slow = "build/flow/results/asap7/mdc_port/base/mdc_port_slow.lib", fast = "build/flow/results/asap7/mdc_port/base/mdc_port_fast.lib", typical = "build/flow/results/asap7/mdc_port/base/mdc_port_typical.lib" }
 report = "build/signoff/mdc_port/report.json"

@@ -77,3 +77,4 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/post_grt.tcl
 # takes about 35 minutes on eight threads); the markers that remain are counted in the
 # final report.
 export DETAILED_ROUTE_END_ITERATION = 3
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/mdc_top/pre_final.tcl

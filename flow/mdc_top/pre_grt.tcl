@@ -132,6 +132,13 @@ foreach net [$block getNets] {
       $sink disconnect
       $sink connect $output
     }
+    # a port that moves to the new net takes its name along (flow/mdc_top/pre_final.tcl)
+    foreach sink $sinks {
+      if { [lsearch -exact [$output getBTerms] $sink] >= 0 && [$net getName] eq [$sink getName] } {
+        $net rename channel_source_$inserted
+        $output rename [$sink getName]
+      }
+    }
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     incr inserted

@@ -295,3 +295,61 @@ written again from the routed database (``do-finish do-gds``)::
 
 That sign-off attempt was stopped, and the one below was started on the
 renamed database.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/mdc_top.toml -j 14 --record --out build/signoff/mdc_top``
+on the renamed database. Its checks so far, in the order that they ended::
+
+    PASS  lock placement size structure grid equiv crossings design macros bench coverage
+          parasitics corners gatesim power rtl ir constrained exceptions sdc mutants
+    FAIL  electrical  slew over 320 ps at 379 pins at SS (wire16884/A 911.6 ps), capacitance 95.2 fF at place13335/Y
+    FAIL  slack       setup/func/SS -531.8 ps, u_bank3/ret_valid to u_bank2/ret_pop, 1,280 of 9,525 endpoints, 130.8 ns
+                      hold/func/SS -144.9 ps, axi_rdata[148] into the fill beat registers, 946 endpoints
+                      hold/func/FF -128.7 ps, 1,997 endpoints
+                      output_setup/func/SS -227.2 ps, u_core_reset.u_sync.q to axi_bready, 5 of 684 endpoints
+                      setup/func/FF -105.7 ps, scan_in[10] into u_bank1/scan_in[2], 9 endpoints
+    FAIL  clocks      port_skew/func/SS 138.5 ps (at most 50 ps), 275 of 1,762 port registers over
+                      slew/TT 132.5 ps (at most 60 ps) at u_ahb_regs.ahb_hrdata[4]'s clock pin, 64 of 3,344 pins
+    FAIL  routing     3 of 39 rule items pass; cut shorts and cut spacing on V2 to V7, mostly at 17 to 24 um,
+                      165 to 197 um, where the crossbar channel meets the port strip and the middle channel
+    FAIL  lvs         64 shorts (axi_wdata[27] to net12479, axi_wdata[21] to the W clock gate's leaf net, ...)
+
+Against the first pass's top, structure, equiv, macros, gatesim, power and ir now
+pass: the repeaters keep one driver on each net, the ports keep their names, and
+the top's configuration names the abstracts that it was built with.
+
+The flat timing check (``make -f mk/checks.mk flat-timing``, the top's and
+every partition's routed netlists and SPEF read together) gave FLAT FAIL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - worst path across a boundary
+   * - func, slow
+     - -568.0
+     - -216.5
+     - setup: u_bank3/out_mark[0] through the return crossbar into u_bank2's return FIFO
+   * - func, fast
+     - -104.9
+     - -167.7
+     - hold: lsu inputs into the port's accept registers (-89.9 ps at func slow)
+   * - shift, slow
+     - -180.9
+     - -189.1
+     -
+   * - shift, fast
+     - +10.5
+     - -144.0
+     -
+
+The scan shift check of the top (``make -f mk/checks.mk scan-mdc_top``) traced
+all 23 chains with no sequential cell outside a chain (34,515 cells) and passed
+on every one: 616 and 617 flops in the port's four, 1,794 in each bank chain,
+1,586 and 1,587 in the top's two clk chains and 171 in the hclk chain. In the
+first pass four chains broke at the wrong repeaters.

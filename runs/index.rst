@@ -237,6 +237,39 @@ slack from extracted parasitics where the level was routed.
      - not run
      - die 302.7 x 423.78 um
 
+   * - mdc_bank, second full pass from an empty build folder (full_pass2.rst)
+     - GDS, whole sign-off (FAIL)
+     - -69.6 (sign-off), -96.3 (flow)
+     - -16.7
+     - +0.5 (slow), -5.7 (fast)
+     - 0
+     - 0
+     - 57.4% with SRAMs, 42,339 cells
+   * - mdc_port, second full pass (full_pass2.rst)
+     - GDS, whole sign-off (FAIL)
+     - -104.2
+     - -38.6
+     - +28.9 (slow), +5.4 (fast)
+     - 0
+     - 0
+     - 73.2% of the strip's core routed, 20,845 cells
+   * - mdc_top A, second full pass, placement (full_pass2.rst)
+     - placement
+     - -124.2
+     - -4.2
+     - not run
+     - not run
+     - not run
+     - die 302.7 x 423.78 um
+   * - mdc_top A, second full pass, routed (full_pass2.rst)
+     - GDS
+     - -554.8 (flow, tree-stage views)
+     - -153.5
+     - -124.0 (slow), -112.9 (fast), not repaired
+     - 30,242 after ten extra iterations
+     - 1,016
+     - die 302.7 x 423.78 um
+
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the
 README and in the commit messages of the testbench.

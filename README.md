@@ -14,40 +14,41 @@ registers are in doc/interface.rst.
 
 The RTL is frozen at commit 7a3f3b6 (doc/spec.rst, section RTL freeze); since then the only RTL change holds the
 assertions off until the synchronized reset has been low (commit 791dc0b), which the gate-level runs needed.
-Revision A has been taken from that RTL to GDS at every level, and `signoff run` has been made on each: all three
-give SIGNOFF FAIL, and nothing is signed off. The bank passes 23 checks and the port strip 22 (gatesim, lvs, drc,
-equiv, ir, power, coverage and mutants among them); their figures are in runs/signoff.csv. The routed top is
-functionally wrong at 538 of its 665 channel repeaters, because the script that inserted them moved each net's
-driver behind the buffer; sign-off found it (structure, equiv, gatesim, power and ir), the script is fixed and
-checked on the database after the tree, and the top must be routed again from there (runs/mdc_top_route.rst). A
-second bank run with new clock-tree and scan hooks removed the bank's routing markers and its hold, slew and
-port-buffer misses and left setup at -67.5 ps (runs/mdc_bank_route2.rst); the pass still uses the first bank.
+Revision A has been taken from that RTL to GDS at every level twice. The second pass (runs/full_pass2.rst) rebuilt
+every level from the committed files in an empty build folder, and `signoff run` was made on each level in both
+modes: all three give SIGNOFF FAIL, and nothing is signed off. The bank passes 25 checks (failing slack and
+clocks), the port strip 24 (slack, electrical), and the top fails slack, electrical, clocks, routing and lvs
+(runs/full_pass2.rst). Both partitions route with no marker, and the scan shift passes on all 23 chains of the routed top.
 
 Closed: the bench (twelve runs), coverage and the mutant bars at every level, the throughput target, the Murphi
 models, the early constraint checks of every level, the placed slack of the two partitions, the gate-level runs of
-both partitions, the scan shift through every chain of both routed partitions, and the top's crossings. Open: the
-routed slack, slew and markers of both partitions, the top's repeaters, routing (350 markers), timing, clock tree
-and hold, its placed slack (-94.8 ps at the AXI4 read address), flat timing, revision B past placement, and S3 and
-R19 of the design review. The open items stand in signoff/pending; the runs are recorded in runs/.
+every level, the scan shift through every chain of every level, the top's crossings, structure and equivalence,
+and the routing of both partitions. Open: the routed slack of every level, one slew pin in each partition, the
+top's placed slack (-124.2 ps at the AXI4 read address), its clock tree (its registers clocked up to 250 ps after
+the partitions' ones), hold (not repaired at the top), slew, and routing (1,016 markers from a global route with
+30,242 overflows), flat timing, revision B past placement, two bank mutants without a better test, and S3 and R19
+of the design review. The open items stand in signoff/pending; the runs are recorded in runs/.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
 | sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.435 (hit rate 89.7%) | bench run workload | 791dc0b |
 | pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | 791dc0b |
 | coverage of lines and branches, at least 90% | bank and port 100%, top 943/945 lines and 441/442 branches | signoff --only coverage | 791dc0b |
-| mutant bars (85% of 30, 70% of 20) | bank 26/30 and 18/20, port 28/30 and 19/20, top 29/30 and 16/20 | signoff --only mutants | 791dc0b |
-| core clock 1.0 GHz, setup slack at the slow corner | routed: bank -89.7 ps (second run -67.5 ps), port -94.3 ps; top -94.8 ps placed (estimate), -360.3 ps routed with the wrong repeaters | runs/signoff.csv, runs/mdc_top_route.rst | 7a3f3b6, 7fc3527 |
-| hold slack, slow and fast corners | bank -13.3 and -3.6 ps (second run +5.0 and +5.5 ps); port +33.2 and +8.2 ps; top not repaired (-243.2 and -215.4 ps routed) | runs/signoff.csv, runs/mdc_top_route.rst | 7a3f3b6, 7fc3527 |
-| bank partition utilization 52% | 52% placed, 57% routed (with hold and clock buffers) | first full pass | 7a3f3b6 |
-| port partition utilization 57% (61% allowed in B) | 58% placed | mdc_port run 6 | b0345c1 |
+| mutant bars (85% of 30, 70% of 20) | bank 26/30 and 18/20, port 28/30 and 19/20, top passes both bars (survivors in runs/full_pass2.rst) | second full pass, whole sign-off | 6893864 |
+| core clock 1.0 GHz, setup slack at the slow corner | routed, sign-off: bank -69.6 ps, port -104.2 ps, top -531.8 ps; top placed -124.2 ps (estimate) | runs/full_pass2.rst, runs/signoff.csv | 6e0af7b, 6893864 |
+| hold slack, slow and fast corners | bank +0.5 and -5.7 ps, port +28.9 and +5.4 ps, top -144.9 and -128.7 ps (not repaired at the top) | runs/full_pass2.rst | 6e0af7b, 6893864 |
+| bank partition utilization 52% | 52% placed, 57.4% routed (with hold and clock buffers) | second full pass | 6e0af7b |
+| port partition utilization 57% (61% allowed in B) | 58% placed, 73.2% routed (sign-off's figure, cells over the strip's core) | second full pass | 6e0af7b |
 | top channels at most 12 um | 11.874 to 11.982 um | mdc_top A and B, real strip | 1ee383f |
 | outline 1.4 W (A), southern 90% (B) | A 302.7 x 423.78 um, B 302.7 x 381.402 um | mdc_top A and B, real strip | 1ee383f |
 | B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in order | make check-mdc_top | 1ee383f |
 | SLVT at most 25% of cells | bank 4.3%, port 2.1%, top 0.4% (placed) | runs/index.rst | 7a3f3b6, b0345c1, 1ee383f |
-| static IR drop, 1.5% share per partition rail | bank and port pass the sign-off ir check | runs/signoff.csv | 7a3f3b6 |
-| cells: bank 22,000, port 19,000, top 11,000 (estimates) | 29,057 after synthesis and 40,884 routed; 12,256 and 18,342 after synthesis | runs/signoff.csv, runs/index.rst | 791dc0b, 1ee383f |
-| DRC | bank 2 M4 markers (none in the second run), port 3 M3 markers (west margin), top 350 markers after four iterations | runs/mdc_bank_route2.rst, runs/mdc_port_route.rst, runs/mdc_top_route.rst | 7a3f3b6, 7fc3527 |
-| sign-off | bank SIGNOFF FAIL (slack, clocks, electrical, routing), port SIGNOFF FAIL (structure, slack, electrical, routing), top SIGNOFF FAIL (on the wrong repeaters) | runs/signoff.csv, runs/mdc_port_route.rst, runs/mdc_top_route.rst | 791dc0b, 7fc3527 |
+| static IR drop, 1.5% share per partition rail | bank 0.42%, port 0.69% (sign-off ir) | runs/signoff.csv | 6e0af7b |
+| cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis 29,057, 12,256 and 18,395; routed 42,339 and 20,845 | runs/signoff.csv, runs/full_pass2.rst | 6e0af7b |
+| DRC | bank and port no marker; top 1,016 markers after four iterations | runs/full_pass2.rst | 6e0af7b, 6893864 |
+| flat timing across the levels | FLAT FAIL: func slow setup -568.0 ps (bank 3 through the return crossbar into bank 2), hold -216.5 ps | make -f mk/checks.mk flat-timing | 6893864 |
+| scan shift through every chain | pass: 4 chains in each partition, 23 in the top (616 to 1,794 flops) | make -f mk/checks.mk scan | 6893864 |
+| sign-off | bank SIGNOFF FAIL (slack, clocks), port SIGNOFF FAIL (slack, electrical), top SIGNOFF FAIL (see runs/full_pass2.rst) | runs/signoff.csv, runs/full_pass2.rst | 6e0af7b, 6893864 |
 
 Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
 typical timing view, so those figures are estimates.

@@ -300,7 +300,9 @@ Sign-off of the top
 -------------------
 
 ``signoff run signoff/mdc_top.toml -j 14 --record --out build/signoff/mdc_top``
-on the renamed database. Its checks so far, in the order that they ended::
+on the renamed database took 58 minutes and gave SIGNOFF FAIL with 22 checks
+passed; failed: routing, drc, lvs, slack, clocks, electrical and levels. The
+checks in the order that they ended::
 
     PASS  lock placement size structure grid equiv crossings design macros bench coverage
           parasitics corners gatesim power rtl ir constrained exceptions sdc mutants
@@ -315,6 +317,17 @@ on the renamed database. Its checks so far, in the order that they ended::
     FAIL  routing     3 of 39 rule items pass; cut shorts and cut spacing on V2 to V7, mostly at 17 to 24 um,
                       165 to 197 um, where the crossbar channel meets the port strip and the middle channel
     FAIL  lvs         64 shorts (axi_wdata[27] to net12479, axi_wdata[21] to the W clock gate's leaf net, ...)
+    FAIL  drc         284 markers in 15 rules that stock blocks do not break, among them M4 and M6 bends and
+                      spacing at (143.8, 189.5), (19.1, 180.9) and (127.7 to 134.9, 368.4) um
+    FAIL  levels      build/signoff/mdc_bank/report.json and mdc_port/report.json say FAIL
+    PASS  goals
+
+The top's bench reached 99.8% of lines and branches, and its mutant run caught
+29 of 30 and 16 of 20 (bars 85% and 70%). The control survivors are those that
+runs/mutants.rst explains (VIOL_STATUS in write_due_next, all_free of the
+eviction buffers, replay_line_busy, eviction capture held at 1), and the one of
+all a clock gate's clock pin inverted inside an eviction buffer of bank 0.
+Static IR drop was 0.97%, power 226.5 mW on the workload.
 
 Against the first pass's top, structure, equiv, macros, gatesim, power and ir now
 pass: the repeaters keep one driver on each net, the ports keep their names, and

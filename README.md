@@ -17,8 +17,8 @@ assertions off until the synchronized reset has been low (commit 791dc0b), which
 Revision A has been taken from that RTL to GDS at every level twice. The second pass (runs/full_pass2.rst) rebuilt
 every level from the committed files in an empty build folder, and `signoff run` was made on each level in both
 modes: all three give SIGNOFF FAIL, and nothing is signed off. The bank passes 25 checks (failing slack and
-clocks), the port strip 24 (slack, electrical), and the top fails slack, electrical, clocks, routing and lvs
-(runs/full_pass2.rst). Both partitions route with no marker, and the scan shift passes on all 23 chains of the routed top.
+clocks), the port strip 24 (slack, electrical), and the top 22 (failing slack, electrical, clocks, routing,
+drc, lvs, and levels, which wants both partitions to pass) (runs/full_pass2.rst). Both partitions route with no marker, and the scan shift passes on all 23 chains of the routed top.
 
 Closed: the bench (twelve runs), coverage and the mutant bars at every level, the throughput target, the Murphi
 models, the early constraint checks of every level, the placed slack of the two partitions, the gate-level runs of
@@ -33,8 +33,8 @@ of the design review. The open items stand in signoff/pending; the runs are reco
 |---|---|---|---|
 | sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.435 (hit rate 89.7%) | bench run workload | 791dc0b |
 | pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | 791dc0b |
-| coverage of lines and branches, at least 90% | bank and port 100%, top 943/945 lines and 441/442 branches | signoff --only coverage | 791dc0b |
-| mutant bars (85% of 30, 70% of 20) | bank 26/30 and 18/20, port 28/30 and 19/20, top passes both bars (survivors in runs/full_pass2.rst) | second full pass, whole sign-off | 6893864 |
+| coverage of lines and branches, at least 90% | bank and port 100%, top 99.8% of lines and branches | second full pass, whole sign-off | 6893864 |
+| mutant bars (85% of 30, 70% of 20) | bank 26/30 and 18/20, port 28/30 and 19/20, top 29/30 and 16/20 | second full pass, whole sign-off | 6893864 |
 | core clock 1.0 GHz, setup slack at the slow corner | routed, sign-off: bank -69.6 ps, port -104.2 ps, top -531.8 ps; top placed -124.2 ps (estimate) | runs/full_pass2.rst, runs/signoff.csv | 6e0af7b, 6893864 |
 | hold slack, slow and fast corners | bank +0.5 and -5.7 ps, port +28.9 and +5.4 ps, top -144.9 and -128.7 ps (not repaired at the top) | runs/full_pass2.rst | 6e0af7b, 6893864 |
 | bank partition utilization 52% | 52% placed, 57.4% routed (with hold and clock buffers) | second full pass | 6e0af7b |
@@ -45,7 +45,7 @@ of the design review. The open items stand in signoff/pending; the runs are reco
 | SLVT at most 25% of cells | bank 4.3%, port 2.1%, top 0.4% (placed) | runs/index.rst | 7a3f3b6, b0345c1, 1ee383f |
 | static IR drop, 1.5% share per partition rail | bank 0.42%, port 0.69% (sign-off ir) | runs/signoff.csv | 6e0af7b |
 | cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis 29,057, 12,256 and 18,395; routed 42,339 and 20,845 | runs/signoff.csv, runs/full_pass2.rst | 6e0af7b |
-| DRC | bank and port no marker; top 1,016 markers after four iterations | runs/full_pass2.rst | 6e0af7b, 6893864 |
+| DRC | bank and port no marker; top 1,016 router markers after four iterations, 284 sign-off drc markers | runs/full_pass2.rst | 6e0af7b, 6893864 |
 | flat timing across the levels | FLAT FAIL: func slow setup -568.0 ps (bank 3 through the return crossbar into bank 2), hold -216.5 ps | make -f mk/checks.mk flat-timing | 6893864 |
 | scan shift through every chain | pass: 4 chains in each partition, 23 in the top (616 to 1,794 flops) | make -f mk/checks.mk scan | 6893864 |
 | sign-off | bank SIGNOFF FAIL (slack, clocks), port SIGNOFF FAIL (slack, electrical), top SIGNOFF FAIL (see runs/full_pass2.rst) | runs/signoff.csv, runs/full_pass2.rst | 6e0af7b, 6893864 |

@@ -366,3 +366,36 @@ all 23 chains with no sequential cell outside a chain (34,515 cells) and passed
 on every one: 616 and 617 flops in the port's four, 1,794 in each bank chain,
 1,586 and 1,587 in the top's two clk chains and 171 in the hclk chain. In the
 first pass four chains broke at the wrong repeaters.
+
+The four-state reset check of the top's RTL (``make -f mk/checks.mk xcheck``)
+passed again on this machine::
+
+    note: axi_wlast is unknown until the first W beat (a data register, qualified by axi_wvalid)
+    XCHECK 120 clk and 50 hclk cycles judged after release
+    XCHECK PASS
+
+Targets that sign-off does not measure
+--------------------------------------
+
+``make -f mk/checks.mk targets`` on the routed databases gave TARGETS FAIL (27
+of 45 lines failed or missing; every revision B line is missing, since B was
+not built in this pass). Revision A::
+
+    utilization mdc_bank             57.4%        52%   fail (routed, with hold and clock buffers; 52% placed)
+    utilization mdc_port A           73.2%        57%   fail (routed; 58% placed)
+    channels of mdc_top_A            11.913 to 11.994 um, at most 12 um   pass
+    slvt share                       bank 4.1%, port 6.8%, top 2.8%, all levels 4.2%, at most 25%   pass
+    cells mdc_bank                   42,339 (1.92 x)   44,000   pass
+    cells mdc_port                   20,845 (1.10 x)   38,000   pass
+    cells mdc_top_A                  24,354 (2.21 x)   22,000   fail
+    cells all levels A               214,555 (1.82 x)  236,000  pass
+    ir drop VDD                      bank 0.51%, port 0.91%, top 4.33% (1.5%), all levels 5.24% (3%)   top and sum fail
+    ir drop VSS                      bank 0.60%, port 0.42%, top 3.04% (1.5%), all levels 3.64% (3%)   top and sum fail
+    port register clock clk slow     221.8 ps from the mean 624.0 ps (439.7 to 845.7 ps), at most 50 ps   fail
+    port register clock hclk slow    22.2 ps from the mean 288.3 ps, at most 125 ps   pass
+
+The top's own drop (4.33% on VDD at the slow corner, from its top grid layer
+with each partition at its own analysed power) is over its share, while
+sign-off's ir check of the top, fed as its configuration gives, passed at
+0.97%. The two differ in corner and feed; neither was examined further in this
+pass.

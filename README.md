@@ -42,11 +42,12 @@ of the design review. The open items stand in signoff/pending; the runs are reco
 | top channels at most 12 um | 11.874 to 11.982 um | mdc_top A and B, real strip | 1ee383f |
 | outline 1.4 W (A), southern 90% (B) | A 302.7 x 423.78 um, B 302.7 x 381.402 um | mdc_top A and B, real strip | 1ee383f |
 | B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in order | make check-mdc_top | 1ee383f |
-| SLVT at most 25% of cells | bank 4.3%, port 2.1%, top 0.4% (placed) | runs/index.rst | 7a3f3b6, b0345c1, 1ee383f |
-| static IR drop, 1.5% share per partition rail | bank 0.42%, port 0.69% (sign-off ir) | runs/signoff.csv | 6e0af7b |
-| cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis 29,057, 12,256 and 18,395; routed 42,339 and 20,845 | runs/signoff.csv, runs/full_pass2.rst | 6e0af7b |
+| SLVT at most 25% of cells | bank 4.1%, port 6.8%, top 2.8%, all levels 4.2% (routed) | make -f mk/checks.mk targets | 6893864 |
+| static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.42%, port 0.69%, top 0.97%; own check at SS: VDD bank 0.51%, port 0.91%, top 4.33%, sum 5.24% (fail) | runs/full_pass2.rst | 6e0af7b, 6893864 |
+| cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis 29,057, 12,256 and 18,395; routed 42,339, 20,845 and 24,354; 214,555 in all levels | runs/signoff.csv, runs/full_pass2.rst | 6e0af7b |
 | DRC | bank and port no marker; top 1,016 router markers after four iterations, 284 sign-off drc markers | runs/full_pass2.rst | 6e0af7b, 6893864 |
 | flat timing across the levels | FLAT FAIL: func slow setup -568.0 ps (bank 3 through the return crossbar into bank 2), hold -216.5 ps | make -f mk/checks.mk flat-timing | 6893864 |
+| port registers' clock within 50 ps of the mean | top clk 221.8 ps off at SS (fail), hclk 22.2 ps | make -f mk/checks.mk targets | 6893864 |
 | scan shift through every chain | pass: 4 chains in each partition, 23 in the top (616 to 1,794 flops) | make -f mk/checks.mk scan | 6893864 |
 | sign-off | bank SIGNOFF FAIL (slack, clocks), port SIGNOFF FAIL (slack, electrical), top SIGNOFF FAIL (see runs/full_pass2.rst) | runs/signoff.csv, runs/full_pass2.rst | 6e0af7b, 6893864 |
 

@@ -554,7 +554,11 @@ shadow line address ({line, 6'b0}) and ARID equal to the bank number, so the
 fills of one bank return in order. Every read is one 64-byte line as two
 256-bit beats (ARLEN 1, ARSIZE 5, INCR). A miss is taken into the AR register,
 or into a skid register while AR is stalled, so miss_ready depends on registers
-only and an AR can be issued every cycle.
+only and an AR can be issued every cycle. The AR address and ID registers
+load through their own clock gate, enabled while AR is empty or arready is
+high, so that arready, which arrives late from the north edge, reaches one
+clock gate and no load multiplexer. The W beat register is loaded the same way
+by wready.
 
 Each R beat goes by RID[0] to its column's buffer of two beats, and leaves on
 the column's fill bus as two 128-bit transfers, low half first, for the bank of
@@ -1211,6 +1215,15 @@ fabric reset (design review R19), the assertions that the gate-level runs
 evaluate before the reset has acted, and whatever the top's routing calls for,
 since the top had not been routed at the freeze. Coverage runs in CI from the
 freeze on.
+
+Two RTL changes have been made since the freeze. The assertions wait until the
+synchronized reset has been low once (791dc0b), which the gate-level runs need.
+The AR address and ID registers of the AXI4 manager load through a clock gate
+(section AXI4 manager): the top's placement report showed arready reaching
+every address bit's load multiplexer, 124.2 ps short at the slow corner, and
+with the gate the top's placed slack is -30.0 ps (runs/full_pass3.rst). The
+function is unchanged, and the bench passes every run with the same workload
+figure.
 
 Protocol models
 ~~~~~~~~~~~~~~~

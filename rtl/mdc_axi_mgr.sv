@@ -145,16 +145,28 @@ module mdc_axi_mgr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_move) begin
-      if (ar_skid_q) begin
-        araddr_q <= ar_skid_addr_q;
-        arid_q <= ar_skid_id_q;
-      end else begin
-        araddr_q <= {ar_line, ar_bank, 6'd0};
-        arid_q <= ar_bank;
-      end
+  // arready arrives late from the north edge, so the address register takes ar_move
+  // through a clock gate and arready drives no load multiplexer
+  logic ar_clk;
+
+  mdc_clock_gate u_ar_clock_gate (
+    .clk         (clk),
+    .enable      (ar_move),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    if (ar_skid_q) begin
+      araddr_q <= ar_skid_addr_q;
+      arid_q <= ar_skid_id_q;
+    end else begin
+      araddr_q <= {ar_line, ar_bank, 6'd0};
+      arid_q <= ar_bank;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (!ar_move && ar_take) begin
       ar_skid_addr_q <= {ar_line, ar_bank, 6'd0};
       ar_skid_id_q <= ar_bank;

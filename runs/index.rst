@@ -269,6 +269,14 @@ slack from extracted parasitics where the level was routed.
      - 30,242 after ten extra iterations
      - 1,016
      - die 302.7 x 423.78 um
+   * - mdc_top A, third pass, AR address through a clock gate, placement (full_pass3.rst)
+     - placement
+     - -30.0
+     - -0.12
+     - not run
+     - not run
+     - not run
+     - die 302.7 x 423.78 um
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

@@ -12,8 +12,11 @@ registers are in doc/interface.rst.
 
 ## Status
 
-The RTL is frozen at commit 7a3f3b6 (doc/spec.rst, section RTL freeze); since then the only RTL change holds the
-assertions off until the synchronized reset has been low (commit 791dc0b), which the gate-level runs needed.
+The RTL is frozen at commit 7a3f3b6 (doc/spec.rst, section RTL freeze). Two RTL changes have been made since: the
+assertions wait until the synchronized reset has been low (commit 791dc0b), which the gate-level runs needed, and
+the AXI4 read address register loads through a clock gate, which took the top's placed slack from -124.2 ps to
+-30.0 ps (runs/full_pass3.rst). The routed top and its sign-off below are of the second pass, from the RTL before
+that change.
 Revision A has been taken from that RTL to GDS at every level twice. The second pass (runs/full_pass2.rst) rebuilt
 every level from the committed files in an empty build folder, and `signoff run` was made on each level in both
 modes: all three give SIGNOFF FAIL, and nothing is signed off. The bank passes 25 checks (failing slack and
@@ -23,8 +26,8 @@ drc, lvs, and levels, which wants both partitions to pass) (runs/full_pass2.rst)
 Closed: the bench (twelve runs), coverage and the mutant bars at every level, the throughput target, the Murphi
 models, the early constraint checks of every level, the placed slack of the two partitions, the gate-level runs of
 every level, the scan shift through every chain of every level, the top's crossings, structure and equivalence,
-and the routing of both partitions. Open: the routed slack of every level, one slew pin in each partition, the
-top's placed slack (-124.2 ps at the AXI4 read address), its clock tree (its registers clocked up to 250 ps after
+and the routing of both partitions. Closed in the third pass: the top's placed slack (-30.0 ps, within the 5% bar). Open: the routed slack of every
+level, one slew pin in each partition, the top's clock tree (its registers clocked up to 250 ps after
 the partitions' ones), hold (not repaired at the top), slew, and routing (1,016 markers from a global route with
 30,242 overflows), flat timing, revision B past placement, two bank mutants without a better test, and S3 and R19
 of the design review. The open items stand in signoff/pending; the runs are recorded in runs/.
@@ -35,7 +38,8 @@ of the design review. The open items stand in signoff/pending; the runs are reco
 | pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | 791dc0b |
 | coverage of lines and branches, at least 90% | bank and port 100%, top 99.8% of lines and branches | second full pass, whole sign-off | 6893864 |
 | mutant bars (85% of 30, 70% of 20) | bank 26/30 and 18/20, port 28/30 and 19/20, top 29/30 and 16/20 | second full pass, whole sign-off | 6893864 |
-| core clock 1.0 GHz, setup slack at the slow corner | routed, sign-off: bank -69.6 ps, port -104.2 ps, top -531.8 ps; top placed -124.2 ps (estimate) | runs/full_pass2.rst, runs/signoff.csv | 6e0af7b, 6893864 |
+| core clock 1.0 GHz, setup slack at the slow corner | routed, sign-off: bank -69.6 ps, port -104.2 ps, top -531.8 ps (second pass) | runs/full_pass2.rst, runs/signoff.csv | 6e0af7b, 6893864 |
+| top placed within 5% of the period (-50 ps) | -30.0 ps, TNS -0.12 ns (estimate, ideal clocks) | runs/full_pass3.rst, make -f mk/top.mk place-mdc_top | the AR clock gate commit (git log rtl/mdc_axi_mgr.sv) |
 | hold slack, slow and fast corners | bank +0.5 and -5.7 ps, port +28.9 and +5.4 ps, top -144.9 and -128.7 ps (not repaired at the top) | runs/full_pass2.rst | 6e0af7b, 6893864 |
 | bank partition utilization 52% | 52% placed, 57.4% routed (with hold and clock buffers) | second full pass | 6e0af7b |
 | port partition utilization 57% (61% allowed in B) | 58% placed, 73.2% routed (sign-off's figure, cells over the strip's core) | second full pass | 6e0af7b |

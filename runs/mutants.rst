@@ -15,15 +15,15 @@ control logic at each level, and runs the whole bench on each.
    * - mdc_bank
      - 20 of 30 (fails), 17 of 20
      - 27 of 30, 19 of 20
-     - about 4 minutes
+     - about 9 minutes at -j 3
    * - mdc_port
      - 27 of 30, 18 of 20
      - 27 of 30, 19 of 20
      - about 2 minutes
    * - mdc_top
      - passing with survivors, 14 of 20
-     - 30 of 30, 14 of 20
-     - about 10 minutes
+     - 29 of 30, 16 of 20
+     - about 16 minutes at -j 3
 
 The bank's survivors of the first run were mostly the state flops of one set
 (valid, dirty, fill-pending or LRU of set 105, 57, 73, 11, 84 or 103). The
@@ -31,6 +31,72 @@ misses run now ends with a sweep over all 4 banks and 128 sets: loads right
 after a reset to tag 0, three misses per set within a fill time, LRU victim
 choice with exact AR and AW counts, store hits and misses followed by loads, and
 two dirty misses back to back with B delayed and AW half ready.
+
+That sweep still left two bank survivors, which the misses run now catches.
+
+The first sets way 1 of set 105 valid at reset. The sweep loaded tag 0 after
+its reset, but the SRAM models start unknown and the mutant runs start every
+word at all ones, so no load met the tag that the mutant left valid. The sweep
+now makes both resident lines of every set dirty with store hits, resets the
+core and loads both lines again. A reset clears every valid bit and drops every
+dirty line (specification, sections Memories and Resets), so all 1,024 loads
+must miss with no AW and return the L2's data rather than the lost stores,
+whatever the tag SRAMs hold.
+
+The second holds evict_valid at 1. The AXI4 manager takes a line only after
+the bank's evict_push, so the mutant shows only while the writeback table is
+full. The bank then frees a fifth line into a table of four entries and stops
+matching an older one. Three checks now cover it:
+
+* The scoreboard counts each bank's writes from AW to B and fails above
+  WB_TABLE_DEPTH (4), because every such write holds a writeback-table entry
+  until its wb_done.
+* Every writeback must carry a store newer than the line's previous writeback
+  or the last core reset, so a clean, repeated or extra writeback fails. The
+  data check against the reference model is unchanged.
+* The sweep ends with six dirty evictions in each bank while B is held for
+  200 cycles. Exactly four AW must leave, for L5 of sets 0 to 3 in order, and
+  a load of the first victim must send its AR only after that line's B.
+
+Lines from the two mutants' runs of the misses run:
+
+.. code-block:: text
+
+   set_valid:   BENCH FAIL cycle 29913: set sweep, L5 and L3 miss after a reset: 1020 AR and 0 AW, expected 1024 and 0
+   evict_valid: BENCH FAIL cycle 4601: AW for line 00000010a3b leaves 5 writes of bank 3 awaiting B, more than its 4 writeback-table entries
+
+Four returns of the lost stores fail before the set_valid count, one for each
+bank, because the mutated module stands in all four banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - bank, mutants at -j 3
+     - before
+     - after
+   * - all, caught of 30
+     - 26
+     - 27
+   * - control, caught of 20
+     - 18
+     - 19
+   * - set_valid of set 105 reset to 2'b10
+     - survived
+     - caught, misses run
+   * - evict_valid stuck at 1
+     - survived
+     - caught, misses run
+   * - misses run, cycles
+     - 26,717
+     - 31,316
+   * - all twelve runs, simulation
+     - 5.0 s
+     - 4.9 to 5.7 s
+
+The simulation time varies with the load on the machine. The top's mutants
+are unchanged by the new checks (29 of 30, 16 of 20, the same verdicts as
+before), and the gate-level runs were not repeated with the longer misses run.
 
 Survivors that remain, with the reason no test through the ports reaches them:
 
@@ -47,6 +113,10 @@ Survivors that remain, with the reason no test through the ports reaches them:
 * top and port, fresh forced high on a lane queue: a wrongly marked load could
   only meet a local answer accepted in the same cycle, which saw ENABLE 1.
   Not shown unreachable for ld1.
+* top, the clock pin of one eviction-buffer data clock gate inverted (in bank
+  0): the word register then loads at the falling edge of the cycle in which its
+  input is already stable, so the zero-delay bench sees the same values. Not
+  shown unreachable.
 * top, replay_line_busy without evict_alloc, and eviction capture stuck high:
   no case builds them yet.
 * port, one elder_same_bank term: two loads that swap order have no visible

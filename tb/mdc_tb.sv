@@ -1421,7 +1421,89 @@ module mdc_tb;
       // the stores of a hit and of a miss come back from the L2
       sweep_loads('{3, 5});
       sweep_step("L3 and L5 read back", 2 * 512, 0);
+
+      // Store hits leave L3 and L5 dirty in both ways, and a core reset drops them. The tag
+      // SRAMs still hold both tags, so a way left valid would hit and return the lost store.
+      sweep_stores('{5, 3});
+      sweep_step("store hits to L5 and L3", 0, 0);
+      core_reset(20);
+      cycles(40);
+      model.violation_known_empty();
+      configure(1'b1, 36'h0);
+      sweep_loads('{5, 3});
+      sweep_step("L5 and L3 miss after a reset", 2 * 512, 0);
+
+      for (int bank = 0; bank < 4; bank++) begin
+        writeback_table_full(bank);
+      end
       l2.read_latency = 20;
+    endtask
+
+    // Six dirty evictions in one bank with B held back. The bank lets out one line for each
+    // writeback-table entry and keeps the other two in its eviction buffers. A load of the
+    // first victim must wait for that line's B and then read it again.
+    task automatic writeback_table_full(int bank);
+      localparam int LINES = 6;
+      int read_start;
+      int write_start;
+      int response_start;
+      int writes;
+      int read_index;
+      int response_index;
+      logic [41:0] victim;
+      int entries;
+      string what;
+      entries = scoreboard.WB_TABLE_DEPTH;
+      what = $sformatf("writeback table of bank %0d full", bank);
+
+      // L5 then L3 stored, so L5 is the way not used last
+      for (int set = 0; set < LINES; set++) begin
+        pointer(2, line(5, set, bank), set % 4);
+        pointer(2, line(3, set, bank), set % 4);
+      end
+      sweep_step({what, ", store hits"}, 0, 0);
+
+      l2.write_latency = 200;
+      read_start = l2.read_history.size();
+      write_start = l2.write_history.size();
+      response_start = l2.response_history.size();
+      for (int set = 0; set < LINES; set++) begin
+        pointer(0, line(6, set, bank), set % 4);
+      end
+      for (int waited = 0; waited < 150 && l2.read_history.size() - read_start < LINES; waited++) begin
+        cycles(1);
+      end
+      cycles(40);
+      writes = l2.write_history.size() - write_start;
+      if (l2.read_history.size() - read_start != LINES || writes != entries
+          || l2.response_history.size() != response_start) begin
+        scoreboard.fail($sformatf("%s: %0d AR, %0d AW and %0d B while B is held, expected %0d, %0d and 0", what,
+                                  l2.read_history.size() - read_start, writes,
+                                  l2.response_history.size() - response_start, LINES, entries));
+      end
+      for (int index = 0; index < writes && index < entries; index++) begin
+        if (l2.write_history[write_start + index] != line(5, index, bank)) begin
+          scoreboard.fail($sformatf("%s: AW %0d for line %h, expected L5 of set %0d", what, index,
+                                    l2.write_history[write_start + index], index));
+        end
+      end
+
+      victim = line(5, 0, bank);
+      pointer(1, victim, 0);
+      l2.write_latency = 10;
+      drain(20000);
+      read_index = first_read(victim, read_start);
+      response_index = first_response(victim, response_start);
+      if (read_index < 0 || response_index < 0 || l2.read_cycles[read_index] <= l2.response_cycles[response_index]) begin
+        scoreboard.fail($sformatf("%s: AR index %0d and B index %0d for the first victim, AR must follow B", what,
+                                  read_index, response_index));
+      end
+      if (l2.read_history.size() - read_start != LINES + 1 || l2.write_history.size() - write_start != LINES + 1) begin
+        scoreboard.fail($sformatf("%s: %0d AR and %0d AW in all, expected %0d and %0d", what,
+                                  l2.read_history.size() - read_start, l2.write_history.size() - write_start,
+                                  LINES + 1, LINES + 1));
+      end
+      $display("set sweep, %s: done at cycle %0d", what, cycle);
     endtask
 
     task automatic run_misses();

@@ -4,6 +4,7 @@ module mdc_tb_scoreboard;
   timeprecision 1ps;
 
   localparam int MAX_ERRORS = 20;
+  localparam int WB_TABLE_DEPTH = 4;
 
   int errors;
 
@@ -169,6 +170,9 @@ module mdc_tb_scoreboard;
   int fills_done [logic [41:0]];
   int writebacks_open [logic [41:0]];
   int writebacks_issued [logic [41:0]];
+
+  // writes between AW and B, by bank; each holds a writeback-table entry of its bank
+  int bank_writes_open [4];
 
   function automatic void configuration_begin(bit new_enable, logic [35:0] new_offset);
     window++;
@@ -471,6 +475,7 @@ module mdc_tb_scoreboard;
   function automatic void write_address(logic [41:0] line);
     int filled;
     int issued;
+    int bank;
     aw_count++;
     filled = fills_done.exists(line) ? fills_done[line] : 0;
     issued = writebacks_issued.exists(line) ? writebacks_issued[line] : 0;
@@ -479,17 +484,57 @@ module mdc_tb_scoreboard;
     end
     writebacks_issued[line] = issued + 1;
     writebacks_open[line] = writebacks_open.exists(line) ? writebacks_open[line] + 1 : 1;
+    bank = int'(mdc_tb.model.bank_of_line(line));
+    bank_writes_open[bank]++;
+    if (bank_writes_open[bank] > WB_TABLE_DEPTH) begin
+      fail($sformatf("AW for line %h leaves %0d writes of bank %0d awaiting B, more than its %0d writeback-table entries",
+                     line, bank_writes_open[bank], bank, WB_TABLE_DEPTH));
+    end
+  endfunction
+
+  // A line is written back only when dirty, so its data must hold a store newer than the cut
+  // of its previous writeback (or of the last core reset). A clean or repeated writeback fails.
+  function automatic bit holds_new_store(logic [41:0] line, logic [511:0] data, longint floor);
+    for (int entry = 0; entry < 4; entry++) begin
+      logic [43:0] key;
+      key = {line, entry[1:0]};
+      if (mdc_tb.model.history.exists(key)) begin
+        for (int index = 0; index < mdc_tb.model.history[key].size(); index++) begin
+          longint cut;
+          bit match;
+          cut = mdc_tb.model.history[key][index].number;
+          if (cut > floor) begin
+            match = 1'b1;
+            for (int other = 0; other < 4; other++) begin
+              if (mdc_tb.model.value_at({line, other[1:0]}, cut) !== data[128*other +: 128]) begin
+                match = 1'b0;
+              end
+            end
+            if (match) begin
+              return 1'b1;
+            end
+          end
+        end
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic void write_data(logic [41:0] line, logic [511:0] data);
     string detail;
+    longint floor;
+    floor = mdc_tb.model.cut_floor.exists(line) ? mdc_tb.model.cut_floor[line] : mdc_tb.model.epoch;
     if (!mdc_tb.model.check_writeback(line, data, detail)) begin
       fail($sformatf("writeback data: %s", detail));
+    end else if (!holds_new_store(line, data, floor)) begin
+      fail($sformatf("writeback of line %h holds no store since its last writeback or reset, so the line was not dirty",
+                     line));
     end
   endfunction
 
   function automatic void write_response(logic [41:0] line);
     writebacks_open[line]--;
+    bank_writes_open[int'(mdc_tb.model.bank_of_line(line))]--;
   endfunction
 
   // rst_n low: every request in flight is lost
@@ -508,6 +553,7 @@ module mdc_tb_scoreboard;
       b0_next[bank] = 0;
       b0_last[bank] = -10;
       waiting_loads[bank] = 0;
+      bank_writes_open[bank] = 0;
     end
     window++;
     mdc_tb.model.core_reset();
@@ -527,6 +573,7 @@ module mdc_tb_scoreboard;
       b0_next[bank] = 0;
       b0_last[bank] = -10;
       waiting_loads[bank] = 0;
+      bank_writes_open[bank] = 0;
     end
   end
 

@@ -1106,6 +1106,30 @@ share is the sum of the two external delays less 970 ps.
      - 470 ps
      -
 
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The clk pin is at the south-west corner of the top, and the top's registers
+stand in the four channels around the banks: the crossbar channel, the middle
+channel in both directions and the north band. A tree builder's H-tree over that
+shape puts its branch points on the partitions, where no buffer may stand, so
+the top's clock is carried by a trunk of buffers along the channels instead. It
+runs up the crossbar channel to a west hub at the height of the middle channel,
+along the middle channel to a centre hub, and up the middle channel to the north
+band. Each channel's registers hang on one tap buffer, which the tree builder
+expands. Each clock gate hangs on the net that feeds its channel's tap, each
+bank's clock pin on the nearest hub, and the port strip's clock pin on the clk
+net itself.
+
+Port budgets count from the mean register arrival on each side of a boundary,
+so the trunk is balanced by groups: each tap's registers, each clock gate's
+registers, and each partition's registers. A partition's registers are taken at
+the clock pin's arrival plus the midpoint of its timing view's shortest and
+longest clock tree paths. After the tree is built, the latest group's mean is
+the target, and every group more than 12 ps earlier gets a delay buffer ahead
+of its tap, gate or clock pin, round by round, until none is.
+
 IR drop
 ~~~~~~~
 

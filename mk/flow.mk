@@ -24,7 +24,7 @@ results = $(FLOW_WORK)/results/asap7/$(1)/$(FLOW_VARIANT)
 setting = $(word 2,$(shell $(call orfs,$(1)) print-$(2)))
 
 .PHONY: check-floorplan-case $(foreach p,$(PARTITIONS),synth-$(p) floorplan-$(p) place-$(p) cts-$(p) route-$(p) \
-	final-$(p) abstract-$(p) views-$(p) check-$(p) early-$(p) picture-$(p))
+	final-$(p) eco-$(p) abstract-$(p) views-$(p) check-$(p) early-$(p) picture-$(p))
 
 $(addprefix synth-,$(PARTITIONS)): synth-%:
 	$(call orfs,$*) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -69,6 +69,14 @@ resume-$(1)-$(2):
 endef
 $(foreach stage,$(STAGES),$(foreach p,$(PARTITIONS),$(eval $(call resume_rule,$(stage),$(p)))))
 
+# Threshold-voltage ECO on the routed partition (flow/common/eco.tcl): swaps that keep every
+# footprint, written as 6_1_fill.odb, then the final report and the GDS again from it
+$(addprefix eco-,$(PARTITIONS)): eco-%: final-%
+	$(call orfs,$*) run RUN_SCRIPT=$(MDC_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
+	$(call orfs,$*) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(MDC_ROOT)/flow/common/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs,$*) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # abstract of the latest placed or routed block, for the top's floorplan
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 	cd $(call results,$*) && DESIGN_NAME=$* $(OPENROAD) -no_init -exit -threads $(FLOW_CORES) \
@@ -76,7 +84,7 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 
 # Abstract and timing views of the routed block, one OpenROAD session a corner: with both
 # corners loaded, the fast view gets the slow clock-to-output.
-$(addprefix views-,$(PARTITIONS)): views-%: final-%
+$(addprefix views-,$(PARTITIONS)): views-%: eco-%
 	cd $(call results,$*) && DESIGN_NAME=$* $(OPENROAD) -no_init -exit -threads $(FLOW_CORES) \
 		-log abstract.log $(MDC_ROOT)/flow/common/abstract.tcl
 	for corner in slow fast typical; do \

@@ -48,3 +48,146 @@ placed partitions (``make -f mk/top.mk place-mdc_top``)::
 
 The AR path no longer appears among the failing endpoints, and the placed slack
 is within the 5% bar (-50 ps).
+
+Clock trunk of the top
+----------------------
+
+With the stock tree builder on this placement (one H-tree for the six macro
+sinks, one for 3,159 register sinks), the top's registers were clocked from
+560.2 to 846.2 ps at the slow corner and the partitions' clock pins from 276
+to 383 ps. The H-tree's branch points fell on the banks, where no buffer may
+stand, and the legalizer moved them up to 62.5 um into the channels. Balancing
+each partition's pin to the top's mean with delay buffers alone (15 buffers)
+left that spread.
+
+flow/mdc_top/clock_trunk.tcl (PRE_CTS_TCL) now builds a trunk of BUFx12f
+buffers, one at least every 50 um, from the clk pin up the crossbar channel to
+a west hub, along the middle channel to a centre hub, and up the middle channel
+to the north band. Each channel's registers hang on a tap at their centroid,
+which the tree builder expands (``-clk_nets`` with the taps, the two clock
+gates' nets and hclk), each clock gate on the net that feeds its tap, each bank
+on its nearest hub and the port strip on the clk net. flow/mdc_top/
+balance_clock.tcl then adds BUFx4 delay buffers ahead of every group (tap,
+gate, partition) whose mean register arrival is more than 12 ps earlier than
+the latest group's at the first round; a partition's registers are taken at
+its pin's arrival plus the midpoint of its view's clock tree paths::
+
+    [INFO FLW-0150] clock tap west at (16.6, 236.2) um: 102 sinks
+    [INFO FLW-0150] clock tap middle_h at (152.3, 191.1) um: 731 sinks
+    [INFO FLW-0150] clock tap middle_v at (157.4, 229.9) um: 1294 sinks
+    [INFO FLW-0150] clock tap north at (119.8, 376.9) um: 749 sinks
+    [INFO FLW-0142] round 14, register mean arrival (ps), target 668.8: clock_tap_west 678.2,
+      clock_tap_middle_h 680.6, clock_tap_middle_v 668.0, clock_tap_north 681.1,
+      u_axi_mgr.u_w_clock_gate.u_icg 661.1, u_axi_mgr.u_ar_clock_gate.u_icg 666.8,
+      u_bank0 661.9, u_bank1 668.3, u_bank2 661.9, u_bank3 668.3, u_port 675.8
+    [INFO FLW-0143] clock balance buffers: 84
+
+A first version that chased each round's latest group, with a tolerance (15 ps)
+below the buffer's delay (about 25 ps), raised every group round after round; the
+target is now fixed at the first round's latest mean. A second version left the
+clock gates on their taps, which put the W and AR registers 96 and 54 ps after
+the target; the gates now hang on the feed nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after the tree, before repair, estimated parasitics
+     - stock tree
+     - own trunk
+   * - top registers' clock arrival, slow (ps)
+     - 560.2 / 673.1 / 846.2
+     - 607.0 / 632.4 / 705.6
+   * - top registers' clock arrival, fast (ps)
+     - 350.8 / 430.7 / 579.0
+     - 370.1 / 388.4 / 445.0
+   * - hold WNS / TNS, slow
+     - -268.9 ps / -75.9 ns
+     - -178.5 ps / -10.7 ns
+   * - hold WNS / TNS, fast
+     - -235.6 ps / -84.4 ns
+     - -119.1 ps / -13.0 ns
+   * - setup WNS, slow (ps)
+     - -532.6
+     - -533.4
+
+Setup is unchanged: its worst paths run from one bank's return head through the
+return crossbar into another bank's ret_pop (below).
+
+Hold repair at the top
+----------------------
+
+With the stock tree, hold repair wanted over 19,000 buffers in the second pass
+and was left out. With the trunk, ``repair_timing -hold -hold_margin 5
+-max_buffer_percent 8`` found 1,704 endpoints and repaired them all with 2,179
+buffers (+0.2% area), but 77 of the buffers found no row within the legalizer's
+default reach (DPL-0036, 500 sites and 100 rows, about 27 um). The legalizer in
+post_cts.tcl may now move them up to 3,000 sites and 600 rows.
+
+Threshold-voltage ECO of the partitions
+---------------------------------------
+
+``make -f mk/flow.mk eco-NAME`` runs flow/common/eco_extract.tcl and
+flow/common/eco.tcl on the routed database (5_route.odb), writes the result as
+6_1_fill.odb, and makes the final report and the GDS again from it. Every
+change swaps a cell for its twin of another threshold voltage, which has the
+same footprint and pins, and the script stops if any instance moved or changed
+its footprint. The port budgets are read again with the extracted parasitics,
+so the script's figures start where sign-off's do (bank -69.9 ps against
+sign-off's -69.6 ps, port -104.2 ps against -104.2 ps). In order:
+
+* setup: the SLVT twin of every LVT or RVT cell on a path that fails at the
+  slow corner (the resizer's own threshold-voltage move found nothing on the
+  bank's worst path, which is all SLVT already, and ran for over half an hour);
+* slew: a faster twin for the driver of a register clock pin over 65 ps at the
+  slow corner (sign-off's limit is 60 ps at the typical corner) or of a pin over
+  305 ps;
+* hold: a slower twin for a data cell of each path within 2 ps of a hold miss
+  at the fast or typical corner, kept only while setup through it stays met;
+  then the SLVT twin of the leaf clock buffer, or of one of the two above it,
+  of a register still within the margin, kept only if the worst hold improves
+  and the worst setup does not get worse.
+
+.. code-block:: text
+
+   mdc_bank  routed: setup slow -69.9 ps, hold fast -5.7 ps, hold typical -1.7 ps
+             setup swaps to SLVT on 591 failing paths: 772
+             slew swaps to faster drivers: 2
+             hold swaps to slower twins: 7
+             leaf clock buffers swapped for hold: 2
+             after the leaf clock swaps: setup slow -69.9 ps, hold fast 2.0 ps, hold typical 6.3 ps
+   mdc_port  routed: setup slow -104.2 ps, hold fast 5.4 ps, hold typical 16.3 ps
+             setup swaps to SLVT on 938 failing paths: 1387
+             after the setup swaps: setup slow -86.0 ps, hold fast 4.4 ps, hold typical 14.5 ps
+
+The first version extracted the parasitics in the same session that wrote the
+database. The extraction re-encodes the wires (write_def then gave 203,156
+lines of nets for the bank, against 829,342 as routed), KLayout joined short
+segments of the new encoding (warnings in 6_1_merge.log), and sign-off's lvs
+failed::
+
+    FAIL  lvs  fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS:
+               on M2 at 80.934 9.297 um, on M2 at 9.114 54.963 um, ...
+
+The extraction now runs in a session of its own (eco_extract.tcl), and the
+written database keeps the routed encoding (829,342 lines).
+
+The port's one slew pin (place4593/A, 335.8 ps at SS) is driven by a
+BUFx12f_ASAP7_75t_SL already, so no swap can mend it; it needs a buffer and
+new wires, which this ECO does not make.
+
+Revision B, placed
+------------------
+
+Revision B was synthesized from A's netlist and placed again (``make -f
+mk/top.mk place-mdc_top REVISION=B``)::
+
+    worst slack max -25.84
+    tns max -54.36
+    scan_out[3] (output)                  470.00  495.84  -25.84 (VIOLATED)
+    scan_out[21] (output)                 470.00  494.40  -24.40 (VIOLATED)
+    scan_out[2] (output)                  470.00  474.12   -4.12 (VIOLATED)
+
+``make -f mk/top.mk check-mdc_top`` passed on both placed revisions (1,288 west
+and south pins identical, 690 AXI4 pins in A, channels at most 11.994 um). B was
+not taken past placement.

@@ -277,6 +277,30 @@ slack from extracted parasitics where the level was routed.
      - not run
      - not run
      - die 302.7 x 423.78 um
+   * - mdc_bank, threshold-voltage ECO on the routed database (full_pass3.rst)
+     - GDS, whole sign-off (FAIL: slack, clocks)
+     - -70.5 (sign-off)
+     - -14.2
+     - +1.6 (worst of all corners)
+     - 0
+     - 0
+     - 783 cells swapped, no cell moved
+   * - mdc_port, threshold-voltage ECO on the routed database (full_pass3.rst)
+     - GDS, whole sign-off (FAIL: slack, electrical)
+     - -85.9 (sign-off)
+     - -19.2
+     - +4.4 (worst of all corners)
+     - 0
+     - 0
+     - 1,387 cells swapped, no cell moved
+   * - mdc_top B, third pass, placement (full_pass3.rst)
+     - placement
+     - -25.8
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - die 303.15 x 381.97 um
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

@@ -6,10 +6,10 @@ mdc_bank,core_area_um2,21551.1
 mdc_bank,die_area_um2,22289.7
 mdc_bank,excepted_endpoints,0
 mdc_bank,exceptions,2
-mdc_bank,hold_slack_ns,-0.005712
+mdc_bank,hold_slack_ns,0.001631
 mdc_bank,period_ns,1
-mdc_bank,power_mw,47.9537
-mdc_bank,setup_slack_ns,-0.069581
+mdc_bank,power_mw,47.9804
+mdc_bank,setup_slack_ns,-0.070514
 mdc_bank,synth_cells,29057
 mdc_bank,timed_endpoints,30768
 mdc_bank,wire_length_um,297966
@@ -20,11 +20,11 @@ mdc_port,core_area_um2,3567.3
 mdc_port,die_area_um2,4004.53
 mdc_port,excepted_endpoints,6
 mdc_port,exceptions,5
-mdc_port,hold_slack_ns,0.005365
+mdc_port,hold_slack_ns,0.004437
 mdc_port,max_delays_ns,1.02
 mdc_port,period_ns,1
-mdc_port,power_mw,12.7789
-mdc_port,setup_slack_ns,-0.104204
+mdc_port,power_mw,12.8465
+mdc_port,setup_slack_ns,-0.085873
 mdc_port,synth_cells,12256
 mdc_port,timed_endpoints,11142
 mdc_port,wire_length_um,150231

@@ -62,9 +62,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # onto all 23 scan_in ports, while the top owns only chains 20 to 22.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mdc_top/post_global_place.tcl
 
-# clock tree: the partitions stay on the tree as sinks with the insertion delay of their views,
-# so the partitions' own hook, which moves sram clock pins, is not used here
-export PRE_CTS_TCL =
+# clock tree: an own trunk along the channels with a tap for each channel's registers, which
+# the tree builder expands; the partitions hang on the trunk's hubs
+export PRE_CTS_TCL = $(FLOW_DIR)/mdc_top/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/mdc_top/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/pre_grt.tcl
 # The first pass goes on to detailed routing with the overflow that 10 iterations leave, and

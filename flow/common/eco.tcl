@@ -1,0 +1,269 @@
+# Threshold-voltage ECO on the routed partition. Every change swaps a cell for its twin of
+# another threshold voltage, which has the same footprint and pins, so the routing stands and
+# the partition needs only a new final report and GDS. The result is written as 6_1_fill.odb,
+# which the flow's final report then reads.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# the typical corner is where sign-off judges clock slew
+set ::env(CORNERS) "slow fast typical"
+set extra_libs [expr {[info exists ::env(ADDITIONAL_LIBS)] ? $::env(ADDITIONAL_LIBS) : ""}]
+set ::env(TYPICAL_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $extra_libs"
+load_design 5_route.odb 5_route.sdc
+
+# parasitics from eco_extract.tcl
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_eco.spef
+}
+
+# Port budgets count from the mean register arrival, which the routed tree has moved since the
+# database's constraints were written, so they are read again with the extracted parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] \
+    {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# find_timing_paths gives each path group's worst path
+proc worst_slack {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc worst {delay corner} {
+  return [format %.1f [worst_slack -path_delay $delay -corner $corner]]
+}
+
+proc summary {label} {
+  utl::info FLW 960 "$label: setup slow [worst max slow] ps, hold fast [worst min fast] ps,\
+    hold typical [worst min typical] ps"
+}
+
+# twin of a cell in another flavour, or "" where the library has none
+proc twin {master flavour} {
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem] } {
+    return ""
+  }
+  if { [[ord::get_db] findMaster $stem$flavour] eq "NULL" } {
+    return ""
+  }
+  return $stem$flavour
+}
+
+proc flavour {master} {
+  if { [regexp {_ASAP7_75t_(SL|L|R)$} $master -> found] } {
+    return $found
+  }
+  return ""
+}
+
+proc swap {inst master} {
+  replace_cell $inst [lindex [get_lib_cells */$master] 0]
+}
+
+proc setup_through {pin} {
+  return [worst_slack -path_delay max -corner slow -through $pin]
+}
+
+# The cells that drive a path's points, with their output pins, ports left out. Paths are read
+# in full before any swap, since a swap invalidates the path objects (the cells and pins stay).
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0 } {
+      continue
+    }
+    lappend cells [list [get_cells -of_objects $pin] $pin]
+  }
+  return $cells
+}
+
+summary "routed"
+
+# Setup: the SLVT twin for every LVT or RVT cell on a path that fails at the slow corner. The
+# resizer's own threshold-voltage move found nothing to swap on the bank's worst path, which is
+# SLVT already, and took over half an hour on the rest.
+set setup_swaps 0
+set failing [lmap path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+  -group_path_count 5000 -endpoint_path_count 1] {path_cells $path}]
+foreach cells $failing {
+  foreach cell $cells {
+    set inst [lindex $cell 0]
+    set master [get_property $inst ref_name]
+    if { [flavour $master] ni {L R} } {
+      continue
+    }
+    set faster [twin $master SL]
+    if { $faster ne "" } {
+      swap $inst $faster
+      incr setup_swaps
+    }
+  }
+}
+utl::info FLW 966 "setup swaps to SLVT on [llength $failing] failing paths: $setup_swaps"
+summary "after the setup swaps"
+
+
+# slew: a faster twin for the driver of each pin over its limit
+proc faster_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set kind [flavour $master]
+    if { $kind eq "" || $kind eq "SL" } {
+      continue
+    }
+    set faster [twin $master [dict get {R L L SL} $kind]]
+    if { $faster ne "" } {
+      swap $inst $faster
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sign-off's clock slew limit is 60 ps at the typical corner, about 70 ps at the slow one on
+# these pins, so clock pins are held to 65 ps there. Data pins keep 15 ps under the library's
+# 320 ps.
+set slew_swaps 0
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max] > 65.0 } {
+    incr slew_swaps [faster_driver $pin]
+  }
+}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  if { [get_property $pin slew_max] > 305.0 } {
+    incr slew_swaps [faster_driver $pin]
+  }
+}
+utl::info FLW 962 "slew swaps to faster drivers: $slew_swaps"
+summary "after the slew swaps"
+
+# hold: a slower twin for one data cell of each path that misses hold at the fast or typical
+# corner, kept only where setup through the cell stays met at the slow corner
+set hold_margin 2.0
+set hold_swaps 0
+foreach corner {fast typical} {
+  for {set round 0} {$round < 6} {incr round} {
+    set missing [lmap path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+      -group_path_count 100 -endpoint_path_count 1] {path_cells $path}]
+    set changed 0
+    foreach cells $missing {
+      foreach cell $cells {
+        lassign $cell inst pin
+        set master [get_property $inst ref_name]
+        if { [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] } {
+          continue
+        }
+        set kind [flavour $master]
+        if { $kind eq "" || $kind eq "R" } {
+          continue
+        }
+        set slower [twin $master [dict get {SL L L R} $kind]]
+        if { $slower eq "" } {
+          continue
+        }
+        swap $inst $slower
+        if { [setup_through $pin] < 0.0 } {
+          swap $inst $master
+          continue
+        }
+        incr changed
+        incr hold_swaps
+        break
+      }
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+}
+utl::info FLW 961 "hold swaps to slower twins: $hold_swaps"
+summary "after the hold swaps"
+
+# A register still within the hold margin, where the data path has no cell left to slow, gets the
+# SLVT twin of its leaf clock buffer or of one of the two above it, which clocks it and its
+# neighbours a few ps earlier. A swap stands only if the worst hold improves and the worst setup
+# does not get worse.
+proc worst_hold {} {
+  return [expr {min([worst_slack -path_delay min -corner fast], [worst_slack -path_delay min -corner typical])}]
+}
+set leaf_swaps 0
+set leaves {}
+foreach corner {fast typical} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 20 \
+    -endpoint_path_count 1] {
+    set register [get_cells -of_objects [get_property $path endpoint]]
+    foreach pin [get_pins -of_objects $register] {
+      if { [get_property $pin lib_pin_name] ne "CLK" } {
+        continue
+      }
+      # the leaf buffer and the two above it
+      for {set level 0} {$level < 3} {incr level} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if { [llength $driver] != 1 } {
+          break
+        }
+        set buffer [get_cells -of_objects $driver]
+        if { ![string match BUF* [get_property $buffer ref_name]] } {
+          break
+        }
+        lappend leaves $buffer
+        set pin [get_pins -of_objects $buffer -filter "direction == input"]
+      }
+    }
+  }
+}
+foreach leaf [lsort -unique $leaves] {
+  set master [get_property $leaf ref_name]
+  if { [flavour $master] ne "L" || [set faster [twin $master SL]] eq "" } {
+    continue
+  }
+  set hold_before [worst_hold]
+  set setup_before [worst_slack -path_delay max -corner slow]
+  swap $leaf $faster
+  if { [worst_hold] <= $hold_before || [worst_slack -path_delay max -corner slow] < $setup_before } {
+    swap $leaf $master
+    continue
+  }
+  incr leaf_swaps
+}
+utl::info FLW 967 "leaf clock buffers swapped for hold: $leaf_swaps"
+summary "after the leaf clock swaps"
+
+# nothing may have moved or changed its footprint
+set moved 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    incr moved
+    utl::warn FLW 963 "$name is new"
+    continue
+  }
+  lassign [dict get $before $name] old_master width height x y orient
+  if { [list $width $height] ne [list [$master getWidth] [$master getHeight]] \
+       || [list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]] } {
+    incr moved
+    utl::warn FLW 963 "$name moved or changed its footprint"
+  }
+  if { $old_master ne [$master getName] } {
+    incr swapped
+  }
+}
+if { $moved > 0 || [dict size $before] != [llength [$block getInsts]] } {
+  utl::error FLW 964 "the ECO changed the placement ($moved instances), which the routing does not follow"
+}
+utl::info FLW 965 "cells swapped to another threshold voltage: $swapped"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -29,7 +29,7 @@ every level, the scan shift through every chain of every level, the top's crossi
 and the routing of both partitions. Closed in the third pass: the top's placed slack (-30.0 ps, within the 5% bar). Open: the routed slack of every
 level, one slew pin in each partition, the top's clock tree (its registers clocked up to 250 ps after
 the partitions' ones), hold (not repaired at the top), slew, and routing (1,016 markers from a global route with
-30,242 overflows), flat timing, revision B past placement, two bank mutants without a better test, and S3 and R19
+30,242 overflows), flat timing, revision B past placement, and S3 and R19
 of the design review. The open items stand in signoff/pending; the runs are recorded in runs/.
 
 | target (specification) | measured | run | commit |
@@ -37,7 +37,7 @@ of the design review. The open items stand in signoff/pending; the runs are reco
 | sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.435 (hit rate 89.7%) | bench run workload | 791dc0b |
 | pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | 791dc0b |
 | coverage of lines and branches, at least 90% | bank and port 100%, top 99.8% of lines and branches | second full pass, whole sign-off | 6893864 |
-| mutant bars (85% of 30, 70% of 20) | bank 26/30 and 18/20, port 28/30 and 19/20, top 29/30 and 16/20 | second full pass, whole sign-off | 6893864 |
+| mutant bars (85% of 30, 70% of 20) | bank 27/30 and 19/20, top 29/30 and 16/20 (function checks, runs/mutants.rst); port 28/30 and 19/20 (second full pass) | signoff run --only lock,design,bench,mutants,coverage | 99dd132, 6893864 |
 | core clock 1.0 GHz, setup slack at the slow corner | routed, sign-off: bank -69.6 ps, port -104.2 ps, top -531.8 ps (second pass) | runs/full_pass2.rst, runs/signoff.csv | 6e0af7b, 6893864 |
 | top placed within 5% of the period (-50 ps) | -30.0 ps, TNS -0.12 ns (estimate, ideal clocks) | runs/full_pass3.rst, make -f mk/top.mk place-mdc_top | the AR clock gate commit (git log rtl/mdc_axi_mgr.sv) |
 | hold slack, slow and fast corners | bank +0.5 and -5.7 ps, port +28.9 and +5.4 ps, top -144.9 and -128.7 ps (not repaired at the top) | runs/full_pass2.rst | 6e0af7b, 6893864 |

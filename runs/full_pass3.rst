@@ -95,10 +95,10 @@ the target; the gates now hang on the feed nets.
    * - after the tree, before repair, estimated parasitics
      - stock tree
      - own trunk
-   * - top registers' clock arrival, slow (ps)
+   * - top registers' clock arrival, min / mean / max, slow (ps)
      - 560.2 / 673.1 / 846.2
      - 607.0 / 632.4 / 705.6
-   * - top registers' clock arrival, fast (ps)
+   * - top registers' clock arrival, min / mean / max, fast (ps)
      - 350.8 / 430.7 / 579.0
      - 370.1 / 388.4 / 445.0
    * - hold WNS / TNS, slow
@@ -119,10 +119,63 @@ Hold repair at the top
 
 With the stock tree, hold repair wanted over 19,000 buffers in the second pass
 and was left out. With the trunk, ``repair_timing -hold -hold_margin 5
--max_buffer_percent 8`` found 1,704 endpoints and repaired them all with 2,179
-buffers (+0.2% area), but 77 of the buffers found no row within the legalizer's
-default reach (DPL-0036, 500 sites and 100 rows, about 27 um). The legalizer in
-post_cts.tcl may now move them up to 3,000 sites and 600 rows.
+-max_buffer_percent 8`` repaired all 1,704 endpoints with 2,179 buffers, but
+77 of them found no row within the legalizer's default reach (DPL-0036, about
+27 um). With a reach of 3,000 sites and 600 rows they were placed, and the
+global router's overflow rose to 64,189 (M6 25,006, M4 22,465): about half of
+the buffers sat on the lsu nets, whose pins on the die's west edge face the
+port strip's pins with no row between them, and were legalized far away. Those
+2,308 nets (the ports' nets and the input buffers' nets) are now dont_touch
+during hold repair.
+
+That run then left -43 ps at the strip's lsu inputs. Reading the constraints
+again after the balance (the reference register of at_mean_arrival had been
+picked before it) did not change it (-46.4 ps). The strip landed 7 ps after the
+balance target, against the 6 ps lead that balance_clock.tcl asked for, and the
+on-chip variation over about 670 ps of clock latency, of which the top's
+reference register and the strip share only the trunk's first buffers, comes on
+top of that, against the strip's own hold margin of 6.6 ps at these inputs. In
+B (below), where the strip landed 11 ps ahead of the target, the same repair
+left -6.3 ps, so a finer delay step for the strip would mend most of it.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1831 endpoints with hold violations.
+       final |       0 |    1230 |            0 |    +0.1% | -46.445 | -8511.599 | u_port/lsu_ld1_paddr[16]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - slow / fast
+     - after the tree, before repair
+     - after repair, estimated
+     - global route, after repair
+   * - setup WNS (ps)
+     - -506.6 / -57.8
+     - -380.2 / -27.1
+     - -492.2 / -175.4
+   * - setup TNS (ns)
+     - -85.4 / -0.07
+     - -37.7 / -0.03
+     - -114.0 / -0.71
+   * - hold WNS (ps)
+     - -181.9 / -122.4
+     - -50.6 / -27.4
+     - -46.7 / -72.3
+   * - hold TNS (ns)
+     - -12.5 / -15.4
+     - -11.4 / -7.1
+     - -2.7 / -23.6
+   * - top registers' clock arrival, min / mean / max, slow (ps)
+     - 607.0 / 632.4 / 705.6
+     - 539.5 / 592.6 / 687.2
+     - 661.0 / 705.4 / 775.5
+
+Global routing kept an overflow of 35,329 after ten extra iterations (M6
+22,634, M7 3,896, M3 3,644), against 30,242 in the second pass. The clock's
+routed wires put about 110 ps on every register's arrival against the
+placement estimate, and the fast corner's hold moved with them.
 
 Threshold-voltage ECO of the partitions
 ---------------------------------------
@@ -189,5 +242,31 @@ mk/top.mk place-mdc_top REVISION=B``)::
     scan_out[2] (output)                  470.00  474.12   -4.12 (VIOLATED)
 
 ``make -f mk/top.mk check-mdc_top`` passed on both placed revisions (1,288 west
-and south pins identical, 690 AXI4 pins in A, channels at most 11.994 um). B was
-not taken past placement.
+and south pins identical, 690 AXI4 pins in A, channels at most 11.994 um).
+
+B then took the same clock trunk, balance and hold repair, and global routing
+(``do-cts do-5_1_grt``, REVISION=B). The strip landed at 650.4 ps against a
+target of 661.6 ps. Hold repair found 1,333 endpoints and left -6.3 ps at the
+strip's lsu inputs with 1,468 buffers. Global routing kept an
+overflow of 28,576 (M6 19,942). B was not taken to detailed routing, so that the
+cores served A's routing and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - B, slow / fast
+     - after the tree and repair, estimated
+     - global route, after repair
+   * - setup WNS (ps)
+     - -363.5 / -27.0
+     - -561.0 / -385.1
+   * - setup TNS (ns)
+     - -46.4 / -0.03
+     - -138.5 / -9.06
+   * - hold WNS (ps)
+     - -0.1 / -8.9
+     - -96.5 / -105.3
+   * - hold TNS (ns)
+     - -0.0001 / -0.05
+     - -3.2 / -22.8

@@ -66,7 +66,8 @@ foreach inst [$block getInsts] {
 
 set tolerance_ps 12.0
 # The port strip's own sign-off leaves 6.6 ps of hold and 16.5 ps of setup at its lsu inputs,
-# which reach it straight from the die's edge, so the strip aims 6 ps ahead of the target.
+# which reach it straight from the die's edge, so the strip aims 6 ps ahead of the target. With
+# a step of about 25 ps it can still land up to 7 ps after it.
 set port_lead_ps 6.0
 set target ""
 set inserted 0

@@ -4,9 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source [file join [file dirname [info script]] balance_clock.tcl]
 
-# The budgets' reference register was picked before the balance buffers moved the groups, and
-# a first run repaired hold against it 40 ps off at the lsu inputs, so the constraints are read
-# once more.
+# the budgets' reference register was picked before the balance buffers moved the groups
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
@@ -23,9 +21,8 @@ detailed_placement
 # 27 um (DPL-0036), so the legalizer may move them further.
 # The load-store unit's pins face the port strip's pins across the die's west edge, with no
 # row between them. The first repair put about half its buffers on those nets, and legalized
-# far away they doubled the global router's overflow (64,189), so those nets are left out: their
-# hold is the strip's own input budget, which balance_clock.tcl keeps by clocking the strip
-# slightly ahead of the top.
+# far away they doubled the global router's overflow (64,189), so those nets are left out and
+# their hold misses stand in the reports.
 set lsu_nets [concat [get_nets -quiet lsu_*] [get_nets -of_objects [get_pins u_port/lsu_*]]]
 set_dont_touch $lsu_nets
 repair_timing_helper -hold -hold_margin 5 -max_buffer_percent 8

@@ -69,7 +69,7 @@ The project needs the machine's EDA tools where they are installed: OpenROAD and
 | `make ci` | the test command: bench and mutants at every level through `signoff`, the bank through global placement with its checks, and `signoff run --early` at every level |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Murphi models of the protocols (outside CI, about five minutes) |
-| `make -f mk/flow.mk final-mdc_bank views-mdc_bank` | a partition to GDS, then its abstract and timing views (also `mdc_port`) |
+| `make -f mk/flow.mk final-mdc_bank views-mdc_bank` | a partition to GDS, its threshold-voltage ECO (`eco-mdc_bank`), then its abstract and timing views (also `mdc_port`) |
 | `make -f mk/top.mk final-mdc_top REVISION=A` | the top to GDS (revision A or B), from the partitions' views |
 | `make -f mk/checks.mk checks` | the project's own checks: scan shift per chain, four-state reset, flat timing, targets |
 | `make signoff` | every level to GDS, `signoff run` at every level and the own checks (hours) |

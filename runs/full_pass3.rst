@@ -175,7 +175,10 @@ left -6.3 ps, so a finer delay step for the strip would mend most of it.
 Global routing kept an overflow of 35,329 after ten extra iterations (M6
 22,634, M7 3,896, M3 3,644), against 30,242 in the second pass. The clock's
 routed wires put about 110 ps on every register's arrival against the
-placement estimate, and the fast corner's hold moved with them.
+placement estimate, and hold moved with them: the worst misses at global route
+are the fill beat registers (-46.7 ps, slow) and the W beat registers' scan
+inputs (-72.3 ps, fast), both in the north band; the strip's lsu inputs, which
+the hold repair left alone, are no longer the worst.
 
 Threshold-voltage ECO of the partitions
 ---------------------------------------
@@ -270,3 +273,21 @@ cores served A's routing and sign-off.
    * - hold TNS (ns)
      - -0.0001 / -0.05
      - -3.2 / -22.8
+
+Return crossbar
+---------------
+
+The worst setup path of the top, at every stage of this pass, runs from one
+bank's return head through the return crossbar into another bank's ret_pop
+(-380.2 ps after repair at the tree, -492.2 ps at global route). Each bank's
+return pins sit at its west corner (south-west in the lower row, north-west in
+the mirrored upper row), and the crossbar stands beside the port strip, so an
+east bank's return valid crosses the middle channel and runs along a horizontal
+channel to the crossbar channel, and its pop comes back the same way, in one
+cycle. The budgets give the bank 350 ps to its return valid and want ret_pop
+600 ps into the cycle, which leaves 250 ps for the top, against about 650 um of
+wire for the east banks. In the second pass's sign-off the top's part of the
+path was 785 ps. Neither the clock trunk nor the repairs can close it: the
+crossbar's choice must move towards the banks' corners, or the pop must become
+a registered signal, which changes the return pipeline and its seven-cycle hit
+latency. Nothing was changed here.

@@ -12,35 +12,40 @@ registers are in doc/interface.rst.
 
 ## Status
 
-The RTL is frozen at commit 7a3f3b6 (doc/spec.rst, section RTL freeze). Two RTL changes have been made since: the
-assertions wait until the synchronized reset has been low (commit 791dc0b), which the gate-level runs needed, and
-the AXI4 read address register loads through a clock gate, which took the top's placed slack from -124.2 ps to
--30.0 ps (runs/full_pass3.rst). The routed top and its sign-off below are of the second pass, from the RTL before
-that change.
-Revision A has been taken from that RTL to GDS at every level twice. The second pass (runs/full_pass2.rst) rebuilt
-every level from the committed files in an empty build folder, and `signoff run` was made on each level in both
-modes: all three give SIGNOFF FAIL, and nothing is signed off. The bank passes 25 checks (failing slack and
-clocks), the port strip 24 (slack, electrical), and the top 22 (failing slack, electrical, clocks, routing,
-drc, lvs, and levels, which wants both partitions to pass) (runs/full_pass2.rst). Both partitions route with no marker, and the scan shift passes on all 23 chains of the routed top.
+Nothing is signed off: every level's last `signoff run` gives SIGNOFF FAIL, and every miss stands in signoff/pending.
 
-Closed: the bench (twelve runs), coverage and the mutant bars at every level, the throughput target, the Murphi
-models, the early constraint checks of every level, the placed slack of the two partitions, the gate-level runs of
-every level, the scan shift through every chain of every level, the top's crossings, structure and equivalence,
-and the routing of both partitions. Closed in the third pass: the top's placed slack (-30.0 ps, within the 5% bar). Open: the routed slack of every
-level, one slew pin in each partition, the top's clock tree (its registers clocked up to 250 ps after
-the partitions' ones), hold (not repaired at the top), slew, and routing (1,016 markers from a global route with
-30,242 overflows), flat timing, revision B past placement, and S3 and R19
-of the design review. The open items stand in signoff/pending; the runs are recorded in runs/.
+The RTL is frozen at commit 7a3f3b6 (doc/spec.rst, section RTL freeze). Two RTL changes have been made since: the
+assertions wait until the synchronized reset has been low (791dc0b), which the gate-level runs needed, and the
+AXI4 read address register loads through a clock gate (9f24fcd), which took the top's placed slack from -124.2 ps
+to -30.0 ps. The third pass (runs/full_pass3.rst) placed the top again from that RTL, built its clock from an own
+trunk along the channels with one tap per channel and balanced groups (the top's registers now span 607 to 706 ps
+after the tree, 560 to 846 ps with the stock tree), repaired hold at the top, and took it through global routing
+(overflow 35,329) into detailed routing. The top's routed sign-off in the table is still the second pass's, from
+the RTL before the AR change (runs/full_pass2.rst).
+
+The partitions are the second pass's routed blocks after a threshold-voltage ECO that moves no cell
+(runs/full_pass3.rst). The bank passes 25 checks and fails slack (setup -70.5 ps at the slow corner, output setup
+-17.0 ps) and clocks (one clock pin at 81.4 ps); hold, lvs and electrical now pass. The port strip passes 24 and
+fails slack (setup -85.9 ps, from -104.2 ps) and electrical (one slew pin, whose driver is SLVT already).
+
+Closed: the bench (twelve runs), coverage and the mutant bars at every level (both bank mutants that survived
+without a test are now caught), the throughput target, the Murphi models, the early constraint checks of every
+level, the placed slack of every level in both revisions (top A -30.0 ps, B -25.8 ps), the gate-level runs and
+the scan shift through every chain of every level, the top's crossings, structure and equivalence, and the
+routing of both partitions. Open: the routed setup of every level, the return crossbar's one-cycle path between
+the banks (about -400 ps at the top), one clock pin in the bank and one slew pin in the port, the top's hold at global
+route (-46.7 ps slow, -72.3 ps fast, at the AXI4 fill and W beat registers), its routing (an overflow of 35,329 at global route), flat
+timing, revision B past global routing, and S3 and R19 of the design review.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
 | sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.435 (hit rate 89.7%) | bench run workload | 791dc0b |
 | pointer-load hit latency within 8 cycles | 7 cycles for every never-held hit | bench run latency | 791dc0b |
 | coverage of lines and branches, at least 90% | bank and port 100%, top 99.8% of lines and branches | second full pass, whole sign-off | 6893864 |
-| mutant bars (85% of 30, 70% of 20) | bank 27/30 and 19/20, top 29/30 and 16/20 (function checks, runs/mutants.rst); port 28/30 and 19/20 (second full pass) | signoff run --only lock,design,bench,mutants,coverage | 99dd132, 6893864 |
-| core clock 1.0 GHz, setup slack at the slow corner | routed, sign-off: bank -69.6 ps, port -104.2 ps, top -531.8 ps (second pass) | runs/full_pass2.rst, runs/signoff.csv | 6e0af7b, 6893864 |
-| top placed within 5% of the period (-50 ps) | -30.0 ps, TNS -0.12 ns (estimate, ideal clocks) | runs/full_pass3.rst, make -f mk/top.mk place-mdc_top | the AR clock gate commit (git log rtl/mdc_axi_mgr.sv) |
-| hold slack, slow and fast corners | bank +0.5 and -5.7 ps, port +28.9 and +5.4 ps, top -144.9 and -128.7 ps (not repaired at the top) | runs/full_pass2.rst | 6e0af7b, 6893864 |
+| mutant bars (85% of 30, 70% of 20) | bank 27/30 and 19/20 (third-pass sign-off), top 29/30 and 16/20 (function checks, runs/mutants.rst), port 28/30 and 19/20 (third-pass sign-off) | signoff run --only lock,design,bench,mutants,coverage | 99dd132, 50d1f56 |
+| core clock 1.0 GHz, setup slack at the slow corner | routed, sign-off: bank -70.5 ps, port -85.9 ps (third pass, after the ECO); top -531.8 ps (second pass); top -492.2 ps at global route (third pass, estimate) | runs/full_pass3.rst, runs/full_pass2.rst, runs/signoff.csv | 50d1f56, 6893864 |
+| every level placed within 5% of the period (-50 ps) | top A -30.0 ps, B -25.8 ps (estimates, ideal clocks); bank and port met at placement in the second pass | runs/full_pass3.rst, runs/full_pass2.rst | 9f24fcd |
+| hold slack, every corner | sign-off: bank +1.6 ps, port +4.4 ps (worst corner, after the ECO); top -46.7 ps slow and -72.3 ps fast at global route (third pass, estimate, at the AXI4 fill and W beat registers) | runs/full_pass3.rst | 50d1f56, 740261a |
 | bank partition utilization 52% | 52% placed, 57.4% routed (with hold and clock buffers) | second full pass | 6e0af7b |
 | port partition utilization 57% (61% allowed in B) | 58% placed, 73.2% routed (sign-off's figure, cells over the strip's core) | second full pass | 6e0af7b |
 | top channels at most 12 um | 11.874 to 11.982 um | mdc_top A and B, real strip | 1ee383f |
@@ -53,7 +58,7 @@ of the design review. The open items stand in signoff/pending; the runs are reco
 | flat timing across the levels | FLAT FAIL: func slow setup -568.0 ps (bank 3 through the return crossbar into bank 2), hold -216.5 ps | make -f mk/checks.mk flat-timing | 6893864 |
 | port registers' clock within 50 ps of the mean | top clk 221.8 ps off at SS (fail), hclk 22.2 ps | make -f mk/checks.mk targets | 6893864 |
 | scan shift through every chain | pass: 4 chains in each partition, 23 in the top (616 to 1,794 flops) | make -f mk/checks.mk scan | 6893864 |
-| sign-off | bank SIGNOFF FAIL (slack, clocks), port SIGNOFF FAIL (slack, electrical), top SIGNOFF FAIL (see runs/full_pass2.rst) | runs/signoff.csv, runs/full_pass2.rst | 6e0af7b, 6893864 |
+| sign-off | bank SIGNOFF FAIL, 25 passed (slack, clocks), port SIGNOFF FAIL, 24 passed (slack, electrical), after the ECO; top SIGNOFF FAIL, 22 passed (second pass) | runs/signoff.csv, runs/full_pass3.rst, runs/full_pass2.rst | 50d1f56, 6893864 |
 
 Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
 typical timing view, so those figures are estimates.

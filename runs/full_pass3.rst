@@ -291,3 +291,138 @@ path was 785 ps. Neither the clock trunk nor the repairs can close it: the
 crossbar's choice must move towards the banks' corners, or the pop must become
 a registered signal, which changes the return pipeline and its seven-cycle hit
 latency. Nothing was changed here.
+
+Routed top, revision A
+----------------------
+
+Detailed routing (four iterations on eight threads, 2 h 27 min) left 1,072
+markers (79,887, 7,207, 5,943, 1,072), against 1,016 in the second pass,
+mostly on M3 and M2::
+
+    [INFO DRT-0199]   Number of violations = 1072.
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     M6     V6     M7     M8
+    CutSpcTbl            0      0      0     49      0     31      0      0      1      0      0
+    EOL                 17      0     41      0     12      0     12      1      0      1      0
+    Metal Spacing       22      0    137      0     23      0     11      2      0      1      3
+    Min Step             0      0      0      0      0      0      0      0      0      0     45
+    Recheck              9      0      3      0      0      0      0      0      0      0      0
+    Short               56     10    125      2     33      2     30      5      1      2     14
+    eolKeepOut          87      0    129      0     86      0     63      3      0      3      0
+
+The router put some wires on M8, which the global router had been given with no
+capacity so that M7 over the partitions counts; 62 of the markers are on M8.
+
+The flow's final report, with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - routed, extracted, slow / fast
+     - second pass
+     - third pass
+   * - setup WNS (ps)
+     - -554.8 / -136.5
+     - -579.9 / -110.9
+   * - setup TNS (ns)
+     - -153.5 / -0.5
+     - -153.7 / -0.76
+   * - hold WNS (ps)
+     - -124.0 / -112.9
+     - -41.1 / -40.9
+   * - hold TNS (ns)
+     - not recorded
+     - -0.61 / -11.5
+   * - top registers' clock arrival, min / mean / max, slow (ps)
+     - 611.2 / 660.5 / 849.4
+     - 646.2 / 694.1 / 773.4
+
+Sign-off of the routed top
+--------------------------
+
+The partitions' views and GDS were those after their ECO.
+``signoff run signoff/mdc_top.toml -j 11 --record --out build/signoff/mdc_top``::
+
+    PASS  lock placement size design structure grid crossings equiv parasitics corners bench
+          macros coverage gatesim power rtl exceptions constrained sdc ir mutants
+    FAIL  electrical  slew over 320 ps at 241 pins at SS (place13702/A 1.105 ns)
+                      port_buffers: 1154 ports meet logic with no buffer or pad between: lsu_ld0_base[0], ...
+    FAIL  slack       setup/func/SS -579.95 ps, u_bank3/ret_lane to u_bank2/ret_pop, 1,209 of 9,526 endpoints, 147.2 ns
+                      hold/func/SS -48.5 ps, axi_rdata[161] to the fill beat registers, 163 endpoints, 1.3 ns
+                      hold/func/FF -47.2 ps, the same path, 1,041 endpoints, 15.6 ns
+                      output_hold/func/FF -17.3 ps, u_port/lsu_ld1_ret_meta[98] to the port, 84 of 684 endpoints
+                      output_setup/func/SS -136.9 ps, u_core_reset.u_sync.q to axi_bready, 5 endpoints
+    FAIL  clocks      port_skew/func/SS 52.3 ps (at most 50), u_core_reset.u_sync.q, 1 of 1,761 port registers
+                      slew/TT 205.4 ps (at most 60) at u_core_reset.u_sync.stage1's clock pin, 99 of 3,344 pins
+    FAIL  routing     3 of 39 rule items pass; cut shorts on V2 to V4 where the crossbar channel meets the
+                      middle channel (16 to 24 um, 176 to 197 um)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top A sign-off
+     - second pass
+     - third pass
+   * - setup SS (ps), endpoints
+     - -531.8, 1,280
+     - -580.0, 1,209
+   * - hold SS / FF (ps)
+     - -144.9 / -128.7
+     - -48.5 / -47.2
+   * - hold endpoints SS / FF
+     - 946 / 1,997
+     - 163 / 1,041
+   * - port_skew, port registers over 50 ps
+     - 138.5 ps, 275
+     - 52.3 ps, 1
+   * - clock slew at TT, pins over 60 ps
+     - 132.5 ps, 64
+     - 205.4 ps, 99
+   * - slew pins over 320 ps at SS
+     - 379
+     - 241
+
+The port_buffers item is new against the second pass's sign-off, which read the
+same unbuffered lsu ports: the port strip stands against the die's west edge,
+and each lsu port meets the strip's pin directly, while the strip buffers each
+of these signals at its own edge. The clock trunk mended the port skew and most
+of the hold, and its west tap's leaves, which span the 250 um crossbar channel,
+broke the clock slew limit; the partitions' own hook splits such leaves, the
+top's does not yet.
+
+The flat timing check (``make -f mk/checks.mk flat-timing``) gave FLAT FAIL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - second pass (setup / hold)
+   * - func, slow
+     - -646.4
+     - -72.1
+     - -568.0 / -216.5
+   * - func, fast
+     - -155.7
+     - -82.9
+     - -104.9 / -167.7
+   * - shift, slow
+     - -41.4
+     - -73.5
+     - -180.9 / -189.1
+   * - shift, fast
+     - +137.1
+     - -80.9
+     - +10.5 / -144.0
+
+The worst setup paths across a boundary still run from bank 3's return FIFO
+through the return crossbar into bank 2, and the worst hold paths across a
+boundary at the fast corner from bank 2's eviction line into the AXI4
+manager's address registers (-21.7 ps).
+
+The scan shift check of the routed top (``make -f mk/checks.mk scan-mdc_top``)
+traced 34,515 sequential cells with none outside a chain and flushed all 23
+chains (SCAN PASS).

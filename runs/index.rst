@@ -301,6 +301,22 @@ slack from extracted parasitics where the level was routed.
      - not run
      - not run
      - die 303.15 x 381.97 um
+   * - mdc_top A, third pass, own clock trunk, hold repaired, routed (full_pass3.rst)
+     - GDS
+     - -579.9 (flow)
+     - -153.7
+     - -41.1 (slow), -40.9 (fast)
+     - 35,329 after ten extra iterations
+     - 1,072
+     - die 303.15 x 424.41 um
+   * - mdc_top B, third pass, global route (full_pass3.rst)
+     - global route
+     - -561.0
+     - -138.5
+     - -96.5 (slow), -105.3 (fast)
+     - 28,576 after ten extra iterations
+     - not run
+     - die 303.15 x 381.97 um
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

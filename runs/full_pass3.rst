@@ -356,6 +356,8 @@ The partitions' views and GDS were those after their ECO.
                       slew/TT 205.4 ps (at most 60) at u_core_reset.u_sync.stage1's clock pin, 99 of 3,344 pins
     FAIL  routing     3 of 39 rule items pass; cut shorts on V2 to V4 where the crossbar channel meets the
                       middle channel (16 to 24 um, 176 to 197 um)
+    FAIL  lvs         69 shorts (VDD to channel_net_413 to net15756, VSS to fill_data[83] to miss_line[99],
+                      the west tap's clock nets to clk, ...), 64 in the second pass
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +428,23 @@ manager's address registers (-21.7 ps).
 The scan shift check of the routed top (``make -f mk/checks.mk scan-mdc_top``)
 traced 34,515 sequential cells with none outside a chain and flushed all 23
 chains (SCAN PASS).
+
+Targets that sign-off does not measure
+--------------------------------------
+
+``make -f mk/checks.mk targets`` gave TARGETS FAIL (19 of 45 lines failed or
+missing, 27 in the second pass). Changed since the second pass::
+
+    slvt share mdc_bank              5.9%     25%    pass (4.1% before the ECO)
+    slvt share mdc_port              13.4%    25%    pass (6.8% before the ECO)
+    slvt share all levels A          6.3%     25%    pass
+    cells mdc_top_A                  25,357 (2.31 x)   22,000   fail (1,230 hold and 84 clock balance buffers)
+    ir drop VDD mdc_top_A            3.82%    1.5%   fail (4.33% in the second pass)
+    ir drop VSS mdc_top_A            2.69%    1.5%   fail (3.04%)
+    port register clock clk A slow   206.0 ps from the mean 711.7 ps (2897 registers at 505.8 to 792.2 ps)   50 ps   fail
+    port register clock clk A fast   86.6 ps from the mean 446.1 ps   50 ps   fail
+
+The own port-register check judges 2,897 registers and finds them 206.0 ps
+from their mean, while sign-off's port_skew judges 1,761 and finds one over its
+limit; which registers each one counts was not compared. B's lines come from its global-route database, and its clock lines
+are missing, since B has no routed database.

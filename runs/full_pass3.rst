@@ -358,6 +358,12 @@ The partitions' views and GDS were those after their ECO.
                       middle channel (16 to 24 um, 176 to 197 um)
     FAIL  lvs         69 shorts (VDD to channel_net_413 to net15756, VSS to fill_data[83] to miss_line[99],
                       the west tap's clock nets to clk, ...), 64 in the second pass
+    FAIL  drc         331 markers in 18 rules that stock blocks do not break (284 in the second pass), among
+                      them M4 bends and spacing at (18.5, 185.2), (143.6, 187.7) and (139.5, 191.7) um
+    FAIL  levels      build/signoff/mdc_bank/report.json and mdc_port/report.json say FAIL
+    SIGNOFF FAIL mdc_top (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, levels
+
+The run took 86 minutes at -j 11, drc 5,179 s of it.
 
 .. list-table::
    :header-rows: 1

@@ -30,16 +30,16 @@ mdc_port,timed_endpoints,11142
 mdc_port,wire_length_um,150231
 mdc_top,bench_accesses_per_cycle,2.435
 mdc_top,bench_cycles,7302
-mdc_top,cell_area_um2,3518.46
+mdc_top,cell_area_um2,3568.73
 mdc_top,core_area_um2,128485
 mdc_top,die_area_um2,128660
 mdc_top,excepted_endpoints,1080
 mdc_top,exceptions,19
-mdc_top,hold_slack_ns,-0.144905
+mdc_top,hold_slack_ns,-0.048518
 mdc_top,max_delays_ns,4.55
 mdc_top,period_ns,1
-mdc_top,power_mw,226.531
-mdc_top,setup_slack_ns,-0.531767
-mdc_top,synth_cells,18395
-mdc_top,timed_endpoints,20417
-mdc_top,wire_length_um,864921
+mdc_top,power_mw,226.213
+mdc_top,setup_slack_ns,-0.579945
+mdc_top,synth_cells,18342
+mdc_top,timed_endpoints,20419
+mdc_top,wire_length_um,872091

@@ -20,8 +20,8 @@ AXI4 read address register loads through a clock gate (9f24fcd), which took the 
 to -30.0 ps. The third pass (runs/full_pass3.rst) placed the top again from that RTL, built its clock from an own
 trunk along the channels with one tap per channel and balanced groups (the top's registers now span 607 to 706 ps
 after the tree, 560 to 846 ps with the stock tree), repaired hold at the top, and took it through global routing
-(overflow 35,329) and detailed routing (1,072 markers). Its sign-off gives SIGNOFF FAIL (slack, clocks, electrical,
-routing, and levels among the failures; runs/full_pass3.rst): against the second pass, hold at the slow corner went
+(overflow 35,329) and detailed routing (1,072 markers). Its sign-off gives SIGNOFF FAIL with 22 checks passed
+(failed: routing, drc, lvs, slack, clocks, electrical, levels; runs/full_pass3.rst): against the second pass, hold at the slow corner went
 from -144.9 to -48.5 ps, the port registers over the 50 ps skew limit from 275 to 1, and setup stays at about
 -580 ps on the return crossbar's path between banks.
 
@@ -57,11 +57,11 @@ global routing, and S3 and R19 of the design review.
 | SLVT at most 25% of cells | bank 4.1%, port 6.8%, top 2.8%, all levels 4.2% (routed) | make -f mk/checks.mk targets | 6893864 |
 | static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.42%, port 0.69%, top 0.97%; own check at SS: VDD bank 0.51%, port 0.91%, top 4.33%, sum 5.24% (fail) | runs/full_pass2.rst | 6e0af7b, 6893864 |
 | cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis 29,057, 12,256 and 18,395; routed 42,339, 20,845 and 24,354; 214,555 in all levels | runs/signoff.csv, runs/full_pass2.rst | 6e0af7b |
-| DRC | bank and port no marker; top 1,072 router markers after four iterations | runs/full_pass3.rst | 740261a |
+| DRC | bank and port no marker; top 1,072 router markers after four iterations, 331 sign-off drc markers, 69 lvs shorts | runs/full_pass3.rst | 740261a |
 | flat timing across the levels | FLAT FAIL: func slow setup -646.4 ps (bank 3 through the return crossbar into bank 2), hold -72.1 ps; func fast hold -82.9 ps | make -f mk/checks.mk flat-timing | 740261a |
 | port registers' clock within 50 ps of the mean | top clk 221.8 ps off at SS (fail), hclk 22.2 ps | make -f mk/checks.mk targets | 6893864 |
 | scan shift through every chain | pass: 4 chains in each partition (second pass), 23 in the routed top of the third pass (171 to 1,794 flops) | make -f mk/checks.mk scan | 6893864, 740261a |
-| sign-off | bank SIGNOFF FAIL, 25 passed (slack, clocks), port SIGNOFF FAIL, 24 passed (slack, electrical), after the ECO; top SIGNOFF FAIL (see runs/full_pass3.rst) | runs/signoff.csv, runs/full_pass3.rst | 50d1f56, 740261a |
+| sign-off | bank SIGNOFF FAIL, 25 passed (slack, clocks), port SIGNOFF FAIL, 24 passed (slack, electrical), after the ECO; top SIGNOFF FAIL, 22 passed (routing, drc, lvs, slack, clocks, electrical, levels) | runs/signoff.csv, runs/full_pass3.rst | 50d1f56, 740261a |
 
 Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
 typical timing view, so those figures are estimates.

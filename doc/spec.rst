@@ -791,7 +791,8 @@ AR, a skid register takes the line while AW is stalled, so the queues behind it
 depend on registers only and never on awready. W
 beats follow in the same order, each built from two transfers once the column
 holds both and the line has had its AW, with WLAST on beat 1 and all strobes
-set. At most 16 writes wait for their B responses. A FIFO in AW order routes
+set. Each column keeps the "holds both" flag in a register beside its count,
+so the W beat's clock gate is enabled from registers and wready only. At most 16 writes wait for their B responses. A FIFO in AW order routes
 each B response to its bank's wb_done, one cycle after the response. bready is
 registered beside the north pins and is high from the first clk cycle after the
 synchronized core reset is released. BRESP and BID are not used, and
@@ -1618,6 +1619,12 @@ These RTL changes have been made since the freeze, each with its reason.
   reset's synchronizer to axi_bready.
 * The clean-and-invalidate command (design review S3) and the catch of an
   AHB-Lite transfer held in reset while hresetn is low (design review R19).
+* Each evict column of the AXI4 manager keeps its beat-ready flag in a
+  register, loaded with the compare of the next data count (section AXI4
+  manager). The top's global route gave setup -250.9 ps at the slow corner at
+  the enable of the write beat's clock gate, whose cone started at the evict
+  buffers' data count 300 um south of the gate (runs/full_pass5.rst). An
+  assertion holds the flag equal to the compare of the count.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -357,6 +357,8 @@ module mdc_axi_mgr
     logic [1:0]                    transfer_q;
     logic [3:0][META_W-1:0]        line_data_q;
     logic [2:0]                    data_count_q;
+    logic [2:0]                    data_count_next;
+    logic                          beat_ready_q;
     logic                          beat_read_q;
     logic                          load;
     logic [META_W-1:0]             load_data;
@@ -397,6 +399,7 @@ module mdc_axi_mgr
         row_count_q <= '0;
         transfer_q <= '0;
         data_count_q <= '0;
+        beat_ready_q <= 1'b0;
         beat_read_q <= 1'b0;
         address_write_q <= 1'b0;
         address_read_q <= 1'b0;
@@ -410,7 +413,8 @@ module mdc_axi_mgr
         if (load) begin
           transfer_q <= transfer_q + 2'd1;
         end
-        data_count_q <= data_count_q + 3'(load) - (column_beat_take[c] ? 3'd2 : 3'd0);
+        data_count_q <= data_count_next;
+        beat_ready_q <= data_count_next >= 3'd2;
         if (column_beat_take[c]) begin
           beat_read_q <= !beat_read_q;
         end
@@ -438,13 +442,18 @@ module mdc_axi_mgr
     assign column_address_valid[c] = address_count_q != 2'd0;
     assign column_address_row[c] = address_row_q[address_read_q];
     assign column_address_line[c] = address_line_q[address_read_q];
-    assign column_beat_ready[c] = data_count_q >= 3'd2;
+    // The write beat's clock gate stands by the north edge, far from this buffer, so its
+    // enable takes the beat-ready flag from a register instead of the count's compare.
+    assign data_count_next = data_count_q + 3'(load) - (column_beat_take[c] ? 3'd2 : 3'd0);
+    assign column_beat_ready[c] = beat_ready_q;
     assign column_beat[c] = beat_read_q ? {line_data_q[3], line_data_q[2]} : {line_data_q[1], line_data_q[0]};
 
     assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
       {1'b0, row_count_q} + 4'(row_push_count) <= 4'(COLUMN_ORDER_DEPTH));
     assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
       !column_beat_take[c] || column_beat_ready[c]);
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
+      beat_ready_q == (data_count_q >= 3'd2));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_pop_check

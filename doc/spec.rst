@@ -772,8 +772,9 @@ or into a skid register while AR is stalled, so miss_ready depends on registers
 only and an AR can be issued every cycle. The AR address and ID registers
 load through their own clock gate, enabled while AR is empty or arready is
 high, so that arready, which arrives late from the north edge, reaches one
-clock gate and no load multiplexer. The W beat register is loaded the same way
-by wready.
+clock gate and no load multiplexer. The W beat register has a load multiplexer
+instead, because a clock gate's enable is due about 250 ps before the leaf clock
+at the top, and the W load also waits for the evict buffers.
 
 Each R beat goes by RID[0] to its column's buffer of two beats, and leaves on
 the column's fill bus as two 128-bit transfers, low half first, for the bank of
@@ -1625,6 +1626,12 @@ These RTL changes have been made since the freeze, each with its reason.
   the enable of the write beat's clock gate, whose cone started at the evict
   buffers' data count 300 um south of the gate (runs/full_pass5.rst). An
   assertion holds the flag equal to the compare of the count.
+* The W beat register of the AXI4 manager loads through a multiplexer in place
+  of its clock gate (section AXI4 manager). With the flag above, the top's
+  clock tree still left -245.5 ps at the slow corner at the gate's enable,
+  from axi_wready through the W load logic, because the gate is clocked about
+  190 ps before the top's registers and needs 60 ps of setup
+  (runs/full_pass6.rst).
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -533,20 +533,14 @@ module mdc_axi_mgr
     end
   end
 
-  // wready arrives late from the north edge, so the beat register takes its enable through
-  // a clock gate and the wide data path has no load multiplexer
-  logic w_clk;
-
-  mdc_clock_gate u_w_clock_gate (
-    .clk         (clk),
-    .enable      (w_load),
-    .test_enable (scan_en),
-    .gated_clk   (w_clk)
-  );
-
-  always_ff @(posedge w_clk) begin
-    wdata_q <= column_beat[w_column];
-    wlast_q <= w_beat_q;
+  // The beat register loads through a multiplexer, not a clock gate. A gate's enable is due
+  // about 250 ps before the leaf clock at the top, and wready, which arrives late from the north
+  // edge, missed it by 245 ps after the clock tree.
+  always_ff @(posedge clk) begin
+    if (w_load) begin
+      wdata_q <= column_beat[w_column];
+      wlast_q <= w_beat_q;
+    end
   end
 
   assign axi_wdata = wdata_q;

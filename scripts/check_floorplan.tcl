@@ -23,9 +23,9 @@ set targets {
     chains 4
   }
 }
-# signals route M2 to M5, and M6 holds only the supply straps that are the partition's pins
+# signals route M2 to M6, and M6 also holds the supply straps that are the partition's pins
 set top_layer M6
-set signal_top_layer M5
+set signal_top_layer M6
 set bottom_layer M2
 
 set passed 0

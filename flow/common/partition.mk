@@ -22,7 +22,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/setrc.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, so the
+# margin is 6 ps. At 15 ps the bank took 10,241 hold buffers after the tree, mostly at scan
+# inputs, and at 5 ps 4,474 (runs/full_pass5.rst).
+export HOLD_SLACK_MARGIN = 6
 # each stage reports its own figures (flow/common/corner_report.tcl)
 export SKIP_REPORT_METRICS = 1
 
@@ -30,13 +33,16 @@ export SKIP_REPORT_METRICS = 1
 export FOOTPRINT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/swap.tcl
-# Signals route on M2 to M5, and M6 holds only the supply straps, which are the partition's pins.
-# The top then routes over the partitions on M6 between those straps and on M7. With M6 shut
-# over the partitions, the channels alone carried the top's east-west routes, and global routing
-# of the top kept 34,043 overflows; with M6 open it kept 195 (runs/full_pass4.rst). The
-# partitions used little M6 (the bank 17% of it, the port none).
+# Signals route on M2 to M6. M6 also holds the supply straps, which are the partition's pins,
+# and global routing withholds 30% of its tracks (flow/common/pre_grt.tcl). The abstract
+# obstructs M6 only at the partition's own M6 shapes (flow/common/abstract.tcl), so that the
+# top routes over the partitions on M6 elsewhere, and on M7. With M6 shut over the
+# partitions, the channels alone carried the top's east-west routes, and global routing of
+# the top kept 34,043 overflows (runs/full_pass4.rst). With M6 left to the top alone, the
+# bank kept 24,377 overflows on M2 to M5 (runs/full_pass5.rst), with 60% of M6 withheld 66,
+# and with 30% none, at 11% of all M6 tracks (runs/full_pass6.rst).
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -21,5 +21,8 @@ export MACRO_ROWS_HALO_Y = 2
 # placement
 export PLACE_DENSITY = 0.60
 
+# routing: more of the vertical layers for the channels between the srams
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_bank/pre_grt.tcl
+
 # the fakerams have no layout, so the GDS holds them as empty cells
 export GDS_ALLOW_EMPTY = fakeram.*

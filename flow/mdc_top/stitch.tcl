@@ -1,5 +1,5 @@
-# The top's own scan chains, stitched by location after global placement: chains 20 and 21
-# hold the flops on clk, chain 22 those on hclk. The partitions' chains 0 to 19 pass through
+# The top's own scan chains, stitched by clock net and location after global placement:
+# chains 20 and 21 hold the flops on clk, chain 22 those on hclk. The partitions' chains 0 to 19 pass through
 # the top as wires in the netlist. SDFH has only QN, so every stage inverts.
 source [file join [file dirname [info script]] .. scan chain.tcl]
 
@@ -65,6 +65,33 @@ proc serpentine {flops strip} {
   return $insts
 }
 
+# The tree builder balances gated branches against free ones only coarsely, so a link
+# between flops of two clock nets can see over 100 ps of skew, which the fifth pass showed
+# as a 137 ps hold miss at a fill beat's scan input. The flops of each clock net are kept
+# together, the nets in order of their mean height, so a chain changes clock net only at
+# the end of a group.
+proc by_clock_net {flops strip} {
+  set groups [dict create]
+  foreach flop $flops {
+    set inst [lindex $flop 2]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $name]
+  }
+  set insts {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend insts {*}[serpentine [dict get $groups [lindex $entry 1]] $strip]
+  }
+  utl::info FLW 934 "[llength $keyed] clock nets among [llength $flops] flops"
+  return $insts
+}
+
 # A chain must not end on a synchronizer's first stage, or its scan_out would be read as
 # a second path across the crossing. Such a flop trades places with the one before it.
 proc last_not_first_stage {insts} {
@@ -82,9 +109,18 @@ proc last_not_first_stage {insts} {
   return [linsert $insts end $keep]
 }
 
-# clk flops in two bands from south to north, hclk flops in one
-set core_flops [lsort -integer -index 0 [dict get $flops clk]]
-set half [expr {[llength $core_flops] / 2}]
-stitch_chain $block 20 [last_not_first_stage [serpentine [lrange $core_flops 0 [expr {$half - 1}]] $strip]]
-stitch_chain $block 21 [last_not_first_stage [serpentine [lrange $core_flops $half end] $strip]]
-stitch_chain $block 22 [last_not_first_stage [serpentine [dict get $flops hclk] $strip]]
+# The scan ports stand at the west end of the south edge, so each chain runs from north to
+# south and ends there. The clk flops alternate between chains 20 and 21, so that both chains
+# end in the south and keep each clock net's flops together.
+set core_flops [lreverse [by_clock_net [dict get $flops clk] $strip]]
+set even {}
+set odd {}
+foreach {first second} $core_flops {
+  lappend even $first
+  if { $second ne {} } {
+    lappend odd $second
+  }
+}
+stitch_chain $block 20 [last_not_first_stage $even]
+stitch_chain $block 21 [last_not_first_stage $odd]
+stitch_chain $block 22 [last_not_first_stage [lreverse [by_clock_net [dict get $flops hclk] $strip]]]

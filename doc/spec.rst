@@ -539,7 +539,9 @@ return in B2 and the bank's return register. A FIFO entry counts until its pop
 arrives, so the entry answered by ret_pop is left out in the cycle of the pop.
 The lane has a return slot while this count is below RET_FIFO_DEPTH. Marked
 loads are not counted, because the return crossbar always takes a marked
-return.
+return. Because ret_pop arrives late in the cycle, the bank works out the slots
+and every B0 decision that depends on them for both values of ret_pop, which
+then selects between the two results.
 
 Replay entries
 ~~~~~~~~~~~~~~
@@ -1632,6 +1634,13 @@ These RTL changes have been made since the freeze, each with its reason.
   from axi_wready through the W load logic, because the gate is clocked about
   190 ps before the top's registers and needs 60 ps of setup
   (runs/full_pass6.rst).
+* Each bank makes its B0 decisions for both values of ret_pop and selects
+  with ret_pop after them (section Return slots). In the sixth pass the bank
+  had setup -77.5 ps after the clock tree and -90.6 ps at global route at the
+  slow corner, from ret_pop through the slot count and the B0 decisions into
+  the request queue's head copy (u_queue.shadow_line). The behaviour is
+  unchanged, and a sequential equivalence check in Yosys proves the new bank
+  equivalent to the previous one.
 
 Protocol models
 ~~~~~~~~~~~~~~~

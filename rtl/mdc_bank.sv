@@ -279,10 +279,11 @@ module mdc_bank
 
   // return slots, counting every unmarked return already past B0
   // A FIFO entry counts until its pop arrives, so the entry taken in the previous cycle is
-  // left out as soon as ret_pop is seen. ret_pop comes from a register in the top and meets
-  // the count at the last compare.
+  // left out as soon as ret_pop is seen. ret_pop arrives late in the cycle, so the slots and
+  // every B0 decision after them are made from registers for both of its values, and ret_pop
+  // only selects between the two results.
   logic                          b1_returns;
-  logic [1:0]                    slot_free;
+  logic [1:0][1:0]               slot_free_by_pop;
 
   assign b1_returns = (b1_request && !b1_park && !b1_req.store && !b1_mark) || (b1_fill && !b1_req.store);
 
@@ -293,25 +294,20 @@ module mdc_bank
                 + (RET_COUNT_W + 1)'(b1_returns && b1_req.lane == 1'(lane))
                 + (RET_COUNT_W + 1)'(b2_return && !b2_mark && b2_lane == 1'(lane))
                 + (RET_COUNT_W + 1)'(out_valid[lane] && !out_mark[lane]);
-    assign slot_free[lane] = used < (RET_COUNT_W + 1)'(RET_FIFO_DEPTH)
-                             || (used == (RET_COUNT_W + 1)'(RET_FIFO_DEPTH) && ret_pop && fifo_pending[lane]);
+    assign slot_free_by_pop[0][lane] = used < (RET_COUNT_W + 1)'(RET_FIFO_DEPTH);
+    assign slot_free_by_pop[1][lane] = used < (RET_COUNT_W + 1)'(RET_FIFO_DEPTH)
+                                       || (used == (RET_COUNT_W + 1)'(RET_FIFO_DEPTH) && fifo_pending[lane]);
   end
 
   // B0 holds
   logic                          hold_set;
   logic                          hold_pending;
-  logic                          hold_return;
   logic                          hold_line;
   logic                          hold_reserve;
   logic                          park_match;
-  logic                          fill_go;
-  logic                          evict_go;
-  logic                          request_go;
-  logic                          park_go;
 
   assign hold_set = ((b1_request && !b1_park) || b1_fill || b1_evict) && b1_req.line[6:0] == candidate_set;
   assign hold_pending = &state_pending;
-  assign hold_return = !candidate_req.store && !candidate_mark && !slot_free[candidate_req.lane];
   // A parked op in B1 is not yet in the replay entries, so a head to its line is compared
   // with it here. Parking both on one fill would let the second retry miss again while the
   // first one's new fill is outstanding.
@@ -319,27 +315,54 @@ module mdc_bank
   assign hold_line = !replay_ready && (miss_match || evict_match || replay_match || park_match);
   assign hold_reserve = !replay_ready && !replay_reserved;
 
-  // B0 order: fill, eviction read, walk, replay, queue
-  // A fill op waits while any eviction read is still to be issued, so a way is never
-  // written before its old line has been read out.
-  assign fill_go = fill_pending && !evict_read_pending && !(!miss_head_req.store && !slot_free[miss_head_req.lane]);
-  assign evict_go = !fill_go && evict_read_pending;
-
   // A dirty line needs an eviction buffer in B1, so its walk op waits in B0 until one is
   // free after the walk op now in B1 has taken its own.
   assign walk_line_dirty = state_valid[walk_way] && state_dirty[walk_way];
   assign walk_room = evict_all_free || (evict_has_free && !walk_evict);
-  assign walk_go = walking && !fill_go && !evict_go && (!walk_line_dirty || walk_room);
 
-  // the drain leaves no candidate, so the walk closes B0 to requests from its register
-  assign request_go = !fill_go && !evict_go && !walking && candidate_valid && !hold_set && !hold_pending && !hold_return
-                      && !hold_line && !hold_reserve;
+  // B0 order: fill, eviction read, walk, replay, queue
+  // A fill op waits while any eviction read is still to be issued, so a way is never
+  // written before its old line has been read out.
+  logic [1:0]                    hold_return_by_pop;
+  logic [1:0]                    fill_go_by_pop;
+  logic [1:0]                    evict_go_by_pop;
+  logic [1:0]                    walk_go_by_pop;
+  logic [1:0]                    request_go_by_pop;
+  logic [1:0]                    park_go_by_pop;
+  logic [1:0]                    queue_issue_by_pop;
+  logic                          fill_go;
+  logic                          evict_go;
+  logic                          request_go;
+  logic                          park_go;
 
-  // a head whose line is still being fetched is parked in a replay entry, so the requests
-  // behind it keep going while the fill is outstanding
-  assign park_go = !fill_go && !evict_go && !walking && !replay_ready && queue_valid && miss_match && !evict_match
-                   && !replay_match && !park_match && !hold_set && !hold_reserve;
-  assign queue_issue = (request_go && !replay_ready) || park_go;
+  for (genvar pop = 0; pop < 2; pop++) begin : g_pop
+    assign hold_return_by_pop[pop] = !candidate_req.store && !candidate_mark
+                                     && !slot_free_by_pop[pop][candidate_req.lane];
+    assign fill_go_by_pop[pop] = fill_pending && !evict_read_pending
+                                 && !(!miss_head_req.store && !slot_free_by_pop[pop][miss_head_req.lane]);
+    assign evict_go_by_pop[pop] = !fill_go_by_pop[pop] && evict_read_pending;
+    assign walk_go_by_pop[pop] = walking && (!walk_line_dirty || walk_room)
+                                 && !fill_go_by_pop[pop] && !evict_go_by_pop[pop];
+
+    // the drain leaves no candidate, so the walk closes B0 to requests from its register
+    assign request_go_by_pop[pop] = !walking && candidate_valid && !hold_set && !hold_pending && !hold_line && !hold_reserve
+                                    && !fill_go_by_pop[pop] && !evict_go_by_pop[pop] && !hold_return_by_pop[pop];
+
+    // a head whose line is still being fetched is parked in a replay entry, so the requests
+    // behind it keep going while the fill is outstanding
+    assign park_go_by_pop[pop] = !walking && !replay_ready && queue_valid && miss_match && !evict_match && !replay_match
+                                 && !park_match && !hold_set && !hold_reserve
+                                 && !fill_go_by_pop[pop] && !evict_go_by_pop[pop];
+    assign queue_issue_by_pop[pop] = (request_go_by_pop[pop] && !replay_ready) || park_go_by_pop[pop];
+  end
+
+  // ret_pop selects
+  assign fill_go = fill_go_by_pop[ret_pop];
+  assign evict_go = evict_go_by_pop[ret_pop];
+  assign walk_go = walk_go_by_pop[ret_pop];
+  assign request_go = request_go_by_pop[ret_pop];
+  assign park_go = park_go_by_pop[ret_pop];
+  assign queue_issue = queue_issue_by_pop[ret_pop];
 
   // B0 op
   bank_req_t                     b0_req;

@@ -1313,7 +1313,7 @@ per-port lists are in doc/interface.rst.
      - 700 ps
    * - mdc_port
      - req_grant
-     - 650 ps
+     - 610 ps
      -
    * - mdc_port
      - ret_ld0 and ret_ld1 ports
@@ -1375,8 +1375,8 @@ less 970 ps.
      - 320 ps
    * - port heads to req_grant (grant logic)
      - 270 ps
-     - 380 ps
-     - 320 ps
+     - 340 ps
+     - 360 ps
    * - bank ret to the port return register (return crossbar)
      - 320 ps
      - 380 ps

@@ -27,7 +27,7 @@ output_ns = [0.0, 0.67]
 
 [[timing.port]]
 name = "req_grant*"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.61]
 
 [[timing.port]]
 name = "req_*"

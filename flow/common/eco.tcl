@@ -91,8 +91,11 @@ summary "routed"
 # Setup: the SLVT twin for every LVT or RVT cell on a path that fails at the slow corner. The
 # resizer's own threshold-voltage move found nothing to swap on the bank's worst path, which is
 # SLVT already, and took over half an hour on the rest.
+# Paths within 5 ps of failing are swapped too: on the bank, sign-off read output setup 2.2 ps
+# worse than this script's extraction after the swaps.
+set setup_margin 5.0
 set setup_swaps 0
-set failing [lmap path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+set failing [lmap path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
   -group_path_count 5000 -endpoint_path_count 1] {path_cells $path}]
 foreach cells $failing {
   foreach cell $cells {

@@ -32,7 +32,7 @@ IDEAL_TOP_VIEWS = $(foreach p,mdc_bank mdc_port,$(addprefix $(IDEAL_VIEWS)/$(p)/
 
 .PHONY: synth-mdc_top floorplan-mdc_top place-mdc_top cts-mdc_top route-mdc_top final-mdc_top \
 	resume-cts-mdc_top resume-grt-mdc_top resume-route-mdc_top timing-mdc_top picture-mdc_top \
-	check-mdc_top check-top-floorplan-case liberty-mdc_bank liberty-mdc_port \
+	check-mdc_top check-top-floorplan-case pin-map liberty-mdc_bank liberty-mdc_port \
 	ideal-views-mdc_bank ideal-views-mdc_port
 
 # Timing views, one OpenROAD session a corner: with both corners loaded, the fast view
@@ -132,6 +132,11 @@ check-mdc_top:
 			$(OPENROAD) -no_init -exit $(MDC_ROOT)/scripts/check_top_floorplan.tcl || exit 1; \
 	done
 	tclsh $(MDC_ROOT)/scripts/check_top_floorplan.tcl $(TOP_REPORTS)/A/floorplan.txt $(TOP_REPORTS)/B/floorplan.txt
+
+# pin map of both revisions for the integration notes (doc/pin_map.rst, generated)
+pin-map: check-mdc_top
+	$(PYTHON_EXE) $(MDC_ROOT)/scripts/pin_map.py $(TOP_REPORTS)/A/floorplan.txt $(TOP_REPORTS)/B/floorplan.txt \
+		$(MDC_ROOT)/doc/pin_map.rst
 
 # the check must reject the kept bad floorplan
 check-top-floorplan-case:

@@ -366,9 +366,6 @@ slack from extracted parasitics where the level was routed.
      - not run
      - die 303.15 x 424.41 um
 
-The top's first runs used a stand-in abstract for the port strip at the size
-that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the
-README and in the commit messages of the testbench.
    * - mdc_bank, fifth pass, signals on M2 to M5 (full_pass5.rst)
      - global route
      - -49.9 (tree)
@@ -393,3 +390,55 @@ README and in the commit messages of the testbench.
      - 0
      - not run
      - die 303.15 x 424.41 um
+   * - mdc_bank, sixth pass, M6 with 60% withheld (full_pass6.rst)
+     - global route, stopped (GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - 66
+     - not run
+     - as fourth pass
+   * - mdc_bank m6c, sixth pass, M6 with 30% withheld (full_pass6.rst)
+     - global route
+     - -89.7
+     - -10.58
+     - +6.0 (fast)
+     - 0
+     - not run
+     - as fourth pass
+   * - mdc_bank, sixth pass, B0 decisions for both values of ret_pop, 862ad3a (full_pass6.rst)
+     - sign-off, FAIL in slack, clocks, electrical
+     - -1.6 (sign-off)
+     - 0.004
+     - +0.9 (FF, sign-off)
+     - 0
+     - 0 markers
+     - die 130.248 x 174.960 um, 52% placed, 55.5% routed
+   * - mdc_port, sixth pass, req_grant at 650 ps (full_pass6.rst)
+     - sign-off, FAIL in slack
+     - -29.9 (sign-off)
+     - 2.10
+     - -0.5 (FF, sign-off)
+     - 0
+     - 0 markers
+     - die 11.124 x 365.31 um
+   * - mdc_port, sixth pass, req_grant at 610 ps (full_pass6.rst)
+     - sign-off, FAIL in slack, routing
+     - -34.2 (sign-off)
+     - 1.53
+     - +0.6 (FF, sign-off)
+     - 0
+     - 1 marker
+     - 69.6% routed
+   * - mdc_top A, sixth pass, 3997cf4, tree on the routed partitions' views (full_pass6.rst)
+     - clock tree
+     - -231.9
+     - -119.98
+     - -196.8
+     - see full_pass6.rst
+     - not run
+     - die 305.70 x 427.98 um
+
+The top's first runs used a stand-in abstract for the port strip at the size
+that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the
+README and in the commit messages of the testbench.

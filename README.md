@@ -12,56 +12,49 @@ registers are in doc/interface.rst.
 
 ## Status
 
-Nothing is signed off. The RTL changed after the third pass (runs/full_pass4.rst), so no level's layout matches it,
-and every miss stands in signoff/pending. The figures of sign-off below are those of the third pass, on the old RTL.
+Nothing is signed off. The bank and the port were routed and signed off on the current RTL in the sixth pass
+(runs/full_pass6.rst) and each misses by a few items; the top has been placed and given its clock tree on the current
+RTL, but not routed. Every miss stands in signoff/pending.
 
-The fourth pass changed the RTL at the third pass's worst sign-off paths: the return crossbar's pop is registered
-(top setup was -580.0 ps on the path from one bank's return head into another bank's ret_pop), each bank captures
-its request in an input register (bank setup -70.5 ps from req_slot), each port lane keeps a copy of the shadow
-offset (port setup -85.9 ps from cfg_offset), and axi_bready comes from a register at the north pins (output setup
--136.9 ps). The hit latency is now eight cycles, the most the requirements allow. The clean-and-invalidate command
-(design review S3) and the caught_q reset (R19) are in. A review of the changed specification found sixteen
-problems (doc/design_review.rst, N1 to N16); the RTL was fixed for N1 to N3 and the documents for the rest, and N4
-(a second CLEAN write waits for the running command) is open. The bench passes all twelve runs with a return check
-at the end of each, at 2.482 accesses a cycle.
+- mdc_bank (862ad3a): `signoff` fails only in slack (setup -1.6 ps at 4 endpoints, output setup -1.0 ps), clocks
+  (clock slew 64.9 ps against 60 ps at 4 pins, port skew 52.7 ps against 50 ps) and electrical (slew 324.4 ps
+  against 320 ps at 10 scan-enable pins at FF). DRC, LVS, routing, IR drop, equivalence and the gate-level bench pass.
+  The bank routes on M2 to M6 with 30% of M6 withheld for the top (24,377 global-route overflows on M2 to M5), and
+  its RTL now makes the B0 decisions for both values of ret_pop, which took it from -77.5 ps to -9.9 ps after the tree.
+- mdc_port: `signoff` fails only in slack (-34.2 ps from cfg_offset into a lane's offset copy, after -29.9 ps from
+  req_grant in the run before, whose budget then moved from 650 to 610 ps) and one M3 spacing marker.
+- mdc_top: the AXI4 W path is the worst one at every stage (-231.9 ps after the tree), because the W load logic is
+  placed with the evict columns 300 um south of the W data registers; the next step is a W skid register as on AW.
+  Revision A's outline grew to 130,833 um2, over the 130,000 um2 goal, with the bank's floorplan.
 
-The top's global-route overflow had one cause: the partitions' abstracts shut M6 over them, so every east-west route
-of the top had to fit in the 12 um channels. The partitions now route signals on M2 to M5 and leave M6 to their
-supply straps, and a quick global route of the new floorplan kept 195 overflows where the same placement kept
-34,043 with M6 shut (runs/full_pass4.rst). In the fifth pass (runs/full_pass5.rst, commit a47aa00) the top's
-flow global route of A ended with no overflow on any layer, but the repairs after it failed (setup -250.9 ps at the
-AXI4 write clock gate's enable, 306 hold buffers that detailed placement could not legalize), and the bank, routed
-on M2 to M5 only, kept 24,377 overflows (M2 15,619), so the bank is not yet routable with M6 left to the top. The
-port routed on M2 to M5 with 203 markers and -74.0 ps of setup.
-
-Closed: the bench, coverage and the mutant bars of the top on the new RTL, the throughput and hit-latency targets,
-the Murphi models, the four-state check with its power-up case, and the reconciliation of the two IR-drop figures
-(runs/ir_reconcile.rst). Open: everything that needs a layout of the new RTL, namely routing and sign-off of every
-level, the top's repairs after global routing (the AXI4 write clock gate's enable) and the bank's routability on M2
-to M5, hold, clocks and slew at the top, flat timing, the own targets, and revision B past global routing. The global
-route of A and of B ends without overflow (runs/full_pass5.rst).
+Closed: the bench, coverage and mutant bars at every level on the current RTL, the throughput and hit-latency
+targets, the Murphi models, the four-state check with its power-up case, the reconciliation of the two IR-drop
+figures (runs/ir_reconcile.rst), the routability of the partitions with M6 shared, and the global route of the top
+without overflow on the fifth pass's views. Open: the last sign-off items of the bank and the port, routing and
+sign-off of the top in A and B, flat timing and the own targets on the current layouts, the outline goal, and the
+hand-off views and release.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
 | sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.482 (hit rate 89.9%) | bench run workload | 0923255 |
 | pointer-load hit latency within 8 cycles | 8 cycles for every marked hit | bench run latency+returns | 0923255 |
-| coverage of lines and branches, at least 90% | top 99.8% of lines and branches (new RTL) | signoff run --only lock,design,bench,mutants,coverage | 0923255 |
-| mutant bars (85% of 30, 70% of 20) | top 29/30 and 20/20, bank 28/30 and 20/20, port 28/30 and 18/20 (new RTL, with the clean_drain, replay_parked and return_slots cases) | signoff run --only lock,design,bench,mutants,coverage, runs/mutants.rst | 5486cdc |
-| core clock 1.0 GHz, setup slack at the slow corner | third pass, sign-off: bank -70.5 ps, port -85.9 ps, top -580.0 ps; fifth pass: port routed -74.0 ps, bank -49.9 ps after the tree, top A -250.9 ps at global route | runs/full_pass3.rst, runs/full_pass5.rst | 740261a, a47aa00 |
-| every level placed within 5% of the period (-50 ps) | new bank -7.2 ps (fourth pass); top A -59.0 ps (fifth pass) | runs/full_pass4.rst, runs/full_pass5.rst | b9e241b, a47aa00 |
-| hold slack, every corner | third pass, sign-off: bank +1.6 ps, port +4.4 ps, top -48.5 ps (SS) and -47.2 ps (FF) | runs/full_pass3.rst | 50d1f56, 740261a |
-| bank partition utilization 52% | 52% placed, 57.4% routed (third pass) | runs/full_pass2.rst | 6e0af7b |
-| port partition utilization 57% (61% allowed in B) | 58% placed, 73.2% routed (third pass) | runs/full_pass2.rst | 6e0af7b |
+| coverage of lines and branches, at least 90% | top 99.8%, bank and port 100% of lines and branches (current RTL) | signoff run --only lock,design,bench,mutants,coverage; sign-off of bank and port | 3997cf4, 862ad3a |
+| mutant bars (85% of 30, 70% of 20) | top 29/30 and 20/20, bank 28/30 and 20/20 in sign-off (29/30 and 20/20 in the function run), port 28/30 and 18/20 | signoff run; runs/mutants.rst | 3997cf4, 862ad3a, 958187d |
+| core clock 1.0 GHz, setup slack at the slow corner | sixth pass, sign-off: bank -1.6 ps, port -34.2 ps; top A -231.9 ps after the tree (not routed) | runs/full_pass6.rst | 862ad3a, 958187d, 3997cf4 |
+| every level placed within 5% of the period (-50 ps) | bank -9.9 ps after the tree; top A -145.4 ps placed (sixth pass) | runs/full_pass6.rst | 862ad3a, 3997cf4 |
+| hold slack, every corner | sixth pass, sign-off: bank +0.9 ps (FF), port +0.6 ps (FF); top A -196.8 ps after the tree, before its hold repair | runs/full_pass6.rst | 862ad3a, 958187d, 3997cf4 |
+| bank partition utilization 52% | 52% at the floorplan, 55.5% routed (sixth pass) | runs/full_pass6.rst | 862ad3a |
+| port partition utilization 57% (61% allowed in B) | 57% at the floorplan, 69.6% routed (sixth pass) | runs/full_pass6.rst | 958187d |
 | top channels at most 12 um | 11.874 to 11.982 um | mdc_top A and B | 1ee383f |
-| outline 1.4 W (A), southern 90% (B), A at most 130,000 um2 | A 303.15 x 424.41 um (128,660 um2), B 303.15 x 381.97 um | runs/full_pass3.rst | 740261a |
-| B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in order (third pass) | make check-mdc_top | 1ee383f |
+| outline 1.4 W (A), southern 90% (B), A at most 130,000 um2 | A 305.70 x 427.98 um (130,833 um2, over the goal), B 305.70 x 385.18 um (sixth pass) | runs/full_pass6.rst | 3997cf4 |
+| B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in order (sixth pass, placed); doc/pin_map.rst | make -f mk/top.mk check-mdc_top pin-map | 3997cf4 |
 | SLVT at most 25% of cells | bank 5.9%, port 13.4%, all levels 6.3% (third pass, routed) | make -f mk/checks.mk targets | 740261a |
-| static IR drop, 3% in all, 1.5% share per level rail | sign-off ir (third pass): bank 0.42%, port 0.69%, top 0.82% VDD; through the levels 1.51% VDD, 1.07% VSS | runs/ir_reconcile.rst | 6b36925 |
-| cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis of the new RTL 30,567, 12,328 and 18,342 | runs/full_pass4.rst | b9e241b |
-| DRC and LVS | third pass: bank and port clean; top 1,072 router markers, 331 drc markers, 69 lvs shorts; fifth pass: port 203 router markers, top A and B global route 0 overflows | runs/full_pass3.rst, runs/full_pass5.rst | 740261a, a47aa00 |
+| static IR drop, 3% in all, 1.5% share per level rail | sign-off ir (sixth pass): bank 0.51%, port 0.36% VDD; top not run on the current RTL (third pass 0.82%) | runs/full_pass6.rst, runs/ir_reconcile.rst | 862ad3a, 958187d |
+| cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis 30,608, 12,328 and 18,342 (fourth pass top); routed bank 38,224, port 19,504 | runs/full_pass6.rst | 862ad3a, 958187d |
+| DRC and LVS | sixth pass, sign-off: bank clean (0 router markers, drc and lvs pass); port lvs and drc pass, 1 M3 spacing marker from the router; top not routed on the current RTL | runs/full_pass6.rst | 862ad3a, 958187d |
 | flat timing across the levels | third pass: FLAT FAIL, func slow setup -646.4 ps, hold -72.1 ps | make -f mk/checks.mk flat-timing | 740261a |
 | scan shift through every chain | pass on the third pass's routed levels (23 chains in the top) | make -f mk/checks.mk scan | 740261a |
-| sign-off | third pass: bank SIGNOFF FAIL, 25 passed; port SIGNOFF FAIL, 24 passed; top SIGNOFF FAIL, 22 passed; not run on the new RTL | runs/signoff.csv | 50d1f56, 740261a |
+| sign-off | sixth pass: bank SIGNOFF FAIL, 24 passed (slack, clocks, electrical); port SIGNOFF FAIL, 24 passed (slack, routing); top not run | runs/signoff.csv, runs/full_pass6.rst | 862ad3a, 958187d |
 
 Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
 typical timing view, so those figures are estimates.

@@ -776,7 +776,7 @@ load through their own clock gate, enabled while AR is empty or arready is
 high, so that arready, which arrives late from the north edge, reaches one
 clock gate and no load multiplexer. The W beat register has a load multiplexer
 instead, because a clock gate's enable is due about 250 ps before the leaf clock
-at the top, and the W load also waits for the evict buffers.
+at the top.
 
 Each R beat goes by RID[0] to its column's buffer of two beats, and leaves on
 the column's fill bus as two 128-bit transfers, low half first, for the bank of
@@ -794,8 +794,10 @@ AR, a skid register takes the line while AW is stalled, so the queues behind it
 depend on registers only and never on awready. W
 beats follow in the same order, each built from two transfers once the column
 holds both and the line has had its AW, with WLAST on beat 1 and all strobes
-set. Each column keeps the "holds both" flag in a register beside its count,
-so the W beat's clock gate is enabled from registers and wready only. At most 16 writes wait for their B responses. A FIFO in AW order routes
+set. Each column keeps the "holds both" flag in a register beside its count.
+As on AW, a skid register takes the beat while W is stalled, so a column gives
+up its beat on registers alone, and wready reaches only the W registers beside
+the north pins. At most 16 writes wait for their B responses. A FIFO in AW order routes
 each B response to its bank's wb_done, one cycle after the response. bready is
 registered beside the north pins and is high from the first clk cycle after the
 synchronized core reset is released. BRESP and BID are not used, and
@@ -1633,6 +1635,11 @@ These RTL changes have been made since the freeze, each with its reason.
   clock tree still left -245.5 ps at the slow corner at the gate's enable,
   from axi_wready through the W load logic, because the gate is clocked about
   190 ps before the top's registers and needs 60 ps of setup
+  (runs/full_pass6.rst).
+* W beats go through a skid register, as AW does (section AXI4 manager). With
+  the load multiplexer the top still missed by 231.9 ps after the clock tree
+  at the W data registers, because the W load logic, which also fed the evict
+  columns' take, was placed with the columns 300 um south of them
   (runs/full_pass6.rst).
 * Each bank makes its B0 decisions for both values of ret_pop and selects
   with ret_pop after them (section Return slots). In the sixth pass the bank

@@ -505,16 +505,23 @@ module mdc_axi_mgr
 
   // write data in the same order, a beat once its column holds both halves and the line has
   // had its AW
+  // As on AW, a skid register takes the beat while W is stalled, so the evict columns' take
+  // depends on registers only. wready then reaches only the W registers by the north edge; with
+  // wready in the take, the load logic stood with the evict columns 300 um south, and the W
+  // data registers missed setup by 231.9 ps after the clock tree.
   logic         w_column;
-  logic         w_free;
+  logic         w_move;
   logic         w_load;
   logic         w_beat_q;
+  logic         w_skid_q;
+  logic [255:0] w_skid_data_q;
+  logic         w_skid_last_q;
   logic [255:0] wdata_q;
   logic         wlast_q;
 
   assign w_column = order_q[order_read_q];
-  assign w_free = !w_valid_q || axi_wready;
-  assign w_load = w_free && order_count_q != aw_count_q && column_beat_ready[w_column];
+  assign w_move = !w_valid_q || axi_wready;
+  assign w_load = !w_skid_q && order_count_q != aw_count_q && column_beat_ready[w_column];
   assign w_line_done = w_load && w_beat_q;
   assign column_beat_take[0] = w_load && !w_column;
   assign column_beat_take[1] = w_load && w_column;
@@ -522,24 +529,27 @@ module mdc_axi_mgr
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       w_valid_q <= 1'b0;
+      w_skid_q <= 1'b0;
       w_beat_q <= 1'b0;
     end else begin
-      if (w_free) begin
-        w_valid_q <= w_load;
+      if (w_move) begin
+        w_valid_q <= w_skid_q || w_load;
       end
+      w_skid_q <= !w_move && (w_skid_q || w_load);
       if (w_load) begin
         w_beat_q <= !w_beat_q;
       end
     end
   end
 
-  // The beat register loads through a multiplexer, not a clock gate. A gate's enable is due
-  // about 250 ps before the leaf clock at the top, and wready, which arrives late from the north
-  // edge, missed it by 245 ps after the clock tree.
   always_ff @(posedge clk) begin
-    if (w_load) begin
-      wdata_q <= column_beat[w_column];
-      wlast_q <= w_beat_q;
+    if (w_move && (w_skid_q || w_load)) begin
+      wdata_q <= w_skid_q ? w_skid_data_q : column_beat[w_column];
+      wlast_q <= w_skid_q ? w_skid_last_q : w_beat_q;
+    end
+    if (!w_move && w_load) begin
+      w_skid_data_q <= column_beat[w_column];
+      w_skid_last_q <= w_beat_q;
     end
   end
 

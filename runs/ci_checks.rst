@@ -45,3 +45,11 @@ and every mutant bar passed. The run before it, at commit ba6a8c0, had failed
 the bank's early sdc check (input_delay of req_valid, req_slot and ret_pop
 below the budgets then written in signoff/mdc_bank.toml), which commit a47aa00
 fixed.
+
+On a clean clone at commit 804c6cc (the sixth pass's RTL of the bank and the
+port, the W load multiplexer at the top), ``bash .ci/run`` with an empty HOME
+took 10 minutes (22:56 to 23:07 by the machine's clock) and ended with "ci:
+every check passed", beside two global routes of the top. The bank's placement
+now checks signals on M2 to M6 (scripts/check_floorplan.tcl). Commit c19b08a,
+which came after it, changed only the top's W path, whose bench, coverage and
+mutant runs passed on their own.

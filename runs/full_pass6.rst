@@ -191,10 +191,15 @@ at the north edge, goes to the w_load logic, which is placed with the evict
 columns about 300 um south because it also feeds their take signals, and
 comes back north to the 257 data registers. Registering the beat-ready flag
 did not move that logic, and the multiplexer only removed the gate's early
-clock (190 ps) and setup (60 ps). The next step is a W skid register like the
-AW channel's, so that the columns' take depends on registers only and wready
-reaches only logic beside the north pins; it changes the W handshake's cycle
-timing and needs the bench's coverage of stalled wready.
+clock (190 ps) and setup (60 ps). W beats now go through a skid
+register as AW's do (c19b08a), so that the columns' take depends on registers
+only and wready reaches only the W registers beside the north pins. The top's
+bench, coverage (the skid's lines included) and mutants passed again, and the
+top then placed at -142.5 ps (TNS -3,748.7 ps) with no W data register among
+the worst paths. The worst placed paths are now the B responses into wb_done
+(-142.5 ps at u_axi_mgr.wb_done[0], from axi_bvalid at the north edge to
+registers that also drive the banks' wb_done pins), the request crossbar into
+u_bank3/req_valid[0] (-67.0 ps) and write_count_q (-65.9 ps).
 
 The other misses after the tree: the return data from the east banks to the
 port (-228.0 ps at u_port/ret_ld1_tag[3], from u_bank3's ret_lane through the
@@ -217,3 +222,33 @@ height. Revision B was placed from A's netlist (-169.5 ps at a fill data
 register); its 1,288 west and south pins are identical to A's, and the 690
 AXI4 pins keep their order (make -f mk/top.mk check-mdc_top). doc/pin_map.rst
 is the pin map of both, generated from these floorplans.
+
+The top's global route on the routed partitions' abstracts, whose M6 is now
+obstructed at the partitions' own shapes, ended with no overflow on any layer
+after 30 extra iterations (A, 3997cf4 RTL, tree on the routed views; a route
+alone, without the flow's repairs):
+
+.. code-block:: text
+
+   M5             1038262        250699           24.15%             0 /  0 /  0
+   M6             1380931        150676           10.91%             0 /  0 /  0
+   M7             2591575        327963           12.65%             0 /  0 /  0
+   Total          8529535       1554340           18.22%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 968975 um
+
+On its parasitics, before any repair, setup was -606.3 ps at the slow corner
+and hold -207.3 ps. The worst paths are the return data from the banks through
+the return crossbar into the port (u_port/ret_ld0_meta[91], -606.3 ps): a
+bank's return register, the crossbar's lane choice and data multiplexers and
+the wire across the die in one cycle. This path cannot take another register
+without a ninth cycle of hit latency, so the bank must present its return a
+cycle earlier or the crossbar must choose from registered state, as the
+closure plan asked for the pop; that is the top's first item for the next
+pass.
+
+Revision B, placed from the same netlist and given its tree on the same views,
+also routed globally without overflow on any layer (24.86% of the tracks,
+1,004,325 um of wire), and read -1,803.3 ps at the same return paths before
+any repair, where its placement had ended at -169.5 ps. So the global-route
+gate of the closure plan holds for both revisions on the routed partitions'
+abstracts, and the return path decides the top's timing.

@@ -438,6 +438,30 @@ slack from extracted parasitics where the level was routed.
      - see full_pass6.rst
      - not run
      - die 305.70 x 427.98 um
+   * - mdc_top A, sixth pass, 3997cf4, global route alone on the routed partitions' abstracts (full_pass6.rst)
+     - global route, no repair
+     - -606.3
+     - -284.66
+     - -207.3
+     - 0
+     - not run
+     - die 305.70 x 427.98 um
+   * - mdc_top B, sixth pass, 3997cf4, global route alone on the routed partitions' abstracts (full_pass6.rst)
+     - global route, no repair
+     - -1,803.3
+     - -819.49
+     - -270.8
+     - 0
+     - not run
+     - die 305.70 x 385.18 um
+   * - mdc_top A, sixth pass, c19b08a, W skid register (full_pass6.rst)
+     - placement
+     - -142.5
+     - -3.75
+     - not run
+     - not run
+     - not run
+     - as above
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

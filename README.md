@@ -23,9 +23,12 @@ RTL, but not routed. Every miss stands in signoff/pending.
   its RTL now makes the B0 decisions for both values of ret_pop, which took it from -77.5 ps to -9.9 ps after the tree.
 - mdc_port: `signoff` fails only in slack (-34.2 ps from cfg_offset into a lane's offset copy, after -29.9 ps from
   req_grant in the run before, whose budget then moved from 650 to 610 ps) and one M3 spacing marker.
-- mdc_top: the AXI4 W path is the worst one at every stage (-231.9 ps after the tree), because the W load logic is
-  placed with the evict columns 300 um south of the W data registers; the next step is a W skid register as on AW.
-  Revision A's outline grew to 130,833 um2, over the 130,000 um2 goal, with the bank's floorplan.
+- mdc_top: on the routed partitions' abstracts the global route of A and of B ends with no overflow on any layer, but
+  before any repair the return data from the banks through the return crossbar into the port misses by 606.3 ps in A
+  (1,803.3 ps in B): one cycle across the die, which cannot take a register without a ninth cycle of hit latency.
+  The AXI4 W path, the worst after the tree before (-231.9 ps), now goes through a skid register as AW does, and the
+  top places at -142.5 ps (B responses into wb_done). Revision A's outline grew to 130,833 um2, over the
+  130,000 um2 goal, with the bank's floorplan.
 
 Closed: the bench, coverage and mutant bars at every level on the current RTL, the throughput and hit-latency
 targets, the Murphi models, the four-state check with its power-up case, the reconciliation of the two IR-drop

@@ -108,8 +108,21 @@ few picoseconds:
 The run before, with the ECO's setup margin at 0, read setup -2.2 ps at the
 output and the same clock and slew items. The drivers of the slew pins and the
 late port registers' clock buffers have no faster threshold-voltage twin, so
-the remaining items need cells of another size on the routed database, which
-the flow's ECO does not do yet. DRC, LVS, routing, IR drop (0.51% of VDD),
+the remaining items need cells of another size on the routed database.
+
+A sizing ECO was tried on a copy (FLOW_VARIANT eco2, judged with ``signoff
+run signoff/mdc_bank.toml -D variant=eco2``): after the threshold-voltage
+swaps, the drivers of pins over the slew limits got the next larger cell of
+their kind (two cells, a leaf clock buffer and the scan-enable buffer), the
+legalizer moved their neighbours, and the 15 nets whose pins changed or moved
+were routed again. Detailed routing stopped once on DRT-1231 (a scan-enable
+pin of u_replay.entries[314] without an access point); with that net's wires
+removed as well it ended with no violation after 45 minutes, since the router
+reworks the whole bank in each iteration. Sign-off then passed electrical,
+but read setup -6.8 ps (11 endpoints), output setup -2.1 ps, hold -2.3 ps at
+FF (2 scan inputs), port skew 53.0 ps and clock slew 67.8 ps at TT, each worse
+than the base run. The ECO is therefore not in the flow; the figures above
+are the base run's. DRC, LVS, routing, IR drop (0.51% of VDD),
 equivalence, gate-level simulation and the bench passed. The routed bank has
 38,224 cells at 55.5% of its core (52% at the floorplan).
 runs/mdc_bank_routed.png is the routed bank.

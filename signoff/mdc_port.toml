@@ -1,10 +1,14 @@
 include = "signoff/mdc_port.limits.toml"
 design = "designs/mdc_port.json"
 
+# the flow's variant folder, base unless an experiment is judged (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/mdc_port/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mdc_port/base/6_final.odb"
-gds = "build/flow/results/asap7/mdc_port/base/6_final.gds"
+synth = "build/flow/results/asap7/mdc_port/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/mdc_port/$variant/6_final.odb"
+gds = "build/flow/results/asap7/mdc_port/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1002,8 +1002,10 @@ edge. The banks and the port partition are placed at the same coordinates in A
 and B, so all of them lie within B. In A, the band between B's north edge and
 A's north edge holds only M7 routes to the AXI4 pins, decap and filler.
 Partitions route on M1 to M6 and the top on M1 to M7. Top signals cross over
-the partitions north to south on M7 only, so every east-west top signal uses a
-channel.
+the partitions north to south on M7, and east to west on M6 wherever a
+partition leaves the layer free. A partition's abstract obstructs M6 only at its
+supply straps and its own M6 wiring, which its global route keeps to 70% of the
+tracks in the bank and 40% in the port.
 
 From west to east, the outline contains the port strip, the crossbar channel,
 the west bank column, the centre channel and the east bank column. From south

@@ -33,7 +33,7 @@ RTL, but not routed. Every miss stands in signoff/pending.
 Closed: the bench, coverage and mutant bars at every level on the current RTL, the throughput and hit-latency
 targets, the Murphi models, the four-state check with its power-up case, the reconciliation of the two IR-drop
 figures (runs/ir_reconcile.rst), the routability of the partitions with M6 shared, and the global route of the top
-without overflow on the fifth pass's views. Open: the last sign-off items of the bank and the port, routing and
+without overflow in A and in B on the routed partitions' abstracts (runs/full_pass6.rst). Open: the last sign-off items of the bank and the port, routing and
 sign-off of the top in A and B, flat timing and the own targets on the current layouts, the outline goal, and the
 hand-off views and release.
 

@@ -53,3 +53,8 @@ every check passed", beside two global routes of the top. The bank's placement
 now checks signals on M2 to M6 (scripts/check_floorplan.tcl). Commit c19b08a,
 which came after it, changed only the top's W path, whose bench, coverage and
 mutant runs passed on their own.
+
+On a clean clone at commit 939cad1 (the W skid register at the top and the
+variant key in the partitions' sign-off configurations), ``bash .ci/run`` with
+an empty HOME took 10 minutes (00:14 to 00:24) and ended with "ci: every check
+passed".

@@ -56,5 +56,5 @@ mutant runs passed on their own.
 
 On a clean clone at commit 939cad1 (the W skid register at the top and the
 variant key in the partitions' sign-off configurations), ``bash .ci/run`` with
-an empty HOME took 10 minutes (00:14 to 00:24) and ended with "ci: every check
+an empty HOME took 10 minutes (00:14 to 00:23) and ended with "ci: every check
 passed".

@@ -14,7 +14,8 @@ registers are in doc/interface.rst.
 
 Nothing is signed off. The bank and the port were routed and signed off on the current RTL in the sixth pass
 (runs/full_pass6.rst) and each misses by a few items; the top has been placed and given its clock tree on the current
-RTL, but not routed. Every miss stands in signoff/pending.
+RTL, but not routed. Every miss stands in signoff/pending; the bank's and the port's failing checks are listed there
+under `signoff`'s own keys, so their sign-off now ends in SIGNOFF OPEN, which is not signed off.
 
 - mdc_bank (862ad3a): `signoff` fails only in slack (setup -1.6 ps at 4 endpoints, output setup -1.0 ps), clocks
   (clock slew 64.9 ps against 60 ps at 4 pins, port skew 52.7 ps against 50 ps) and electrical (slew 324.4 ps

@@ -202,7 +202,7 @@ All AXI4 ports are in clk. Every read and write is one 64-byte line as two
    * - axi_rready
      - out
      - 1
-     - registered, high while both bank columns can take a beat
+     - registered, high while the read register is empty or hands its beat to its bank column in the same cycle
      - 0
    * - axi_rdata
      - in

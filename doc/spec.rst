@@ -778,17 +778,24 @@ clock gate and no load multiplexer. The W beat register has a load multiplexer
 instead, because a clock gate's enable is due about 250 ps before the leaf clock
 at the top.
 
-Each R beat goes by RID[0] to its column's buffer of two beats, and leaves on
-the column's fill bus as two 128-bit transfers, low half first, for the bank of
-row RID[1]. A beat that finds the buffer empty sends its low half straight to
-the fill register. rready is registered and is high while both columns' buffers
-have room for a beat. RLAST and RRESP are not used.
+Each R beat is taken into a read register beside the north pins, which loads
+the pins in every cycle with rready high. From there it goes by RID[0] to its
+column's buffer of two beats, in the same cycle if the buffer has room, else
+it waits in the read register, and leaves on the column's fill bus as two
+128-bit transfers, low half first, for the bank of row RID[1]. A beat that
+finds the buffer empty sends its low half straight to the fill register. rready
+is registered and is high in a cycle only if the read register is empty in that
+cycle or its beat enters its column then. The read register adds one cycle to
+every fill. RLAST and RRESP are not used.
 
 Writes are issued in eviction order. evict_push pulses enter a queue of column
 numbers (pulses of one cycle in bank-number order) and, for each column, a queue
 of rows. A column loads the line of its oldest bank into its line buffer at one
 transfer a cycle, and only while that bank's evict_valid is high. The line
-address is kept for AW at the first transfer. AW is issued for the line at the
+address is kept for AW at the first transfer. The buffer entry that the next
+transfer fills, and the address entry that the next line fills, take the head
+bank's data in every cycle in which they are free; a transfer only counts
+them, so the registers' enables come from the column's own counts. AW is issued for the line at the
 head of the column queue once its column holds the address, with AWID 0. As on
 AR, a skid register takes the line while AW is stalled, so the queues behind it
 depend on registers only and never on awready. W
@@ -1667,6 +1674,25 @@ These RTL changes have been made since the freeze, each with its reason.
   wb_done registers beside the banks' writeback ports (runs/full_pass6.rst).
   A version that registered wb_done once more measured 2.382 accesses a cycle
   in the workload run, below the requirement of 2.4.
+* R beats are taken into a read register beside the north pins before they go
+  to their column (section AXI4 manager), which adds one cycle to every fill.
+  Sign-off of revision B in the eighth pass gave setup -211.6 ps at the slow
+  corner from axi_rid into the fill columns' output registers, and -117.0 ps
+  into their beat registers, over 1,000 endpoints, since rid selected the
+  column for every beat and fill register straight from the pins. The
+  workload run measured 2.422 accesses a cycle with the register, against
+  2.482 without it (requirement 2.4).
+* The evict columns' line and address entries load whenever they are free, and
+  a transfer only counts them (section AXI4 manager). The same sign-off gave
+  -157.7 ps from the data count, and -138.7 ps from the row queue, through the
+  transfer's enable into 640 line and address registers. A W beat is taken
+  only from entries that transfers have counted, so the beats on W are
+  unchanged; the bench passes with the change, and no equivalence check was
+  run on it.
+* The return crossbar reads its own inverted copy of the pop register
+  (section Return crossbar). The same sign-off's worst path, -293.0 ps, ran
+  from the pop register out to bank 3's side of the die and back into the
+  lane choice. An assertion holds the copy equal to the inverse of bank_pop.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -74,10 +74,19 @@ $(BANK_VIEWS)/mdc_bank_slow.lib $(BANK_VIEWS)/mdc_bank_fast.lib: | $(BANK_VIEWS)
 $(PORT_VIEWS)/mdc_port_slow.lib $(PORT_VIEWS)/mdc_port_fast.lib: | $(PORT_VIEWS)/mdc_port.lef
 	$(MAKE) -f $(MDC_ROOT)/mk/top.mk liberty-mdc_port
 
+# The floorplan reads the partitions' abstracts from the ideal views' folder, so the copies
+# there follow the routed abstracts by content: a stale copy of a placed abstract left the
+# banks' lowest 2 um open to the top's router (eighth pass, revision B).
+refresh_ideal_lefs = for p in mdc_bank mdc_port; do \
+	src=$$( [ $$p = mdc_bank ] && echo $(BANK_VIEWS) || echo $(PORT_VIEWS) )/$$p.lef; \
+	cmp -s $$src $(IDEAL_VIEWS)/$$p/$$p.lef || cp -p $$src $(IDEAL_VIEWS)/$$p/$$p.lef || exit 1; \
+	done
+
 # B is built from A's netlist, so that both revisions place the same logic. The copies
 # keep A's times, so the flow sees them newer than the RTL and does not synthesize again.
 ifeq ($(REVISION),B)
 synth-mdc_top: $(TOP_VIEWS) $(IDEAL_TOP_VIEWS)
+	$(refresh_ideal_lefs)
 	$(MAKE) -f $(MDC_ROOT)/mk/top.mk synth-mdc_top REVISION=A
 	mkdir -p $(TOP_RESULTS)/B
 	cmp -s $(TOP_RESULTS)/A/1_2_yosys.v $(TOP_RESULTS)/B/1_2_yosys.v || \
@@ -87,6 +96,7 @@ synth-mdc_top: $(TOP_VIEWS) $(IDEAL_TOP_VIEWS)
 	$(top_orfs_placed) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 else
 synth-mdc_top: $(TOP_VIEWS) $(IDEAL_TOP_VIEWS)
+	$(refresh_ideal_lefs)
 	$(top_orfs_placed) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 endif
 

@@ -196,15 +196,44 @@ module mdc_axi_mgr
   end
 
   // read data, beats of each column buffered and sent to its fill bus as two halves
-  // A beat that finds its column empty sends its low half straight to the fill register.
-  // rready is registered and stays high while both columns have room for a beat, so no
-  // input reaches it.
-  logic                   r_push;
+  // A beat taken at the pins waits in the read register beside the north edge, so rid and
+  // rdata drive only that register: from the pins straight into the columns, rid's column
+  // select reached 1,000 beat and fill registers and missed setup by 211.6 ps at sign-off
+  // (revision B, eighth pass). The register pushes its beat into its column as soon as the
+  // column has room, and keeps it until then. A beat that finds its column empty sends its low
+  // half straight to the fill register. rready is registered and is high for a cycle only if
+  // the read register will be empty in that cycle or its beat will enter its column then.
+  logic                   r_take;
+  logic                   r_valid_q;
+  logic [255:0]           r_data_q;
+  logic [1:0]             r_id_q;
+  logic [COLUMNS-1:0]     r_push;
   logic [COLUMNS-1:0]     r_room;
+  logic                   r_valid_next;
+  logic                   r_column_next;
   logic                   rready_q;
 
-  assign r_push = axi_rvalid && rready_q;
+  assign r_take = axi_rvalid && rready_q;
   assign axi_rready = rready_q;
+  assign r_valid_next = r_take || (r_valid_q && !(|r_push));
+  assign r_column_next = r_take ? axi_rid[0] : r_id_q[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      r_valid_q <= 1'b0;
+    end else begin
+      r_valid_q <= r_valid_next;
+    end
+  end
+
+  // With rready high the register is free or hands its beat on in this cycle, so it takes
+  // the pins whether or not rvalid is high, and the enable comes from a register.
+  always_ff @(posedge clk) begin
+    if (rready_q) begin
+      r_data_q <= axi_rdata;
+      r_id_q <= axi_rid;
+    end
+  end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_fill
     logic [FILL_BEATS-1:0][255:0] beat_data_q;
@@ -224,14 +253,16 @@ module mdc_axi_mgr
     logic [META_W-1:0]            out_data_q;
     logic [255:0]                 head_data;
 
-    assign push = r_push && axi_rid[0] == 1'(c);
+    assign push = r_valid_q && r_id_q[0] == 1'(c) && beat_count_q != FILL_COUNT_W'(FILL_BEATS);
+    assign r_push[c] = push;
     assign head_data = beat_data_q[beat_read_q];
     assign out_free = !out_valid_q || fill_ready[{out_row_q, 1'(c)}];
     assign empty = beat_count_q == '0;
     assign out_load = out_free && (!empty || push);
     assign pop = out_load && half_q;
     assign beat_count_next = beat_count_q + FILL_COUNT_W'(push) - FILL_COUNT_W'(pop);
-    assign r_room[c] = beat_count_next != FILL_COUNT_W'(FILL_BEATS);
+    // room in the next cycle for the beat that the read register will hold then
+    assign r_room[c] = r_column_next != 1'(c) || beat_count_next != FILL_COUNT_W'(FILL_BEATS);
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
@@ -259,12 +290,12 @@ module mdc_axi_mgr
 
     always_ff @(posedge clk) begin
       if (push) begin
-        beat_data_q[beat_write_q] <= axi_rdata;
-        beat_row_q[beat_write_q] <= axi_rid[1];
+        beat_data_q[beat_write_q] <= r_data_q;
+        beat_row_q[beat_write_q] <= r_id_q[1];
       end
       if (out_load && empty) begin
-        out_row_q <= axi_rid[1];
-        out_data_q <= axi_rdata[127:0];
+        out_row_q <= r_id_q[1];
+        out_data_q <= r_data_q[127:0];
       end else if (out_load) begin
         out_row_q <= beat_row_q[beat_read_q];
         out_data_q <= half_q ? head_data[255:128] : head_data[127:0];
@@ -283,7 +314,7 @@ module mdc_axi_mgr
     if (!rst_sync_n) begin
       rready_q <= 1'b0;
     end else begin
-      rready_q <= &r_room;
+      rready_q <= !r_valid_next || &r_room;
     end
   end
 
@@ -428,12 +459,18 @@ module mdc_axi_mgr
       end
     end
 
-    // a line is always four transfers, so transfer i lands in entry i
+    // A line is always four transfers, so transfer i lands in entry i. The entry that the next
+    // transfer fills is free whenever the buffer holds fewer than four, and the address entry
+    // that the next line's address fills is free whenever fewer than two are queued, so those
+    // entries take the head's data in every such cycle and load only counts them. Their enables
+    // then come from this column's registers alone: with load as the enable, evict_valid from
+    // the banks reached 640 data and address registers and missed setup by 157.7 ps at sign-off
+    // (revision B, eighth pass).
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (data_count_q != 3'd4) begin
         line_data_q[transfer_q] <= load_data;
       end
-      if (address_push) begin
+      if (transfer_q == 2'd0 && address_count_q != 2'd2) begin
         address_row_q[address_write_q] <= head_row;
         address_line_q[address_write_q] <= head_row ? evict_line[c + 2] : evict_line[c];
       end

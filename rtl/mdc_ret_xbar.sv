@@ -36,8 +36,13 @@ module mdc_ret_xbar
 
   // A repeat shows again the entry that the bank presented in the previous cycle. When that
   // presentation was taken, which the pop register still says, the repeat is a copy of a return
-  // already delivered and is ignored.
-  assign offered = bank_valid & ~(bank_repeat & bank_pop);
+  // already delivered and is ignored. The crossbar reads its own copy of the pop register,
+  // kept inverted so that synthesis does not merge it with the copy that drives the bank's
+  // pin: with one register, its output ran to the far bank's pin and back into the lane
+  // choice, and set the top's worst setup path (-293.0 ps at sign-off, revision B, eighth pass).
+  logic [BANKS-1:0] taken_n_q;
+
+  assign offered = bank_valid & ~(bank_repeat & ~taken_n_q);
 
   for (genvar l = 0; l < LOAD_LANES; l++) begin : g_lane
     logic [BANKS-1:0][META_W-1:0] meta_picked;
@@ -81,8 +86,10 @@ module mdc_ret_xbar
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       bank_pop <= '0;
+      taken_n_q <= '1;
     end else begin
       bank_pop <= pick[0] | pick[1];
+      taken_n_q <= ~(pick[0] | pick[1]);
     end
   end
 
@@ -95,6 +102,9 @@ module mdc_ret_xbar
       reset_seen <= 1'b1;
     end
   end
+
+  // the crossbar's copy of the pop register always equals the bank's
+  assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen) taken_n_q == ~bank_pop);
 
   // a pop only answers a presentation of the previous cycle
   for (genvar b = 0; b < BANKS; b++) begin : g_pop_check

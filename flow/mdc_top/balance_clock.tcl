@@ -54,8 +54,41 @@ set groups {}
 foreach tap [dict keys $::clock_tap_members] {
   lappend groups [list $tap tap 0]
 }
-foreach gate [dict keys $::clock_gate_members] {
-  lappend groups [list $gate gate 0]
+# Each clock gate is a group of the registers below it, found again here: the tree builder
+# may clone a gate whose registers lie in clusters apart, and the clone's clock pin hangs on
+# another branch of the trunk's buffered net (clone_1_u_axi_mgr.u_ar_clock_gate.u_icg in A,
+# ninth pass, 180 um north of the gate). Balanced with the gate's registers, the clone's ran
+# 295 ps early and its enable missed setup by 497.7 ps after the tree, so a clone is a group of
+# its own.
+set ::clock_gate_members [dict create]
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if { $gated eq "NULL" || [$gated getNet] eq "NULL" } {
+    continue
+  }
+  set registers {}
+  set nets [list [$gated getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        continue
+      }
+      set load [$pin getInst]
+      set output [$load findITerm Y]
+      if { $output ne "NULL" } {
+        if { [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      } elseif { [[$pin getMTerm] getName] eq "CLK" } {
+        lappend registers [$load getName]
+      }
+    }
+  }
+  dict set ::clock_gate_members [$inst getName] $registers
+  lappend groups [list [$inst getName] gate 0]
+  utl::info FLW 146 "clock gate [$inst getName]: [llength $registers] registers"
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

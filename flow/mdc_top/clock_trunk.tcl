@@ -81,13 +81,17 @@ namespace eval clock_trunk {
   }
 
   # a buffer at least every 50 um along a straight run
+  # every trunk buffer's output with its place, for the taps to choose from
+  variable trunk_points {}
   proc run_to {prefix net x0 y0 x1 y1} {
+    variable trunk_points
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set steps [expr {max(1, int(ceil($length / 50.0)))}]
     for {set step 1} {$step <= $steps} {incr step} {
       set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
       set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
       set net [new_buffer ${prefix}_$step $x $y $net]
+      lappend trunk_points [list $x $y $net]
     }
     return $net
   }
@@ -137,7 +141,13 @@ namespace eval clock_trunk {
   set north_net [run_to clock_trunk_north $centre_hub $middle_x $middle_y $middle_x $north_y]
   set feeds [dict create west $west_hub middle_h $centre_hub middle_v $centre_hub north $north_net]
 
-  # taps at the middle of each channel's sinks
+  # Taps at the middle of each channel's sinks. One tap for the whole west channel, whose
+  # registers stretch over its full height, left 200 um of average sink wire and 160 ps between
+  # its earliest and latest register after the tree (A, ninth pass). So a channel's sinks are cut
+  # along the channel into stretches of at most tap_span with equal counts, each with its own
+  # tap at its sinks' middle, fed from the nearest trunk buffer; the balance then brings each
+  # tap's registers to the common target.
+  set tap_span 110.0
   set tap_nets {}
   set ::clock_tap_members [dict create]
   dict for {region feed} $feeds {
@@ -145,23 +155,56 @@ namespace eval clock_trunk {
     if { [llength $region_sinks] == 0 } {
       continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $region_sinks {
+    set items {}
+    foreach iterm $region_sinks name [dict get $members $region] {
       lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      lappend items [list $x $y $iterm $name]
     }
-    set x [expr {$sum_x / [llength $region_sinks] / $dbu}]
-    set y [expr {$sum_y / [llength $region_sinks] / $dbu}]
-    set tap_net [new_buffer clock_tap_$region $x $y $feed]
-    foreach iterm $region_sinks {
-      $iterm disconnect
-      $iterm connect $tap_net
+    set extent_x [expr {[lindex [lsort -integer -index 0 $items] end 0] - [lindex [lsort -integer -index 0 $items] 0 0]}]
+    set extent_y [expr {[lindex [lsort -integer -index 1 $items] end 1] - [lindex [lsort -integer -index 1 $items] 0 1]}]
+    set axis [expr {$extent_x > $extent_y ? 0 : 1}]
+    set extent [expr {max($extent_x, $extent_y) / double($dbu)}]
+    set parts [expr {max(1, int(ceil($extent / $tap_span)))}]
+    set sorted [lsort -integer -index $axis $items]
+    set per [expr {int(ceil([llength $sorted] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set chunk [lrange $sorted [expr {$part * $per}] [expr {($part + 1) * $per - 1}]]
+      if { [llength $chunk] == 0 } {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $chunk {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+      }
+      set x [expr {$sum_x / [llength $chunk] / $dbu}]
+      set y [expr {$sum_y / [llength $chunk] / $dbu}]
+      set source $feed
+      set name clock_tap_$region
+      if { $parts > 1 } {
+        set name clock_tap_${region}_$part
+        set distance {}
+        foreach point $trunk_points {
+          lassign $point px py pnet
+          set d [expr {abs($px - $x) + abs($py - $y)}]
+          if { $distance eq {} || $d < $distance } {
+            set distance $d
+            set source $pnet
+          }
+        }
+      }
+      set tap_net [new_buffer $name $x $y $source]
+      foreach item $chunk {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      lappend tap_nets [$tap_net getName]
+      dict set ::clock_tap_members $name [lmap item $chunk {lindex $item 3}]
+      utl::info FLW 150 [format "clock tap %s at (%.1f, %.1f) um from %s: %d sinks" $name $x $y \
+        [[[$source getFirstOutput] getInst] getName] [llength $chunk]]
     }
-    lappend tap_nets [$tap_net getName]
-    dict set ::clock_tap_members clock_tap_$region [dict get $members $region]
-    utl::info FLW 150 [format "clock tap %s at (%.1f, %.1f) um: %d sinks" $region $x $y [llength $region_sinks]]
   }
 
   # A clock gate's registers sit a gate and a tree deeper than the tap's, so the gate hangs on

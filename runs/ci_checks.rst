@@ -74,3 +74,8 @@ of A on eight threads.
 On a clean clone at commit 4a88077 (the eighth-pass record and the top ECO's
 lifted do-not-touch mark), ``bash .ci/run`` with an empty HOME took 11 minutes
 (11:59 to 12:10) and ended with "ci: every check passed".
+
+On a clean clone at commit 2f27a49 (the top's read register, evict entries and
+pop copy, and the clock taps along the channels), ``bash .ci/run`` with an empty
+HOME took 9 minutes (13:52 to 14:01) and ended with "ci: every check passed",
+beside the top's global routes of A and B.

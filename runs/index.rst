@@ -574,6 +574,30 @@ slack from extracted parasitics where the level was routed.
      - 0
      - not run
      - die 304.00 x 425.60 um
+   * - mdc_top A, ninth pass, RTL dc0512c, placement (full_pass9.rst)
+     - placement
+     - -122.0
+     - -0.2
+     - not run
+     - not run
+     - not run
+     - die 304.00 x 425.60 um, 21,307 synthesized top cells
+   * - mdc_top A, ninth pass, taps along the channels, 2f27a49 (full_pass9.rst)
+     - tree, repaired
+     - -147.1
+     - -32.0
+     - -40.6 (SS, before hold repair)
+     - not run
+     - not run
+     - register latency 610.0 to 644.7 ps
+   * - mdc_top A, ninth pass, global route with a clock balance that was tried (full_pass9.rst)
+     - global route, stopped (EST-0104)
+     - not reached
+     -
+     - not reached
+     - 30 after 50 iterations
+     - not run
+     - not kept
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

@@ -15,8 +15,11 @@ registers are in doc/interface.rst.
 Nothing is signed off. In the eighth pass (runs/full_pass8.rst) the bank and the port were signed off on the
 current RTL with the partition ECO of 71afb06 (flow variant p10) and each stays open by one item that stands in
 signoff/pending under `signoff`'s own keys, so each ends in SIGNOFF OPEN, which is not signed off. Revision B of the
-top was routed, given its ECO, signed off (SIGNOFF FAIL), and its hand-off views built and read back. Revision A was
-not routed in this pass.
+top was routed, given its ECO, signed off (SIGNOFF FAIL), and its hand-off views built and read back. In the ninth
+pass (runs/full_pass9.rst) the top's RTL changed for the fill, evict and return paths (dc0512c), its clock taps were
+cut along the channels (2f27a49), and both revisions were taken from synthesis through the clock tree; their global
+routes had not ended when the pass was recorded, so the latest sign-off of the top is still the eighth pass's B, on
+the previous RTL.
 
 - mdc_bank: SIGNOFF OPEN, 26 checks passed; setup +2.4 ps and hold +2.0 ps. Open: electrical (slew up to 381.8 ps
   against 320 ps at 64 pins of one 102-load net on M2 and M3, after three attempts).
@@ -27,19 +30,21 @@ not routed in this pass.
   markers, 216 deck markers and 51 shorts after four routing iterations; the partitions' LEFs differ from the
   abstracts the top was routed with (their ECO ran after it). IR drop 0.96%, scan shift through all 23 chains
   passes, flat timing fails.
-- mdc_top A: placed (+29.4 ps) and given its tree (-151.8 ps); its global route and repairs were running when the
-  pass was recorded.
+- mdc_top A: never routed. Ninth pass: placed (-122.0 ps, TNS -237.8 ps, ideal clocks) and given its tree
+  (-147.1 ps after the tree's repair, register latency 610.0 to 644.7 ps at SS); its first global route ended with 30
+  overflows after 50 iterations and was lost to an error in the new clock balance (runs/full_pass9.rst).
 
 Closed: the bench, coverage and mutant bars at every level on the current RTL, the throughput and hit-latency
 targets, the Murphi models, the four-state check with its power-up case, the reconciliation of the two IR-drop
-figures (runs/ir_reconcile.rst), the partitions' setup and hold at sign-off, the top's global route without
-overflow, and B's hand-off views. Open: the bank's slew and the port's markers, the top's return path (a floorplan
-of the banks' return pins, about 700 ps against 350 ps), routing and DRC of the top, A's layout and sign-off, the
-own targets, and the release.
+figures (runs/ir_reconcile.rst), the partitions' setup and hold at sign-off, B's global route without overflow
+(eighth pass), and B's hand-off views. Open: the bank's slew and the port's markers, the top's return path (686 ps
+used against about 580 ps left by the bank and the port, less about 130 ps by which the routed clock reached the
+port early; runs/full_pass9.rst), routing and DRC of the top, A's layout and sign-off, the own targets, and the
+release.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.482 (hit rate 89.9%), also on the current RTL | bench run workload | 0923255, 089c8cf |
+| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.422 on the current RTL (one more cycle a fill); 2.482 (hit rate 89.9%) before it | bench run workload | dc0512c, 089c8cf |
 | pointer-load hit latency within 8 cycles | 8 cycles for every marked hit | bench run latency+returns | 0923255 |
 | coverage of lines and branches, at least 90% | top 99.8%, bank and port 100% of lines and branches (current RTL) | signoff run --only lock,design,bench,mutants,coverage; sign-off of bank and port | 3997cf4, 862ad3a |
 | mutant bars (85% of 30, 70% of 20) | top 29/30 and 20/20 (function run on the current RTL), bank 28/30 and 20/20 in sign-off, port 28/30 and 18/20 | signoff run; runs/mutants.rst | 089c8cf, 862ad3a, 958187d |

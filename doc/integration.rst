@@ -181,7 +181,7 @@ AXI4, on clk:
    * - every axi input
      - 450 ps
      - 520 ps
-     -
+     - rdata and rid go only into the read register beside the north pins, which loads while rready is high
    * - every axi output
      - 450 ps
      - 520 ps

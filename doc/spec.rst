@@ -1139,7 +1139,7 @@ recorded beside them in runs/.
 
 The request queue keeps REQ_QUEUE_DEPTH at 8, because the throughput target
 needs it. At a depth of 4 the workload run measured 2.27 accesses a cycle, below
-the 2.4 required, with a bank of about 26,000 cells. At 8 it measures 2.482
+the 2.4 required, with a bank of about 26,000 cells. At 8 it measures 2.422
 (section Throughput).
 
 Outline
@@ -1484,8 +1484,10 @@ in each direction, so its fill bus and its eviction transfers are busy 48% of
 the cycles (four transfers a line), and the R and W channels each carry 0.24
 lines, busy 48% (two beats a line).
 
-The workload run, with REQ_QUEUE_DEPTH 8, measures 2.482 accesses a cycle
-(9,928 pointer accesses in 4,000 cycles, a hit rate of 89.9%, 861 writebacks).
+The workload run, with REQ_QUEUE_DEPTH 8, measures 2.422 accesses a cycle
+(9,688 pointer accesses in 4,000 cycles, a hit rate of 89.9%, 841 writebacks)
+since the AXI4 read register added a cycle to every fill (section RTL freeze);
+before it the figure was 2.482 (9,928 accesses, 861 writebacks).
 The figure depends on the seed: over nine seeds it ranged from 2.353 to 2.452
 before the starvation fix of design review N2 and N3, and 2.40 on average, so
 2.4 is met at the bench's seed with little margin.

@@ -63,7 +63,13 @@ Three more findings came from that database:
   view), and inside the bank the return register reaches its pin in about
   270 ps (553 ps from the clock pin, with 282 ps of tree). The top's share of
   the cycle on the return path is therefore about 580 ps less the skew between
-  the banks and the port; the path used 686 ps.
+  the banks and the port; the path used 686 ps. The same skew helps the
+  request paths, which run from the port into the banks: the worst of them,
+  u_port/req_ld0_line into u_bank1/req_valid, missed by 142.9 ps with the port
+  about 130 ps early, and would miss by about as much more with the clock
+  balanced. Balancing the clock alone therefore moves the miss from one
+  crossbar to the other; both crossbars need more of the cycle than the
+  partitions' budgets leave them.
 
 RTL (commit dc0512c)
 --------------------

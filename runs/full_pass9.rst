@@ -147,10 +147,18 @@ M6. B's first route counted 1,344, 113, 41, 21 and 9 at 10 to 50 iterations.
 
 Neither route reached detailed routing in this pass:
 
-* B's global-route stage was stopped by hand in a clock balance that was being
-  tried (below).
-* A's stage stopped with EST-0104 ("inconsistent parasitics state") in that
-  balance, after 2 h 46 min of routing. Nothing of that route was saved.
+* B's first global-route stage was stopped by hand in a clock balance that was
+  being tried (below). Its second route took 5,230 s and ended with 29
+  overflows (11 on M7); that stage then stopped with EST-0104 ("inconsistent
+  parasitics state") in the same balance.
+* A's stage stopped with EST-0104 in that balance, after 2 h 46 min of routing.
+  Nothing of either route was saved.
+* On B's global route the AR clock gate's 42 registers (no clone in B) had a
+  mean clock arrival of 1,997.3 ps, against 704 to 796 ps for the partitions:
+  the gate is an ICGx1, which the repairs never size, driving its tree over
+  about 180 um. That is a miss of about 1.2 ns waiting at the AR registers,
+  which the next pass has to remove at the gate (a stronger gate, or the
+  gate beside its registers).
 
 Both were started again from their trees with the committed scripts, and had
 not ended their global routes when this record was written.

@@ -32,7 +32,8 @@ the previous RTL.
   passes, flat timing fails.
 - mdc_top A: never routed. Ninth pass: placed (-122.0 ps, TNS -237.8 ps, ideal clocks) and given its tree
   (-147.1 ps after the tree's repair, register latency 610.0 to 644.7 ps at SS); its first global route ended with 30
-  overflows after 50 iterations and was lost to an error in the new clock balance (runs/full_pass9.rst).
+  overflows after 50 iterations and was lost to an error (EST-0104) in a clock balance that was tried after global
+  routing, as was B's (29 overflows); both were started again and had not ended at landing (runs/full_pass9.rst).
 
 Closed: the bench, coverage and mutant bars at every level on the current RTL, the throughput and hit-latency
 targets, the Murphi models, the four-state check with its power-up case, the reconciliation of the two IR-drop

@@ -79,3 +79,8 @@ On a clean clone at commit 2f27a49 (the top's read register, evict entries and
 pop copy, and the clock taps along the channels), ``bash .ci/run`` with an empty
 HOME took 9 minutes (13:52 to 14:01) and ended with "ci: every check passed",
 beside the top's global routes of A and B.
+
+On a clean clone at commit 2f18c7c (the restated workload figure and the
+ninth-pass record), ``bash .ci/run`` with an empty HOME took 11 minutes (16:53
+to 17:04) and ended with "ci: every check passed", beside the top's global
+routes of A and B.

@@ -96,6 +96,53 @@ namespace eval clock_trunk {
     return $net
   }
 
+  # A clock gate goes beside its registers. The placer left the AXI4 read-address gate
+  # (an ICGx1, which the repairs never size) at y = 194 um, by its enable's logic, 180 um
+  # south of its 42 registers on the north band; the branch from the gate then ran the whole
+  # way, and B's global route put those registers at 1,997.3 ps against 704 to 796 ps for the
+  # partitions (ninth pass). Each gate now stands on the register nearest its registers'
+  # centre, so the enable, a data net that repair buffers, takes the distance instead; the
+  # tree step's detailed placement makes the place legal.
+  foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if { $gated eq "NULL" || [$gated getNet] eq "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach load [[$gated getNet] getITerms] {
+      if { ![$load isOutputSignal] } {
+        lappend loads [[$load getInst] getLocation]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set sum_x [::tcl::mathop::+ {*}[lmap p $loads {lindex $p 0}]]
+    set sum_y [::tcl::mathop::+ {*}[lmap p $loads {lindex $p 1}]]
+    set cx [expr {round($sum_x / double([llength $loads]))}]
+    set cy [expr {round($sum_y / double([llength $loads]))}]
+    set best {}
+    set best_d {}
+    foreach p $loads {
+      set d [expr {abs([lindex $p 0] - $cx) + abs([lindex $p 1] - $cy)}]
+      if { $best_d eq {} || $d < $best_d } {
+        set best_d $d
+        set best $p
+      }
+    }
+    lassign [$inst getLocation] gx gy
+    set moved [expr {(abs($gx - [lindex $best 0]) + abs($gy - [lindex $best 1])) / double($dbu)}]
+    set action left
+    if { $moved > 10.0 } {
+      $inst setLocation {*}$best
+      $inst setPlacementStatus PLACED
+      set action moved
+    }
+    utl::info FLW 152 [format "clock gate %s: %d registers, %.1f um from the one nearest their centre at (%.1f, %.1f) um, %s" \
+      [$inst getName] [llength $loads] $moved [expr {[lindex $best 0] / double($dbu)}] \
+      [expr {[lindex $best 1] / double($dbu)}] $action]
+  }
+
   # sinks by channel; a clock gate's registers form a group of their own
   set ::clock_gate_members [dict create]
   set members [dict create west {} middle_h {} middle_v {} north {}]

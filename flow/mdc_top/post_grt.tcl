@@ -7,11 +7,29 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
+# The tree step marks the clock gates do-not-touch, and the read-address gate now stands beside
+# its registers, 193 um from its enable's logic (flow/mdc_top/clock_trunk.tcl). repair_design
+# stopped at that enable (RSZ-3006, A, tenth pass), so the gates are free through the repairs
+# and marked again after them.
+set clock_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst findITerm GCLK] ne "NULL" && [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend clock_gates $inst
+  }
+}
+
 # A net of the fill path ran from the north pins to the fill column's registers behind one BUFx24,
 # and its wire alone took 295 ps at global route (B, seventh pass), so long wires get repeaters.
-estimate_parasitics -global_routing
-repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -verbose
+# On the global route's parasitics each repeater routes its nets again, and B's repair went
+# through 3,000 of 31,919 nets in 28 minutes (tenth pass), so the wires are judged on placement
+# estimates and timing is repaired on the global route's below. At 100 um the repair found
+# 3,120 long wires and put 3,633 buffers into the channels (A, tenth pass, on the tree's
+# database), and the resizer itself gives 151 um as the length below which repeaters only add
+# delay (RSZ-0065), so wires are cut at 150 um.
 global_route -start_incremental
+estimate_parasitics -placement
+repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -verbose
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
@@ -31,6 +49,9 @@ global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 global_connect
+foreach inst $clock_gates {
+  $inst setDoNotTouch 1
+}
 
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] .. common corner_report.tcl]

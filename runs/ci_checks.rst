@@ -84,3 +84,8 @@ On a clean clone at commit 2f18c7c (the restated workload figure and the
 ninth-pass record), ``bash .ci/run`` with an empty HOME took 11 minutes (16:53
 to 17:04) and ended with "ci: every check passed", beside the top's global
 routes of A and B.
+
+On a clean clone at commit 71219f8 (the clock gates beside their registers and
+the wire repair after global routing), ``bash .ci/run`` with an empty HOME took
+11 minutes (21:52 to 22:03) and ended with "ci: every check passed", beside the
+top's global routes of A and B.

@@ -598,6 +598,54 @@ slack from extracted parasitics where the level was routed.
      - 30 after 50 iterations
      - not run
      - not kept
+   * - mdc_top A, tenth pass, AR gate beside its registers, 71219f8 (full_pass10.rst)
+     - tree, repaired
+     - -136.5
+     - -36.5
+     - -56.3 (SS, before hold repair)
+     - not run
+     - not run
+     - register latency 689.3 to 727.8 ps
+   * - mdc_top B, tenth pass, AR gate beside its registers, 71219f8 (full_pass10.rst)
+     - tree, repaired
+     - -316.3
+     - -28.5
+     - -50.7 (SS, before hold repair)
+     - not run
+     - not run
+     - register latency 606.0 to 644.7 ps
+   * - mdc_top B, tenth pass, global route (full_pass10.rst)
+     - global route
+     - not reached
+     -
+     - not reached
+     - 23 after 50 iterations
+     - not run
+     - 949 repeaters at 150 um
+   * - mdc_top A, tenth pass, first global route (full_pass10.rst)
+     - global route, stopped (RSZ-3006)
+     - not reached
+     -
+     - not reached
+     - not recorded
+     - not run
+     - not kept
+   * - mdc_bank, tenth pass, buffer split ECO on a copy of p10 (full_pass10.rst)
+     - ECO detailed route, stopped
+     - not reached
+     -
+     - not reached
+     -
+     - 326 markers
+     - not kept
+   * - mdc_port, tenth pass, marker reroute on a copy of p10 (full_pass10.rst)
+     - ECO detailed route, stopped (M6)
+     - not reached
+     -
+     - not reached
+     -
+     - not checked
+     - not kept
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

@@ -1,0 +1,152 @@
+Tenth pass: the AR clock gate beside its registers, the top's wire repair after global route, and ECO attempts on the partitions
+================================================================================================================================
+
+The ninth pass left both revisions of the top on the current RTL (dc0512c)
+through the clock tree, with global routes that had not ended, and the
+partitions at SIGNOFF OPEN by one item each. This pass took the top from its
+placed databases (ninth pass) through the tree and global routing again, and
+tried one ECO on each partition.
+
+AR clock gate (commit 71219f8)
+------------------------------
+
+On B's global route in the ninth pass the 42 registers of the AXI4
+read-address clock gate (u_axi_mgr.u_ar_clock_gate.u_icg) had a mean clock
+arrival of 1,997.3 ps, against 704 to 796 ps for the partitions. The placed
+databases show the cause: the placer left the gate beside its enable's logic
+in the middle channel, 193.4 um (A) and 140.9 um (B) from the register nearest
+the centre of its registers on the north band, and the gate is an ICGx1 that
+the repairs never size. The tree step now moves each clock gate onto the
+register nearest its registers' centre before the trunk is built
+(flow/mdc_top/clock_trunk.tcl, message FLW-0152), so that the enable, a data
+net, takes the distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after the tree and its repair, SS, estimated parasitics
+     - A
+     - B
+   * - AR gate moved
+     - 193.4 um to (51.7, 373.4) um
+     - 140.9 um to (23.7, 323.5) um
+   * - register latency min / mean / max
+     - 689.3 / 709.5 / 727.8 ps
+     - 606.0 / 626.1 / 644.7 ps
+   * - setup WNS / TNS
+     - -136.5 ps / -36.5 ns
+     - -316.3 ps / -28.5 ns
+   * - hold WNS (SS / FF), before hold repair
+     - -56.3 / -46.6 ps
+     - -50.7 / -44.1 ps
+   * - balance buffers
+     - 208
+     - 155
+
+In A the tree builder cloned the gate again (26 and 16 registers); the clone's
+registers stood at 753.0 ps in the balance's first round and set its target,
+so A's registers sit about 80 ps later than B's. B's worst path after the tree
+runs from u_port/req_ld0_line[0] to u_bank3/req_valid[0], with 441.9 ps on the
+last wire (one BUFx24 at 82 fF) on placement estimates; that is the request
+crossbar row of signoff/pending, which the wire repair after global routing
+takes next.
+
+Wire repair after global routing (commit 71219f8)
+-------------------------------------------------
+
+post_grt.tcl cut long wires with repair_design -max_wire_length 100 on the
+global route's parasitics. That repair routes each changed net again, and B's
+first route of this pass went through 3,000 of 31,919 nets in 28 minutes
+(about 5 hours for the whole design), so it was stopped and started again from
+its tree. A's first route (2 h 35 min) then stopped in the same repair with
+RSZ-3006: the moved gate's enable (u_axi_mgr.ar_move) is long now, and the
+tree step marks the gate do-not-touch, so no buffer could go ahead of ENA.
+
+The repair now runs on placement estimates inside an incremental route, with
+the clock gates freed for the repairs and marked again after them. A probe on
+A's tree (scratch script) gave the buffer counts for two lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - repair_design on A's tree, placement estimates
+     - 100 um
+     - 150 um
+   * - long wires found
+     - 3,120
+     - 758
+   * - buffers inserted
+     - 3,633 in 3,127 nets
+     - 890 in 773 nets
+   * - HPWL after legalization
+     - +6%
+     - +0%
+
+At 100 um the resizer itself reported 151 um as the length below which
+repeaters only add delay (RSZ-0065), so the flow cuts at 150 um. On B's global
+route it inserted 949 buffers in 861 nets in under five minutes.
+
+Global route
+------------
+
+B's route with the moved gate took 5,180 s (50 congestion iterations, 6
+threads) and ended with 23 overflows (1 on M4, 6 on M6, 16 on M7), against 29
+in the ninth pass. A's first route of this pass ended after 2 h 35 min and was
+lost to RSZ-3006 (above); it was started again from its tree and had not ended when
+this record was written.
+
+Bank slew ECO (tried, not kept)
+-------------------------------
+
+The bank's one open item is the slew at 64 pins of net5646. Read on the
+routed bank (flow variant p10) with sign-off's parasitics, its 102 loads
+(OA211x2 and NAND2x1 mux inputs) all lie within x 13.1 to 20.0 um and y 53.6
+to 69.8 um beside the SRAM pins, its BUFx10 stands at (17.3, 70.3) um, and
+every load keeps more than 231 ps of setup. A scratch ECO on a copy of the
+routed bank (variant p11) read the flow's extraction, found four nets with a
+load over 290 ps, and put their loads behind 11 BUFx4f buffers in groups of at
+most 34 along each net (net5646 in three groups at y 55.2, 59.5 and 65.7 um),
+with every other cell locked. The routing did not hold:
+
+* The detailed router stopped twice with DRT-1231 (no access point) at pins of
+  nets that were not touched, 14 to 25 um from the new buffers
+  (u_state.g_set[39].set_dirty[0] SE, then u_queue.g_entry[5].contents[39] D).
+  With those nets' wires taken out as well, it ran on.
+* It then stayed at 326 markers from the 5th to the 64th iteration: 321
+  metal-spacing markers on M1 and M2, 261 of them against VDD or VSS, most at
+  clock leaf nets of the return FIFOs' gated clocks, where the flow's own
+  detailed route of the same bank had left none.
+* One split net (net4543) came out with a wire on M6, which the top's routing
+  over the bank would not see in the abstract.
+
+Nothing of it was kept, and p10 stands as the bank's sign-off database.
+
+Port marker ECO (tried, not kept)
+---------------------------------
+
+The port's 7 M3 markers were traced to their cause on the routed strip (p10).
+The westmost strap pair has an M2 to M5 via stack at every supply rail, each
+with an M3 pad 90 nm wide: VSS pads span x 1.575 to 1.665 um and VDD pads x
+1.767 to 1.857 um. M3 tracks stand at x = 9 + 36k nm and need 18 nm of
+spacing, so the tracks at 1.557 um (9 nm from the VSS pads) and 1.881 um
+(15 nm from the VDD pads) are illegal wherever a wire on them passes a pad row.
+Each of the 7 nets has a vertical M3 segment on one of those tracks across a
+pad row, where the lsu inputs enter the strip from the west edge. The same
+geometry repeats at the other strap pairs, where the router kept clear.
+
+A scratch ECO on a copy (p11) blocked those two tracks beside every pad of the
+two columns, took out the 7 nets' wires and routed them again on M2 to M5. Six
+came back without M6, but the router put 2 um of new M6 on _10371_ in every
+run, so the script stopped before writing, and nothing was kept. Note also that
+net3670 (scan enable, 59 loads) has an M6 hop over the straps in p10, so any
+reroute of it changes the abstract. The fix at the cause is in the port's
+floorplan (strap offset against the M3 track grid, or an M3 blockage on those
+two tracks before routing), which needs the strip and the top routed again.
+
+Not run in this pass
+--------------------
+
+No sign-off ran on any level in this pass before this record; the partitions'
+figures are still those of the eighth pass (runs/full_pass8.rst).

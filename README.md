@@ -16,24 +16,26 @@ Nothing is signed off. In the eighth pass (runs/full_pass8.rst) the bank and the
 current RTL with the partition ECO of 71afb06 (flow variant p10) and each stays open by one item that stands in
 signoff/pending under `signoff`'s own keys, so each ends in SIGNOFF OPEN, which is not signed off. Revision B of the
 top was routed, given its ECO, signed off (SIGNOFF FAIL), and its hand-off views built and read back. In the ninth
-pass (runs/full_pass9.rst) the top's RTL changed for the fill, evict and return paths (dc0512c), its clock taps were
-cut along the channels (2f27a49), and both revisions were taken from synthesis through the clock tree; their global
-routes had not ended when the pass was recorded, so the latest sign-off of the top is still the eighth pass's B, on
-the previous RTL.
+pass (runs/full_pass9.rst) the top's RTL changed for the fill, evict and return paths (dc0512c) and its clock taps
+were cut along the channels (2f27a49). In the tenth pass (runs/full_pass10.rst) the AXI4 read-address clock gate was
+moved beside its registers and the wire repair after global routing was made to finish (71219f8); B's global route
+ended with 23 overflows, A's was started again, and neither was detail-routed at landing. A buffer-split ECO on the
+bank and a reroute of the port's seven marked nets were tried on copies and not kept. The latest sign-off of the
+top is still the eighth pass's B, on the previous RTL.
 
 - mdc_bank: SIGNOFF OPEN, 26 checks passed; setup +2.4 ps and hold +2.0 ps. Open: electrical (slew up to 381.8 ps
-  against 320 ps at 64 pins of one 102-load net on M2 and M3, after three attempts).
+  against 320 ps at 64 pins of one 102-load net on M2 and M3, after four attempts).
 - mdc_port: SIGNOFF OPEN, 25 checks passed; setup +0.8 ps with the grant budget at 585 ps, hold +1.1 ps. Open:
-  routing (7 M3 spacing markers at the supply via stacks of the westmost strap).
+  routing (7 M3 spacing markers at the supply via stacks of the westmost strap, where two M3 tracks pass 9 and
+  15 nm from the stacks' pads against 18 nm of spacing).
 - mdc_top B: SIGNOFF FAIL, 21 checks passed. Setup -293.0 ps at the slow corner, worst from the return crossbar
   into the port's return register; hold -47.4 ps at five scan inputs; port skew 82.8 ps; two slew pins; 455 router
   markers, 216 deck markers and 51 shorts after four routing iterations; the partitions' LEFs differ from the
   abstracts the top was routed with (their ECO ran after it). IR drop 0.96%, scan shift through all 23 chains
   passes, flat timing fails.
-- mdc_top A: never routed. Ninth pass: placed (-122.0 ps, TNS -237.8 ps, ideal clocks) and given its tree
-  (-147.1 ps after the tree's repair, register latency 610.0 to 644.7 ps at SS); its first global route ended with 30
-  overflows after 50 iterations and was lost to an error (EST-0104) in a clock balance that was tried after global
-  routing, as was B's (29 overflows); both were started again and had not ended at landing (runs/full_pass9.rst).
+- mdc_top A: never routed. Tenth pass: after the tree -136.5 ps, TNS -36.5 ns, register latency 689.3 to 727.8 ps
+  at SS on estimates; its first global route of the pass (2 h 35 min) was lost to RSZ-3006 in the wire repair, and
+  the second had not ended at landing (runs/full_pass10.rst).
 
 Closed: the bench, coverage and mutant bars at every level on the current RTL, the throughput and hit-latency
 targets, the Murphi models, the four-state check with its power-up case, the reconciliation of the two IR-drop

@@ -1,5 +1,5 @@
-Tenth pass: the AR clock gate beside its registers, the top's wire repair after global route, and ECO attempts on the partitions
-================================================================================================================================
+Tenth pass: the AR clock gate beside its registers, the top's repairs after global route, the port's straps, and a bank ECO
+===========================================================================================================================
 
 The ninth pass left both revisions of the top on the current RTL (dc0512c)
 through the clock tree, with global routes that had not ended, and the
@@ -52,8 +52,8 @@ last wire (one BUFx24 at 82 fF) on placement estimates; that is the request
 crossbar row of signoff/pending, which the wire repair after global routing
 takes next.
 
-Wire repair after global routing (commit 71219f8)
--------------------------------------------------
+Wire repair after global routing (71219f8, then taken out)
+----------------------------------------------------------
 
 post_grt.tcl cut long wires with repair_design -max_wire_length 100 on the
 global route's parasitics. That repair routes each changed net again, and B's
@@ -63,8 +63,9 @@ its tree. A's first route (2 h 35 min) then stopped in the same repair with
 RSZ-3006: the moved gate's enable (u_axi_mgr.ar_move) is long now, and the
 tree step marks the gate do-not-touch, so no buffer could go ahead of ENA.
 
-The repair now runs on placement estimates inside an incremental route, with
-the clock gates freed for the repairs and marked again after them. A probe on
+In 71219f8 the repair ran on placement estimates inside an incremental route,
+with the clock gates freed for the repairs and marked again after them (which
+stays). A probe on
 A's tree (scratch script) gave the buffer counts for two lengths:
 
 .. list-table::
@@ -85,8 +86,42 @@ A's tree (scratch script) gave the buffer counts for two lengths:
      - +0%
 
 At 100 um the resizer itself reported 151 um as the length below which
-repeaters only add delay (RSZ-0065), so the flow cuts at 150 um. On B's global
-route it inserted 949 buffers in 861 nets in under five minutes.
+repeaters only add delay (RSZ-0065), so B's second route was cut at 150 um. On
+B's global route that repair inserted 949 buffers in 861 nets in under five
+minutes, but the incremental route after it took over 50 minutes, and the
+setup repair that followed started from -1,245.7 ps with 2,590 failing
+endpoints (StTNS -117.2 ns), worst at u_axi_mgr.g_evict[1].line_data_q and
+axi_wdata; after 500 of its moves it still stood at -1,124.3 ps, and it was
+still running at landing.
+
+A probe on B's tree (scratch script, 2 threads) separated the repair from the
+route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - B's tree, slow corner
+     - worst into g_evict line_data_q
+     - worst of the design
+   * - placement estimates, before the wire repair
+     - -1.8 ps
+     - -316.3 ps (after the tree)
+   * - placement estimates, after the wire repair at 150 um
+     - -82.4 ps
+     - -196.9 ps
+   * - global route of no congestion iterations, after the repair
+     - -120.5 ps
+     - -214.9 ps
+
+So the wire repair costs the evict paths about 80 ps, and the miss of more than
+a nanosecond comes from the congested route with its 50 iterations and the
+incremental route after the repair, which a route of no iterations does not
+show. The wire repair was taken out of post_grt.tcl (long wires are left to
+the timing repair, as in the eighth pass, whose repairs ended), and the stage
+now writes its global route and guides (5_1_grt-global.odb and .guide) before
+any repair, so that the next repair starts from it instead of from the tree.
+A's second route reaches the repairs with this script.
 
 Global route
 ------------
@@ -123,17 +158,17 @@ with every other cell locked. The routing did not hold:
 
 Nothing of it was kept, and p10 stands as the bank's sign-off database.
 
-Port marker ECO (tried, not kept)
----------------------------------
+Port markers: cause and fix
+---------------------------
 
 The port's 7 M3 markers were traced to their cause on the routed strip (p10).
 The westmost strap pair has an M2 to M5 via stack at every supply rail, each
 with an M3 pad 90 nm wide: VSS pads span x 1.575 to 1.665 um and VDD pads x
 1.767 to 1.857 um. M3 tracks stand at x = 9 + 36k nm and need 18 nm of
 spacing, so the tracks at 1.557 um (9 nm from the VSS pads) and 1.881 um
-(15 nm from the VDD pads) are illegal wherever a wire on them passes a pad row.
-Each of the 7 nets has a vertical M3 segment on one of those tracks across a
-pad row, where the lsu inputs enter the strip from the west edge. The same
+(15 nm from the VDD pads) cannot pass a pad row. Each of the 7 nets has a
+vertical M3 segment on one of those tracks across a pad row, where the lsu
+inputs enter the strip from the west edge on M4 and turn onto M3. The same
 geometry repeats at the other strap pairs, where the router kept clear.
 
 A scratch ECO on a copy (p11) blocked those two tracks beside every pad of the
@@ -141,12 +176,57 @@ two columns, took out the 7 nets' wires and routed them again on M2 to M5. Six
 came back without M6, but the router put 2 um of new M6 on _10371_ in every
 run, so the script stopped before writing, and nothing was kept. Note also that
 net3670 (scan enable, 59 loads) has an M6 hop over the straps in p10, so any
-reroute of it changes the abstract. The fix at the cause is in the port's
-floorplan (strap offset against the M3 track grid, or an M3 blockage on those
-two tracks before routing), which needs the strip and the top routed again.
+reroute of it changes the abstract.
+
+The fix at the cause went into the port's grid instead (flow/mdc_port/pdn.tcl):
+the M5 strap pairs start at an offset of 3.24 um instead of 1.08 um, half a
+pitch further in, which leaves the first 3.7 um of the strip to the inputs'
+turns. The strip was built again from synthesis as variant p12 (6 threads, 20
+minutes to its views) and signed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mdc_port sign-off
+     - p10 (eighth pass)
+     - p12 (this pass)
+   * - verdict
+     - SIGNOFF OPEN (routing)
+     - SIGNOFF FAIL (routing, slack, record)
+   * - router markers
+     - 7 (M3, westmost strap)
+     - 0
+   * - setup, func SS
+     - +0.8 ps
+     - -18.7 ps (req_grant[0] into u_ld0_queue.head_payload[0], 19 endpoints)
+   * - hold, FF
+     - +1.1 ps
+     - +2.7 ps
+   * - drc, lvs, electrical
+     - pass
+     - pass
+   * - IR drop (sign-off)
+     - 0.36%
+     - 0.66%
+   * - routed utilization
+     - 69.7%
+     - 69.7%
+
+The routing item now fails only because its pending row is still there
+("nothing fails under the pending row mdc_port:routing: remove the row"); the
+row was replaced by one for the new setup miss, which no repair has been tried
+on yet. The record item fails on figures that runs/signoff.csv holds from the
+eighth pass (2.482 accesses a cycle before the read register, 123,980 um of
+wire); it is written again at the next recorded sign-off. The grid now has one
+strap pair fewer across the 10 um core, hence the higher drop, still under the
+1.5% share. The top has not been routed against p12, whose abstract differs
+from p10's in the M6 obstructions of the strip's own wires.
 
 Not run in this pass
 --------------------
 
-No sign-off ran on any level in this pass before this record; the partitions'
-figures are still those of the eighth pass (runs/full_pass8.rst).
+No sign-off ran on the bank or the top in this pass; the bank's figures are
+still those of the eighth pass (runs/full_pass8.rst). No flat timing, scan
+shift, targets or hand-off ran. B's global-route stage was still in its setup
+repair and A's in its global route at landing.

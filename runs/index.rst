@@ -646,6 +646,14 @@ slack from extracted parasitics where the level was routed.
      -
      - not checked
      - not kept
+   * - mdc_port p12, tenth pass, M5 straps 2.16 um further in (full_pass10.rst)
+     - sign-off
+     - -18.7
+     - -0.19
+     - +2.7 (FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 69.7% routed, IR 0.66%
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

@@ -1,3 +1,7 @@
+# The global route takes up to three hours, so it is kept before the repairs, with its guides.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt-global.odb
+write_guides $::env(RESULTS_DIR)/5_1_grt-global.guide
+
 # Repair on the global route's parasitics. The clock's routed wires set the hold misses here,
 # while the estimate at the tree put every register about 110 ps earlier.
 
@@ -8,9 +12,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 # The tree step marks the clock gates do-not-touch, and the read-address gate now stands beside
-# its registers, 193 um from its enable's logic (flow/mdc_top/clock_trunk.tcl). repair_design
-# stopped at that enable (RSZ-3006, A, tenth pass), so the gates are free through the repairs
-# and marked again after them.
+# its registers, 193 um from its enable's logic (flow/mdc_top/clock_trunk.tcl). A repair that
+# buffered that enable stopped there (RSZ-3006, A, tenth pass), so the gates are free through
+# the repairs and marked again after them.
 set clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [$inst findITerm GCLK] ne "NULL" && [$inst isDoNotTouch] } {
@@ -19,19 +23,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# A net of the fill path ran from the north pins to the fill column's registers behind one BUFx24,
-# and its wire alone took 295 ps at global route (B, seventh pass), so long wires get repeaters.
-# On the global route's parasitics each repeater routes its nets again, and B's repair went
-# through 3,000 of 31,919 nets in 28 minutes (tenth pass), so the wires are judged on placement
-# estimates and timing is repaired on the global route's below. At 100 um the repair found
-# 3,120 long wires and put 3,633 buffers into the channels (A, tenth pass, on the tree's
-# database), and the resizer itself gives 151 um as the length below which repeaters only add
-# delay (RSZ-0065), so wires are cut at 150 um.
-global_route -start_incremental
-estimate_parasitics -placement
-repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -verbose
-detailed_placement -max_displacement {60 60}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+# Long wires are left to the timing repair. A cut of every wire over 150 um (repair_design
+# -max_wire_length) took the worst evict path on B's tree from -1.8 to -82.4 ps on placement
+# estimates, and on B's global route the design then read -1,245.7 ps with 2,590 failing
+# endpoints (tenth pass). The fill path's long wire that it was meant for (B, seventh pass) now
+# starts at the read register beside the north pins.
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup

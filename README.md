@@ -18,16 +18,17 @@ signoff/pending under `signoff`'s own keys, so each ends in SIGNOFF OPEN, which 
 top was routed, given its ECO, signed off (SIGNOFF FAIL), and its hand-off views built and read back. In the ninth
 pass (runs/full_pass9.rst) the top's RTL changed for the fill, evict and return paths (dc0512c) and its clock taps
 were cut along the channels (2f27a49). In the tenth pass (runs/full_pass10.rst) the AXI4 read-address clock gate was
-moved beside its registers and the wire repair after global routing was made to finish (71219f8); B's global route
+moved beside its registers (71219f8), the wire repair after global routing was taken out again, and the port's
+straps were moved off its input edge; B's global route
 ended with 23 overflows, A's was started again, and neither was detail-routed at landing. A buffer-split ECO on the
 bank and a reroute of the port's seven marked nets were tried on copies and not kept. The latest sign-off of the
 top is still the eighth pass's B, on the previous RTL.
 
 - mdc_bank: SIGNOFF OPEN, 26 checks passed; setup +2.4 ps and hold +2.0 ps. Open: electrical (slew up to 381.8 ps
   against 320 ps at 64 pins of one 102-load net on M2 and M3, after four attempts).
-- mdc_port: SIGNOFF OPEN, 25 checks passed; setup +0.8 ps with the grant budget at 585 ps, hold +1.1 ps. Open:
-  routing (7 M3 spacing markers at the supply via stacks of the westmost strap, where two M3 tracks pass 9 and
-  15 nm from the stacks' pads against 18 nm of spacing).
+- mdc_port: tenth pass (p12, M5 straps moved 2.16 um in from the west edge): SIGNOFF FAIL, 24 checks passed;
+  router markers 7 -> 0, drc and lvs pass, setup -18.7 ps at the grant input (19 endpoints, +0.8 ps in the eighth
+  pass), hold +2.7 ps, IR drop 0.66%. Open: that setup miss, and the record, whose figures are the eighth pass's.
 - mdc_top B: SIGNOFF FAIL, 21 checks passed. Setup -293.0 ps at the slow corner, worst from the return crossbar
   into the port's return register; hold -47.4 ps at five scan inputs; port skew 82.8 ps; two slew pins; 455 router
   markers, 216 deck markers and 51 shorts after four routing iterations; the partitions' LEFs differ from the
@@ -40,7 +41,7 @@ top is still the eighth pass's B, on the previous RTL.
 Closed: the bench, coverage and mutant bars at every level on the current RTL, the throughput and hit-latency
 targets, the Murphi models, the four-state check with its power-up case, the reconciliation of the two IR-drop
 figures (runs/ir_reconcile.rst), the partitions' setup and hold at sign-off, B's global route without overflow
-(eighth pass), and B's hand-off views. Open: the bank's slew and the port's markers, the top's return path (686 ps
+(eighth pass), and B's hand-off views. Open: the bank's slew and the port's setup at its grant input, the top's return path (686 ps
 used against about 580 ps left by the bank and the port, less about 130 ps by which the routed clock reached the
 port early; runs/full_pass9.rst), routing and DRC of the top, A's layout and sign-off, the own targets, and the
 release.
@@ -62,7 +63,7 @@ release.
 | SLVT at most 25% of cells | bank 5.9%, port 13.4%, all levels 6.3% (third pass, routed) | make -f mk/checks.mk targets | 740261a |
 | static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.38%, port 0.36% (seventh pass), top B 0.96% (eighth pass) | runs/full_pass7.rst, runs/full_pass8.rst | f61c3cf, 3d95060 |
 | cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis 30,608, 12,328 and 18,342 (fourth pass top); routed bank 37,873, port 19,488 (seventh pass) | runs/full_pass7.rst | f61c3cf |
-| DRC and LVS | bank drc and lvs pass, 0 router markers; port drc and lvs pass, 7 M3 markers; top B 455 router markers, 216 deck markers, 51 LVS shorts (eighth pass) | runs/full_pass8.rst | 71afb06, 3d95060 |
+| DRC and LVS | bank drc and lvs pass, 0 router markers; port drc and lvs pass, 0 router markers (tenth pass, p12; 7 M3 markers in p10); top B 455 router markers, 216 deck markers, 51 LVS shorts (eighth pass) | runs/full_pass8.rst | 71afb06, 3d95060 |
 | flat timing across the levels | eighth pass, B: FLAT FAIL, func slow setup -340.2 ps, fast hold -47.4 ps, shift slow setup -26.3 ps | make -f mk/checks.mk flat-timing REVISION=B | 3d95060 |
 | scan shift through every chain | pass on routed B and the p10 partitions (23 chains in the top, eighth pass) | make -f mk/checks.mk scan-mdc_top REVISION=B | 3d95060 |
 | sign-off | eighth pass: bank SIGNOFF OPEN, 26 passed (electrical); port SIGNOFF OPEN, 25 passed (routing); top B SIGNOFF FAIL, 21 passed; top A not run | runs/signoff.csv, runs/full_pass8.rst | 71afb06, 3d95060 |

@@ -89,3 +89,8 @@ On a clean clone at commit 71219f8 (the clock gates beside their registers and
 the wire repair after global routing), ``bash .ci/run`` with an empty HOME took
 11 minutes (21:52 to 22:03) and ended with "ci: every check passed", beside the
 top's global routes of A and B.
+
+On a clean clone at commit f98aacb (the port's straps moved in from its input
+edge and the top's repairs after global routing), ``bash .ci/run`` with an
+empty HOME took 12 minutes (22:46 to 22:58) and ended with "ci: every check
+passed", beside the top's global routes of A and B.

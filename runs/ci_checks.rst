@@ -92,5 +92,5 @@ top's global routes of A and B.
 
 On a clean clone at commit f98aacb (the port's straps moved in from its input
 edge and the top's repairs after global routing), ``bash .ci/run`` with an
-empty HOME took 12 minutes (22:46 to 22:58) and ended with "ci: every check
+empty HOME took 10 minutes (22:46 to 22:56) and ended with "ci: every check
 passed", beside the top's global routes of A and B.

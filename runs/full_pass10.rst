@@ -121,7 +121,15 @@ show. The wire repair was taken out of post_grt.tcl (long wires are left to
 the timing repair, as in the eighth pass, whose repairs ended), and the stage
 now writes its global route and guides (5_1_grt-global.odb and .guide) before
 any repair, so that the next repair starts from it instead of from the tree.
-A's second route reaches the repairs with this script.
+A's second route reached the repairs with this script, after writing its
+global route (5_1_grt-global.odb, 64 MB, kept in the build folder). Without the
+wire repair, its setup repair started from -2,418.0 ps with 1,787 failing
+endpoints, worst at u_bank3/req_valid[0], and ended after 2,919 s at
+-2,038.2 ps (1,665 endpoints, TNS -412.8 ns). So the miss of more than a
+nanosecond is the congested route's own, with or without the wire repair: the
+request crossbar's wires into bank 3 read about 2 ns more on the 50-iteration
+route than on a route of no iterations. Reading those nets' routes on the saved
+database is the next step; the hold repair was still running at landing.
 
 Global route
 ------------

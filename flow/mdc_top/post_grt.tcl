@@ -25,8 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Long wires are left to the timing repair. A cut of every wire over 150 um (repair_design
 # -max_wire_length) took the worst evict path on B's tree from -1.8 to -82.4 ps on placement
-# estimates, and on B's global route the design then read -1,245.7 ps with 2,590 failing
-# endpoints (tenth pass). The fill path's long wire that it was meant for (B, seventh pass) now
+# estimates (tenth pass). The fill path's long wire that it was meant for (B, seventh pass) now
 # starts at the read register beside the north pins.
 
 estimate_parasitics -global_routing

@@ -25,6 +25,11 @@ export MACRO_ROWS_HALO_Y = 2
 # placement
 export PLACE_DENSITY = 0.60
 
+# clock tree: the common hook, then the wide select nets in groups (flow/common/split_fanout.tcl).
+# The split is made here, at the end of the tree's stage, because the estimator refused the repairs
+# after global routing (EST-0104) when the netlist had changed within the routing stage.
+export POST_CTS_TCL = $(FLOW_DIR)/mdc_bank/post_cts.tcl
+
 # routing: more of the vertical layers for the channels between the srams
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_bank/pre_grt.tcl
 

@@ -58,6 +58,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/mdc_top/post_pdn.tcl
 # placement alone converged in two.
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
+# With the current partitions' views the placer diverged at an overflow near 0.2, with and without
+# timing (GPL-0305 in A at the platform's step of 1.05, and B ended at 0.73). At 1.03 it still
+# diverges there, but reverts to its best snapshot (GPL-0999), which detailed placement legalizes.
+export MAX_PLACE_STEP_COEF = 1.03
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mdc_top/pre_global_place.tcl
 
 # This hook replaces the partitions' scan stitching, which would chain the top's flops
@@ -72,7 +76,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/pre_grt.tcl
 # Detailed routing starts only from a global route without overflow.
 # One route of A, with repeaters placed before the tree, ended its 30 iterations with 29
 # overflows at partition pins beside the port strip (eighth pass), so it may take 50.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+#
+# In the 50 iterations the router is free to move any net, and on A's tenth-pass route the
+# request crossbar into bank 3 read -2,418.0 ps at u_bank3/req_valid[0], about 2 ns worse than
+# a route of no iterations on B's tree (-214.9 ps). FastRoute's layer assignment prefers the
+# lower layers: M2 and M3 have 46 and 36 ohm/um, 1.8 to 3.9 times M4 to M7 (flow/common/
+# setrc.tcl), so the worst 10% of nets by slack keep their preference through the iterations
+# and are assigned by resistance (-resistance_aware with ENABLE_RESISTANCE_AWARE).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose \
+	-critical_nets_percentage 10
+export ENABLE_RESISTANCE_AWARE = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/pre_route.tcl
 

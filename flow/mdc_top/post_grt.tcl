@@ -2,6 +2,25 @@
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt-global.odb
 write_guides $::env(RESULTS_DIR)/5_1_grt-global.guide
 
+# The worst setup paths on the global route's parasitics, before any repair, with the length of
+# each of their nets on each layer, so that a detour or a net left on the lower layers reads
+# in the log.
+estimate_parasitics -global_routing
+foreach path [find_timing_paths -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
+  utl::info FLW 986 "global route: [format %.1f [get_property $path slack]] ps to\
+    [get_full_name [get_property $path endpoint]]"
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      report_wire_length -net [get_full_name $net] -global_route -verbose
+    }
+  }
+}
+
 # Repair on the global route's parasitics. The clock's routed wires set the hold misses here,
 # while the estimate at the tree put every register about 110 ps earlier.
 

@@ -1,0 +1,142 @@
+Eleventh pass: every level built again, the bank's wide nets split before routing, the port's setup margin, and the top's placement and global route settings
+=========================================================================================================================================================
+
+This pass started from an empty build folder, so every level was built again
+from the committed files (68ad9fc and the changes below), with four threads for
+the top and six for the partitions.
+
+Port (flow variant base, scripts of f98aacb)
+--------------------------------------------
+
+Built again without a change, the port gave the tenth pass's p12 figures
+exactly: setup -18.748 ps from req_grant[0] into u_ld0_queue.head_payload[0]
+(19 of 5,192 endpoints, -193.3 ps in all), hold +2.679 ps at FF, 25 checks
+passed, and the record failing on the eighth pass's figures. Sign-off's path
+shows the cause::
+
+     45   45.8702    0.0575    0.1335    1.1929 v place3375/Y (BUFx10_ASAP7_75t_SL)
+      5   34.8363    0.1559    0.0806    1.0594 v _12615_/Y (AO21x2_ASAP7_75t_SL)
+                    0.0255    0.0005    1.3009 ^ u_ld0_queue.head_payload[0]$_DFFE_PP_/CLK
+
+The AO21x2 is the head register's enable (the grant, or an entry into an
+empty queue). It drives 34.8 fF of routed load at 155.9 ps of slew, and the
+BUFx10 behind it takes 133.5 ps for its 45 loads along the strip. The input
+delay counts from the reference register u_st_queue.head_payload[76] at
+338.8 ps, while the capturing register's clock arrives at 300.9 ps, so the
+path also loses 37.9 ps to skew. The flow's placement estimate gave the same
+path +23.9 ps against a reference of 332.0 ps.
+
+A setup margin of 40 ps in place of 10 ps (flow variant p13, command line
+only) was tried as the first repair. The repairs did not isolate the enable's
+critical load at that margin either, and the routed strip got worse:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sign-off, func
+     - margin 10 ps (base)
+     - margin 40 ps (p13)
+   * - setup SS
+     - -18.7 ps, 19 endpoints, -193.3 ps
+     - -16.6 ps, 33 endpoints, -216.3 ps
+   * - hold FF
+     - +2.7 ps
+     - +2.3 ps
+   * - electrical
+     - pass
+     - fail, slew 356.8 ps at clone8463/A and place3375/A (5 pins)
+   * - wire
+     - 118,300 um
+     - 118,990 um
+
+p13 was not kept, and base stands as the port's database.
+
+Bank: wide nets split before routing
+------------------------------------
+
+The bank's slew item is a wide select net routed on M2 and M3 among the data
+SRAMs' pins. The split that the tenth pass planned is now in the flow
+(flow/common/split_fanout.tcl, sourced by flow/mdc_bank/post_cts.tcl): a
+signal net with more loads than a threshold, each load with more than 100 ps
+of setup on placement parasitics, has its loads cut along their longer spread
+into groups of at most 34, each behind a new BUFx4f at its centre.
+
+* In the routing stage's first hook the split stopped the repairs after global
+  routing with EST-0104 ("inconsistent parasitics state"), so it was moved to
+  the end of the tree's stage, which writes the database that global routing
+  reads.
+* At 64 loads it split 24 nets with 63 buffers (net5646, the 102-load net,
+  into three groups), and kept two nets whole whose loads had 10.2 and 63.9 ps.
+  The bank routed with 0 markers (detailed route 47 minutes), and setup read
+  -2.5 ps at global route after the repairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - bank sign-off
+     - p10 (eighth pass)
+     - split at 64 loads (base)
+   * - slew, FF
+     - 381.8 ps at 64 pins
+     - 327.8 ps at 10 pins (net5087, 62 loads)
+   * - setup SS
+     - +2.4 ps
+     - output setup -6.4 ps at evict_data[37] (1 of 357)
+   * - hold FF
+     - +2.0 ps
+     - +2.1 ps
+   * - checks passed
+     - 26
+     - 25 (failed: slack, record; open: electrical)
+
+The remaining slew is at the loads of net5087, 62 loads, below the threshold.
+Its BUFx10 stands at (53.2, 78.0) um while its loads lie at y 33.2 to 58.9 um,
+and its 87.8 um of route run 60.5 um on M3 and 16.5 um on M2. The threshold
+was lowered to 48 loads for the next build (flow variant p14), which split
+96 nets with 207 buffers, net5087 into two groups.
+
+Top placement
+-------------
+
+With the current partitions' views, the top's global placement diverged in A
+at an overflow near 0.2 (GPL-0305, invalid step length), and B's ended at an
+overflow of 0.73 after 5,000 iterations. Scratch runs of A's placement from
+its pin placement, three threads each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - setting
+     - result
+   * - platform step coefficient 1.05, timing-driven (committed)
+     - GPL-0305 after divergence at overflow 0.21
+   * - resizer changes never kept (-keep_resize_below_overflow 0)
+     - diverged, overflow 0.82 at iteration 2,030, stopped
+   * - no timing-driven placement
+     - diverged at overflow 0.22, stopped
+   * - timing-driven net weight at most 1.3
+     - diverged at overflow 0.25, stopped
+   * - step coefficient 1.03
+     - diverged, reverted to its best snapshot (iteration 533, overflow 0.234)
+
+So the divergence is not the timing-driven weights. MAX_PLACE_STEP_COEF = 1.03
+is now set for the top, and the placer's snapshot is legalized by detailed
+placement. A placed at -36.4 ps (TNS -69.2 ps) on estimates, within the
+-50 ps placement target; B reverted at iteration 538 (overflow 0.235).
+
+Top global route
+----------------
+
+The tenth pass's A route read -2,418.0 ps at u_bank3/req_valid[0] before its
+repairs, about 2 ns worse than a route of no congestion iterations on B's
+tree. FastRoute assigns layers without regard to timing, and prefers the lower
+layers, whose resistance in ASAP7 (M2 46 ohm/um, M3 36 ohm/um) is 1.8 to 3.9
+times that of M4 to M7. The top's route now keeps the worst 10% of nets by
+slack as critical through its congestion iterations
+(-critical_nets_percentage 10) and assigns them by resistance
+(ENABLE_RESISTANCE_AWARE = 1). post_grt.tcl reports, before any repair, the
+three worst paths with each net's length per layer, so that the cause of a
+long path reads in the log.

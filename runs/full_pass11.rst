@@ -50,7 +50,62 @@ critical load at that margin either, and the routed strip got worse:
      - 118,300 um
      - 118,990 um
 
-p13 was not kept, and base stands as the port's database.
+p13 was not kept.
+
+The second attempt went at the slew itself. The flow's constraints now limit
+slew to 130 ps (constraints/mdc_port.flow.sdc; sign-off keeps the libraries'
+320 ps), so that the repairs, at their 20% margin, split any net slower than
+about 104 ps. At placement 81 buffers went into 51 nets (24 into 5 before),
+and the grant's worst path no longer runs through the head enable. The
+routed strip (flow variant p15) met setup but missed hold by 0.4 ps at FF,
+between two return pending registers with no cell between them
+(u_ld0_return.pending[2] QN to pending[3] D), which none of the ECO's hold
+steps could mend. The ECO (flow/common/eco.tcl) now has one more step for such
+a miss: the slower twin of the launching register's leaf clock buffer, kept
+only if the worst hold improves and the worst setup does not get worse. It
+swapped one leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - sign-off, func
+     - base (margin 10)
+     - p15, before the new step
+     - p15 with it (now base)
+   * - setup SS
+     - -18.7 ps
+     - +2.2 ps
+     - +3.1 ps
+   * - hold FF
+     - +2.7 ps
+     - -0.4 ps (2 endpoints)
+     - +0.2 ps
+   * - electrical, drc, lvs, routing
+     - pass
+     - pass
+     - pass
+   * - wire
+     - 118,300 um
+     - 125,250 um
+     - 125,250 um
+   * - cell area
+     - 2,450.9 um2
+     - 2,510.4 um2
+     - 2,510.4 um2
+
+The ECO's own figures on the flow's extraction read the same as sign-off's:
+hold at FF -0.4 ps after the capture leaf swaps, +0.2 ps after the launch leaf
+swap, setup +2.2 ps.
+
+With the pending row of the old miss taken out, the port was signed off from
+the base variant (``signoff run signoff/mdc_port.toml --record``)::
+
+    SIGNOFF PASS mdc_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup +3.1 ps (SS), hold +0.2 ps (FF), drc, lvs and routing pass, IR drop
+0.43% (VDD) and 0.55% (VSS), 125,246 um of wire, 2,510.4 um2 of cells in a 3,625.8 um2 core
+(69.2%), and the figures are in runs/signoff.csv.
 
 Bank: wide nets split before routing
 ------------------------------------

@@ -13,21 +13,21 @@ mdc_bank,setup_slack_ns,0.002393
 mdc_bank,synth_cells,30608
 mdc_bank,timed_endpoints,32002
 mdc_bank,wire_length_um,315298
-mdc_port,bench_accesses_per_cycle,2.482
-mdc_port,bench_cycles,7324
-mdc_port,cell_area_um2,2450.07
+mdc_port,bench_accesses_per_cycle,2.422
+mdc_port,bench_cycles,7327
+mdc_port,cell_area_um2,2510.38
 mdc_port,core_area_um2,3625.78
 mdc_port,die_area_um2,4063.71
 mdc_port,excepted_endpoints,6
 mdc_port,exceptions,5
-mdc_port,hold_slack_ns,0.00109
+mdc_port,hold_slack_ns,0.000159
 mdc_port,max_delays_ns,1.02
 mdc_port,period_ns,1
-mdc_port,power_mw,12.6013
-mdc_port,setup_slack_ns,0.000813
+mdc_port,power_mw,12.4278
+mdc_port,setup_slack_ns,0.003141
 mdc_port,synth_cells,12328
 mdc_port,timed_endpoints,11660
-mdc_port,wire_length_um,123984
+mdc_port,wire_length_um,125246
 mdc_top,bench_accesses_per_cycle,2.435
 mdc_top,bench_cycles,7302
 mdc_top,cell_area_um2,3568.73

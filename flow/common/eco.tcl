@@ -242,6 +242,18 @@ summary "after the hold swaps"
 proc worst_hold {} {
   return [expr {min([worst_slack -path_delay min -corner fast], [worst_slack -path_delay min -corner typical])}]
 }
+# a swap of a clock buffer that stands only if the worst hold improves and the worst setup does not
+# get worse; 1 if it stands
+proc swap_for_hold {leaf master other} {
+  set hold_before [worst_hold]
+  set setup_before [worst_slack -path_delay max -corner slow]
+  swap $leaf $other
+  if { [worst_hold] <= $hold_before || [worst_slack -path_delay max -corner slow] < $setup_before } {
+    swap $leaf $master
+    return 0
+  }
+  return 1
+}
 set leaf_swaps 0
 set leaves {}
 foreach corner {fast typical} {
@@ -273,14 +285,7 @@ foreach leaf [lsort -unique $leaves] {
   if { [flavour $master] ne "L" || [set faster [twin $master SL]] eq "" } {
     continue
   }
-  set hold_before [worst_hold]
-  set setup_before [worst_slack -path_delay max -corner slow]
-  swap $leaf $faster
-  if { [worst_hold] <= $hold_before || [worst_slack -path_delay max -corner slow] < $setup_before } {
-    swap $leaf $master
-    continue
-  }
-  incr leaf_swaps
+  incr leaf_swaps [swap_for_hold $leaf $master $faster]
 }
 utl::info FLW 967 "leaf clock buffers swapped for hold: $leaf_swaps"
 summary "after the leaf clock swaps"
@@ -333,6 +338,41 @@ foreach capture $captures {
 }
 utl::info FLW 968 "leaf clock buffers swapped for setup: $capture_swaps"
 summary "after the setup leaf swaps"
+
+# A hold miss left between two registers with no data cell between them (the port's return
+# pending bits, -0.4 ps at FF after the steps above) gets the slower twin of the launching
+# register's leaf clock buffer, which launches it and its neighbours a few ps later. A swap
+# stands only if the worst hold improves and the worst setup does not get worse.
+set launch_swaps 0
+set launches {}
+foreach corner {fast typical} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 20 \
+    -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if { [string first / [get_full_name $start]] < 0 } {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+      if { [get_property $pin lib_pin_name] ne "CLK" } {
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if { [llength $driver] == 1 && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] } {
+        lappend launches [get_cells -of_objects $driver]
+      }
+    }
+  }
+}
+foreach leaf [lsort -unique $launches] {
+  set master [get_property $leaf ref_name]
+  set kind [flavour $master]
+  if { $kind ni {SL L} || [set slower [twin $master [dict get {SL L L R} $kind]]] eq "" } {
+    continue
+  }
+  incr launch_swaps [swap_for_hold $leaf $master $slower]
+}
+utl::info FLW 969 "launching leaf clock buffers swapped for hold: $launch_swaps"
+summary "after the launch leaf swaps"
 
 # nothing may have moved or changed its footprint
 set moved 0

@@ -4,7 +4,8 @@
 # centre. The bank's 102-load read-select net had run 73 um on M2 and M3 and read 381.8 ps of
 # slew at the fast corner, over the 320 ps limit. A fanout limit in the repairs split critical
 # nets as well and cost 70 ps of setup, and a split on the routed bank could not be routed again
-# (runs/full_pass8.rst, runs/full_pass10.rst).
+# (runs/full_pass8.rst, runs/full_pass10.rst). Split from 64 loads, a 62-load net whose buffer
+# stood 20 um from its loads still read 327.8 ps, hence 48 (runs/full_pass11.rst).
 
 set split_min_loads 48
 set split_group_loads 34

@@ -24,7 +24,7 @@ results = $(FLOW_WORK)/results/asap7/$(1)/$(FLOW_VARIANT)
 setting = $(word 2,$(shell $(call orfs,$(1)) print-$(2)))
 
 .PHONY: check-floorplan-case $(foreach p,$(PARTITIONS),synth-$(p) floorplan-$(p) place-$(p) cts-$(p) route-$(p) \
-	final-$(p) eco-$(p) abstract-$(p) views-$(p) check-$(p) early-$(p) picture-$(p))
+	final-$(p) eco-$(p) abstract-$(p) views-$(p) check-$(p) early-$(p) picture-$(p) picture-routed-$(p))
 
 $(addprefix synth-,$(PARTITIONS)): synth-%:
 	$(call orfs,$*) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -118,6 +118,12 @@ check-floorplan-case: place-mdc_bank
 # constraints and taps on the placed database (signoff/NAME.toml names it)
 $(addprefix early-,$(PARTITIONS)): early-%: place-%
 	cd $(MDC_ROOT) && signoff run signoff/$*.toml --early $(call results,$*)/3_place.odb
+
+# picture of the routed layout from its GDS for runs/
+KLAYOUT ?= klayout
+$(addprefix picture-routed-,$(PARTITIONS)): picture-routed-%:
+	$(KLAYOUT) -zz -r $(MDC_ROOT)/flow/common/picture_gds.py -rd gds=$(call results,$*)/6_final.gds \
+		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(MDC_ROOT)/runs/$*_routed.png -rd height=600
 
 # small picture of the placed layout for runs/
 $(addprefix picture-,$(PARTITIONS)): picture-%: place-%

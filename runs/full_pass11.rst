@@ -104,8 +104,7 @@ the base variant (``signoff run signoff/mdc_port.toml --record``)::
     SIGNOFF PASS mdc_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Setup +3.1 ps (SS), hold +0.2 ps (FF), drc, lvs and routing pass, IR drop
-0.43% (VDD) and 0.55% (VSS), 125,246 um of wire, 2,510.4 um2 of cells in a 3,625.8 um2 core
-(69.2%), and the figures are in runs/signoff.csv.
+0.43% (VDD) and 0.55% (VSS), 125,246 um of wire, 2,510.4 um2 of cells in a 3,625.8 um2 core, and the figures are in runs/signoff.csv.
 
 Bank: wide nets split before routing
 ------------------------------------
@@ -149,8 +148,38 @@ into groups of at most 34, each behind a new BUFx4f at its centre.
 The remaining slew is at the loads of net5087, 62 loads, below the threshold.
 Its BUFx10 stands at (53.2, 78.0) um while its loads lie at y 33.2 to 58.9 um,
 and its 87.8 um of route run 60.5 um on M3 and 16.5 um on M2. The threshold
-was lowered to 48 loads for the next build (flow variant p14), which split
-96 nets with 207 buffers, net5087 into two groups.
+was lowered to 48 loads (flow variant p14), which split 96 nets with 207
+buffers, net5087 into two groups, and kept whole the nets whose loads had less
+than 100 ps (net5499, 50 loads at 87.8 ps, among them). Global route read
+-3.8 ps after its repairs, detailed routing ended with 0 markers, and the ECO,
+now with the launch leaf step, took setup from -4.7 to +5.5 ps and hold at FF
+from -4.3 to +1.3 ps on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - bank sign-off
+     - split at 64 loads
+     - split at 48 loads (p14, now base)
+   * - slew, FF
+     - 327.8 ps at 10 pins
+     - pass
+   * - setup SS
+     - -6.4 ps (output evict_data[37])
+     - +6.2 ps
+   * - hold FF
+     - +2.1 ps
+     - +1.3 ps
+   * - wire
+     - 316,240 um
+     - 317,090 um
+   * - cell area
+     - 5,721.9 um2
+     - 5,738.2 um2
+
+With the pending row of the slew taken out, the bank was signed off from the
+base variant with --record (below).
 
 Top placement
 -------------

@@ -1,18 +1,18 @@
 name,figure,value
-mdc_bank,bench_accesses_per_cycle,2.482
-mdc_bank,bench_cycles,7324
-mdc_bank,cell_area_um2,5712.4
+mdc_bank,bench_accesses_per_cycle,2.422
+mdc_bank,bench_cycles,7327
+mdc_bank,cell_area_um2,5738.24
 mdc_bank,core_area_um2,21711.4
 mdc_bank,die_area_um2,22453
 mdc_bank,excepted_endpoints,0
 mdc_bank,exceptions,2
-mdc_bank,hold_slack_ns,0.002022
+mdc_bank,hold_slack_ns,0.001304
 mdc_bank,period_ns,1
-mdc_bank,power_mw,49.2145
-mdc_bank,setup_slack_ns,0.002393
+mdc_bank,power_mw,48.894
+mdc_bank,setup_slack_ns,0.006187
 mdc_bank,synth_cells,30608
 mdc_bank,timed_endpoints,32002
-mdc_bank,wire_length_um,315298
+mdc_bank,wire_length_um,317085
 mdc_port,bench_accesses_per_cycle,2.422
 mdc_port,bench_cycles,7327
 mdc_port,cell_area_um2,2510.38

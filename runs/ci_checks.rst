@@ -94,3 +94,8 @@ On a clean clone at commit f98aacb (the port's straps moved in from its input
 edge and the top's repairs after global routing), ``bash .ci/run`` with an
 empty HOME took 10 minutes (22:46 to 22:56) and ended with "ci: every check
 passed", beside the top's global routes of A and B.
+
+On a clean clone at commit 927708f (both partitions signed off, the bank's
+split of wide nets and the port's slew limit), ``bash .ci/run`` with an empty
+HOME took 12 minutes (06:58 to 07:10) and ended with "ci: every check passed",
+beside the top's global routes of A and B.

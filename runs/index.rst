@@ -654,6 +654,70 @@ slack from extracted parasitics where the level was routed.
      - 0
      - 0 router markers, drc and lvs pass
      - 69.7% routed, IR 0.66%
+   * - mdc_port, eleventh pass, rebuilt at f98aacb's scripts (full_pass11.rst)
+     - sign-off
+     - -18.7
+     - -0.19
+     - +2.7 (FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - p12's figures exactly
+   * - mdc_port p13, eleventh pass, setup margin 40 ps (full_pass11.rst)
+     - sign-off
+     - -16.6
+     - -0.22
+     - +2.3 (FF)
+     - 0
+     - pass; slew 356.8 ps at 5 pins
+     - not kept
+   * - mdc_port p15, eleventh pass, slew limit 130 ps in the flow (full_pass11.rst)
+     - sign-off
+     - +2.2
+     - 0
+     - -0.4 (FF, 2 endpoints)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - cell area 2,510.4 um2
+   * - mdc_port, eleventh pass, p15 with the launch leaf ECO step, 97ce84c (full_pass11.rst)
+     - sign-off, SIGNOFF PASS
+     - +3.1
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - IR 0.43% VDD, 0.55% VSS
+   * - mdc_bank, eleventh pass, wide nets split from 64 loads, 3095de3 (full_pass11.rst)
+     - sign-off
+     - -6.4 (output)
+     - -0.01
+     - +2.1 (FF)
+     - 0
+     - 0 router markers, drc and lvs pass; slew 327.8 ps at 10 pins
+     - 63 split buffers
+   * - mdc_bank, eleventh pass, split from 48 loads with the launch leaf ECO step, 927708f (full_pass11.rst)
+     - sign-off, SIGNOFF PASS
+     - +6.2
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 207 split buffers, IR 0.38% VDD
+   * - mdc_top A, eleventh pass, placer step 1.03, partitions before their fixes (full_pass11.rst)
+     - tree, repaired
+     - -136.1
+     - -22.8
+     - -34.4 (SS, before hold repair)
+     - TOP_A_OVERFLOW
+     - not run
+     - placed -36.4 ps; latency 614.1 to 655.9 ps
+   * - mdc_top B, eleventh pass, placer step 1.03, partitions before their fixes (full_pass11.rst)
+     - tree, repaired
+     - -131.3
+     - -27.5
+     - -56.2 (SS, before hold repair)
+     - TOP_B_OVERFLOW
+     - not run
+     - latency 620.9 to 658.0 ps
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

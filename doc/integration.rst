@@ -403,7 +403,9 @@ figures are from the run record "Sixth pass: partitions on M2 to M6, first
 sign-off of the new bank and port", section Port. At 610 ps the load grant into
 the queue head still missed by 18.4 ps after the threshold-voltage ECO, while
 the top had +37.0 ps at the pin after its tree, so req_grant now arrives at
-585 ps (run record "Eighth pass", section Partitions). The top's share of a path
+585 ps (run record "Eighth pass", section Partitions). At 585 ps the port meets
+setup at sign-off since the flow limits slew to 130 ps inside the strip (run
+record "Eleventh pass", section Port). The top's share of a path
 from one partition to another is given in the specification, section Timing
 budgets.
 
@@ -900,9 +902,10 @@ chip's coherence, which this block does not provide.
 Open items
 ----------
 
-Nothing is signed off yet. These items stand open in sign-off's pending list,
-with the figures of the runs that left them open. Setup is in func at the slow
-corner unless another corner is named.
+The bank and the port are signed off. The top is not, so the design is not.
+These items stand open in sign-off's pending list, with the figures of the
+runs that left them open. Setup is in func at the slow corner unless another
+corner is named.
 
 .. list-table::
    :header-rows: 1
@@ -912,111 +915,84 @@ corner unless another corner is named.
      - state
      - run record
    * - mdc_rtl_not_signed_off
-     - The RTL changed after the third pass. In the seventh pass the bank and
-       the port were routed and signed off on the current RTL with the flow
-       of f61c3cf, and each stays open only by its rows below. The top (RTL of
-       089c8cf) was placed, given its tree and globally routed in A and B, but
-       not detail-routed.
-     - "Seventh pass"
-   * - mdc_bank:slack
-     - Setup -5.7 ps at 1 of 15,644 endpoints, from req_valid[0] to
-       clean_idle. Setup was repaired to 10 ps at global route and read
-       7.7 ps short after routing. Hold is met (+2.0 ps at the fast
-       corner). A fanout limit with a 25 ps repair margin made the bank worse
-       at global route (-39.0 ps at evict_data) and was dropped.
-     - "Seventh pass", section Partitions
-   * - mdc_bank:electrical
-     - Slew 381.8 ps at the fast corner (353.6 ps at the slow corner) against
-       320 ps at 64 pins of one 102-load net, driven by a BUFx10 (place5647)
-       that the flow's repair placed and judged on estimated wires. A fanout
-       limit of 40 split the net but broke evict_data by 39 ps at global
-       route, and a larger driver on the routed database is not in the flow.
-     - "Seventh pass", section Partitions
-   * - mdc_port:slack
-     - Setup -18.1 ps from req_grant[0] into u_ld0_queue.head_block, at 62
-       endpoints (-34.2 ps from cfg_offset in the sixth pass, whose budget is
-       now 450 ps). Hold -0.5 ps at the fast corner at 2 scan inputs. Setup
-       read -0.1 ps at global route and -36.2 ps after routing, before the
-       threshold-voltage ECO.
-     - "Seventh pass", section Partitions
-   * - mdc_port:routing
-     - 7 M3 spacing markers left by detailed routing after 24 iterations,
-       each between a signal and the M3 pad of a supply via stack of the
-       westmost M5 strap pair (x 1.571 and 1.865 um), where the lsu pins enter
-       the strip. Electrical passes.
-     - "Seventh pass", section Partitions
+     - The top is not signed off on the current RTL (dc0512c). The bank and
+       the port were signed off in the eleventh pass (SIGNOFF PASS, 27 and
+       26 checks; setup +6.2 and +3.1 ps at the slow corner, hold +1.3 and
+       +0.2 ps at the fast corner). Both revisions of the top were placed,
+       given their trees and globally routed in that pass on the partitions
+       as built before their last fixes, and must be placed and routed
+       again on the signed-off partitions.
+     - "Eleventh pass"
    * - mdc_top_routing
-     - On the routed partitions' abstracts the global route of A ends without
-       overflow in 15 minutes (16.3% of the tracks). After the repairs setup
-       is -200.4 ps in A and -275.0 ps in B, worst at the fill data into
-       g_fill[n].out_data_q (one unbuffered wire took 295.5 ps in B) and at
-       the return data into the port (-241.8 ps before the repair). The first
-       runs of A and B stopped ahead of detailed routing (160 hold buffers not
-       legalized in A, a missing congestion report at the gate in B), and both
-       causes are fixed in the flow. With repeaters on wires over 100 um, the
-       second run of B ended its setup repair at -183.7 ps, worst at the
-       return data into the port (u_port/ret_ld1_meta). Not detail-routed.
-     - "Seventh pass", sections Top on the new partitions and Second runs of
-       the top's global-route stage
+     - The eighth pass's B had 455 router markers, 216 deck markers and 51
+       LVS shorts. The global routes of the ninth and tenth passes ended
+       with 23 to 30 overflows after 50 congestion iterations, and the
+       tenth pass's A read -2,418.0 ps at u_bank3/req_valid[0] before its
+       repairs. The eleventh pass's routes keep the worst 10% of nets
+       critical and assign them by resistance.
+     - "Tenth pass" and "Eleventh pass"
    * - mdc_top_return_crossbar
-     - Setup -580.0 ps in the third pass, from ret_lane through the return
-       crossbar into another bank's ret_pop in one cycle. The pop is
-       registered since the fourth pass. In the seventh pass the return data
-       from the banks into the port (u_port/ret_ld1_meta) read -241.8 ps at
-       global route before the setup repair (row mdc_top_routing).
-     - "Third pass of the top, and an ECO of the partitions", section
-       Sign-off of the routed top
+     - Setup -293.0 ps from u_ret_xbar.bank_pop[3] into
+       u_port/ret_ld0_meta[102] at B's sign-off (2,788 endpoints). The
+       port's registers stood about 130 ps ahead of the banks' on the
+       routed trunk.
+     - "Eighth pass: partition ECO to sign-off slack, top B routed and
+       signed off" and "Ninth pass"
    * - mdc_top_hold
-     - Hold -48.0 ps at the slow corner after the tree, once a clone of the
-       west channel tap was removed (-351.3 ps with it). At global route the
-       repair brought hold to +10.0 ps in A (1,861 buffers) and +10.4 ps in
-       B. Not yet measured on a routed top.
-     - "Seventh pass", section Top on the new partitions
+     - Hold -47.4 ps at the fast corner and -25.6 ps at the typical corner
+       at 5 scan inputs of the fill beat registers (B).
+     - "Eighth pass: partition ECO to sign-off slack, top B routed and
+       signed off"
    * - mdc_top_clock_tree
-     - Port skew 52.3 ps at 1 of 1,761 port registers and clock slew 205.4 ps
-       at the typical corner at 99 pins in the third pass. The top now splits
-       long leaves as the partitions do, which has not yet been run.
-     - "Third pass of the top, and an ECO of the partitions", section
-       Sign-off of the routed top
+     - Port skew 82.8 ps at the slow corner at 90 of 1,989 port registers
+       (B). The AXI4 read-address clock gate now stands beside its
+       registers; after the tree A's registers lie at 614.1 to 655.9 ps at
+       the slow corner on estimates. Not yet measured on a routed clock.
+     - "Eighth pass: partition ECO to sign-off slack, top B routed and
+       signed off" and "Eleventh pass"
    * - mdc_top_port_buffers
-     - 1,154 lsu ports had no buffer at the top in the third pass. A 4.052 um
-       band west of the strip now holds one buffer a port at its pin's height
-       (placed in A_fp2 to A_fp4), not yet signed off.
-     - "Third pass of the top, and an ECO of the partitions", section
-       Sign-off of the routed top
+     - Each lsu port has its buffer in the band west of the strip; B's
+       sign-off failed electrical only on slew. A is not signed off.
+     - "Eighth pass: partition ECO to sign-off slack, top B routed and
+       signed off"
    * - mdc_top_electrical
-     - Slew over 320 ps at 241 pins at the slow corner in the third pass.
-     - "Third pass of the top, and an ECO of the partitions", section
-       Sign-off of the routed top
+     - Slew 428.7 ps and 345.3 ps against 320 ps at the inputs of two
+       repeaters (B).
+     - "Eighth pass: partition ECO to sign-off slack, top B routed and
+       signed off"
    * - mdc_top_output_setup
-     - Output setup -136.9 ps to axi_bready in the third pass, which is now
-       registered beside the north pins in the RTL. Output hold -17.3 ps at
-       the fast corner at 84 lsu return outputs. Not yet measured again.
-     - "Third pass of the top, and an ECO of the partitions", section
-       Sign-off of the routed top
+     - Output setup and hold pass in func. In shift, setup -26.3 ps at the
+       slow corner from rst_n into u_axi_mgr.b_taken (B).
+     - "Eighth pass: partition ECO to sign-off slack, top B routed and
+       signed off"
+   * - mdc_top_macros
+     - The partitions' LEFs differed from the abstracts the eighth-pass top
+       was routed with. make signoff builds the partitions first.
+     - "Eighth pass: partition ECO to sign-off slack, top B routed and
+       signed off"
    * - mdc_top_outline
-     - With the bank's core fixed at 128.250 x 169.290 um, A's placed outline
-       is 304.00 x 425.60 um (129,382 um2), under the 130,000 um2 goal. The
-       goal is judged by sign-off on the routed top, which has not been run.
-     - "Seventh pass", section Bank outline
-   * - mdc_revision_b
-     - B is not detail-routed or signed off. In the seventh pass it was
-       placed from A's netlist (+32.7 ps) with its west and south pins at A's
-       coordinates, and its global route on the routed partitions' abstracts
-       ended without overflow, at -275.0 ps after the repairs.
+     - A's placed outline is 304.00 x 425.60 um (129,382 um2), under the
+       130,000 um2 goal. Sign-off judges it on the routed top, which has
+       not been run for A.
      - "Seventh pass"
+   * - mdc_revision_b
+     - B was routed and signed off on the previous RTL (SIGNOFF FAIL), and
+       its hand-off views were built and read back. The check of B's pins
+       against A's on the routed databases has not run, since A is not
+       routed.
+     - "Eighth pass: partition ECO to sign-off slack, top B routed and
+       signed off"
    * - mdc_flat_timing
-     - Flat timing failed in the third pass, with setup -646.4 ps and hold
-       -72.1 ps in func at the slow corner. Not run on the new RTL.
-     - "Third pass of the top, and an ECO of the partitions", section
-       Sign-off of the routed top
+     - FLAT FAIL on B: func slow setup -340.2 ps and hold -9.6 ps, func
+       fast hold -47.4 ps, shift slow setup -26.3 ps and hold -16.3 ps. Not
+       run on A.
+     - "Eighth pass: partition ECO to sign-off slack, top B routed and
+       signed off"
    * - mdc_targets
-     - The project's own targets check failed 19 of 45 lines in the third
-       pass. Its IR lines now take each level's sign-off figure. Not run on
-       the new RTL.
-     - "Third pass of the top, and an ECO of the partitions", section Targets
-       that sign-off does not measure, and "Static IR drop of the top, own
-       check against sign-off"
+     - TARGETS FAIL, 19 of 45 lines in the third pass. Not run since, as A
+       is not routed.
+     - "Third pass of the top, and an ECO of the partitions", section
+       Targets that sign-off does not measure
    * - mdc_clean_write_wait
      - A CLEAN write made while a command runs waits with HREADYOUT low until
        the command ends, 133 hclk cycles with the L2's B response after 10

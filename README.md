@@ -13,7 +13,7 @@ registers are in doc/interface.rst.
 ## Status
 
 Both partitions are signed off: in the eleventh pass (runs/full_pass11.rst) `signoff run` gave SIGNOFF PASS for
-mdc_bank (27 checks) and mdc_port (26 checks), each from a clean build of its committed flow. The top is not signed off, so the design
+mdc_bank (27 checks) and mdc_port (26 checks), each built in this pass with the committed flow. The top is not signed off, so the design
 as a whole is not. In the eleventh pass every level was built again from an empty build folder. The port's setup
 miss at its grant input was closed by a slew limit in the flow's constraints and its last hold miss by a new ECO
 step (97ce84c); the bank's slew was closed by splitting its wide select nets at the end of the clock-tree stage

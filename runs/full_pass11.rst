@@ -224,3 +224,49 @@ slack as critical through its congestion iterations
 (ENABLE_RESISTANCE_AWARE = 1). post_grt.tcl reports, before any repair, the
 three worst paths with each net's length per layer, so that the cause of a
 long path reads in the log.
+
+Top on the signed-off partitions (probe)
+----------------------------------------
+
+A was also built in a scratch work folder from synthesis through its tree on
+the signed-off bank and port, with their placed views for placement. The
+placer diverged at the same point and reverted to iteration 532 (overflow
+0.234), so the divergence does not come from the partitions' last changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - A, slow corner, estimates
+     - partitions before their fixes
+     - signed-off partitions
+   * - placed
+     - -36.4 ps, TNS -69.2 ps
+     - -21.6 ps, TNS -50.7 ps
+   * - after the tree and its repair
+     - -136.1 ps, TNS -22.8 ns
+     - -137.9 ps, TNS -40.2 ns
+   * - hold after the tree (SS)
+     - -34.4 ps
+     - -43.0 ps
+   * - register latency min / mean / max
+     - 614.1 / 634.7 / 655.9 ps
+     - 605.3 / 618.1 / 654.1 ps
+
+Global route of B
+-----------------
+
+B's route (50 iterations, with the critical nets and resistance-aware
+assignment) ended with 7 overflows (1 horizontal, 1 vertical at the worst
+gcell). Before any repair it read -871.5 ps to u_port/ret_ld0_meta[120]:
+
+    [INFO GRT-0237] Net net16423 global route wire length: 1050.51um
+
+That return-crossbar net runs 888.6 um on M7 and 161.9 um on M6 on a die
+304 um wide, so the resistance-aware assignment kept it on the upper layers,
+and the loss is a detour of about 3.5 times its span, not the layer. The next
+worst, axi_arid[0] (-492.5 ps), runs on M2 to M5. The stage then stopped in
+the diagnostic report itself (STA-2204 at a path point with no pin), which is
+now guarded; its global route is kept as 5_1_grt-global.odb in the build
+folder. A's route had run its 50 iterations and not ended at landing, and was
+stopped.

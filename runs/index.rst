@@ -707,7 +707,7 @@ slack from extracted parasitics where the level was routed.
      - -136.1
      - -22.8
      - -34.4 (SS, before hold repair)
-     - TOP_A_OVERFLOW
+     - not ended at landing (50 iterations run)
      - not run
      - placed -36.4 ps; latency 614.1 to 655.9 ps
    * - mdc_top B, eleventh pass, placer step 1.03, partitions before their fixes (full_pass11.rst)
@@ -715,7 +715,7 @@ slack from extracted parasitics where the level was routed.
      - -131.3
      - -27.5
      - -56.2 (SS, before hold repair)
-     - TOP_B_OVERFLOW
+     - 7 after 50 iterations
      - not run
      - latency 620.9 to 658.0 ps
 

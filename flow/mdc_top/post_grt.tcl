@@ -11,7 +11,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 3 -endpoint_pa
     [get_full_name [get_property $path endpoint]]"
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if { [get_property $pin direction] ne "output" } {
+    if { $pin eq "" || $pin eq "NULL" || [get_property $pin direction] ne "output" } {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]

@@ -27,7 +27,7 @@ detail-routed on the current RTL. The latest sign-off of the top is still the ei
 - mdc_bank: SIGNOFF PASS, 27 checks; setup +6.2 ps (SS), hold +1.3 ps (FF), slew within 320 ps at every pin, 0
   router markers, drc and lvs pass, IR drop 0.38% (VDD) and 0.36% (VSS), 317,085 um of wire.
 - mdc_top A and B: placed at -36.4 ps (A) on estimates; after the tree -136.1 ps (A, TNS -22.8 ns) and -131.3 ps
-  (B, TNS -27.5 ns), register latency 614.1 to 655.9 ps (A) at SS; global route TOP_GRT. The tops were built on the
+  (B, TNS -27.5 ns), register latency 614.1 to 655.9 ps (A) at SS; B's global route ended with 7 overflows and read -871.5 ps before its repairs (a return crossbar net of 1,050.5 um, on M6 and M7), and A's had not ended at landing. The tops were built on the
   partitions before the fixes above, so they must be placed and routed again on the signed-off partitions.
 - mdc_top B, eighth pass (previous RTL): SIGNOFF FAIL, 21 checks passed; setup -293.0 ps, hold -47.4 ps, port skew
   82.8 ps, 455 router markers, 216 deck markers, 51 shorts.

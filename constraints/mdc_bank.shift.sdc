@@ -42,6 +42,12 @@ set_output_delay {*}$outside -min 0 [get_ports {ret_valid ret_lane ret_marked re
 # pop: crossbar pop register clock to output 100, wire back to the bank 300
 set_input_delay {*}$outside -max 400 [get_ports ret_pop]
 set_input_delay {*}$outside -min 0 [get_ports ret_pop]
+# busy lanes: output of the bank's last pipeline register 150, wire to the crossbar 250, union and
+# wire back to every bank 350, register setup 250
+set_output_delay {*}$outside -max 850 [get_ports ret_marked_next*]
+set_output_delay {*}$outside -min 0 [get_ports ret_marked_next*]
+set_input_delay {*}$outside -max 750 [get_ports ret_busy_next*]
+set_input_delay {*}$outside -min 0 [get_ports ret_busy_next*]
 
 # axi manager in the middle channel, half a cycle each side
 set_input_delay {*}$outside -max 500 [get_ports {miss_ready fill_valid fill_data* evict_pop wb_done}]

@@ -47,6 +47,8 @@ set_input_delay {*}$outside -min 0 [get_ports req_grant*]
 set_input_delay {*}$outside -max 700 [get_ports {ret_ld0_* ret_ld1_*}]
 set_input_delay {*}$outside -min 0 [get_ports {ret_ld0_* ret_ld1_*}]
 # hold: crossbar lane select 200, wire to the banks' ret_pop 200, bank pop setup 200
+# ret_hold_next, registered on both sides, fits the same budget: wire to the crossbar's union and on to
+# every bank's busy register
 set_output_delay {*}$outside -max 600 [get_ports ret_hold*]
 set_output_delay {*}$outside -min 0 [get_ports ret_hold*]
 

@@ -31,6 +31,8 @@ module mdc_bank
   output logic [META_W-1:0]      ret_meta,
   output logic [TAG_W-1:0]       ret_tag,
   input  logic                   ret_pop,
+  output logic [1:0]             ret_marked_next,
+  input  logic [1:0]             ret_busy_next,
 
   output logic                   miss_valid,
   output logic [BANK_LINE_W-1:0] miss_line,
@@ -217,8 +219,11 @@ module mdc_bank
   logic [1:0][RET_COUNT_W-1:0]   fifo_count;
   logic [1:0][META_W-1:0]        fifo_meta;
   logic [1:0][TAG_W-1:0]         fifo_tag;
+  logic [1:0]                    fifo_ready;
+  logic [1:0]                    fifo_again;
   logic                          fifo_lane;
   logic                          ret_turn;
+  logic [1:0]                    lane_busy;
 
   // clean walk, way 0 sets 0 to 127 and then way 1, one pair a B0 op
   logic                          walk_q;
@@ -702,24 +707,44 @@ module mdc_bank
     );
   end
 
+  // lanes busy in this cycle
+  // Every bank announces its marked results one cycle ahead and the port its local answers, and
+  // the top sends the union back. A lane that carries a marked return or a local answer cannot
+  // take a FIFO entry, so the port goes to the other lane rather than waste the cycle.
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_marked_next
+    assign ret_marked_next[lane] = b2_return && b2_mark && b2_lane == 1'(lane);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      lane_busy <= '0;
+    end else begin
+      lane_busy <= ret_busy_next;
+    end
+  end
+
+  assign fifo_ready = fifo_available & ~lane_busy;
+  assign fifo_again = fifo_repeat & ~lane_busy;
+
   // one return port: a marked result first, else the lane FIFOs in turn
   // A repeat goes only when the other lane has nothing else to show, because a repeat of an
   // entry that was taken is ignored and would waste the cycle.
-  assign fifo_lane = (&fifo_available) ? ret_turn : (fifo_available[1] || (!fifo_available[0] && fifo_repeat[1]));
+  assign fifo_lane = (&fifo_ready) ? ret_turn : (fifo_ready[1] || (!fifo_ready[0] && fifo_again[1]));
   assign ret_marked = |out_mark;
-  assign ret_valid = ret_marked || (|fifo_available) || (|fifo_repeat);
-  assign ret_repeat = !ret_marked && fifo_repeat[fifo_lane];
+  assign ret_valid = ret_marked || (|fifo_ready) || (|fifo_again);
+  assign ret_repeat = !ret_marked && fifo_again[fifo_lane];
   assign ret_lane = ret_marked ? out_mark[1] : fifo_lane;
   assign ret_meta = ret_marked ? out_meta : fifo_meta[fifo_lane];
   assign ret_tag = ret_marked ? out_tag : fifo_tag[fifo_lane];
 
-  // The turn passes to the other lane at the answer to every FIFO presentation, taken or not,
-  // so a lane whose returns the crossbar does not take cannot hold off the other lane.
+  // The turn passes to the other lane when an entry of the lane whose turn it is has been taken.
+  // A busy lane is never presented, so a refusal means that another bank took the cycle, and the
+  // banks' turns drift apart instead of moving in step.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ret_turn <= 1'b0;
-    end else if (|fifo_pending) begin
-      ret_turn <= !fifo_pending[1];
+    end else if (ret_pop && fifo_pending[ret_turn]) begin
+      ret_turn <= !ret_turn;
     end
   end
 
@@ -774,9 +799,26 @@ module mdc_bank
     presented_tag <= ret_tag;
   end
 
+  // Wait of the entry at the head of each return FIFO, in the cycles in which its lane carries
+  // no marked return or local answer and this bank presents no marked result. The bound is
+  // derived in the specification, section Return crossbar.
+  logic [1:0][7:0]               head_wait;
+
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_head_wait
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n || fifo_count[lane] == '0 || (ret_pop && fifo_pending[lane])) begin
+        head_wait[lane] <= '0;
+      end else if (!lane_busy[lane] && !ret_marked && head_wait[lane] != '1) begin
+        head_wait[lane] <= head_wait[lane] + 8'd1;
+      end
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
     if (rst_sync_n && reset_seen) begin
+      assert (head_wait[0] <= 8'(RET_HEAD_WAIT) && head_wait[1] <= 8'(RET_HEAD_WAIT));
+      assert (!ret_valid || ret_marked || !lane_busy[ret_lane]);
       assert (!(b1_request && tag_match[0] && tag_match[1]));
       assert (!miss || !(b1_pending[0] && b1_pending[1]));
       assert (!replay_push || replay_count != $bits(replay_count)'(REPLAY_DEPTH));

@@ -28,27 +28,22 @@ module mdc_bank_ret_fifo
   logic [DEPTH-1:0]                shown;
   logic                            pending_second;
   logic                            drop;
-  logic                            refill;
   logic                            offered;
   logic                            repeat_next;
   logic [DEPTH-1:0]                head_next;
   logic [COUNT_W-1:0]              count_next;
   logic                            pending_second_next;
-  logic [META_W-1:0]               write_meta;
-  logic [TAG_W-1:0]                write_tag;
   logic [DEPTH-1:0][META_W-1:0]    meta;
   logic [DEPTH-1:0][TAG_W-1:0]     tag;
 
   // answer to the previous presentation
   // The entry presented in the previous cycle waits for its answer, so the entry shown now is
   // the first one that does not wait, which is the second entry while the first one waits.
-  // When the second entry is taken and the first one was not, the second slot is refilled,
-  // with the pushed return if there is one (return order is free) and otherwise with the
-  // first entry, which the head then follows.
+  // The crossbar refuses a second entry shown while the first one was refused, so entries
+  // leave from the head only.
   assign second = {head[DEPTH-2:0], head[DEPTH-1]};
   assign drop = pending && taken;
-  assign refill = drop && pending_second;
-  assign head_next = (drop && !(refill && push)) ? second : head;
+  assign head_next = drop ? second : head;
   assign count_next = count + COUNT_W'(push) - COUNT_W'(drop);
 
   // With no other entry the waiting one is shown again as a repeat. The crossbar ignores a
@@ -77,16 +72,13 @@ module mdc_bank_ret_fifo
       pending_second <= pending_second_next;
       available <= count_next > COUNT_W'(offered);
       repeat_available <= repeat_next;
-      if (push && !refill) begin
+      if (push) begin
         tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
       end
     end
   end
 
   // entries
-  assign write_meta = (refill && !push) ? shown_meta : push_meta;
-  assign write_tag = (refill && !push) ? shown_tag : push_tag;
-
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic              gated_clk;
     logic [META_W-1:0] meta_contents;
@@ -94,14 +86,14 @@ module mdc_bank_ret_fifo
 
     mdc_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      ((push && !refill && tail[index]) || (refill && second[index])),
+      .enable      (push && tail[index]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      meta_contents <= write_meta;
-      tag_contents <= write_tag;
+      meta_contents <= push_meta;
+      tag_contents <= push_tag;
     end
 
     assign meta[index] = meta_contents;
@@ -136,7 +128,7 @@ module mdc_bank_ret_fifo
       assert (!offered || count_next != '0);
       assert (!pending || count != '0);
       assert (!pending_second || count > COUNT_W'(1));
-      assert (!refill || shown == head);
+      assert (!(pending_second && taken));
       assert (!push || count != COUNT_W'(DEPTH) || drop);
     end
   end

@@ -18,6 +18,9 @@ package mdc_pkg;
   localparam int RET_FIFO_DEPTH = 4;
   localparam int REPLAY_DEPTH = 4;
 
+  // cycles free for its lane and bank in which a return FIFO's head entry is taken
+  localparam int RET_HEAD_WAIT = 16;
+
   function automatic int index_width(input int depth);
     int width;
     width = 1;

@@ -99,6 +99,7 @@ module mdc_port
 
   // returns from the crossbar
   output logic [1:0]            ret_hold,
+  output logic [1:0]            ret_hold_next,
   input  logic                  ret_ld0_valid,
   input  logic [127:0]          ret_ld0_meta,
   input  logic [5:0]            ret_ld0_tag,
@@ -329,6 +330,7 @@ module mdc_port
     .local_valid   (local_valid[LD0]),
     .local_tag     (ld0_tag),
     .hold          (ret_hold[LD0]),
+    .hold_next     (ret_hold_next[LD0]),
     .ret_valid     (ret_ld0_valid),
     .ret_meta      (ret_ld0_meta),
     .ret_tag       (ret_ld0_tag),
@@ -343,6 +345,7 @@ module mdc_port
     .local_valid   (local_valid[LD1]),
     .local_tag     (ld1_tag),
     .hold          (ret_hold[LD1]),
+    .hold_next     (ret_hold_next[LD1]),
     .ret_valid     (ret_ld1_valid),
     .ret_meta      (ret_ld1_meta),
     .ret_tag       (ret_ld1_tag),

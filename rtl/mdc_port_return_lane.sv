@@ -5,6 +5,7 @@ module mdc_port_return_lane (
   input  logic         local_valid,
   input  logic [5:0]   local_tag,
   output logic         hold,
+  output logic         hold_next,
 
   input  logic         ret_valid,
   input  logic [127:0] ret_meta,
@@ -37,6 +38,7 @@ module mdc_port_return_lane (
   end
 
   assign hold = pending[STAGES-1];
+  assign hold_next = pending[STAGES-2];
 
   // port return register
   // The crossbar sends nothing while hold is high, so the local answer (base 0, bound all

@@ -12,7 +12,11 @@ module mdc_ret_xbar
   input  logic [BANKS-1:0][TAG_W-1:0]                  bank_tag,
   output logic [BANKS-1:0]                             bank_pop,
 
+  input  logic [BANKS-1:0][LOAD_LANES-1:0]             bank_marked_next,
+  output logic [LOAD_LANES-1:0]                        busy_next,
+
   input  logic [LOAD_LANES-1:0]                        lane_hold,
+  input  logic [LOAD_LANES-1:0]                        lane_hold_next,
   output logic [LOAD_LANES-1:0]                        lane_valid,
   output logic [LOAD_LANES-1:0][META_W-1:0]            lane_meta,
   output logic [LOAD_LANES-1:0][TAG_W-1:0]             lane_tag
@@ -22,9 +26,8 @@ module mdc_ret_xbar
   logic [LOAD_LANES-1:0][BANKS-1:0] candidate;
   logic [LOAD_LANES-1:0][BANKS-1:0] choice;
   logic [LOAD_LANES-1:0][BANKS-1:0] marked;
-  logic [LOAD_LANES-1:0][BANKS-1:0] after_last;
+  logic [LOAD_LANES-1:0][BANKS-1:0] first;
   logic [LOAD_LANES-1:0][BANKS-1:0] pick;
-  logic [LOAD_LANES-1:0][BANKS-1:0] mask_q;
   logic [LOAD_LANES-1:0]            rotate;
 
   function automatic logic [BANKS-1:0] lowest(input logic [BANKS-1:0] request);
@@ -34,6 +37,10 @@ module mdc_ret_xbar
     lowest[3] = request[3] & !request[2] & !request[1] & !request[0];
   endfunction
 
+  // lanes taken in the next cycle by a marked return or a local answer
+  assign busy_next = bank_marked_next[0] | bank_marked_next[1] | bank_marked_next[2] | bank_marked_next[3]
+                     | lane_hold_next;
+
   // A repeat shows again the entry that the bank presented in the previous cycle. When that
   // presentation was taken, which the pop register still says, the repeat is a copy of a return
   // already delivered and is ignored. The crossbar reads its own copy of the pop register,
@@ -42,26 +49,46 @@ module mdc_ret_xbar
   // choice, and set the top's worst setup path (-293.0 ps at sign-off, revision B, eighth pass).
   logic [BANKS-1:0] taken_n_q;
 
-  assign offered = bank_valid & ~(bank_repeat & ~taken_n_q);
+  // A FIFO presentation that was refused stays at the head of its FIFO, and in the next cycle
+  // the bank shows the entry behind it. That entry is refused as well, so that a FIFO is always
+  // served from its head and a later return never passes an earlier one of the same FIFO.
+  logic [BANKS-1:0] refused_q;
+  logic [BANKS-1:0] refused_lane_q;
+  logic [BANKS-1:0] behind_refused;
+
+  assign behind_refused = refused_q & ~bank_repeat & ~bank_marked & ~(bank_lane ^ refused_lane_q);
+  assign offered = bank_valid & ~(bank_repeat & ~taken_n_q) & ~behind_refused;
 
   for (genvar l = 0; l < LOAD_LANES; l++) begin : g_lane
     logic [BANKS-1:0][META_W-1:0] meta_picked;
     logic [BANKS-1:0][TAG_W-1:0]  tag_picked;
 
+    // order of the banks for this lane, least recently served first; ahead[a][b] means bank a
+    // goes before bank b
+    logic [BANKS-1:0][BANKS-1:0]  ahead;
+
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      logic [BANKS-1:0] beaten;
+
       assign candidate[l][b] = offered[b] && bank_lane[b] == 1'(l);
       assign marked[l][b] = candidate[l][b] && bank_marked[b];
       assign meta_picked[b] = bank_meta[b] & {META_W{choice[l][b]}};
       assign tag_picked[b] = bank_tag[b] & {TAG_W{choice[l][b]}};
+
+      for (genvar c = 0; c < BANKS; c++) begin : g_other
+        if (c == b) begin : g_self
+          assign beaten[c] = 1'b0;
+        end else begin : g_rival
+          assign beaten[c] = candidate[l][c] && ahead[c][b];
+        end
+      end
+      assign first[l][b] = candidate[l][b] && !(|beaten);
     end
 
-    // a marked return always wins, the rest go round robin over the banks
+    // a marked return always wins, the rest go to the least recently served bank
     // The port's hold arrives late from the far end of the strip, so the choice is made
-    // without it and the hold only masks the pops, the valid and the rotation.
-    assign after_last[l] = candidate[l] & mask_q[l];
-    assign choice[l] = (|marked[l]) ? lowest(marked[l])
-                     : (|after_last[l]) ? lowest(after_last[l])
-                     : lowest(candidate[l]);
+    // without it and the hold only masks the pops, the valid and the order update.
+    assign choice[l] = (|marked[l]) ? lowest(marked[l]) : first[l];
     assign pick[l] = choice[l] & {BANKS{!lane_hold[l]}};
     assign rotate[l] = |candidate[l] && !(|marked[l]) && !lane_hold[l];
 
@@ -70,12 +97,25 @@ module mdc_ret_xbar
     assign lane_meta[l] = meta_picked[0] | meta_picked[1] | meta_picked[2] | meta_picked[3];
     assign lane_tag[l] = tag_picked[0] | tag_picked[1] | tag_picked[2] | tag_picked[3];
 
-    // next search starts above the bank just served
-    always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
-        mask_q[l] <= '0;
-      end else if (rotate[l]) begin
-        mask_q[l] <= {pick[l][2] | pick[l][1] | pick[l][0], pick[l][1] | pick[l][0], pick[l][0], 1'b0};
+    // the bank served goes behind every other bank
+    for (genvar a = 0; a < BANKS; a++) begin : g_order
+      for (genvar b = 0; b < BANKS; b++) begin : g_pair
+        if (a < b) begin : g_kept
+          logic earlier;
+
+          always_ff @(posedge clk) begin
+            if (!rst_sync_n) begin
+              earlier <= 1'b1;
+            end else if (rotate[l] && (pick[l][a] || pick[l][b])) begin
+              earlier <= pick[l][b];
+            end
+          end
+
+          assign ahead[a][b] = earlier;
+          assign ahead[b][a] = !earlier;
+        end else if (a == b) begin : g_none
+          assign ahead[a][b] = 1'b0;
+        end
       end
     end
   end
@@ -87,10 +127,13 @@ module mdc_ret_xbar
     if (!rst_sync_n) begin
       bank_pop <= '0;
       taken_n_q <= '1;
+      refused_q <= '0;
     end else begin
       bank_pop <= pick[0] | pick[1];
       taken_n_q <= ~(pick[0] | pick[1]);
+      refused_q <= offered & ~bank_marked & ~(pick[0] | pick[1]);
     end
+    refused_lane_q <= bank_lane;
   end
 
   // The assertions wait until the synchronized reset has been low once, because gate-level
@@ -101,6 +144,18 @@ module mdc_ret_xbar
     if (!rst_sync_n) begin
       reset_seen <= 1'b1;
     end
+  end
+
+  // the announcement of busy lanes matches the cycle it announces
+  logic [LOAD_LANES-1:0] busy_q;
+
+  always_ff @(posedge clk) begin
+    busy_q <= busy_next;
+  end
+
+  for (genvar l = 0; l < LOAD_LANES; l++) begin : g_busy_check
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
+      $past(rst_sync_n) |-> busy_q[l] == ((|marked[l]) || lane_hold[l]));
   end
 
   // the crossbar's copy of the pop register always equals the bank's

@@ -53,6 +53,14 @@ name = "ret_pop"
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
+name = "ret_marked_next*"
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "ret_busy_next*"
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
 name = "ret_*"
 output_ns = [0.0, 0.65]
 

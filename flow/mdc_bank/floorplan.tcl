@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
 # channel and never along the centre channel, where the AXI4 paths run to the north edge.
 set die_height [expr {$core_top + $margin_y}]
 set die_width [expr {$core_right + $margin_x}]
-set returns [ports_in_order {ret_valid ret_lane ret_marked ret_repeat ret_pop ret_tag* ret_meta*}]
+set returns [ports_in_order {ret_valid ret_lane ret_marked ret_marked_next* ret_busy_next* ret_repeat ret_pop ret_tag* ret_meta*}]
 set requests [ports_in_order {req_credit req_valid* req_slot* req_ld0_* req_ld1_* req_st_line* req_st_entry* req_st_meta*}]
 set pin_step 0.144
 set split [expr {2 + $pin_step * [llength $returns]}]

@@ -45,7 +45,8 @@ foreach lane {ld0 ld1} {
     lsu_${lane}_vaddr* lsu_${lane}_paddr* lsu_${lane}_base* lsu_${lane}_bound* lsu_${lane}_chk_valid lsu_${lane}_chk_fail]]
   set west_return [ports_in_order [list lsu_${lane}_ret_valid lsu_${lane}_ret_tag* lsu_${lane}_ret_meta*]]
   set east_request [ports_in_order [list req_${lane}_valid req_${lane}_fresh req_${lane}_block req_${lane}_tag* \
-    req_${lane}_entry* req_${lane}_line* "req_grant\\\[$index\\\]" "ret_hold\\\[$index\\\]"]]
+    req_${lane}_entry* req_${lane}_line* "req_grant\\\[$index\\\]" "ret_hold\\\[$index\\\]" \
+    "ret_hold_next\\\[$index\\\]"]]
   set east_return [ports_in_order [list ret_${lane}_valid ret_${lane}_tag* ret_${lane}_meta*]]
   set split [expr {$low + ($high - $low) * [llength $west_request] / ([llength $west_request] + [llength $west_return])}]
   spread_pins $west_request west $low $split

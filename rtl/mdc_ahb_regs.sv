@@ -113,6 +113,7 @@ module mdc_ahb_regs (
   logic [35:0] cfg_data_q;
   logic        clear_req_q;
   logic        clean_req_q;
+  logic        clean_kept_q;
   logic        clean_aborted_q;
   logic        notice_seen_q;
   logic        notice_ack_q;
@@ -135,6 +136,7 @@ module mdc_ahb_regs (
   logic cfg_done;
   logic cfg_reading;
   logic clear_done;
+  logic clean_idle;
   logic clean_done;
   logic okay_write;
   logic arm_cfg_write;
@@ -145,13 +147,13 @@ module mdc_ahb_regs (
   logic raise_cfg_read;
   logic cfg_available;
   logic clear_available;
-  logic clean_available;
   logic local_blocked;
 
   assign cfg_idle = !cfg_req_q && !cfg_ack_s;
   assign cfg_done = cfg_req_q && cfg_ack_s;
   assign cfg_reading = !cfg_write_enable_q && !cfg_write_offset_q;
   assign clear_done = clear_req_q && clear_ack_s && !viol_valid_s;
+  assign clean_idle = !clean_req_q && !clean_ack_s;
   assign clean_done = clean_req_q && clean_ack_s;
 
   assign okay_write = (phase_q == PHASE_OKAY) && write_due_q;
@@ -172,6 +174,7 @@ module mdc_ahb_regs (
   logic             commit_cfg;
   logic             commit_clear;
   logic             commit_clean;
+  logic             raise_clean;
   logic             clean_dropped;
   logic             commit_shadow_lo;
   logic             cfg_armed;
@@ -202,21 +205,23 @@ module mdc_ahb_regs (
   assign clean_dropped = commit_now && (commit_index_q[1] == REG_CLEAN) && !crossing_open;
   assign commit_shadow_lo = commit_now && (commit_index_q[1] == REG_SHADOW_LO);
 
+  // A START that takes effect while the last command's handshake is still out is kept, and raises
+  // the request once the acknowledge is seen low. The drain of that command follows the write and
+  // covers every store accepted before it.
+  assign raise_clean = (commit_clean || clean_kept_q) && clean_idle && crossing_open;
+
   assign raise_cfg_read = (phase_q == PHASE_READ_WAIT) && (index_q <= REG_SHADOW_HI) && cfg_idle && crossing_open && !cfg_armed;
 
   assign cfg_available = cfg_idle && crossing_open && !arm_cfg_write && !cfg_armed;
   assign local_blocked = notice_busy || !settled;
   assign clear_available = !clear_req_q && !clear_ack_s && crossing_open && !arm_clear && !clear_armed;
-  assign clean_available = !clean_req_q && !clean_ack_s && crossing_open && !arm_clean && !clean_armed;
 
   function automatic logic write_ready(input logic [2:0] index, input logic cfg_free, input logic clear_free,
-                                       input logic clean_free, input logic busy);
+                                       input logic busy);
     if ((index == REG_CTRL) || (index == REG_SHADOW_HI)) begin
       write_ready = cfg_free;
     end else if (index == REG_VIOL_STATUS) begin
       write_ready = clear_free;
-    end else if (index == REG_CLEAN) begin
-      write_ready = clean_free;
     end else begin
       write_ready = !busy;
     end
@@ -261,7 +266,8 @@ module mdc_ahb_regs (
   assign update_pending = cfg_armed || (cfg_req_q && !cfg_reading)
                           || (okay_write && ((index_q == REG_CTRL) || (index_q == REG_SHADOW_HI)));
   assign clear_pending = clear_armed || clear_req_q || (okay_write && (index_q == REG_VIOL_STATUS) && ahb_hwdata[0]);
-  assign clean_pending = clean_armed || clean_req_q || (okay_write && (index_q == REG_CLEAN) && ahb_hwdata[0]);
+  assign clean_pending = clean_armed || clean_kept_q || clean_req_q
+                         || (okay_write && (index_q == REG_CLEAN) && ahb_hwdata[0]);
   assign read_now = local_read(address_index, viol_valid_s, update_pending, clear_pending, clean_pending,
                                clean_aborted_q);
   assign read_waiting = (index_q <= REG_SHADOW_HI) ? config_read(index_q, cfg_rdata)
@@ -282,7 +288,7 @@ module mdc_ahb_regs (
           if (!address_legal || !core_running_s) begin
             phase_next = PHASE_ERROR_FIRST;
           end else if (ahb_hwrite) begin
-            if (write_ready(address_index, cfg_available, clear_available, clean_available, local_blocked)) begin
+            if (write_ready(address_index, cfg_available, clear_available, local_blocked)) begin
               write_due_next = 1'b1;
             end else begin
               phase_next = PHASE_WRITE_WAIT;
@@ -300,7 +306,7 @@ module mdc_ahb_regs (
       PHASE_WRITE_WAIT: begin
         if (notice_new || !core_running_s) begin
           phase_next = PHASE_ERROR_FIRST;
-        end else if (write_ready(index_q, cfg_available, clear_available, clean_available, local_blocked)) begin
+        end else if (write_ready(index_q, cfg_available, clear_available, local_blocked)) begin
           phase_next = PHASE_OKAY;
           write_due_next = 1'b1;
         end
@@ -365,6 +371,7 @@ module mdc_ahb_regs (
       cfg_req_q <= 1'b0;
       clear_req_q <= 1'b0;
       clean_req_q <= 1'b0;
+      clean_kept_q <= 1'b0;
       clean_aborted_q <= 1'b1;
       notice_seen_q <= 1'b0;
       notice_ack_q <= 1'b0;
@@ -395,10 +402,16 @@ module mdc_ahb_regs (
 
       if (notice_new) begin
         clean_req_q <= 1'b0;
-      end else if (commit_clean) begin
+      end else if (raise_clean) begin
         clean_req_q <= 1'b1;
       end else if (clean_done) begin
         clean_req_q <= 1'b0;
+      end
+
+      if (notice_new || raise_clean) begin
+        clean_kept_q <= 1'b0;
+      end else if (commit_clean) begin
+        clean_kept_q <= 1'b1;
       end
 
       // Every core reset drops the cache's dirty lines, and after a fabric reset the fabric side
@@ -484,6 +497,14 @@ module mdc_ahb_regs (
   assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
     !commit_clear || (!clear_req_q && !clear_ack_s));
   assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
-    !commit_clean || (!clean_req_q && !clean_ack_s));
+    !clean_req_q || $past(clean_req_q) || !$past(clean_ack_s));
+
+  // a kept START has cleared CLEAN_ABORTED, and whatever sets the flag drops the START first
+  assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
+    !clean_kept_q || !crossing_open || !clean_aborted_q);
+
+  // CLEAN_PENDING falls only when a command ends or a START is dropped
+  assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
+    clean_pending || !$past(clean_pending) || $past(clean_done || notice_new || clean_dropped || clean_refused));
 
 endmodule

@@ -2809,6 +2809,147 @@ module mdc_tb;
       end
     endfunction
 
+    // stretches of cycles with every lsu ready low, by first and last cycle
+    longint closed_starts [$];
+    longint closed_ends [$];
+    bit closed_watch_on = 1'b0;
+
+    task automatic closed_watch();
+      bit closed;
+      closed = 1'b0;
+      closed_starts.delete();
+      closed_ends.delete();
+      while (closed_watch_on) begin
+        cycles(1);
+        if (!closed && lsu_ready === 3'b000) begin
+          closed = 1'b1;
+          closed_starts.push_back(cycle);
+        end else if (closed && lsu_ready !== 3'b000) begin
+          closed = 1'b0;
+          closed_ends.push_back(cycle - 1);
+        end
+      end
+    endtask
+
+    // Three CLEAN writes during a command: the first starts it, the second follows ten hclk cycles later and
+    // the third while the second one's START is still pending. Each write must complete within 16 wait states
+    // (AMBA 3 AHB-Lite Protocol Specification, section Transfer response), and the START of the second must
+    // still run a command of its own once the first has ended. The store S, to a clean resident line, is
+    // accepted between the first two writes and must leave with the writebacks. variant 0 answers each write
+    // after 3 to 12 cycles, variant 1 after 100 to 150.
+    task automatic clean_writes_during_command(int variant);
+      localparam int DIRTY_LINES = 200;
+      localparam int WAIT_STATES = 16;
+      logic [41:0] dirty [$];
+      logic [41:0] stored;
+      logic [31:0] status;
+      longint first_write;
+      longint second_write;
+      longint cut;
+      int waits [3];
+      int writes_from;
+      int writes_before;
+      int writes;
+      int polls;
+      int checked;
+      string what;
+      l2.write_latency = (variant == 0) ? 3 : 100;
+      l2.write_spread = (variant == 0) ? 9 : 50;
+      what = $sformatf("CLEAN writes during a command, B after %0d to %0d cycles", l2.write_latency,
+                       l2.write_latency + l2.write_spread);
+
+      // a core reset leaves CLEAN_ABORTED set until the first START takes effect
+      core_reset(20);
+      cycles(40);
+      model.violation_known_empty();
+      expect_register(CFG_STATUS, CLEAN_ABORTED);
+      configure(1'b1, OFFSET_A);
+
+      // dirty lines over every bank, and the line of S, resident and clean
+      for (int index = 0; index < DIRTY_LINES; index++) begin
+        dirty.push_back(line(32'h8C0 + variant, (5 * (index / 4)) % 128, index % 4));
+        pointer(2, dirty[index], index % 4);
+      end
+      stored = line(32'h8C4 + variant, 3, 1);
+      pointer(0, stored, 0);
+      drain();
+
+      // first write, then S
+      writes_from = l2.write_history.size();
+      closed_watch_on = 1'b1;
+      fork
+        closed_watch();
+      join_none
+      clean_start();
+      waits[0] = ahb.result_data_waits;
+      first_write = cycle;
+      pointer(2, stored, 2);
+      hclk_cycles(9);
+      if (!lsu.lane_idle(2) || lsu.accepted_at[2] < first_write) begin
+        scoreboard.fail($sformatf("%s: S not accepted between the first write at cycle %0d and cycle %0d", what,
+                                  first_write, cycle));
+      end
+
+      // second write, with the first command running
+      cut = model.stores_applied;
+      second_write = cycle;
+      writes_before = l2.write_history.size() - writes_from;
+      if (closed_starts.size() != 1 || closed_ends.size() != 0 || writes_before >= DIRTY_LINES) begin
+        scoreboard.fail($sformatf("%s: the first command is not running at the second write, cycle %0d", what,
+                                  second_write));
+      end
+      clean_start();
+      waits[1] = ahb.result_data_waits;
+      if (waits[1] > WAIT_STATES) begin
+        scoreboard.fail($sformatf("%s: the second write, at cycle %0d, held HREADYOUT low for %0d wait states in its data phase, expected at most %0d",
+                                  what, second_write, waits[1], WAIT_STATES));
+      end
+      register_read(CFG_STATUS, status);
+      if (status !== 32'h4) begin
+        scoreboard.fail($sformatf("%s: CFG_STATUS %h after the second write, expected 4 (CLEAN_PENDING)", what, status));
+      end
+
+      // third write, with the second one's START pending
+      clean_start();
+      waits[2] = ahb.result_data_waits;
+      if (waits[2] > WAIT_STATES) begin
+        scoreboard.fail($sformatf("%s: the third write held HREADYOUT low for %0d wait states in its data phase, expected at most %0d",
+                                  what, waits[2], WAIT_STATES));
+      end
+
+      // CLEAN_PENDING until the command of the kept START has ended, with CLEAN_ABORTED clear throughout
+      polls = 0;
+      do begin
+        register_read(CFG_STATUS, status);
+        polls++;
+        if (status[2] === 1'b1 && status !== 32'h4) begin
+          scoreboard.fail($sformatf("%s: CFG_STATUS %h while the command runs, expected 4", what, status));
+        end
+      end while (status[2] === 1'b1 && polls < 3000);
+      if (status !== 32'h0) begin
+        scoreboard.fail($sformatf("%s: CFG_STATUS %h after %0d reads, expected 0 at the end", what, status, polls));
+      end
+      closed_watch_on = 1'b0;
+      if (lsu_ready !== 3'b111 || closed_starts.size() != closed_ends.size()) begin
+        scoreboard.fail($sformatf("%s: CLEAN_PENDING read 0 at cycle %0d with lsu ready %b", what, cycle, lsu_ready));
+      end else if (closed_starts.size() < 2 || closed_ends[$] - closed_starts[$] + 1 < WALK_CYCLES) begin
+        scoreboard.fail($sformatf("%s: %0d stretches of lsu ready low, the last %0d cycles, so the second START ran no command of its own",
+                                  what, closed_starts.size(), closed_ends[$] - closed_starts[$] + 1));
+      end
+
+      // the dirty lines and the line of S leave once each, with every store up to the second write
+      writes = l2.write_history.size() - writes_from;
+      dirty.push_back(stored);
+      check_written(dirty, writes_from, writes, what);
+      checked = check_cleaned(cut, what);
+      $display("%s: data phases of %0d, %0d and %0d wait states, %0d of %0d lines written back at the second write, %0d stretches of ready low, the last from cycle %0d to %0d, %0d stored entries found in the L2",
+               what, waits[0], waits[1], waits[2], writes_before, writes, closed_starts.size(), closed_starts[$],
+               closed_ends[$], checked);
+      l2.write_latency = 10;
+      l2.write_spread = 0;
+      cycles(2);
+    endtask
+
     task automatic run_clean_basic();
       int write_latencies [2] = '{10, 150};
       logic [31:0] status;
@@ -2871,9 +3012,8 @@ module mdc_tb;
         end
       end
 
-      // A START written during a command waits for its end and then starts another. The wait holds
-      // HREADYOUT low for the whole command, until the last B response, so it is measured with a quick
-      // and a slow L2 and printed only.
+      // A START written during a command is kept and starts another command once the first has ended, so
+      // the second write completes at once. Both commands are checked with a quick and a slow L2.
       foreach (write_latencies[variant]) begin
         int waited;
         what = $sformatf("START during a command, B after %0d cycles", write_latencies[variant]);
@@ -2881,24 +3021,33 @@ module mdc_tb;
         fill_for_clean(32'h708 + 4 * variant, dirty, clean_lines);
         l2.write_latency = write_latencies[variant];
         writes_from = l2.write_history.size();
+        closed_watch_on = 1'b1;
+        fork
+          closed_watch();
+        join_none
         clean_start();
         clean_start();
         waited = ahb.result_waits;
+        expect_register(CFG_STATUS, 32'h4);
+        clean_wait(status, what);
+        closed_watch_on = 1'b0;
         writes = l2.write_history.size() - writes_from;
         check_written(dirty, writes_from, writes, what);
         checked = check_cleaned(model.stores_applied, what);
-        expect_register(CFG_STATUS, 32'h4);
-        longest_closed = 0;
-        clean_wait(status, what);
-        if (status[3] !== 1'b0 || l2.write_history.size() - writes_from != writes || longest_closed < WALK_CYCLES) begin
-          scoreboard.fail($sformatf("%s: CFG_STATUS %h, %0d more writebacks and ready low for %0d cycles in the second command",
-                                    what, status, l2.write_history.size() - writes_from - writes, longest_closed));
+        if (status[3] !== 1'b0 || closed_starts.size() != 2 || closed_ends.size() != 2
+            || closed_ends[1] - closed_starts[1] + 1 < WALK_CYCLES) begin
+          scoreboard.fail($sformatf("%s: CFG_STATUS %h and %0d stretches of lsu ready low, expected two commands",
+                                    what, status, closed_starts.size()));
         end
         $display("%s: the second CLEAN write waited %0d hclk cycles with HREADYOUT low, %0d lines written back",
                  what, waited, writes);
         l2.write_latency = 10;
+        cycles(2);
       end
       readback(100);
+      for (int variant = 0; variant < 2; variant++) begin
+        clean_writes_during_command(variant);
+      end
     endtask
 
     // A command under random traffic on all three lanes. Every store accepted before CLEAN_PENDING was
@@ -3603,6 +3752,109 @@ module mdc_tb;
       end
     endtask
 
+    // Bank 0 holds three ld1 returns and then one ld0 return L while ld1 takes a marked hit of banks 1 to 3 in
+    // every cycle and ld0 one in every third cycle, at the given phase. The ld1 returns may wait for the whole
+    // stream, but L must take one of the two free cycles of its lane in every three and reach the pins within
+    // FILL_TO_RETURN cycles of its last R beat. The R beats are held back until step 30 + release_offset.
+    // ld0 never hits the bank that ld1 hits in the same cycle, and the two streams use different sets, so that
+    // every hit can enter B0 four cycles after acceptance.
+    task automatic return_between_marked_streams(int phase, int release_offset);
+      localparam int STREAM_STEPS = 180;
+      logic [41:0] ld1_hits [$];
+      logic [41:0] ld0_hits [$];
+      logic [41:0] missing [4];
+      longint start;
+      longint planned;
+      longint on_time [2];
+      longint finished;
+      longint latency;
+      int hits [2];
+      int history;
+      int fills;
+      string what;
+      what = $sformatf("ld0 return between marked streams, ld0 phase %0d, release at step %0d", phase, 30 + release_offset);
+      configure(1'b1, OFFSET_A);
+
+      // warm-up, ld1 lines in sets 0 to 2 and ld0 lines in sets 64 to 66, in bank order 1, 2, 3
+      for (int set = 0; set < 3; set++) begin
+        for (int bank = 1; bank < 4; bank++) begin
+          ld1_hits.push_back(line(32'h840, set, bank));
+          ld0_hits.push_back(line(32'h840, 64 + set, bank));
+        end
+      end
+      foreach (ld1_hits[index]) begin
+        pointer(1, ld1_hits[index], 0);
+        pointer(0, ld0_hits[index], 0);
+      end
+      drain();
+
+      // three ld1 misses and then L, all in bank 0
+      for (int index = 0; index < 4; index++) begin
+        missing[index] = line(32'h850 + 4 * phase + release_offset, (index < 3) ? 100 + index : 110, 0);
+      end
+      history = l2.read_history.size();
+      fills = l2.fill_history.size();
+      l2.r_gap_percent = 100;
+      wait_ready(3'b011);
+      start = cycle;
+      for (int index = 0; index < 3; index++) begin
+        pointer(1, missing[index], index);
+        cycles(1);
+      end
+      expect_accepted(1, start + 2, what);
+      cycles(3);
+      pointer(0, missing[3], 1);
+      cycles(1);
+      expect_accepted(0, start + 6, what);
+      cycles(18);
+      if (reads_of(missing[3], history) != 1) begin
+        scoreboard.fail($sformatf("%s: no AR for L by cycle %0d", what, cycle));
+      end
+
+      // streams
+      on_time = scoreboard.on_time;
+      hits = '{0, 0};
+      for (int step = 0; step < STREAM_STEPS; step++) begin
+        bit ld0_turn;
+        ld0_turn = step % 3 == phase;
+        if (step == 30 + release_offset) begin
+          l2.r_gap_percent = 0;
+        end
+        pointer(1, ld1_hits[step % 9], step % 4);
+        hits[1]++;
+        if (ld0_turn) begin
+          pointer(0, ld0_hits[3 * ((hits[0] / 2) % 3) + (phase + 1 + hits[0] % 2) % 3], step % 4);
+          hits[0]++;
+        end
+        planned = cycle;
+        cycles(1);
+        expect_accepted(1, planned, what);
+        if (ld0_turn) begin
+          expect_accepted(0, planned, what);
+        end
+      end
+      finished = cycle;
+      drain();
+
+      latency = fill_to_return(missing[3], 1, fills, start);
+      $display("%s: L returned %0d cycles after its last R beat at cycle %0d, streams ended at %0d", what, latency,
+               fill_end(missing[3], fills), finished);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (scoreboard.on_time[lane] - on_time[lane] != hits[lane]) begin
+          scoreboard.fail($sformatf("%s: %0d of %0d ld%0d hits returned after %0d cycles, so the stream was not marked",
+                                    what, scoreboard.on_time[lane] - on_time[lane], hits[lane], lane,
+                                    scoreboard.HIT_LATENCY));
+        end
+      end
+      if (fill_end(missing[3], fills) < 0 || fill_end(missing[3], fills) + FILL_TO_RETURN >= finished) begin
+        scoreboard.fail($sformatf("%s: the fill of L ended at cycle %0d, not inside the streams up to %0d", what,
+                                  fill_end(missing[3], fills), finished));
+      end else if (latency < 0 || latency > FILL_TO_RETURN) begin
+        scoreboard.fail($sformatf("%s: L returned %0d cycles after its last R beat at cycle %0d, expected at most %0d while the streams ran",
+                                  what, latency, fill_end(missing[3], fills), FILL_TO_RETURN));
+      end
+    endtask
+
     task automatic run_returns();
       burst_after_reset();
       returns_out_of_order();
@@ -3617,6 +3869,11 @@ module mdc_tb;
       end
       for (int last_lane = 0; last_lane < 2; last_lane++) begin
         lane_turn_under_marked(last_lane);
+      end
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int release_offset = 0; release_offset < 4; release_offset++) begin
+          return_between_marked_streams(phase, release_offset);
+        end
       end
       readback(100);
     endtask

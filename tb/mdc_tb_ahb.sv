@@ -59,9 +59,11 @@ module mdc_tb_ahb (
   logic [31:0] result_data;
   int result_response;
 
-  // hclk cycles with HREADYOUT low in the last transfer, address and data phase together
+  // hclk cycles with HREADYOUT low in the last transfer, address and data phase together, and in its data phase alone
   int result_waits;
   int waits_seen;
+  int result_data_waits;
+  int data_waits_seen;
 
   task automatic transfer(input bit write, input logic [7:0] address, input logic [2:0] size, input logic [31:0] data,
                           output logic [31:0] read_data, output int response);
@@ -128,6 +130,7 @@ module mdc_tb_ahb (
       end
       waits++;
       waits_seen++;
+      data_waits_seen++;
       if (waits > WAIT_LIMIT) begin
         mdc_tb.scoreboard.fail($sformatf("AHB data phase to %h waited %0d cycles", request.address, waits));
         response = ABORTED;
@@ -158,6 +161,7 @@ module mdc_tb_ahb (
         int response;
         request = requests.pop_front();
         waits_seen = 0;
+        data_waits_seen = 0;
         if (hresetn !== 1'b1) begin
           read_data = 32'h0;
           response = ABORTED;
@@ -172,6 +176,7 @@ module mdc_tb_ahb (
         result_data = read_data;
         result_response = response;
         result_waits = waits_seen;
+        result_data_waits = data_waits_seen;
         completed++;
         #0;
       end

@@ -64,12 +64,15 @@ xcheck:
 # placed netlists without parasitics and with ideal clocks, and still fails
 FLAT_ESTIMATE ?= 0
 CHECKS_FLAT = $(CHECKS_OUT)/flat/$(REVISION)
-checks_flat_spef = top $(call checks_spef,mdc_top/$(REVISION)) u_port $(call checks_spef,mdc_port/base) \
+# FLAT_TOP_SPEF names the top's parasitics estimated from its global routes (make -f mk/top.mk
+# estimate-spef-mdc_top), for a run before its detailed route; such a run never passes either
+FLAT_TOP_SPEF ?=
+checks_flat_spef = top $(or $(FLAT_TOP_SPEF),$(call checks_spef,mdc_top/$(REVISION))) u_port $(call checks_spef,mdc_port/base) \
 	$(foreach bank,0 1 2 3,u_bank$(bank) $(call checks_spef,mdc_bank/base))
 FLAT_SDC_func ?= $(CHECKS_ROOT)/constraints/mdc_top.func.sdc
 FLAT_SDC_shift ?= $(CHECKS_ROOT)/constraints/mdc_top.shift.sdc
 FLAT_MODES ?= func shift
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow fast typical
 
 flat-timing:
 	mkdir -p $(CHECKS_FLAT)
@@ -83,9 +86,11 @@ flat-timing:
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
-			if [ $$corner = slow ]; then libs="$(call checks_libs,SLOW)"; else libs="$(call checks_libs,FAST)"; fi; \
+			case $$corner in slow) libs="$(call checks_libs,SLOW)";; fast) libs="$(call checks_libs,FAST)";; \
+				*) libs="$(call checks_libs,TYPICAL)";; esac; \
 			sdc=$(FLAT_SDC_func); [ $$mode = shift ] && sdc=$(FLAT_SDC_shift); \
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
+			FLAT_TOP_ESTIMATED=$(if $(FLAT_TOP_SPEF),1,0) \
 			FLAT_NETLISTS="$(CHECKS_FLAT)/mdc_top.v $(CHECKS_FLAT)/mdc_bank.v $(CHECKS_FLAT)/mdc_port.v" \
 			FLAT_SPEF="$(checks_flat_spef)" \
 			timeout 1800 sta -no_init -no_splash -threads 4 -exit $(CHECKS_SCRIPTS)/flat_timing.tcl \
@@ -155,6 +160,12 @@ check-case-flat:
 		> $(CHECKS_CASE)/flat/tight.log 2>&1
 	grep -Eq '^func slow setup slack +fail' $(CHECKS_CASE)/flat/tight.log
 	@echo "flat timing failed on a 400 ps clk period, as it must"
+	$(CHECKS_CASES)/hold_uncertainty.sh $(FLAT_SDC_func) 150 > $(CHECKS_CASE)/flat/hold.sdc
+	! $(MAKE) -f $(CHECKS_ROOT)/mk/checks.mk flat-timing FLAT_MODES=func FLAT_CORNERS=fast FLAT_ESTIMATE=1 \
+		FLAT_SDC_func=$(CHECKS_CASE)/flat/hold.sdc CHECKS_FLAT=$(CHECKS_CASE)/flat/hold_$(REVISION) \
+		> $(CHECKS_CASE)/flat/hold.log 2>&1
+	grep -Eq '^func fast hold inside u_bank0 +fail' $(CHECKS_CASE)/flat/hold.log
+	@echo "flat timing failed inside the banks with a 150 ps hold uncertainty, as it must"
 
 # a copy of the placed port partition with a third of its cells turned to SLVT
 check-case-targets:

@@ -174,7 +174,8 @@ summary "after the slew swaps"
 
 # hold: a slower twin for one data cell of each path that misses hold at the fast or typical
 # corner, kept only where setup through the cell stays met at the slow corner
-set hold_margin 2.0
+# the margin of the stage's hold repairs, kept through every swap below
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_swaps 0
 foreach corner {fast typical} {
   for {set round 0} {$round < 6} {incr round} {
@@ -339,14 +340,14 @@ foreach capture $captures {
 utl::info FLW 968 "leaf clock buffers swapped for setup: $capture_swaps"
 summary "after the setup leaf swaps"
 
-# A hold miss left between two registers with no data cell between them (the port's return
-# pending bits, -0.4 ps at FF after the steps above) gets the slower twin of the launching
-# register's leaf clock buffer, which launches it and its neighbours a few ps later. A swap
-# stands only if the worst hold improves and the worst setup does not get worse.
+# A hold path within the margin between two registers with no data cell between them (the port's
+# return pending bits) gets the slower twin of the launching register's leaf clock buffer, which
+# launches it and its neighbours a few ps later. A swap stands only if the worst hold improves and
+# the worst setup does not get worse.
 set launch_swaps 0
 set launches {}
 foreach corner {fast typical} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 20 \
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 20 \
     -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     if { [string first / [get_full_name $start]] < 0 } {
@@ -373,6 +374,13 @@ foreach leaf [lsort -unique $launches] {
 }
 utl::info FLW 969 "launching leaf clock buffers swapped for hold: $launch_swaps"
 summary "after the launch leaf swaps"
+
+set hold_left [worst_hold]
+if { $hold_left < $hold_margin } {
+  utl::warn FLW 970 [format "worst hold %.1f ps is within the %.1f ps margin after the ECO" $hold_left $hold_margin]
+} else {
+  utl::info FLW 970 [format "worst hold %.1f ps keeps the %.1f ps margin after the ECO" $hold_left $hold_margin]
+}
 
 # nothing may have moved or changed its footprint
 set moved 0

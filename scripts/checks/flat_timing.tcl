@@ -61,6 +61,8 @@ foreach {instance spef} $::env(FLAT_SPEF) {
 }
 if {[dict size $missing]} {
   result parasitics 0 "no extracted parasitics: [join [lmap {spef instances} $missing {string cat $spef " ($instances)"}] {, }]"
+} elseif {[info exists ::env(FLAT_TOP_ESTIMATED)] && $::env(FLAT_TOP_ESTIMATED) eq "1"} {
+  result parasitics 0 "the top's are estimated from its global routes, the partitions' extracted"
 } else {
   result parasitics 1 "extracted parasitics read for the top and [expr {[llength $::env(FLAT_SPEF)] / 2 - 1}] partition copies"
 }
@@ -120,6 +122,20 @@ foreach {side check} {max setup min hold} {
     lassign $path slack owners start end
     puts [format "  %9.1f ps  %-24s %s -> %s" $slack $owners $start $end]
   }
+}
+
+# hold inside each partition, between its own registers and macros, clocked from the top
+foreach instance $partitions {
+  set inside [get_cells $instance/*]
+  set paths [find_timing_paths -path_delay min -from $inside -to $inside -group_path_count 1]
+  if {![llength $paths]} {
+    result "hold inside $instance" 0 "no path found"
+    continue
+  }
+  set path [lindex $paths 0]
+  result "hold inside $instance" [expr {[get_property $path slack] >= 0}] \
+    [format "worst %.1f ps, %s -> %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
 }
 
 if {$estimate} {

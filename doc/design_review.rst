@@ -8,7 +8,8 @@ fixed. Rows S1 to S6 come from a second review of the fixed plan. R15 to R17
 were found by the testbench on the RTL. Rows N1 to N16 come from a review of
 the changed specification (the registered return path, the offset copy and
 the clean command) made from the requirements and the specification alone,
-and each says whether the finding is fixed, documented or open. The test
+and each says whether the finding is fixed, documented or open. N17 and N18
+were found later on the RTL and the flow, each with a failing case. The test
 column names runs of the testbench (specification, section Verification), the
 newer ones by their plusargs, and of the Murphi models (Model checking). The
 checks of the top's layout marked planned have not been run.
@@ -266,24 +267,23 @@ checks of the top's layout marked planned have not been run.
        entries of one lane that were never taken blocked the other lane's
        FIFO in the same bank.
      - starvation
-     - Fixed in the RTL. When both lanes' FIFOs can present, the bank
-       alternates the lanes on every unmarked presentation, taken or not
-       (specification, section Return crossbar).
+     - Fixed in the RTL with N17. A bank never presents an entry to a lane
+       that is busy with a marked return or a local answer, so a refusal
+       means that another bank took the cycle, and the turn passes when an
+       entry of the lane whose turn it is has been taken (specification,
+       section Return crossbar).
      - +test=latency+returns with its cases for N3, the bench's return check
    * - N4
      - A CLEAN write made while a command is pending waits with HREADYOUT low
        for the rest of the command, so the AHB-Lite manager stalls for a
        time that only the L2's B responses bound.
      - bus stall
-     - Open. Answering such a write at once and ignoring it would interact
-       with the acknowledge's return to rest in the four-phase handshake, so
-       the wait stays.
-       Documented as a limitation where the CLEAN write's response is given
-       (doc/interface.rst, section Registers) and in the software sequence,
-       which polls CLEAN_PENDING before it writes START (doc/integration.rst,
-       section Software).
-     - +test=registers+clean_basic (a START written during a command waits
-       for its end and then starts another)
+     - Fixed in the RTL. The write completes at once, and its START is kept
+       on the fabric side until the handshake of the running command is back
+       at rest, when it raises the request for a command of its own
+       (doc/interface.rst, section Registers).
+     - +test=registers+clean_basic (START during a command, CLEAN writes
+       during a command, with quick and slow B responses)
    * - N5
      - The sentence on refilling a return FIFO's slots after the second entry
        is taken (specification, section Return crossbar) could be read so
@@ -411,3 +411,32 @@ checks of the top's layout marked planned have not been run.
        doc/integration.rst, section Software).
      - +test=registers+clean_basic, +test=fabric_reset+clean_reset,
        +test=core_reset
+   * - N17
+     - Bank X holds three unmarked ld1 returns and one ld0 return L. ld1
+       takes a marked return of another bank in every cycle and ld0 in one
+       cycle of three. Bank X presents its ld1 FIFO in two cycles of three
+       and its ld0 FIFO in the third, which meets ld0's marked return every
+       time, so L waits for as long as the streams run.
+     - starvation, a load that never returns
+     - Fixed in the RTL. Banks announce their marked results and the port
+       its local answers a cycle ahead (ret_marked_next, ret_hold_next), the
+       crossbar returns the union to every bank (ret_busy_next), and a bank
+       presents only to lanes that are free. The crossbar serves the least
+       recently served bank and refuses an entry behind a refused one, so a
+       FIFO's head is taken within 16 cycles free for it (specification,
+       sections Pipeline and Return crossbar).
+     - +test=latency+returns (L between marked streams, three phases and
+       four release times), the bank's head-wait assertion in every run
+   * - N18
+     - The threshold-voltage ECO that ends each partition's flow repaired
+       hold only to 2 ps, below the 6 ps margin that the partitions keep
+       for their timing inside the top, and both partitions were signed off
+       within 2 ps of a hold miss.
+     - hold miss inside a hardened partition
+     - Fixed in the flow. The ECO keeps the stage's hold margin
+       (HOLD_SLACK_MARGIN, 6 ps in the partitions, 10 ps at the top) in
+       every step and reports what is left (FLW 970), and the flat timing
+       check reports the worst hold inside each partition at the slow, fast
+       and typical corners.
+     - partition sign-off, the flat timing check (make -f mk/checks.mk
+       flat-timing)

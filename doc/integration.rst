@@ -89,11 +89,12 @@ should be reset by the same rst_n as the core. A request offered in the cycle
 in which rst_n falls could otherwise be taken inside the block although ready
 is already low at the pin.
 
-The lsu ready outputs and the AXI4 valids fall as soon as rst_n falls. After
-rst_n rises, AHB-Lite transfers wait until the block has finished its reset
-handshake between the domains, and transfers made while the core domain is in
-reset get ERROR. A fabric reset alone leaves the core domain and its traffic
-running.
+The lsu ready outputs and the AXI4 valids fall as soon as rst_n falls. An
+AHB-Lite transfer gets ERROR while the core domain is in reset, and until the
+core's synchronized reset, brought into hclk, shows the core domain out of
+reset, which is up to three hclk cycles after rst_n rises. It then waits while
+the reset notice is acknowledged and completes normally. A fabric reset alone
+leaves the core domain and its traffic running.
 
 Pins and edges
 --------------
@@ -319,6 +320,15 @@ mdc_bank, on clk:
      - 400 ps
      -
      - crossbar pop register clock to output 100, wire back to the bank 300
+   * - ret_marked_next
+     -
+     - 850 ps
+     - bank B2 register and output 150, wire to the crossbar 250, union and
+       wire back to every bank 350, busy register setup 250
+   * - ret_busy_next
+     - 750 ps
+     -
+     - the same path, seen from the receiving bank
    * - miss_ready, fill_valid, fill_data, evict_pop, wb_done
      - 500 ps
      -
@@ -366,11 +376,12 @@ mdc_port, on clk:
      -
      - bank return register and output 350, crossbar multiplexer 150, wire to
        the strip 200
-   * - ret_hold
+   * - ret_hold, ret_hold_next
      -
      - 600 ps
      - crossbar lane select 200, wire to the banks' ret_pop 200, bank pop
-       setup 200
+       setup 200 (ret_hold_next goes to the banks' busy registers through
+       the crossbar's union)
    * - cfg_enable
      - 300 ps
      -
@@ -862,16 +873,14 @@ Metadata that is dirty in one core's cache is not visible to other cores until
 it is written back. Software cleans the cache of the core that a thread leaves
 before the thread runs on another core:
 
-#. Poll CFG_STATUS until CLEAN_PENDING reads 0.
 #. Write 1 to CLEAN.START.
 #. Poll CFG_STATUS until CLEAN_PENDING reads 0.
 #. Check CLEAN_ABORTED. If it is 1, a fabric or core reset came after the
-   START or dropped it, so go back to step 2.
+   START or dropped it, so go back to step 1.
 
-The first poll is needed because of a limitation of the block. A CLEAN write
-made while a command is in progress holds HREADYOUT low until that command
-ends, which stalls the AHB-Lite manager for a time bounded only by the L2's
-write responses.
+The CLEAN write completes at once, also while another command is in
+progress. Its START is then kept and runs a command of its own after the
+running one, and CLEAN_PENDING reads 1 until that command has ended.
 
 With CLEAN_ABORTED 0, every pointer store that the block accepted before the
 CLEAN write is in the L2, except stores dropped by their check or made with

@@ -310,9 +310,10 @@ cycle. A bank can have up to four reads outstanding, one per miss-queue entry,
 and its fills come back in order because ARID is the bank number. Beats of
 different banks may interleave. Writes are issued in eviction order with one
 AWID, so their B responses come back in that order. A line is taken from its
-bank only while the bank's evict_valid is high, and a line's W beats are
-presented no earlier than its AW. At most 16 writes await their B responses,
-and AW waits while 16 do. The block has no error handling on AXI4.
+bank only while the bank's evict_valid is high. A line's W beats can be
+presented before its AW, as AXI4 allows, but not before the AW of the line
+ahead of it. At most 16 writes await their B responses, and AW waits while 16
+do. The block has no error handling on AXI4.
 
 South edge
 ~~~~~~~~~~
@@ -519,14 +520,17 @@ offset, with a size other than word or with haddr[1:0] not 0, gets ERROR.
      - CLEAR_PENDING
      - R
      - 0
-     - a violation clear has not yet finished
+     - a violation clear has not yet finished. CLEAR_PENDING falls when the
+       fabric side ends the clear, and the record is armed again at most
+       four clk cycles after that.
    * -
      -
      - [2]
      - CLEAN_PENDING
      - R
      - 0
-     - a clean command has been started and has not yet finished
+     - a clean command has been started and has not yet finished, or a
+       START written during a command is kept for a command of its own
    * -
      -
      - [3]
@@ -555,6 +559,45 @@ These registers and CFG_STATUS take their value in the address phase. A CTRL or
 SHADOW_HI write, and a VIOL_STATUS or CLEAN write with bit 0 set, counts as
 pending from its own data phase, so a read placed right behind it already shows
 the pending bit.
+
+The crossings take at most the times below, with no reset in between. A read
+whose address phase starts at or after the bound sees the new value. The last
+column is for hclk at 2.5 ns and clk at 1.0 ns. A synchronizer that resolves
+late adds one cycle of its receiving clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - event
+     - counted from
+     - bound in cycles
+     - at 2.5 ns and 1.0 ns
+   * - a CTRL or SHADOW_HI write is in effect in the core domain
+     - end of the write's data phase
+     - 2 hclk + 3 clk
+     - 8 ns
+   * - UPDATE_PENDING reads 0
+     - end of the write's data phase
+     - 5 hclk + 3 clk
+     - 15.5 ns
+   * - HREADYOUT rises for a CTRL, SHADOW_LO or SHADOW_HI read
+     - end of the read's address phase, with no configuration write in
+       progress
+     - 4 hclk + 3 clk
+     - 13 ns, 5 wait states
+   * - CLEAR_PENDING reads 0
+     - end of the clear's data phase
+     - 5 hclk + 4 clk
+     - 16.5 ns
+   * - VIOL_STATUS shows a new record
+     - start of the failing access's acceptance cycle
+     - 2 clk + 2 hclk
+     - 7 ns
+   * - CLEAN_PENDING reads 0
+     - every lsu ready high at the end of a command, with no START kept
+     - 3 hclk - 1 clk
+     - 6.5 ns
 
 A fabric reset clears CLEAN_PENDING, although a command that had reached the
 core domain still runs to its end there. CLEAN_ABORTED is 1 after a fabric
@@ -595,12 +638,11 @@ section Resets). Software reads CLEAN_ABORTED only once CLEAN_PENDING reads
        set it sets CLEAR_PENDING and starts a clear, otherwise it does
        nothing.
    * - CLEAN write
-     - waits while a clean command is in progress, until the core domain's
-       acknowledge of the last one has fallen, then completes at once. With
-       bit 0 set it sets CLEAN_PENDING and starts a command, otherwise it
-       does nothing. This is a known limitation: a CLEAN write during a
-       command holds HREADYOUT low, and so stalls the AHB-Lite manager, until
-       the command ends, which is bounded only by the L2's B responses.
+     - completes at once. With bit 0 set it sets CLEAN_PENDING and starts a
+       command. A START written while a command is pending is kept, and its
+       own command starts when the running one has been acknowledged, so it
+       covers every pointer store accepted before the write. Further STARTs
+       while one is kept join it. With bit 0 clear the write does nothing.
    * - VIOL_VADDR_LO, VIOL_VADDR_HI or CFG_STATUS write
      - completes at once and does nothing
    * - VIOL_STATUS, VIOL_VADDR_LO, VIOL_VADDR_HI, CFG_STATUS or CLEAN read
@@ -622,10 +664,10 @@ returns the new value once its write has completed. SHADOW_LO reads the offset
 in use, so it shows a SHADOW_LO write only once the SHADOW_HI write after it
 has completed.
 
-To clean the cache, software writes START only while CLEAN_PENDING reads 0,
-because a CLEAN write during a command stalls the bus until the command ends.
-It then polls CFG_STATUS until CLEAN_PENDING reads 0 and runs the command
-again while CLEAN_ABORTED reads 1. A poll during a core reset gets ERROR, and
+To clean the cache, software writes START and polls CFG_STATUS until
+CLEAN_PENDING reads 0, and runs the command again while CLEAN_ABORTED reads 1.
+A START written during a command is kept, so CLEAN_PENDING then stays 1 until
+the kept START's own command has ended. A poll during a core reset gets ERROR, and
 one during the reset notice's acknowledge waits.
 
 Meeting requests
@@ -664,10 +706,13 @@ cycle t+1.
      - granted in age order up to the bank's credits. Their order has no
        visible effect, and their returns are in any order.
    * - a request to a line with a miss outstanding
-     - waits in a replay entry until the fill is written and the line is clear
-       of the eviction buffers and the writeback table, then retries. Later
-       requests to other lines go on meanwhile. A store to that line is
-       applied after the fill and after any store that missed on it.
+     - the first such request waits in a replay entry until the fill is
+       written and the line is clear of the eviction buffers and the writeback
+       table, then retries, and later requests to other lines go on meanwhile.
+       A further request to that line waits at the head of its bank's request
+       queue, with the bank's later requests behind it, until that replay
+       entry has retried. A store to that line is applied after the fill and
+       after any store that missed on it.
    * - a miss to a line being written back
      - waits until the B response of that writeback, then misses and reads the
        written data from the L2
@@ -709,8 +754,11 @@ cycle t+1.
        UPDATE_PENDING, CLEAR_PENDING and CLEAN_PENDING clear, CLEAN_ABORTED is
        set and the staged SHADOW_LO returns to 0. The configuration is at its
        reset values.
-   * - an AHB access in the first cycle after a core reset
-     - waits while the reset notice is acknowledged, then completes normally
+   * - an AHB access just after a core reset
+     - a transfer gets ERROR until the core's synchronized reset, brought into
+       hclk, shows the core domain out of reset, which is up to three hclk
+       cycles after rst_n rises. It then waits while the reset notice is
+       acknowledged and completes normally.
    * - a fabric reset
      - a transfer in progress is abandoned, and a write whose data phase falls
        while hresetn is low is dropped. A posted configuration write or clear
@@ -753,12 +801,15 @@ cycle t+1.
        cases.
    * - a fabric reset during a clean command
      - CLEAN_PENDING reads 0 and CLEAN_ABORTED 1 after the reset. The core
-       domain finishes the walk, with ready low until then, and acknowledges
-       a START written meanwhile when the walk ends.
+       domain finishes the walk, with ready low until then. A START that
+       reaches the core domain while that walk runs is acknowledged when the
+       walk ends, and one that reaches it later runs a command of its own.
    * - a core reset and a fabric reset at once
      - both domains are reset. The core's reset notice waits until the fabric
        side is out of reset, and transfers get ERROR while the core domain is
-       in reset and wait while the notice is acknowledged. Afterwards the
+       in reset and wait while the notice is acknowledged. A transfer in the
+       first two hclk cycles after hresetn rises gets ERROR, because the
+       notice of the core reset arrives while it waits. Afterwards the
        configuration and the staged SHADOW_LO are 0, and CFG_STATUS reads
        0x8.
 

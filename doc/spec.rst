@@ -218,11 +218,14 @@ First violation
 ~~~~~~~~~~~~~~~
 
 With ENABLE 1, the first failing check is recorded with its lane (0 ld0, 1 ld1,
-2 st), size and vaddr. A record is taken only while the record is empty and
-armed (see Violation clear). When several lanes fail in one cycle, the lowest
-lane is recorded. The record is held until software clears it. Violations that
-occur while a record is held, or while a clear is in progress, are not
-recorded.
+2 st), size and vaddr. A failing check is recorded in its cycle t+1, and only
+while the record is empty and armed (see Violation clear). When several lanes
+fail in one cycle, the lowest lane is recorded. The record is held until
+software clears it. Violations that occur while a record is held, or while a
+clear is in progress, are not recorded. CLEAR_PENDING falls when the fabric
+side ends the clear, and the record is armed again at most four clk cycles
+after that. After a core reset the record is armed once the fabric side has
+acknowledged the reset notice and its acknowledge has fallen.
 
 Clean and invalidate
 ~~~~~~~~~~~~~~~~~~~~
@@ -292,8 +295,9 @@ dropped because the crossing had closed for a core reset sets it as well.
 A fabric reset during the command clears the fabric side's request, so
 CLEAN_PENDING reads 0 and CLEAN_ABORTED 1 after it. The core side still
 finishes the walk and keeps ready low until then, but gives no acknowledge for
-the withdrawn request. Software therefore writes START again. A START written
-while that walk still runs is acknowledged when the walk ends. That walk covers
+the withdrawn request. Software therefore writes START again. A START that
+reaches the core domain while that walk runs is acknowledged when the walk
+ends, and one that reaches it later runs a command of its own. That walk covers
 every store the second START must clean, because the port has accepted nothing
 since the first command's drain.
 
@@ -368,8 +372,11 @@ after acceptance when it hits and nothing delays it on the way:
 
 Such a load is marked (see Marked returns). Any other load that samples
 ENABLE 1 returns later. A local answer comes exactly eight cycles after
-acceptance. An unmarked return has no upper bound, because it waits for as
-long as its lane receives a marked return or a local answer in every cycle.
+acceptance. An unmarked return waits only in cycles that are not free for it.
+A cycle is free for a return when its lane carries no marked return or local
+answer and its bank presents no marked result. Once the return has entered its
+bank's return FIFO, it reaches the pins within RET_FIFO_DEPTH x RET_HEAD_WAIT
+= 64 free cycles (section Return crossbar).
 
 Marked returns
 ~~~~~~~~~~~~~~
@@ -384,8 +391,9 @@ after acceptance. A lane accepts at most one request a cycle, so at most one
 marked return per lane exists in a cycle over all banks.
 
 Unmarked returns enter the bank's return FIFO of their lane and are served in
-the cycles that marked returns leave free, round robin over the banks for each
-lane. Their order between requests is free, and the tag identifies them.
+the cycles that marked returns and local answers leave free, least recently
+served bank first for each lane. Their order between requests is free, and the
+tag identifies them.
 
 A local answer for a pointer load accepted at t with ENABLE 0 leaves its lane at
 t+8. The lane drives ret_hold for that lane during t+7, and the return crossbar
@@ -701,11 +709,20 @@ Every bank has one return port, driven from the bank's return register or a
 return FIFO through one multiplexer. A bank produces at most one B2 result a
 cycle and a lane has at most one marked return a cycle, so one port per bank
 carries the full return rate. For each load lane the crossbar takes a marked
-return for the lane if a bank presents one, else it goes round robin over the
-banks presenting a return for the lane. ret_hold comes late from the port
-strip, so the choice is made without it, and a high ret_hold for the lane then
-masks the pop, the lane's valid and the round-robin step. The port replaces the
-data under a hold. The data goes to the port return register in the same cycle.
+return for the lane if a bank presents one. Otherwise it takes the return of
+the bank it served least recently on that lane, among the banks presenting one.
+ret_hold comes late from the port strip, so the choice is made without it, and
+a high ret_hold for the lane then masks the pop, the lane's valid and the
+update of the order. The port replaces the data under a hold. The data goes to
+the port return register in the same cycle.
+
+A lane is busy in a cycle in which it carries a marked return or a local
+answer, and both are known a cycle ahead. A bank's B2 register holds the marked
+result of the next cycle (ret_marked_next, a bit per lane), and the port's
+delay line the next cycle's hold (ret_hold_next). The crossbar ORs them and
+sends the result to every bank (ret_busy_next), which registers it. A bank
+never presents a FIFO entry to a busy lane, because the crossbar could not
+take it.
 
 The crossbar registers its pop for each bank, so ret_pop at a bank means that
 the return the bank presented in the previous cycle was taken. A marked return
@@ -714,49 +731,51 @@ cycle a bank presents, in this order:
 
 #. the marked B2 result in its return register,
 #. the first entry of a lane's return FIFO that is not waiting for its answer,
-   from the lane whose turn it is when both lanes have one,
+   for a lane that is not busy, from the lane whose turn it is when both lanes
+   have one,
 #. the waiting entry of a lane's FIFO again, with ret_repeat high, when that
-   FIFO holds no other entry and the other lane has nothing to present.
+   FIFO holds no other entry, its lane is not busy and the other lane has
+   nothing to present.
 
 A FIFO entry that is presented waits for its answer, which is ret_pop in the
 next cycle. A bank has at most one waiting entry, because it presents one
 return a cycle. In the cycle of the answer the FIFO may present the entry
 behind the waiting one. A high ret_pop removes the waiting entry, and a low
-ret_pop leaves it in the FIFO to be presented again. The waiting entry is the
-second entry of its FIFO only when that entry was presented in the cycle in
-which the first entry was answered as not taken. When such a second entry is
-taken, its slot is refilled in the same cycle. The refill is the return pushed
-into the FIFO in that cycle if there is one, and otherwise a copy of the first
-entry, in which case the head moves to the refilled slot. Return order is
-free, so the refill changes no result.
+ret_pop leaves it at the head of the FIFO to be presented again. The crossbar
+keeps a register for each bank that says whether the bank's previous
+presentation was refused, and it refuses the entry that a bank presents behind
+a refused one. Entries therefore leave a FIFO from its head only, in order.
 
 The crossbar ignores a presentation with ret_repeat from a bank whose
 presentation it took in the previous cycle, which its own pop register for that
 bank shows. Such a repeat shows an entry that has already been delivered, so no
 entry is taken twice. A repeat of an entry that was not taken competes like any
-other presentation. While the other lane of its bank has nothing to present, a
-lone entry is therefore presented in every cycle until it is taken. The repeat
-comes last in the order above because a repeat that the crossbar ignores
-leaves the bank's port unused for that cycle.
+other presentation. The repeat comes last in the order above because a repeat
+that the crossbar ignores leaves the bank's port unused for that cycle.
 
-The turn passes to the other lane at the answer to every FIFO presentation,
-whether the entry was taken or not, so a lane whose returns the crossbar does
-not take cannot hold off the other lane. The answer comes one cycle after the
-presentation, so a bank whose FIFOs both hold two or more entries presents the
-lanes in pairs of cycles (0, 0, 1, 1). Without marked results of its own bank,
-a FIFO that holds an entry is presented in at least one of every three cycles,
-and in every cycle while the other lane has nothing to present.
+The turn passes to the other lane when an entry of the lane whose turn it is
+has been taken. A refusal means that another bank took the lane's cycle, so
+the banks' turns drift apart and the two lanes are served from different banks
+in the same cycle.
 
-Note that this bounds the presentations but not the wait of an unmarked
-return. If the other lane of its bank is never taken, its FIFO can be
-presented in only one cycle of three, and marked returns of other banks on
-its lane with the same period and phase keep it from being taken.
+The wait is bounded in free cycles, those in which the lane is not busy and
+the bank presents no marked result. The crossbar refuses a bank's presentation
+only for a bank it served less recently, which then goes behind it, so a bank
+is refused at most three times between two takes on a lane. A refused entry is
+presented again within two cycles, and while the other lane holds the turn it
+keeps it for at most seven free cycles before one of its entries is taken. The
+head entry of a FIFO is therefore taken within RET_HEAD_WAIT = 16 free cycles,
+and an entry behind RET_FIFO_DEPTH - 1 others within 64. The bound follows
+from these rules and has no formal proof. An assertion in the bank checks the
+head entry's wait in every testbench run.
 
 With one waiting entry at a time, a lane's FIFO can return in every cycle. A
 rule that kept a lane's FIFO from presenting in the cycle after it presented
 measured 2.15 accesses a cycle in the workload run, below the specification's
 2.4. A turn that passed at every presentation, so that the lanes alternated in
-every cycle, measured 2.34.
+every cycle, measured 2.34. The refusal of the entry behind a refused one costs
+most of the margin, since the workload run measures 2.478 when that entry may
+be taken.
 
 AXI4 manager
 ~~~~~~~~~~~~
@@ -800,8 +819,9 @@ head of the column queue once its column holds the address, with AWID 0. As on
 AR, a skid register takes the line while AW is stalled, so the queues behind it
 depend on registers only and never on awready. W
 beats follow in the same order, each built from two transfers once the column
-holds both and the line has had its AW, with WLAST on beat 1 and all strobes
-set. Each column keeps the "holds both" flag in a register beside its count.
+holds both and the line's AW is in the AW register or its skid register, with
+WLAST on beat 1 and all strobes set. Each column keeps the "holds both" flag
+in a register beside its count.
 As on AW, a skid register takes the beat while W is stalled, so a column gives
 up its beat on registers alone, and wready reaches only the W registers beside
 the north pins. At most 16 writes wait for their B responses. Each B handshake is taken
@@ -848,6 +868,9 @@ and ports. The two modes are func (scan_en and test_mode 0) and shift (scan_en
 and test_mode 1). The crossings are correct only while clk runs at least twice
 as fast as hclk (see Crossings), so no configuration transfer is made in shift,
 where both clocks run at 100 MHz.
+
+hclk may stop while clk runs. Core traffic is not affected, and a crossing
+under way completes once hclk runs again.
 
 Resets
 ~~~~~~
@@ -944,11 +967,14 @@ Clean command
    and clean_ack). The core acknowledges when the command has finished (section
    Clean and invalidate), and the fabric side then lowers its request. A
    request withdrawn by a fabric reset before the acknowledge is not
-   acknowledged. A CLEAN write waits while a command is pending or its
-   acknowledge is still high, as a CTRL write waits for a configuration
-   transfer, so it can hold the bus for the rest of a command
-   (doc/interface.rst, section Registers). The START clears CLEAN_ABORTED in
-   the cycle in which it raises the request.
+   acknowledged. A CLEAN write completes at once. A START that takes effect
+   while the request is high, or while its acknowledge is still seen high, is
+   kept in a flag, and the request rises again in the first cycle in which the
+   fabric side sees both request and synchronized acknowledge low. The kept
+   START counts in clean pending, a fabric reset or a reset notice drops it,
+   and further STARTs while it is kept join it. Every START clears
+   CLEAN_ABORTED when it takes effect, two hclk cycles after its data phase,
+   whether it raises the request or is kept.
 
 Violation reads
    VIOL_STATUS, VIOL_VADDR_LO and VIOL_VADDR_HI read the core-domain record
@@ -1211,8 +1237,8 @@ Channel signals
 
 The request broadcast is 268 signals (ld0 and ld1 each line 40, entry 2, tag 6
 and fresh 1, st line 40, entry 2 and meta 128). Each bank adds req_valid (3),
-req_slot (6), one return port (137), ret_pop and req_credit, so a bank's
-request and return bus is 416 signals. Clock, reset and scan add 11 per bank.
+req_slot (6), one return port (137), ret_pop, req_credit and the busy-lane
+pair each way (4), so a bank's request and return bus is 420 signals. Clock, reset and scan add 11 per bank.
 On the AXI4 side each column has a fill bus (128) and an evict bus (128), and
 each bank has miss_line and evict_line (40 each) and 8 controls.
 
@@ -1227,15 +1253,15 @@ each bank has miss_line and evict_line (40 each) and 8 controls.
      - margin
    * - south
      - u_bank1 bus between the crossbar channel and the centre channel,
-       416 + 11
-     - 427
+       420 + 11
+     - 431
      - 530
-     - 103
+     - 99
    * - north
      - u_bank3 bus, as in the south channel
-     - 427
+     - 431
      - 530
-     - 103
+     - 99
    * - middle
      - one column between its banks and the AXI4 manager, 128 + 128 +
        2 x 88 + 1 multiplexer select
@@ -1244,15 +1270,15 @@ each bank has miss_line and evict_line (40 each) and 8 controls.
      - 97
    * - centre
      - u_bank1 or u_bank3 bus on its way to the bank's pins
-     - 427
+     - 431
      - 545
-     - 118
+     - 114
    * - crossbar
      - south or north of the crossbar cells, one east bank's bus and the
        clock, reset and scan of two banks
-     - 438
+     - 442
      - 545
-     - 107
+     - 103
 
 With one return port per lane in every bank (272 return signals a bank) the
 south channel would carry about 552 signals, more than it holds. That is why
@@ -1318,6 +1344,10 @@ per-port lists are in doc/interface.rst.
      - 400 ps
      -
    * - mdc_bank
+     - ret_marked_next out, ret_busy_next in
+     - 750 ps
+     - 850 ps
+   * - mdc_bank
      - miss, fill, evict and wb ports
      - 500 ps
      - 500 ps
@@ -1338,7 +1368,7 @@ per-port lists are in doc/interface.rst.
      - 700 ps
      -
    * - mdc_port
-     - ret_hold
+     - ret_hold, ret_hold_next
      -
      - 600 ps
    * - mdc_port
@@ -1484,13 +1514,11 @@ in each direction, so its fill bus and its eviction transfers are busy 48% of
 the cycles (four transfers a line), and the R and W channels each carry 0.24
 lines, busy 48% (two beats a line).
 
-The workload run, with REQ_QUEUE_DEPTH 8, measures 2.422 accesses a cycle
-(9,688 pointer accesses in 4,000 cycles, a hit rate of 89.9%, 841 writebacks)
-since the AXI4 read register added a cycle to every fill (section RTL freeze);
-before it the figure was 2.482 (9,928 accesses, 861 writebacks).
-The figure depends on the seed: over nine seeds it ranged from 2.353 to 2.452
-before the starvation fix of design review N2 and N3, and 2.40 on average, so
-2.4 is met at the bench's seed with little margin.
+The workload run, with REQ_QUEUE_DEPTH 8, measures 2.401 accesses a cycle
+(9,602 pointer accesses in 4,000 cycles, a hit rate of 89.9%, 813 writebacks).
+The figure depends on the seed, and 2.4 is met at the bench's seed with almost
+no margin. The return crossbar's refusal of an entry behind a refused one
+(section Return crossbar) is what takes the margin.
 
 Verification
 ------------

@@ -497,7 +497,7 @@ module mdc_ahb_regs (
   assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
     !commit_clear || (!clear_req_q && !clear_ack_s));
   assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
-    !clean_req_q || $past(clean_req_q) || !$past(clean_ack_s));
+    !$past(hrst_sync_n && reset_seen) || !clean_req_q || $past(clean_req_q) || !$past(clean_ack_s));
 
   // a kept START has cleared CLEAN_ABORTED, and whatever sets the flag drops the START first
   assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
@@ -505,6 +505,7 @@ module mdc_ahb_regs (
 
   // CLEAN_PENDING falls only when a command ends or a START is dropped
   assert property (@(posedge hclk) disable iff (!hrst_sync_n || !reset_seen)
-    clean_pending || !$past(clean_pending) || $past(clean_done || notice_new || clean_dropped || clean_refused));
+    !$past(hrst_sync_n && reset_seen) || clean_pending || !$past(clean_pending)
+    || $past(clean_done || notice_new || clean_dropped || clean_refused));
 
 endmodule

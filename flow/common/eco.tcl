@@ -173,7 +173,9 @@ utl::info FLW 962 "slew swaps to faster drivers: $slew_swaps"
 summary "after the slew swaps"
 
 # hold: a slower twin for one data cell of each path that misses hold at the fast or typical
-# corner, kept only where setup through the cell stays met at the slow corner
+# corner, kept only where setup through the cell keeps the setup swaps' margin at the slow
+# corner. With a 0 ps guard, the port's swaps to the 6 ps hold margin left an input path from
+# cfg_enable at -1.4 ps at sign-off.
 # the margin of the stage's hold repairs, kept through every swap below
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_swaps 0
@@ -218,7 +220,7 @@ foreach corner {fast typical} {
           set setup_before [worst_slack -path_delay max -corner slow]
         }
         swap $inst $slower
-        if { [setup_through $pin] < 0.0
+        if { [setup_through $pin] < $setup_margin
              || ($register && [worst_slack -path_delay max -corner slow] < $setup_before) } {
           swap $inst $master
           continue

@@ -39,12 +39,12 @@ set_output_delay {*}$outside -min 0 [get_ports req_credit]
 # return data: crossbar mux 150, wire to the west strip 200, port return register input 300
 set_output_delay {*}$outside -max 650 [get_ports {ret_valid ret_lane ret_marked ret_repeat ret_meta* ret_tag*}]
 set_output_delay {*}$outside -min 0 [get_ports {ret_valid ret_lane ret_marked ret_repeat ret_meta* ret_tag*}]
-# pop: crossbar pop register clock to output 100, wire back to the bank 300
-set_input_delay {*}$outside -max 400 [get_ports ret_pop]
+# pop: crossbar pop register clock to output 100, wire back to the bank 260
+set_input_delay {*}$outside -max 360 [get_ports ret_pop]
 set_input_delay {*}$outside -min 0 [get_ports ret_pop]
-# busy lanes: output of the bank's last pipeline register 150, wire to the crossbar 250, union and
-# wire back to every bank 350, register setup 250
-set_output_delay {*}$outside -max 850 [get_ports ret_marked_next*]
+# busy lanes: output of the bank's B2 register and output buffer 250, wire to the crossbar, union
+# and wire back to every bank 500, busy register setup 250
+set_output_delay {*}$outside -max 750 [get_ports ret_marked_next*]
 set_output_delay {*}$outside -min 0 [get_ports ret_marked_next*]
 set_input_delay {*}$outside -max 750 [get_ports ret_busy_next*]
 set_input_delay {*}$outside -min 0 [get_ports ret_busy_next*]

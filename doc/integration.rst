@@ -317,14 +317,14 @@ mdc_bank, on clk:
      - crossbar multiplexer 150, wire to the west strip 200, port return
        register input 300
    * - ret_pop
-     - 400 ps
+     - 360 ps
      -
-     - crossbar pop register clock to output 100, wire back to the bank 300
+     - crossbar pop register clock to output 100, wire back to the bank 260
    * - ret_marked_next
      -
-     - 850 ps
-     - bank B2 register and output 150, wire to the crossbar 250, union and
-       wire back to every bank 350, busy register setup 250
+     - 750 ps
+     - bank B2 register and output buffer 250, wire to the crossbar, union
+       and wire back to every bank 500, busy register setup 250
    * - ret_busy_next
      - 750 ps
      -

@@ -1341,12 +1341,12 @@ per-port lists are in doc/interface.rst.
      - 650 ps
    * - mdc_bank
      - ret_pop
-     - 400 ps
+     - 360 ps
      -
    * - mdc_bank
      - ret_marked_next out, ret_busy_next in
      - 750 ps
-     - 850 ps
+     - 750 ps
    * - mdc_bank
      - miss, fill, evict and wb ports
      - 500 ps

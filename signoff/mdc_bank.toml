@@ -50,11 +50,11 @@ input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "ret_pop"
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "ret_marked_next*"
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "ret_busy_next*"

@@ -377,6 +377,82 @@ foreach leaf [lsort -unique $launches] {
 utl::info FLW 969 "launching leaf clock buffers swapped for hold: $launch_swaps"
 summary "after the launch leaf swaps"
 
+# The hold steps above can take setup from paths that were not the worst: a leaf made faster for
+# hold also clocks other registers earlier. On the port the capture leaf of a cfg_enable path
+# turned it from the setup swaps' margin to -2.2 ps while the worst setup held. Paths within the
+# margin therefore take SLVT twins once more, each kept only where hold through the cell keeps
+# the hold margin or does not get worse.
+proc hold_through {pin} {
+  return [expr {min([worst_slack -path_delay min -corner fast -through $pin], \
+    [worst_slack -path_delay min -corner typical -through $pin])}]
+}
+set late_swaps 0
+set failing [lmap path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+  -group_path_count 500 -endpoint_path_count 1] {path_cells $path}]
+foreach cells $failing {
+  foreach cell $cells {
+    lassign $cell inst pin
+    set master [get_property $inst ref_name]
+    if { [flavour $master] ni {L R} || [set faster [twin $master SL]] eq "" } {
+      continue
+    }
+    set hold_before [hold_through $pin]
+    swap $inst $faster
+    set hold_after [hold_through $pin]
+    if { $hold_after < $hold_margin && $hold_after < $hold_before } {
+      swap $inst $master
+      continue
+    }
+    incr late_swaps
+  }
+}
+utl::info FLW 971 "setup swaps to SLVT after the hold steps: $late_swaps"
+summary "after the late setup swaps"
+
+# A path still failing from a register, whose cells are all SLVT, gets the faster twin of the
+# launching register's leaf clock buffer. The bank's busy-lane registers drive the return port's
+# lane choice and missed the output budget by 1.4 ps with an SLVT path. A swap stands only if that
+# endpoint improves, the worst setup gets no worse and hold keeps its margin or does not get worse.
+set early_swaps 0
+set tried {}
+set ends [lmap path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 100 \
+  -endpoint_path_count 1 -sort_by_slack] {list [get_property $path startpoint] [get_property $path endpoint]}]
+foreach end $ends {
+  lassign $end start endpoint
+  if { [string first / [get_full_name $start]] < 0 } {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+    if { [get_property $pin lib_pin_name] ne "CLK" } {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] } {
+      continue
+    }
+    set leaf [get_cells -of_objects $driver]
+    set master [get_property $leaf ref_name]
+    if { [get_full_name $leaf] in $tried || [flavour $master] ne "L" || [set faster [twin $master SL]] eq "" } {
+      continue
+    }
+    lappend tried [get_full_name $leaf]
+    set hold_before [worst_hold]
+    set setup_before [worst_slack -path_delay max -corner slow]
+    set endpoint_before [worst_slack -path_delay max -corner slow -to $endpoint]
+    swap $leaf $faster
+    set hold_after [worst_hold]
+    if { [worst_slack -path_delay max -corner slow -to $endpoint] <= $endpoint_before \
+         || [worst_slack -path_delay max -corner slow] < $setup_before \
+         || ($hold_after < $hold_margin && $hold_after < $hold_before) } {
+      swap $leaf $master
+      continue
+    }
+    incr early_swaps
+  }
+}
+utl::info FLW 972 "launching leaf clock buffers swapped for setup: $early_swaps"
+summary "after the launch leaf swaps for setup"
+
 set hold_left [worst_hold]
 if { $hold_left < $hold_margin } {
   utl::warn FLW 970 [format "worst hold %.1f ps is within the %.1f ps margin after the ECO" $hold_left $hold_margin]

@@ -409,13 +409,14 @@ foreach cells $failing {
 utl::info FLW 971 "setup swaps to SLVT after the hold steps: $late_swaps"
 summary "after the late setup swaps"
 
-# A path still failing from a register, whose cells are all SLVT, gets the faster twin of the
-# launching register's leaf clock buffer. The bank's busy-lane registers drive the return port's
-# lane choice and missed the output budget by 1.4 ps with an SLVT path. A swap stands only if that
-# endpoint improves, the worst setup gets no worse and hold keeps its margin or does not get worse.
+# A path from a register still within the setup margin, whose cells are all SLVT, gets the faster
+# twin of the launching register's leaf clock buffer. The bank's busy-lane and FIFO registers drive
+# the return port's lane choice, and sign-off read those output paths at -1.4 ps and -1.5 ps with
+# SLVT cells only. A swap stands only if that endpoint improves, the worst setup gets no worse and
+# hold keeps its margin or does not get worse.
 set early_swaps 0
 set tried {}
-set ends [lmap path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 100 \
+set ends [lmap path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100 \
   -endpoint_path_count 1 -sort_by_slack] {list [get_property $path startpoint] [get_property $path endpoint]}]
 foreach end $ends {
   lassign $end start endpoint

@@ -924,14 +924,13 @@ corner is named.
      - state
      - run record
    * - mdc_rtl_not_signed_off
-     - The top is not signed off on the current RTL (dc0512c). The bank and
-       the port were signed off in the eleventh pass (SIGNOFF PASS, 27 and
-       26 checks; setup +6.2 and +3.1 ps at the slow corner, hold +1.3 and
-       +0.2 ps at the fast corner). Both revisions of the top were placed,
-       given their trees and globally routed in that pass on the partitions
-       as built before their last fixes, and must be placed and routed
-       again on the signed-off partitions.
-     - "Eleventh pass"
+     - The top is not signed off on the current RTL. The bank and the port
+       were signed off on it in the twelfth pass (SIGNOFF PASS, 27 checks
+       each; setup +0.5 and +7.2 ps at the slow corner, hold +4.6 and
+       +3.9 ps at the fast corner). Both revisions of the top were placed,
+       given their trees and globally routed on these partitions, and
+       neither was detail-routed.
+     - "Twelfth pass"
    * - mdc_top_routing
      - The eighth pass's B had 455 router markers, 216 deck markers and 51
        LVS shorts. The global routes of the ninth and tenth passes ended
@@ -992,26 +991,19 @@ corner is named.
      - "Eighth pass: partition ECO to sign-off slack, top B routed and
        signed off"
    * - mdc_flat_timing
-     - FLAT FAIL on B: func slow setup -340.2 ps and hold -9.6 ps, func
-       fast hold -47.4 ps, shift slow setup -26.3 ps and hold -16.3 ps. Not
-       run on A.
-     - "Eighth pass: partition ECO to sign-off slack, top B routed and
-       signed off"
+     - FLAT FAIL on A and B with the tops at their tree stage and without
+       the top's parasitics, on the top's own paths before their hold
+       repair. Hold inside every partition passes at the fast and typical
+       corners in func and shift (worst 4.0 ps in the port and 4.4 ps in
+       the banks at the fast corner). Not run on a routed top.
+     - "Twelfth pass"
+   * - mdc_partition_hold_margin
+     - The partitions' ECO keeps hold at +3.9 ps (port) and +4.6 ps (bank)
+       at the fast corner, short of the flow's 6 ps margin. The flat runs
+       measured no loss inside the partitions at the tops' tree stage.
+     - "Twelfth pass"
    * - mdc_targets
      - TARGETS FAIL, 19 of 45 lines in the third pass. Not run since, as A
        is not routed.
      - "Third pass of the top, and an ECO of the partitions", section
        Targets that sign-off does not measure
-   * - mdc_clean_write_wait
-     - A CLEAN write made while a command runs waits with HREADYOUT low until
-       the command ends, 133 hclk cycles with the L2's B response after 10
-       cycles and 210 with it after 150 in the bench's clean_basic run, and
-       is bounded only by the L2's B responses. Software must poll
-       CLEAN_PENDING first (section Software).
-     - the design review, row N4
-   * - mdc_return_lockout
-     - After the fix of design review N2 and N3, a lone unmarked return whose
-       bank's other lane is never taken is presented one cycle in three, so
-       marked returns on its lane at that period and phase can still hold it
-       back. Unmarked returns have no upper bound on their wait.
-     - the specification, section Return crossbar

@@ -1,33 +1,33 @@
 name,figure,value
-mdc_bank,bench_accesses_per_cycle,2.422
-mdc_bank,bench_cycles,7327
-mdc_bank,cell_area_um2,5738.24
+mdc_bank,bench_accesses_per_cycle,2.401
+mdc_bank,bench_cycles,7317
+mdc_bank,cell_area_um2,5607.16
 mdc_bank,core_area_um2,21711.4
 mdc_bank,die_area_um2,22453
 mdc_bank,excepted_endpoints,0
 mdc_bank,exceptions,2
-mdc_bank,hold_slack_ns,0.001304
+mdc_bank,hold_slack_ns,0.004598
 mdc_bank,period_ns,1
-mdc_bank,power_mw,48.894
-mdc_bank,setup_slack_ns,0.006187
-mdc_bank,synth_cells,30608
-mdc_bank,timed_endpoints,32002
-mdc_bank,wire_length_um,317085
-mdc_port,bench_accesses_per_cycle,2.422
-mdc_port,bench_cycles,7327
-mdc_port,cell_area_um2,2510.38
-mdc_port,core_area_um2,3625.78
-mdc_port,die_area_um2,4063.71
+mdc_bank,power_mw,48.9586
+mdc_bank,setup_slack_ns,0.000484
+mdc_bank,synth_cells,29638
+mdc_bank,timed_endpoints,32014
+mdc_bank,wire_length_um,323986
+mdc_port,bench_accesses_per_cycle,2.401
+mdc_port,bench_cycles,7317
+mdc_port,cell_area_um2,2484.49
+mdc_port,core_area_um2,3645.28
+mdc_port,die_area_um2,4083.44
 mdc_port,excepted_endpoints,6
 mdc_port,exceptions,5
-mdc_port,hold_slack_ns,0.000159
+mdc_port,hold_slack_ns,0.003879
 mdc_port,max_delays_ns,1.02
 mdc_port,period_ns,1
-mdc_port,power_mw,12.4278
-mdc_port,setup_slack_ns,0.003141
-mdc_port,synth_cells,12328
-mdc_port,timed_endpoints,11660
-mdc_port,wire_length_um,125246
+mdc_port,power_mw,12.2814
+mdc_port,setup_slack_ns,0.007174
+mdc_port,synth_cells,12318
+mdc_port,timed_endpoints,11664
+mdc_port,wire_length_um,123327
 mdc_top,bench_accesses_per_cycle,2.435
 mdc_top,bench_cycles,7302
 mdc_top,cell_area_um2,3568.73

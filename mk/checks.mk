@@ -65,8 +65,11 @@ xcheck:
 FLAT_ESTIMATE ?= 0
 CHECKS_FLAT = $(CHECKS_OUT)/flat/$(REVISION)
 # FLAT_TOP_SPEF names the top's parasitics estimated from its global routes (make -f mk/top.mk
-# estimate-spef-mdc_top), for a run before its detailed route; such a run never passes either
+# estimate-spef-mdc_top writes 5_1_grt.estimate_slow.spef), for a run before its detailed route;
+# such a run never passes either
 FLAT_TOP_SPEF ?=
+# the top's database, the newest stage unless named (the saved global route, 5_1_grt-global.odb)
+FLAT_TOP_ODB ?=
 checks_flat_spef = top $(or $(FLAT_TOP_SPEF),$(call checks_spef,mdc_top/$(REVISION))) u_port $(call checks_spef,mdc_port/base) \
 	$(foreach bank,0 1 2 3,u_bank$(bank) $(call checks_spef,mdc_bank/base))
 FLAT_SDC_func ?= $(CHECKS_ROOT)/constraints/mdc_top.func.sdc
@@ -76,7 +79,7 @@ FLAT_CORNERS ?= slow fast typical
 
 flat-timing:
 	mkdir -p $(CHECKS_FLAT)
-	for design in $(call checks_top_odb,$(REVISION)) $(CHECKS_BANK_ODB) $(CHECKS_PORT_ODB); do \
+	for design in $(or $(FLAT_TOP_ODB),$(call checks_top_odb,$(REVISION))) $(CHECKS_BANK_ODB) $(CHECKS_PORT_ODB); do \
 		name=$$(basename $$(dirname $$(dirname $$design))); \
 		[ -f $$design ] || { echo "flat: no database $$design"; echo "FLAT FAIL"; exit 1; }; \
 		CHECK_ODB=$$design CHECK_NETLIST=$(CHECKS_FLAT)/$$name.v openroad -no_init -exit \

@@ -24,8 +24,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/setrc.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0
-# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, so the
-# margin is 6 ps. At 15 ps the bank took 10,241 hold buffers after the tree, mostly at scan
+# The margin is 6 ps, for a loss of hold inside a partition once it is clocked from the top. The
+# flat runs at the tops' tree stage measured no loss (runs/full_pass12.rst); a routed top is
+# still to be measured. At 15 ps the bank took 10,241 hold buffers after the tree, mostly at scan
 # inputs, and at 5 ps 4,474 (runs/full_pass5.rst).
 export HOLD_SLACK_MARGIN = 6
 # each stage reports its own figures (flow/common/corner_report.tcl)

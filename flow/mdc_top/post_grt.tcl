@@ -1,22 +1,33 @@
-# The global route takes up to three hours, so it is kept before the repairs, with its guides.
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt-global.odb
-write_guides $::env(RESULTS_DIR)/5_1_grt-global.guide
+# The global route takes up to three hours, so it is kept before the repairs, with its guides,
+# and resume_grt.tcl starts the repairs again from there (GRT_RESUMED).
+if { ![info exists ::env(GRT_RESUMED)] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt-global.odb
+  write_guides $::env(RESULTS_DIR)/5_1_grt-global.guide
 
-# The worst setup paths on the global route's parasitics, before any repair, with the length of
-# each of their nets on each layer, so that a detour or a net left on the lower layers reads
-# in the log.
-estimate_parasitics -global_routing
-foreach path [find_timing_paths -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
-  utl::info FLW 986 "global route: [format %.1f [get_property $path slack]] ps to\
-    [get_full_name [get_property $path endpoint]]"
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { $pin eq "" || $pin eq "NULL" || [get_property $pin direction] ne "output" } {
+  # The worst setup paths on the global route's parasitics, before any repair, with the length of
+  # each of their nets on each layer, so that a detour or a net left on the lower layers reads
+  # in the log.
+  estimate_parasitics -global_routing
+  foreach path [find_timing_paths -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
+    if { [catch {get_property $path endpoint}] } {
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if { $net ne "" } {
-      report_wire_length -net [get_full_name $net] -global_route -verbose
+    utl::info FLW 986 "global route: [format %.1f [get_property $path slack]] ps to\
+      [get_full_name [get_property $path endpoint]]"
+    # A path through a top-level port (lsu_st_ready, A, twelfth pass) stopped the stage with
+    # STA-2204 here, after the route had been saved, so the report cannot stop it any more.
+    foreach point [get_property $path points] {
+      if { [catch {
+        set pin [get_property $point pin]
+        if { $pin ne "" && $pin ne "NULL" && [get_property $pin direction] eq "output" } {
+          set net [get_nets -quiet -of_objects $pin]
+          if { $net ne "" } {
+            report_wire_length -net [get_full_name $net] -global_route -verbose
+          }
+        }
+      } message] } {
+        utl::warn FLW 987 "no wire length for a path point: $message"
+      }
     }
   }
 }
@@ -53,8 +64,8 @@ global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
-# The flat timing of the levels reads hold inside a partition 4 to 6 ps worse than the
-# partition alone, so the top keeps 10 ps. Legalizing 1,861 hold buffers among the fill columns'
+# The top keeps 10 ps of hold, as the partitions keep 6 ps, against the loss that a routed top
+# may bring to the partitions' clock pins. Legalizing 1,861 hold buffers among the fill columns'
 # registers failed for 160 of them within the default window (DPL-0036, A, seventh pass), so each
 # legalization here may move a cell up to 60 um.
 estimate_parasitics -global_routing

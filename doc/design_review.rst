@@ -433,10 +433,12 @@ checks of the top's layout marked planned have not been run.
        for their timing inside the top, and both partitions were signed off
        within 2 ps of a hold miss.
      - hold miss inside a hardened partition
-     - Fixed in the flow. The ECO keeps the stage's hold margin
-       (HOLD_SLACK_MARGIN, 6 ps in the partitions, 10 ps at the top) in
-       every step and reports what is left (FLW 970), and the flat timing
-       check reports the worst hold inside each partition at the slow, fast
-       and typical corners.
+     - Fixed in the flow, with the margin not reached. The ECO works to the
+       stage's hold margin (HOLD_SLACK_MARGIN, 6 ps in the partitions, 10 ps
+       at the top) in every step and reports what is left (FLW 970), which is
+       3.9 ps in the port and 4.6 ps in the bank at the fast corner (open
+       item mdc_partition_hold_margin). The flat timing check reports the
+       worst hold inside each partition at the slow, fast and typical
+       corners, and measured no loss against the partitions alone.
      - partition sign-off, the flat timing check (make -f mk/checks.mk
        flat-timing)

@@ -927,9 +927,10 @@ corner is named.
      - The top is not signed off on the current RTL. The bank and the port
        were signed off on it in the twelfth pass (SIGNOFF PASS, 27 checks
        each; setup +0.5 and +7.2 ps at the slow corner, hold +4.6 and
-       +3.9 ps at the fast corner). Both revisions of the top were placed,
-       given their trees and globally routed on these partitions, and
-       neither was detail-routed.
+       +3.9 ps at the fast corner). Both revisions of the top were placed
+       and given their trees on these partitions. A's global route ended
+       without overflow (-39.7 ps before repairs). Neither revision was
+       detail-routed.
      - "Twelfth pass"
    * - mdc_top_routing
      - The eighth pass's B had 455 router markers, 216 deck markers and 51
@@ -992,10 +993,11 @@ corner is named.
        signed off"
    * - mdc_flat_timing
      - FLAT FAIL on A and B with the tops at their tree stage and without
-       the top's parasitics, on the top's own paths before their hold
-       repair. Hold inside every partition passes at the fast and typical
-       corners in func and shift (worst 4.0 ps in the port and 4.4 ps in
-       the banks at the fast corner). Not run on a routed top.
+       the top's parasitics, and on A's global route with parasitics
+       estimated from it, on the top's own paths before their repairs. Hold
+       inside every partition passes at the fast and typical corners in func
+       and shift (worst 4.0 ps in the port and 4.4 to 4.6 ps in the banks at
+       the fast corner). Not run on a detail-routed top.
      - "Twelfth pass"
    * - mdc_partition_hold_margin
      - The partitions' ECO keeps hold at +3.9 ps (port) and +4.6 ps (bank)

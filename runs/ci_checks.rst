@@ -99,3 +99,8 @@ On a clean clone at commit 927708f (both partitions signed off, the bank's
 split of wide nets and the port's slew limit), ``bash .ci/run`` with an empty
 HOME took 12 minutes (06:58 to 07:10) and ended with "ci: every check passed",
 beside the top's global routes of A and B.
+
+On a clean clone at commit e97cc01 (busy lanes and in-order return FIFOs, the
+kept START, and the ECO to the partitions' hold margin), ``bash .ci/run`` with
+an empty HOME took 13 minutes (21:10 to 21:23) and ended with "ci: every check
+passed", beside the top's global routes of A and B and the bank's sign-off.

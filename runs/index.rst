@@ -718,6 +718,38 @@ slack from extracted parasitics where the level was routed.
      - 7 after 50 iterations
      - not run
      - latency 620.9 to 658.0 ps
+   * - mdc_port, twelfth pass, busy-lane notice, ECO to the 6 ps hold margin with late setup swaps, e97cc01 (full_pass12.rst)
+     - sign-off, SIGNOFF PASS
+     - +7.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - IR 0.58% VDD, 0.55% VSS
+   * - mdc_bank, twelfth pass, busy lanes and in-order FIFOs, budgets for ret_pop and ret_marked_next, e97cc01 (full_pass12.rst)
+     - sign-off, SIGNOFF PASS
+     - +0.5
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 29,644 cells after synthesis, IR 0.37% VDD
+   * - mdc_top A, twelfth pass, on the signed-off partitions (full_pass12.rst)
+     - global route, repairs run again from the saved route
+     - -189.9
+     - -55.1
+     - -44.7 (SS, before hold repair)
+     - 0 after 41 iterations (-39.7 ps before repairs)
+     - not run
+     - placed -105.6 ps
+   * - mdc_top B, twelfth pass, on the signed-off partitions (full_pass12.rst)
+     - global route, repairs stopped at landing
+     - -115.7
+     - -29.2
+     - -66.3 (SS, before hold repair)
+     - 2 after 50 iterations (-784.8 ps before repairs)
+     - not run
+     - placed -42.8 ps
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

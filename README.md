@@ -12,53 +12,58 @@ registers are in doc/interface.rst.
 
 ## Status
 
-Both partitions are signed off: in the eleventh pass (runs/full_pass11.rst) `signoff run` gave SIGNOFF PASS for
-mdc_bank (27 checks) and mdc_port (26 checks), each built in this pass with the committed flow. The top is not signed off, so the design
-as a whole is not. In the eleventh pass every level was built again from an empty build folder. The port's setup
-miss at its grant input was closed by a slew limit in the flow's constraints and its last hold miss by a new ECO
-step (97ce84c); the bank's slew was closed by splitting its wide select nets at the end of the clock-tree stage
-(3095de3, threshold 48 loads). Both revisions of the top were placed again (the placer now steps at 1.03, since it
-diverged on the current views) and given their trees, on the partitions as they stood before those two fixes, and
-their global routes now keep the worst 10% of nets critical and assign them by resistance; neither top has been
-detail-routed on the current RTL. The latest sign-off of the top is still the eighth pass's B, on the previous RTL.
+Both partitions are signed off on the current RTL: in the twelfth pass (runs/full_pass12.rst) `signoff run` gave
+SIGNOFF PASS for mdc_bank and mdc_port (27 checks each). The top is not signed off, so the design as a whole is not.
+The twelfth pass changed the RTL of the return path (a bank presents only to lanes that no marked return or local
+answer takes, the crossbar serves the least recently served bank and keeps each return FIFO in order, so an
+unmarked return's wait is bounded; design review N17) and of the CLEAN register (a write completes at once and a
+START during a command is kept; N4), and the partitions' ECO now works to the flow's hold margin (N18). Every level
+was built again from an empty build folder. Both revisions of the top were placed, given their trees and globally
+routed on the signed-off partitions (A without overflow); neither was detail-routed at landing.
 
-- mdc_port: SIGNOFF PASS, 26 checks; setup +3.1 ps (SS), hold +0.2 ps (FF), 0 router markers, drc and lvs pass,
-  IR drop 0.43% (VDD) and 0.55% (VSS), 2,510.4 um2 of cells in a 3,625.8 um2 core.
-- mdc_bank: SIGNOFF PASS, 27 checks; setup +6.2 ps (SS), hold +1.3 ps (FF), slew within 320 ps at every pin, 0
-  router markers, drc and lvs pass, IR drop 0.38% (VDD) and 0.36% (VSS), 317,085 um of wire.
-- mdc_top A and B: placed at -36.4 ps (A) on estimates; after the tree -136.1 ps (A, TNS -22.8 ns) and -131.3 ps
-  (B, TNS -27.5 ns), register latency 614.1 to 655.9 ps (A) at SS; B's global route ended with 7 overflows and read -871.5 ps before its repairs (a return crossbar net of 1,050.5 um, on M6 and M7), and A's had not ended at landing. The tops were built on the
-  partitions before the fixes above, so they must be placed and routed again on the signed-off partitions.
+- mdc_bank: SIGNOFF PASS, 27 checks; setup +0.5 ps (SS), hold +4.6 ps (FF), 0 router markers, drc and lvs pass,
+  IR drop 0.37% (VDD) and 0.42% (VSS), 29,644 cells after synthesis, 5,607.2 um2 of cells in a 21,711 um2 core.
+- mdc_port: SIGNOFF PASS, 27 checks; setup +7.2 ps (SS), hold +3.9 ps (FF), 0 router markers, drc and lvs pass,
+  IR drop 0.58% (VDD) and 0.55% (VSS), 2,484.5 um2 of cells in a 3,645.3 um2 core.
+- mdc_top A and B: placed at -105.6 ps (A) and -42.8 ps (B) on estimates, after the tree -189.9 ps (A, TNS -55.1 ns)
+  and -115.7 ps (B, TNS -29.2 ns); A's global route ended with 0 overflows, -39.7 ps before its repairs (the repairs,
+  run again from the saved route on the placement estimate, left -114.5 ps and hold -119.0 ps); B's ended with 2 overflows (M7) after 50 iterations, -784.8 ps before repairs at the AXI4 manager's
+  eviction counters, and its repairs were stopped at landing.
+- Flat timing at the tops' tree stage (A and B) and on A's global route: hold inside every partition passes at FF
+  and TT in func and shift (worst 4.0 ps port, 4.6 ps bank at FF, no loss against the partitions alone); the check
+  fails on the top's own paths and on its estimated or missing parasitics.
 - mdc_top B, eighth pass (previous RTL): SIGNOFF FAIL, 21 checks passed; setup -293.0 ps, hold -47.4 ps, port skew
   82.8 ps, 455 router markers, 216 deck markers, 51 shorts.
 
 Closed: the port's and the bank's sign-off, the bench, coverage and mutant bars at every level on the current RTL,
-the throughput and hit-latency targets, the Murphi models, the four-state check with its power-up case, the
-reconciliation of the two IR-drop figures (runs/ir_reconcile.rst), and B's hand-off views (eighth pass). Open: the
-top in A and B (routing, the return and request crossbars, hold, clock tree, electrical), flat timing, the own
-targets on a routed A, and the release. Each stands in signoff/pending with its figure.
+the throughput and hit-latency targets, the bound on an unmarked return's wait, the CLEAN write's wait states, the
+Murphi models, the four-state check with its power-up case, the reconciliation of the two IR-drop figures
+(runs/ir_reconcile.rst), and B's hand-off views (eighth pass). Open: the top in A and B (routing, the return and
+request crossbars, hold, clock tree, electrical), flat timing on a routed top, the partitions' 6 ps hold margin
+(4.6 and 3.9 ps kept), the own targets on a routed A, and the release. Each stands in signoff/pending with its
+figure.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.422 on the current RTL (one more cycle a fill); 2.482 (hit rate 89.9%) before it | bench run workload | dc0512c, 089c8cf |
+| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.401 (9,602 accesses in 4,000 cycles, hit rate 89.9%) on the current RTL | bench run workload | 70b5838 |
 | pointer-load hit latency within 8 cycles | 8 cycles for every marked hit | bench run latency+returns | 0923255 |
-| coverage of lines and branches, at least 90% | top 99.8%, bank and port 100% of lines and branches (current RTL) | signoff run --only lock,design,bench,mutants,coverage; sign-off of bank and port | 3997cf4, 862ad3a |
-| mutant bars (85% of 30, 70% of 20) | top 29/30 and 20/20 (function run on the current RTL), bank 28/30 and 20/20 in sign-off, port 28/30 and 18/20 | signoff run; runs/mutants.rst | 089c8cf, 862ad3a, 958187d |
-| core clock 1.0 GHz, setup slack at the slow corner | eleventh pass, sign-off: bank +6.2 ps, port +3.1 ps; top B -293.0 ps (eighth pass, previous RTL); A not routed | runs/full_pass11.rst, runs/signoff.csv, runs/full_pass8.rst | 97ce84c, 3d95060 |
+| coverage of lines and branches, at least 90% | top 99.8%, bank and port 100% of lines and branches (current RTL) | signoff run --only lock,design,bench,mutants,coverage; sign-off of bank and port | 077b7eb |
+| mutant bars (85% of 30, 70% of 20) | top 29/30 and 19/20, bank 29/30 and 20/20, port 28/30 and 18/20 (function runs on the current RTL; survivors in runs/full_pass12.rst) | signoff run --only lock,design,bench,mutants,coverage; runs/mutants.rst | 077b7eb |
+| core clock 1.0 GHz, setup slack at the slow corner | twelfth pass, sign-off: bank +0.5 ps, port +7.2 ps; top B -293.0 ps (eighth pass, previous RTL); A not routed | runs/full_pass12.rst, runs/signoff.csv, runs/full_pass8.rst | e97cc01, 3d95060 |
 | every level placed within 5% of the period (-50 ps) | top A +29.4 ps, B +32.7 ps placed; bank -0.4 ps, port -0.1 ps at global route (seventh pass) | runs/full_pass7.rst | 089c8cf, f61c3cf |
-| hold slack, every corner | eleventh pass, sign-off: bank +1.3 ps (FF), port +0.2 ps (FF); top B -47.4 ps (FF, 5 scan inputs, eighth pass) | runs/full_pass11.rst, runs/full_pass8.rst | 97ce84c, 3d95060 |
+| hold slack, every corner | twelfth pass, sign-off: bank +4.6 ps (FF), port +3.9 ps (FF); inside the partitions in flat runs at the tops' tree stage 4.4 and 4.0 ps (FF); top B -47.4 ps (FF, 5 scan inputs, eighth pass) | runs/full_pass12.rst, runs/full_pass8.rst | e97cc01, 3d95060 |
 | bank partition utilization 52% | 52.7% at the floorplan (core fixed at the freeze outline), 56.1% routed (seventh pass) | runs/full_pass7.rst | f61c3cf |
 | port partition utilization 57% (61% allowed in B) | 57% at the floorplan, 69.7% routed (seventh pass) | runs/full_pass7.rst | f61c3cf |
 | top channels at most 12 um | 11.880 to 11.988 um (seventh pass, placed A and B) | make -f mk/top.mk check-mdc_top | 775792b |
 | outline 1.4 W (A), southern 90% (B), A at most 130,000 um2 | A 304.00 x 425.60 um (129,382 um2), B 304.00 x 383.04 um (seventh pass, placed) | runs/full_pass7.rst | 089c8cf, f61c3cf |
 | B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in order (seventh pass, placed); doc/pin_map.rst | make -f mk/top.mk check-mdc_top pin-map | 775792b |
 | SLVT at most 25% of cells | bank 5.9%, port 13.4%, all levels 6.3% (third pass, routed) | make -f mk/checks.mk targets | 740261a |
-| static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.38% (VDD), 0.36% (VSS), port 0.43% (VDD), 0.55% (VSS) (eleventh pass), top B 0.96% (eighth pass) | runs/full_pass11.rst, runs/full_pass8.rst | 97ce84c, 3d95060 |
-| cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis 30,608, 12,328 and 18,342 (fourth pass top); routed bank 37,873, port 19,488 (seventh pass) | runs/full_pass7.rst | f61c3cf |
-| DRC and LVS | bank and port: drc and lvs pass, 0 router markers (eleventh pass); top B 455 router markers, 216 deck markers, 51 LVS shorts (eighth pass) | runs/full_pass11.rst, runs/full_pass8.rst | 97ce84c, 3d95060 |
-| flat timing across the levels | eighth pass, B: FLAT FAIL, func slow setup -340.2 ps, fast hold -47.4 ps, shift slow setup -26.3 ps | make -f mk/checks.mk flat-timing REVISION=B | 3d95060 |
+| static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.37% (VDD), 0.42% (VSS), port 0.58% (VDD), 0.55% (VSS) (twelfth pass), top B 0.96% (eighth pass) | runs/full_pass12.rst, runs/full_pass8.rst | e97cc01, 3d95060 |
+| cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis 29,644 and 12,318 (twelfth pass), top 18,342 (fourth pass); routed bank 37,873, port 19,488 (seventh pass) | runs/full_pass12.rst, runs/full_pass7.rst | 70b5838, f61c3cf |
+| DRC and LVS | bank and port: drc and lvs pass, 0 router markers (twelfth pass); top B 455 router markers, 216 deck markers, 51 LVS shorts (eighth pass) | runs/full_pass12.rst, runs/full_pass8.rst | e97cc01, 3d95060 |
+| flat timing across the levels | twelfth pass, A and B at the tree stage without top parasitics: FLAT FAIL on the top's own paths; hold inside every partition passes at FF and TT in func and shift | make -f mk/checks.mk flat-timing; runs/full_pass12.rst | a77beca |
 | scan shift through every chain | pass on routed B and the p10 partitions (23 chains in the top, eighth pass) | make -f mk/checks.mk scan-mdc_top REVISION=B | 3d95060 |
-| sign-off | eleventh pass: bank SIGNOFF PASS, 27 checks; port SIGNOFF PASS, 26 checks; top B SIGNOFF FAIL, 21 passed (eighth pass, previous RTL); top A not run | runs/signoff.csv, runs/full_pass11.rst, runs/full_pass8.rst | 97ce84c, 3d95060 |
+| sign-off | twelfth pass: bank SIGNOFF PASS, 27 checks; port SIGNOFF PASS, 27 checks; top B SIGNOFF FAIL, 21 passed (eighth pass, previous RTL); top A not run | runs/signoff.csv, runs/full_pass12.rst, runs/full_pass8.rst | e97cc01, 3d95060 |
 
 Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
 typical timing view, so those figures are estimates.
@@ -76,6 +81,7 @@ The project needs the machine's EDA tools where they are installed: OpenROAD and
 | `make model` | the Murphi models of the protocols (outside CI, about five minutes) |
 | `make -f mk/flow.mk final-mdc_bank views-mdc_bank` | a partition to GDS, its threshold-voltage ECO (`eco-mdc_bank`), then its abstract and timing views (also `mdc_port`) |
 | `make -f mk/top.mk final-mdc_top REVISION=A` | the top to GDS (revision A or B), from the partitions' views |
+| `make -f mk/top.mk resume-repair-mdc_top REVISION=A` | the top's repairs after global routing, started again from its saved global route |
 | `make -f mk/checks.mk checks` | the project's own checks: scan shift per chain, four-state reset, flat timing, targets |
 | `make signoff` | every level to GDS with its ECO, `signoff run` at every level and on revision B, and the own checks (hours) |
 | `make handoff` | the hand-off views of A and B from the routed tops, read back by the tools that consume them (`handoff-A`, `handoff-B`) |

@@ -582,10 +582,15 @@ late adds one cycle of its receiving clock.
      - 5 hclk + 3 clk
      - 15.5 ns
    * - HREADYOUT rises for a CTRL, SHADOW_LO or SHADOW_HI read
-     - end of the read's address phase, with no configuration write in
-       progress
+     - end of the read's address phase, with no configuration write or read
+       in progress
      - 4 hclk + 3 clk
      - 13 ns, 5 wait states
+   * - HREADYOUT rises for a CTRL, SHADOW_LO or SHADOW_HI read right behind
+       another of them
+     - end of the read's address phase
+     - 5 hclk + 6 clk
+     - 18.5 ns, 7 wait states
    * - CLEAR_PENDING reads 0
      - end of the clear's data phase
      - 5 hclk + 4 clk
@@ -631,8 +636,8 @@ section Resets). Software reads CLEAN_ABORTED only once CLEAN_PENDING reads
    * - SHADOW_LO write
      - completes at once
    * - CTRL, SHADOW_LO or SHADOW_HI read
-     - waits while a configuration write is in progress, then waits for the
-       read to cross and returns the core's value
+     - waits while a configuration write or read is in progress, then waits
+       for the read to cross and returns the core's value
    * - VIOL_STATUS write
      - waits while a clear is in progress, then completes at once. With bit 0
        set it sets CLEAR_PENDING and starts a clear, otherwise it does

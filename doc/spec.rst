@@ -94,8 +94,12 @@ parameter overrides. Shared constants are in the package mdc_pkg.
      - 4, 4
      - miss-queue and writeback-table entries per bank
    * - RET_FIFO_DEPTH, REPLAY_DEPTH
-     - 4, 4
+     - 8, 4
      - return FIFO entries per load lane and replay entries, per bank
+   * - RET_YIELD, RET_HEAD_WAIT
+     - 2, 22
+     - cycles of a FIFO head behind its own bank's marked results before
+       the bank stops marking, and the bound on a FIFO head's wait
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 mdc_sram_256x128 (macro fakeram_256x128), mdc_sram_128x64 (macro
@@ -373,18 +377,20 @@ after acceptance when it hits and nothing delays it on the way:
 Such a load is marked (see Marked returns). Any other load that samples
 ENABLE 1 returns later. A local answer comes exactly eight cycles after
 acceptance. An unmarked return waits only in cycles that are not free for it.
-A cycle is free for a return when its lane carries no marked return or local
-answer and its bank presents no marked result. Once the return has entered its
-bank's return FIFO, it reaches the pins within RET_FIFO_DEPTH x RET_HEAD_WAIT
-= 64 free cycles (section Return crossbar).
+A cycle is free for a return when no other bank's marked return and no local
+answer has its lane. Once the return has entered its bank's return FIFO, it
+reaches the pins within RET_FIFO_DEPTH x RET_HEAD_WAIT = 176 free cycles
+(section Return crossbar).
 
 Marked returns
 ~~~~~~~~~~~~~~
 
 A load is marked when it was in the issue register at t+2 without waiting
 (req_ld0_fresh or req_ld1_fresh), was granted at t+2, entered B0 at t+4,
-exactly four cycles after acceptance, and hit. Any wait in the lane, the
-crossbar, the bank queue or B0 clears the mark. The bank presents a marked
+exactly four cycles after acceptance, and hit, and its bank was not yielding
+its return port (section Return crossbar) when the load was written into the
+bank's request queue. Any wait in the lane, the crossbar, the bank queue or B0
+clears the mark. The bank presents a marked
 load's data at t+7 straight from its return register, and the return crossbar
 always takes it, so every marked return reaches the pins exactly eight cycles
 after acceptance. A lane accepts at most one request a cycle, so at most one
@@ -684,7 +690,7 @@ Internal depths
      - 4
    * - return FIFO, per load lane
      - RET_FIFO_DEPTH
-     - 4
+     - 8
    * - eviction buffers
      -
      - 2
@@ -758,24 +764,33 @@ has been taken. A refusal means that another bank took the lane's cycle, so
 the banks' turns drift apart and the two lanes are served from different banks
 in the same cycle.
 
-The wait is bounded in free cycles, those in which the lane is not busy and
-the bank presents no marked result. The crossbar refuses a bank's presentation
-only for a bank it served less recently, which then goes behind it, so a bank
-is refused at most three times between two takes on a lane. A refused entry is
-presented again within two cycles, and while the other lane holds the turn it
-keeps it for at most seven free cycles before one of its entries is taken. The
-head entry of a FIFO is therefore taken within RET_HEAD_WAIT = 16 free cycles,
-and an entry behind RET_FIFO_DEPTH - 1 others within 64. The bound follows
-from these rules and has no formal proof. An assertion in the bank checks the
-head entry's wait in every testbench run.
+A marked result always takes its bank's port, so a FIFO head can also wait
+behind marked results of its own bank, of either lane. For each lane the bank
+counts such cycles while the lane's FIFO holds an entry, leaving out cycles in
+which another bank's marked return or a local answer has the lane. When a count
+reaches RET_YIELD = 2, the bank yields its port and marks no load written into
+its request queue until that head has been taken. The loads marked before then
+are presented within four cycles, so a head waits behind its own bank's marked
+results in at most RET_YIELD + 4 cycles.
+
+The wait is bounded in free cycles, those in which no other bank's marked
+return and no local answer has the lane. In a free cycle without a marked
+result of its own bank, the crossbar refuses a bank's presentation only for a
+bank it served less recently, which then goes behind it, so a bank is refused
+at most three times between two takes on a lane. A refused entry is presented
+again within two cycles, and while the other lane holds the turn it keeps it
+for at most seven such cycles before one of its entries is taken. The head
+entry of a FIFO is therefore taken within 16 such cycles, and within
+RET_HEAD_WAIT = 16 + RET_YIELD + 4 = 22 free cycles in all. An entry behind
+RET_FIFO_DEPTH - 1 others is taken within 176. The bound follows from these rules and has no formal proof.
+An assertion in the bank checks the head entry's wait in every testbench run.
 
 With one waiting entry at a time, a lane's FIFO can return in every cycle. A
-rule that kept a lane's FIFO from presenting in the cycle after it presented
-measured 2.15 accesses a cycle in the workload run, below the specification's
-2.4. A turn that passed at every presentation, so that the lanes alternated in
-every cycle, measured 2.34. The refusal of the entry behind a refused one costs
-most of the margin, since the workload run measures 2.478 when that entry may
-be taken.
+rule that kept a lane's FIFO from presenting in the cycle after it presented,
+or a turn that passed at every presentation, lost throughput. The refusal of
+the entry behind a refused one wastes the bank's port for a cycle, and
+RET_FIFO_DEPTH is 8 so that the FIFOs absorb those cycles (section
+Throughput).
 
 AXI4 manager
 ~~~~~~~~~~~~
@@ -1514,11 +1529,13 @@ in each direction, so its fill bus and its eviction transfers are busy 48% of
 the cycles (four transfers a line), and the R and W channels each carry 0.24
 lines, busy 48% (two beats a line).
 
-The workload run, with REQ_QUEUE_DEPTH 8, measures 2.401 accesses a cycle
-(9,602 pointer accesses in 4,000 cycles, a hit rate of 89.9%, 813 writebacks).
-The figure depends on the seed, and 2.4 is met at the bench's seed with almost
-no margin. The return crossbar's refusal of an entry behind a refused one
-(section Return crossbar) is what takes the margin.
+The workload run, with REQ_QUEUE_DEPTH 8 and RET_FIFO_DEPTH 8, measures 2.491
+accesses a cycle at the testbench's own seed (9,963 pointer accesses in 4,000
+cycles, a hit rate of 89.8%, 852 writebacks). Over seeds 1 to 32 it measures
+2.424 at the lowest and 2.520 on average (make -f mk/checks.mk workload-seeds,
+which fails below 2.4 at any seed). With four return FIFO entries a lane the
+same run measured 2.344 at the lowest and 2.374 on average, below 2.4 at 27 of
+the 32 seeds.
 
 Verification
 ------------

@@ -1,5 +1,6 @@
 # the project's own checks:  make -f mk/checks.mk checks
-# scan shift per chain, four-state reset check, flat timing and the targets that signoff does not measure;
+# scan shift per chain, four-state reset check, workload at many seeds, flat timing and the targets that
+# signoff does not measure;
 # each reads the newest database of each level under CHECKS_FLOW, and results go to build/checks
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -26,11 +27,11 @@ checks_libs = $(wordlist 2,1000,$(shell $(MAKE) --no-print-directory -C $(CHECKS
 
 CHECKS_MODELS := $(CHECKS_OUT)/models/cells.v
 
-.PHONY: checks checks-cases scan scan-mdc_bank scan-mdc_port scan-mdc_top xcheck flat-timing targets \
-	check-case-scan check-case-xcheck check-case-catch check-case-flat check-case-targets
+.PHONY: checks checks-cases scan scan-mdc_bank scan-mdc_port scan-mdc_top xcheck flat-timing targets workload-seeds \
+	check-case-scan check-case-xcheck check-case-catch check-case-flat check-case-targets check-case-workload
 
 checks:
-	status=0; for target in scan xcheck flat-timing targets; do \
+	status=0; for target in scan xcheck workload-seeds flat-timing targets; do \
 		$(MAKE) -f $(CHECKS_ROOT)/mk/checks.mk $$target || status=1; \
 	done; exit $$status
 
@@ -59,6 +60,15 @@ scan-mdc_top: $(CHECKS_MODELS)
 # four-state reset check of the top's RTL
 xcheck:
 	FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_SCRIPTS)/xcheck.sh $(CHECKS_ROOT) $(CHECKS_OUT)/xcheck
+
+# the bench's workload run at seeds 1 to WORKLOAD_SEEDS, each of which must reach 2.4 accesses a cycle
+WORKLOAD_SEEDS ?= 32
+WORKLOAD_JOBS ?= 4
+WORKLOAD_ARGS ?=
+
+workload-seeds:
+	$(CHECKS_SCRIPTS)/workload_seeds.sh $(CHECKS_ROOT) $(CHECKS_OUT)/workload 1 $(WORKLOAD_SEEDS) $(WORKLOAD_JOBS) \
+		"$(WORKLOAD_ARGS)"
 
 # flat timing of a revision, every mode at both corners, one session each; FLAT_ESTIMATE=1 times the
 # placed netlists without parasitics and with ideal clocks, and still fails
@@ -114,7 +124,7 @@ targets:
 		--slow-libs "$(call checks_libs,SLOW)" --fast-libs "$(call checks_libs,FAST)"
 
 # every check must fail on its bad input in tests/cases/checks
-checks-cases: check-case-scan check-case-xcheck check-case-catch check-case-flat check-case-targets
+checks-cases: check-case-scan check-case-xcheck check-case-catch check-case-flat check-case-targets check-case-workload
 
 CHECKS_CASE = $(CHECKS_OUT)/case
 
@@ -180,3 +190,19 @@ check-case-targets:
 		--slow-libs "$(call checks_libs,SLOW)" --fast-libs "$(call checks_libs,FAST)" > $(CHECKS_CASE)/targets.log 2>&1
 	grep -Eq '^slvt share mdc_port .* fail$$' $(CHECKS_CASE)/targets.log
 	@echo "the targets failed on a port partition with a third of its cells in SLVT, as it must"
+
+# return FIFOs of four entries a lane, which fall below 2.4 accesses a cycle at most seeds
+CHECKS_SHALLOW = $(CHECKS_CASE)/workload
+
+check-case-workload:
+	rm -rf $(CHECKS_SHALLOW)/src
+	mkdir -p $(CHECKS_SHALLOW)/src
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_ROOT)/sim $(CHECKS_ROOT)/designs $(CHECKS_ROOT)/tb $(CHECKS_ROOT)/model \
+		$(CHECKS_ROOT)/scripts $(CHECKS_SHALLOW)/src/
+	sed -i 's/RET_FIFO_DEPTH = 8;/RET_FIFO_DEPTH = 4;/' $(CHECKS_SHALLOW)/src/rtl/mdc_pkg.sv
+	! cmp -s $(CHECKS_ROOT)/rtl/mdc_pkg.sv $(CHECKS_SHALLOW)/src/rtl/mdc_pkg.sv
+	! $(CHECKS_SCRIPTS)/workload_seeds.sh $(CHECKS_SHALLOW)/src $(CHECKS_SHALLOW)/run 1 8 $(WORKLOAD_JOBS) \
+		> $(CHECKS_SHALLOW)/workload.log 2>&1
+	grep -Eq '^seed [0-9]+: [0-9.]+  below 2.4$$' $(CHECKS_SHALLOW)/workload.log
+	grep -qx 'WORKLOAD FAIL' $(CHECKS_SHALLOW)/workload.log
+	@echo "the workload check failed with return FIFOs of four entries, as it must"

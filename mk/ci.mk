@@ -4,18 +4,22 @@ CI_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 LEVELS := mdc_top mdc_bank mdc_port
 
-.PHONY: ci ci-function ci-flow ci-early $(addprefix ci-function-,$(LEVELS))
+.PHONY: ci ci-function ci-flow ci-early ci-workload $(addprefix ci-function-,$(LEVELS))
 
 # the three levels' bench and mutant runs go beside the bank's flow; each uses CI_JOBS cores
 ci:
 	$(MAKE) -f mk/ci.mk -j 4 --output-sync=target $(addprefix ci-function-,$(LEVELS)) ci-flow
-	$(MAKE) -f mk/ci.mk ci-early
+	$(MAKE) -f mk/ci.mk ci-early ci-workload
 	@echo "ci: every check passed"
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/function-$*
+
+# the workload run at 32 seeds, and the same check on return FIFOs of four entries, which must fail
+ci-workload:
+	$(MAKE) -f mk/checks.mk workload-seeds check-case-workload WORKLOAD_JOBS=$(CI_JOBS)
 
 # the bank through global placement, held to its constraints and to the floorplan and scan targets
 ci-flow:

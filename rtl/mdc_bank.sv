@@ -105,6 +105,7 @@ module mdc_bank
   logic                          queue_mark;
   bank_req_t                     queue_req;
   logic                          queue_issue;
+  logic                          ret_yield;
 
   always_comb begin
     incoming = '0;
@@ -133,6 +134,7 @@ module mdc_bank
     .write_slot  (req_slot_q),
     .write_req   (incoming),
     .write_fresh ({1'b0, req_ld1_fresh_q, req_ld0_fresh_q}),
+    .mark_allowed (!ret_yield),
     .issue       (queue_issue),
     .head_valid  (queue_valid),
     .head_mark   (queue_mark),
@@ -737,6 +739,26 @@ module mdc_bank
   assign ret_meta = ret_marked ? out_meta : fifo_meta[fifo_lane];
   assign ret_tag = ret_marked ? out_tag : fifo_tag[fifo_lane];
 
+  // yield of the return port
+  // A marked result always takes the port, so a FIFO head waits in every cycle in which this bank
+  // presents one. Each lane counts those cycles while its FIFO holds an entry, leaving out the cycles
+  // in which another bank's marked return or a local answer has the lane. At RET_YIELD of them the
+  // bank marks no new load, so the port is free of marked results within four cycles, and it marks
+  // again once the head has been taken.
+  logic [1:0][1:0]               yield_wait;
+
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_yield
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n || fifo_count[lane] == '0 || (ret_pop && fifo_pending[lane])) begin
+        yield_wait[lane] <= '0;
+      end else if (ret_marked && (out_mark[lane] || !lane_busy[lane]) && yield_wait[lane] != 2'(RET_YIELD)) begin
+        yield_wait[lane] <= yield_wait[lane] + 2'd1;
+      end
+    end
+  end
+
+  assign ret_yield = yield_wait[0] == 2'(RET_YIELD) || yield_wait[1] == 2'(RET_YIELD);
+
   // The turn passes to the other lane when an entry of the lane whose turn it is has been taken.
   // A busy lane is never presented, so a refusal means that another bank took the cycle, and the
   // banks' turns drift apart instead of moving in step.
@@ -799,16 +821,16 @@ module mdc_bank
     presented_tag <= ret_tag;
   end
 
-  // Wait of the entry at the head of each return FIFO, in the cycles in which its lane carries
-  // no marked return or local answer and this bank presents no marked result. The bound is
-  // derived in the specification, section Return crossbar.
+  // Wait of the entry at the head of each return FIFO, in every cycle except those in which another
+  // bank's marked return or a local answer has its lane. The bound is derived in the specification,
+  // section Return crossbar.
   logic [1:0][7:0]               head_wait;
 
   for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_head_wait
     always_ff @(posedge clk) begin
       if (!rst_sync_n || fifo_count[lane] == '0 || (ret_pop && fifo_pending[lane])) begin
         head_wait[lane] <= '0;
-      end else if (!lane_busy[lane] && !ret_marked && head_wait[lane] != '1) begin
+      end else if ((!lane_busy[lane] || out_mark[lane]) && head_wait[lane] != '1) begin
         head_wait[lane] <= head_wait[lane] + 8'd1;
       end
     end

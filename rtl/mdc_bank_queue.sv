@@ -9,6 +9,7 @@ module mdc_bank_queue
   input  logic [LANES-1:0][1:0]         write_slot,
   input  bank_req_t [LANES-1:0]         write_req,
   input  logic [LANES-1:0]              write_fresh,
+  input  logic                          mark_allowed,
 
   input  logic                          issue,
 
@@ -153,7 +154,8 @@ module mdc_bank_queue
 
   // head copy
   // The hold compares in B0 read the head line from its own register, so the head mux
-  // is not in that path. A fresh load written into an empty queue carries its mark here.
+  // is not in that path. A fresh load written into an empty queue carries its mark here, unless the
+  // bank's return port is yielded to a waiting FIFO entry.
   logic [BANK_LINE_W+1:0]               first_key;
   logic                                 first_valid;
   logic                                 first_fresh;
@@ -180,7 +182,7 @@ module mdc_bank_queue
     if (!rst_sync_n) begin
       shadow_mark <= 1'b0;
     end else begin
-      shadow_mark <= remaining == '0 && first_valid && first_fresh;
+      shadow_mark <= remaining == '0 && first_valid && first_fresh && mark_allowed;
     end
   end
 

@@ -15,11 +15,17 @@ package mdc_pkg;
   // bank tables, depths are powers of two
   localparam int MISS_QUEUE_DEPTH = 4;
   localparam int WB_TABLE_DEPTH = 4;
-  localparam int RET_FIFO_DEPTH = 4;
+  localparam int RET_FIFO_DEPTH = 8;
   localparam int REPLAY_DEPTH = 4;
 
-  // cycles free for its lane and bank in which a return FIFO's head entry is taken
-  localparam int RET_HEAD_WAIT = 16;
+  // cycles in which a return FIFO's head waits behind its own bank's marked results before the bank
+  // stops marking loads
+  localparam int RET_YIELD = 2;
+
+  // cycles in which a return FIFO's head entry is taken, counting every cycle in which no other
+  // bank's marked return and no local answer has its lane: 16 without a marked result of its own
+  // bank, and RET_YIELD + 4 with one
+  localparam int RET_HEAD_WAIT = 16 + RET_YIELD + 4;
 
   function automatic int index_width(input int depth);
     int width;

@@ -372,7 +372,9 @@ after acceptance when it hits and nothing delays it on the way:
 * it is granted at t+2, which needs a credit for its bank and no older head or
   blocking entry of another lane for that bank,
 * its bank's B0 takes it at t+4, which needs no older op in that bank that B0
-  takes first or that holds it.
+  takes first or that holds it,
+* its bank is not yielding its return port to a waiting FIFO entry when the
+  load is written into the bank's request queue at t+3.
 
 Such a load is marked (see Marked returns). Any other load that samples
 ENABLE 1 returns later. A local answer comes exactly eight cycles after
@@ -782,8 +784,17 @@ again within two cycles, and while the other lane holds the turn it keeps it
 for at most seven such cycles before one of its entries is taken. The head
 entry of a FIFO is therefore taken within 16 such cycles, and within
 RET_HEAD_WAIT = 16 + RET_YIELD + 4 = 22 free cycles in all. An entry behind
-RET_FIFO_DEPTH - 1 others is taken within 176. The bound follows from these rules and has no formal proof.
-An assertion in the bank checks the head entry's wait in every testbench run.
+RET_FIFO_DEPTH - 1 others is taken within 176. The bound follows from these
+rules and has no formal proof. An assertion in the bank checks the head
+entry's wait in every testbench run.
+
+The yield also serves a FIFO head that waits behind marked results of its own
+lane. When a bank's own marked hits fill a lane in every cycle and that lane's
+FIFO holds an entry, the bank therefore leaves some of the later hits
+unmarked, and they return a cycle or more late, until the stream leaves the
+lane a free cycle. In the testbench's stream of ld1 hits to one bank after
+such an entry, 7 of every 13 hits returned after eight cycles, 5 after nine
+and 1 after sixteen.
 
 With one waiting entry at a time, a lane's FIFO can return in every cycle. A
 rule that kept a lane's FIFO from presenting in the cycle after it presented,

@@ -911,6 +911,19 @@ module mdc_tb;
       longint writebacks;
       longint start_cycle;
       real rate;
+      int warmup;
+      int measured;
+      if (!$value$plusargs("workload_warmup=%d", warmup)) begin
+        warmup = 1000;
+      end
+      if (!$value$plusargs("workload_steps=%d", measured)) begin
+        measured = 4000;
+      end
+
+      // the watchdog limit was set for the default of 5000 steps
+      if (warmup + measured > 5000) begin
+        cycle_limit += warmup + measured - 5000;
+      end
       foreach (recent[bank, set]) begin
         recent[bank][set] = 1'b0;
       end
@@ -933,8 +946,8 @@ module mdc_tb;
       $display("workload: 1024 lines stored by cycle %0d", cycle);
 
       // three pointer requests a cycle, 10% to lines never used before
-      for (int step = 0; step < 5000; step++) begin
-        if (step == 1000) begin
+      for (int step = 0; step < warmup + measured; step++) begin
+        if (step == warmup) begin
           accesses = scoreboard.pointer_accepted;
           reads = scoreboard.ar_count;
           writebacks = scoreboard.aw_count;
@@ -964,8 +977,8 @@ module mdc_tb;
       reads = scoreboard.ar_count - reads;
       writebacks = scoreboard.aw_count - writebacks;
       rate = real'(accesses) / real'(cycle - start_cycle);
-      $display("workload: %0d pointer accesses in %0d cycles after 1000 of warm-up, %0d AXI reads (hit rate %0.1f%%), %0d writebacks",
-               accesses, cycle - start_cycle, reads, 100.0 * (1.0 - real'(reads) / real'(accesses)), writebacks);
+      $display("workload: %0d pointer accesses in %0d cycles after %0d of warm-up, %0d AXI reads (hit rate %0.1f%%), %0d writebacks",
+               accesses, cycle - start_cycle, warmup, reads, 100.0 * (1.0 - real'(reads) / real'(accesses)), writebacks);
       $display("FIGURE accesses_per_cycle %0.3f", rate);
     endtask
 
@@ -4244,6 +4257,88 @@ module mdc_tb;
       slot_marked_case();
     endtask
 
+    // A lone ld0 miss L in bank 0 while ld1 hits resident lines of bank 0 in nearly every cycle, so that only
+    // bank 0's own marked results keep L from its lane. The R beats of bank 0 are held until the stream runs and
+    // then come at the release and one cycle later. ld1 offers nothing in the cycle after the second beat, which
+    // lets the bank catch up after the B0 slot of the fill op, so the hits behind it are marked again. L is alone
+    // in its FIFO and every cycle is free for it, so it must reach the pins within FILL_TO_RETURN, the lone-return
+    // path, plus RET_HEAD_WAIT.
+    localparam int OWN_STREAM_CYCLES = 1460;
+    localparam int OWN_STREAM_START = 22;
+    localparam int OWN_RELEASE = 62;
+    localparam int OWN_IDLE = OWN_RELEASE + 2;
+    localparam longint OWN_MARKED_BOUND = FILL_TO_RETURN + longint'(mdc_pkg::RET_HEAD_WAIT);
+
+    task automatic run_return_own_marked();
+      string what;
+      logic [41:0] hits [$];
+      logic [41:0] missing;
+      longint start;
+      longint planned;
+      longint on_time;
+      longint finished;
+      longint latency;
+      int history;
+      int fills;
+      int sent;
+      what = "lone ld0 return behind marked ld1 hits of its own bank";
+      configure(1'b1, OFFSET_A);
+
+      // warm-up, sets 10 to 17 of bank 0
+      for (int set = 10; set < 18; set++) begin
+        hits.push_back(line(32'hE00, set, 0));
+        pointer(1, hits[$], 0);
+      end
+      drain();
+
+      // L, set 60 of bank 0
+      missing = line(32'hE08, 60, 0);
+      history = l2.read_history.size();
+      fills = l2.fill_history.size();
+      l2.read_hold[0] = 1'b1;
+      wait_ready(3'b011);
+      start = cycle;
+      pointer(0, missing, 1);
+      cycles(1);
+      expect_accepted(0, start, what);
+      cycles(OWN_STREAM_START - 1);
+      if (reads_of(missing, history) != 1) begin
+        scoreboard.fail($sformatf("%s: no AR for L by cycle %0d", what, cycle));
+      end
+
+      // ld1 stream, sets 10 to 17 in turn
+      on_time = scoreboard.on_time[1];
+      sent = 0;
+      for (int step = 0; step < OWN_STREAM_CYCLES; step++) begin
+        planned = cycle;
+        if (planned == start + OWN_RELEASE) begin
+          l2.read_hold[0] = 1'b0;
+        end
+        if (planned != start + OWN_IDLE) begin
+          pointer(1, hits[sent % hits.size()], sent % 4);
+          sent++;
+        end
+        cycles(1);
+        if (planned != start + OWN_IDLE) begin
+          expect_accepted(1, planned, what);
+        end
+      end
+      finished = cycle;
+      drain();
+
+      latency = fill_to_return(missing, 1, fills, start);
+      $display("%s: L returned %0d cycles after its last R beat at cycle %0d, %0d after acceptance, %0d of %0d ld1 hits after %0d cycles, stream ended at %0d",
+               what, latency, fill_end(missing, fills), return_latency(missing, 1), scoreboard.on_time[1] - on_time,
+               sent, scoreboard.HIT_LATENCY, finished);
+      if (fill_end(missing, fills) != start + OWN_IDLE - 1 || fill_end(missing, fills) + OWN_MARKED_BOUND >= finished) begin
+        scoreboard.fail($sformatf("%s: the last R beat of L came at cycle %0d, planned %0d just before the idle ld1 cycle and at least %0d cycles before the end of the stream",
+                                  what, fill_end(missing, fills), start + OWN_IDLE - 1, OWN_MARKED_BOUND));
+      end else if (latency < 0 || latency > OWN_MARKED_BOUND) begin
+        scoreboard.fail($sformatf("%s: L returned %0d cycles after its last R beat at cycle %0d, bound %0d, while ld0 carried nothing else and the stream ran to %0d",
+                                  what, latency, fill_end(missing, fills), OWN_MARKED_BOUND, finished));
+      end
+    endtask
+
     // between the tests of one run
     task automatic close_test(string name);
       traffic_stop();
@@ -4319,6 +4414,7 @@ module mdc_tb;
         "clean_drain": steps.run_clean_drain();
         "replay_parked": steps.run_replay_parked();
         "return_slots": steps.run_return_slots();
+        "return_own_marked": steps.run_return_own_marked();
         default: scoreboard.fail($sformatf("unknown test %s", names[index]));
       endcase
     end

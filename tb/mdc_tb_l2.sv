@@ -45,6 +45,9 @@ module mdc_tb_l2 (
   int r_gap_percent = 0;
   bit interleave = 1'b0;
 
+  // R beats held back by bank, which is the ARID
+  bit read_hold [4] = '{default: 1'b0};
+
   typedef struct {
     logic [1:0] id;
     logic [41:0] line;
@@ -106,6 +109,7 @@ module mdc_tb_l2 (
     w_ready_percent = 100;
     r_gap_percent = 0;
     interleave = 1'b0;
+    read_hold = '{default: 1'b0};
   endfunction
 
   function automatic bit idle();
@@ -143,7 +147,7 @@ module mdc_tb_l2 (
       return current_read;
     end
     foreach (reads[index]) begin
-      if (!id_seen[reads[index].id]) begin
+      if (!id_seen[reads[index].id] && !read_hold[reads[index].id]) begin
         id_seen[reads[index].id] = 1'b1;
         if (reads[index].due <= cycle) begin
           choices.push_back(index);

@@ -4094,160 +4094,188 @@ module mdc_tb;
       replay_parked(1);
     endtask
 
-    // Return slots against a stream of marked hits (doc/spec.rst, sections Return slots, Fill, Marked returns
-    // and Return crossbar). Four load misses on lane `lane` in bank fill_bank take its miss queue, and a load of
-    // the fourth line on the other lane parks on that miss. Lane `lane` then takes a hit in stream_bank in
-    // every cycle, each marked, so the crossbar takes a marked return on that lane in every cycle and the
-    // fills of the first three lines stay in fill_bank's return FIFO of the lane. The lane's count is then
-    // three, below RET_FIFO_DEPTH, so the fourth fill op goes as soon as its line is in, ends the wait of the
-    // parked load, and that load returns on its own lane, which nothing holds, long before the stream ends.
-    // Here that takes 14 cycles from the line's last R beat; PARKED_TO_RETURN leaves room for the retry.
+    // fills of RET_FIFO_DEPTH - 1 misses on `lane` wait in fill_bank's return FIFO behind a marked stream of
+    // stream_bank, which leaves the lane one slot, so the last fill op must go as soon as its line is in and
+    // release the load parked on its miss, which returns 12 cycles after the line's last R beat
     localparam int STREAM_CYCLES = 240;
     localparam longint PARKED_TO_RETURN = 32;
 
     task automatic slot_case(int lane, int fill_bank, int stream_bank);
+      localparam int LAST = mdc_pkg::RET_FIFO_DEPTH - 1;
       string what;
-      logic [41:0] misses [4];
+      logic [41:0] misses [mdc_pkg::RET_FIFO_DEPTH];
       logic [41:0] hits [$];
       int fills;
+      int history;
+      bit parked;
       longint stream_last;
       longint parked_return;
       longint first_fill_return;
       what = $sformatf("return slots, misses on ld%0d in bank %0d, marked hits in bank %0d", lane, fill_bank,
                        stream_bank);
       configure(1'b1, OFFSET_A);
-      for (int index = 0; index < 4; index++) begin
-        misses[index] = line(32'hDA0 + 8 * lane + 4 * stream_bank + index, 20 + 20 * index, fill_bank);
+      foreach (misses[index]) begin
+        misses[index] = line(32'hDA0 + 8 * lane + 4 * stream_bank + index, 20 + 12 * index, fill_bank);
       end
       for (int index = 0; index < 16; index++) begin
         hits.push_back(line(32'hD90 + stream_bank, 100 + index, stream_bank));
         pointer(index % 2, hits[index], 0);
       end
       drain();
+
+      // misses beyond the miss queue wait in replay entries
+      history = l2.read_history.size();
       fills = l2.fill_history.size();
       l2.read_latency = 40;
-      for (int index = 0; index < 4; index++) begin
+      foreach (misses[index]) begin
         pointer(lane, misses[index], 0);
       end
+      parked = 1'b0;
       for (int step = 0; step < STREAM_CYCLES; step++) begin
         if (lsu.pending_count(lane) < 2) begin
           pointer(lane, hits[step % hits.size()], step % 4);
         end
-        // the fourth miss has taken its miss-queue entry by now
-        if (step == 10) begin
-          pointer(1 - lane, misses[3], 1);
+
+        // the last miss holds a miss-queue entry once its AR is out
+        if (!parked && reads_of(misses[LAST], history) == 1) begin
+          pointer(1 - lane, misses[LAST], 1);
+          parked = 1'b1;
         end
         cycles(1);
       end
       stream_last = lsu.accepted_at[lane];
       drain();
       l2.read_latency = 20;
-      parked_return = scoreboard.returned_cycle[entry_key(misses[3], 1)];
+
+      parked_return = scoreboard.returned_cycle[entry_key(misses[LAST], 1)];
       first_fill_return = scoreboard.returned_cycle[entry_key(misses[0], 0)];
-      for (int index = 1; index < 4; index++) begin
+      foreach (misses[index]) begin
         if (scoreboard.returned_cycle[entry_key(misses[index], 0)] < first_fill_return) begin
           first_fill_return = scoreboard.returned_cycle[entry_key(misses[index], 0)];
         end
       end
-      $display("%s: stream accepted up to %0d, fills end at %0d %0d %0d %0d, first fill returned at %0d, parked load at %0d",
-               what, stream_last, fill_end(misses[0], fills), fill_end(misses[1], fills), fill_end(misses[2], fills),
-               fill_end(misses[3], fills), first_fill_return, parked_return);
-      if (fill_end(misses[3], fills) < 0 || fill_end(misses[3], fills) + PARKED_TO_RETURN >= stream_last
+      $display("%s: stream accepted up to %0d, fills end at %0d to %0d, first fill returned at %0d, parked load at %0d",
+               what, stream_last, fill_end(misses[0], fills), fill_end(misses[LAST], fills), first_fill_return,
+               parked_return);
+      if (fill_end(misses[LAST], fills) < 0 || fill_end(misses[LAST], fills) + PARKED_TO_RETURN >= stream_last
           || first_fill_return < stream_last) begin
         scoreboard.fail($sformatf("%s: the last fill ended at %0d and the first fill returned at %0d, not both inside the stream up to %0d",
-                                  what, fill_end(misses[3], fills), first_fill_return, stream_last));
-      end else if (parked_return - fill_end(misses[3], fills) > PARKED_TO_RETURN) begin
+                                  what, fill_end(misses[LAST], fills), first_fill_return, stream_last));
+      end else if (parked_return - fill_end(misses[LAST], fills) > PARKED_TO_RETURN) begin
         scoreboard.fail($sformatf("%s: the parked load returned at cycle %0d, %0d cycles after its line's last R beat, bound %0d",
-                                  what, parked_return, parked_return - fill_end(misses[3], fills), PARKED_TO_RETURN));
+                                  what, parked_return, parked_return - fill_end(misses[LAST], fills), PARKED_TO_RETURN));
       end
     endtask
 
-    // A marked return is not counted against its lane's return slots, also while it is in the bank's
-    // return register. The fills of three ld1 misses in bank 3 stay in its ld1 return FIFO while ld1 takes a
-    // marked hit in bank 0 in every cycle. In the stream, M (ld1, bank 3) is marked and in bank 3's return
-    // register at cycle p. V (ld0, bank 3, set b) passes B0 at p-2, so U (ld1, bank 3, set b, accepted at
-    // p-5) is held at p-1 by the set of the op in B1 and is the unmarked candidate at p. Its lane counts the
-    // three FIFO entries only, so B0 takes U at p, and L (ld0, bank 3, accepted at p-3) enters B0 at p+1 and
-    // is marked. M, V and L are hits that nothing delays and return exactly eight cycles after acceptance.
+    // fills of RET_FIFO_DEPTH - 1 ld1 misses wait in bank 3's ld1 return FIFO behind a marked stream of bank 0,
+    // and the fill op of the last miss F reaches B0 at p with the marked M in the return register and the marked
+    // K in B1, neither of which takes a slot of the lane. F held for a cycle would take the B0 slot of L, which
+    // would then lose its mark.
+    localparam int MARKED_P = 200;
+
+    // F's beats come at the release and the cycle after, and its fill op reaches B0 five cycles later
+    localparam int RELEASE_TO_FILL_OP = 6;
+
     task automatic slot_marked_case();
+      localparam int LAST = mdc_pkg::RET_FIFO_DEPTH - 1;
       string what;
-      logic [41:0] misses [3];
+      logic [41:0] misses [mdc_pkg::RET_FIFO_DEPTH];
       logic [41:0] hits [$];
       logic [41:0] line_m;
-      logic [41:0] line_b;
+      logic [41:0] line_k;
       logic [41:0] line_l;
+      int fills;
+      bit held;
       longint start;
       longint p;
       longint planned;
       longint first_fill_return;
       longint latency [3];
-      what = "return slots, a marked return in the return register";
+      what = "return slots, marked returns in the return register and in B1";
       configure(1'b1, OFFSET_A);
-      for (int index = 0; index < 3; index++) begin
-        misses[index] = line(32'hDB0 + index, 20 + 20 * index, 3);
+      foreach (misses[index]) begin
+        misses[index] = line(32'hDB0 + index, 20 + 12 * index, 3);
       end
       line_m = line(32'hDB8, 70, 3);
-      line_b = line(32'hDB8, 71, 3);
+      line_k = line(32'hDB8, 71, 3);
       line_l = line(32'hDB8, 72, 3);
       for (int index = 0; index < 16; index++) begin
         hits.push_back(line(32'hDB9, 100 + index, 0));
         pointer(index % 2, hits[index], 0);
       end
       pointer(0, line_m, 3);
-      pointer(1, line_b, 3);
+      pointer(1, line_k, 3);
       pointer(0, line_l, 3);
       drain();
+
+      // misses beyond the miss queue wait in replay entries
+      fills = l2.fill_history.size();
       l2.read_latency = 40;
       wait_ready(3'b011);
-      for (int index = 0; index < 3; index++) begin
+      start = cycle;
+      foreach (misses[index]) begin
         pointer(1, misses[index], 0);
         planned = cycle;
         cycles(1);
         expect_accepted(1, planned, what);
       end
-      start = cycle;
-      p = start + 100;
-      for (int step = 0; step < 130; step++) begin
+
+      // ld1 stream
+      p = start + MARKED_P;
+      held = 1'b0;
+      for (int step = 0; cycle < p + 30; step++) begin
         planned = cycle;
+
+        // hold F's beats, in time because the bench sees each R beat before it drives the next
+        if (!held && fill_end(misses[LAST - 1], fills) >= 0) begin
+          l2.read_hold[3] = 1'b1;
+          held = 1'b1;
+        end
+        if (planned == p - RELEASE_TO_FILL_OP) begin
+          l2.read_hold[3] = 1'b0;
+        end
         if (planned == p - 7) begin
           pointer(1, line_m, 0);
         end else if (planned == p - 5) begin
-          pointer(1, line_b, 1);
+          pointer(1, line_k, 0);
         end else begin
           pointer(1, hits[step % hits.size()], step % 4);
-        end
-        if (planned == p - 6) begin
-          pointer(0, line_b, 0);
         end
         if (planned == p - 3) begin
           pointer(0, line_l, 0);
         end
         cycles(1);
         expect_accepted(1, planned, what);
-        if (planned == p - 6 || planned == p - 3) begin
+        if (planned == p - 3) begin
           expect_accepted(0, planned, what);
         end
       end
       drain();
       l2.read_latency = 20;
+
       first_fill_return = scoreboard.returned_cycle[entry_key(misses[0], 0)];
-      for (int index = 1; index < 3; index++) begin
+      foreach (misses[index]) begin
         if (scoreboard.returned_cycle[entry_key(misses[index], 0)] < first_fill_return) begin
           first_fill_return = scoreboard.returned_cycle[entry_key(misses[index], 0)];
         end
       end
       latency[0] = return_latency(line_m, 0);
-      latency[1] = return_latency(line_b, 0);
+      latency[1] = return_latency(line_k, 0);
       latency[2] = return_latency(line_l, 0);
-      $display("%s: fills end at %0d %0d %0d, first fill returned at %0d, p at %0d, M V L returned after %0d %0d %0d cycles",
-               what, fill_end(misses[0], 0), fill_end(misses[1], 0), fill_end(misses[2], 0), first_fill_return, p,
-               latency[0], latency[1], latency[2]);
-      if (first_fill_return < p || fill_end(misses[2], 0) < 0 || fill_end(misses[2], 0) > p - 20) begin
-        scoreboard.fail($sformatf("%s: fills ended at %0d and the first returned at %0d, so the FIFO did not hold three entries at cycle %0d",
-                                  what, fill_end(misses[2], 0), first_fill_return, p));
+      $display("%s: fills end at %0d to %0d and F's at %0d, first fill returned at %0d, p at %0d, M K L returned after %0d %0d %0d cycles",
+               what, fill_end(misses[0], fills), fill_end(misses[LAST - 1], fills), fill_end(misses[LAST], fills),
+               first_fill_return, p, latency[0], latency[1], latency[2]);
+      if (first_fill_return < p || fill_end(misses[LAST - 1], fills) < 0
+          || fill_end(misses[LAST - 1], fills) > p - 20) begin
+        scoreboard.fail($sformatf("%s: fills ended at %0d and the first returned at %0d, so the FIFO did not hold %0d entries at cycle %0d",
+                                  what, fill_end(misses[LAST - 1], fills), first_fill_return, LAST, p));
+      end
+      if (fill_end(misses[LAST], fills) != p - RELEASE_TO_FILL_OP + 1) begin
+        scoreboard.fail($sformatf("%s: the last R beat of F came at cycle %0d, planned %0d",
+                                  what, fill_end(misses[LAST], fills), p - RELEASE_TO_FILL_OP + 1));
       end
       if (latency[0] != 8 || latency[1] != 8 || latency[2] != 8) begin
-        scoreboard.fail($sformatf("%s: M, V and L returned %0d, %0d and %0d cycles after acceptance, expected 8 each",
+        scoreboard.fail($sformatf("%s: M, K and L returned %0d, %0d and %0d cycles after acceptance, expected 8 each",
                                   what, latency[0], latency[1], latency[2]));
       end
     endtask

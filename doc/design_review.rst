@@ -8,8 +8,9 @@ fixed. Rows S1 to S6 come from a second review of the fixed plan. R15 to R17
 were found by the testbench on the RTL. Rows N1 to N16 come from a review of
 the changed specification (the registered return path, the offset copy and
 the clean command) made from the requirements and the specification alone,
-and each says whether the finding is fixed, documented or open. N17 and N18
-were found later on the RTL and the flow, each with a failing case. The test
+and each says whether the finding is fixed, documented or open. N17 to N21
+were found later on the RTL, the flow and the documents, each with a failing
+case. The test
 column names runs of the testbench (specification, section Verification), the
 newer ones by their plusargs, and of the Murphi models (Model checking). The
 checks of the top's layout marked planned have not been run.
@@ -246,7 +247,7 @@ checks of the top's layout marked planned have not been run.
        set by every core reset's notice and by a START that a core reset
        drops or refuses, and is cleared when a START takes effect, a set in
        the same cycle winning. Software runs the command again while it reads
-       1 (doc/interface.rst, section Registers).
+       1 (Charmeuse-MDC interface, section Registers).
      - +test=fabric_reset+clean_reset with its cases for N1,
        +test=registers+clean_basic
    * - N2
@@ -281,7 +282,7 @@ checks of the top's layout marked planned have not been run.
      - Fixed in the RTL. The write completes at once, and its START is kept
        on the fabric side until the handshake of the running command is back
        at rest, when it raises the request for a command of its own
-       (doc/interface.rst, section Registers).
+       (Charmeuse-MDC interface, section Registers).
      - +test=registers+clean_basic (START during a command, CLEAN writes
        during a command, with quick and slow B responses)
    * - N5
@@ -310,7 +311,7 @@ checks of the top's layout marked planned have not been run.
      - Documented. With the rule of N1 each case reads CLEAN_ABORTED 1 once
        CLEAN_PENDING is 0. The documents state that CLEAN_ABORTED 1 can
        follow a finished command and that running it again is harmless, and
-       that a transfer during a core reset gets ERROR (doc/interface.rst,
+       that a transfer during a core reset gets ERROR (Charmeuse-MDC interface,
        sections Registers and Meeting requests).
      - +test=fabric_reset+clean_reset (START at a core reset, core reset in
        the walk)
@@ -323,18 +324,18 @@ checks of the top's layout marked planned have not been run.
        ERROR.
      - overstated guarantee
      - Documented. The guarantee is qualified in the specification, section
-       Clean and invalidate, in doc/interface.rst, section Meeting requests,
-       and in doc/integration.rst, section Software.
+       Clean and invalidate, in the Charmeuse-MDC interface, section Meeting requests,
+       and in the Charmeuse-MDC integration notes, section Software.
      - +test=registers+clean_basic, +test=axi_random+clean_traffic (every
        store accepted before the command found in the L2)
    * - N9
-     - doc/interface.rst, section Meeting requests, put ret_hold in the local
+     - The Charmeuse-MDC interface, section Meeting requests, put ret_hold in the local
        answer's cycle t+6, while the port drives it in t+7.
      - wrong cycle
      - Fixed in the document.
      - +test=enable_off (ENABLE cleared with misses outstanding)
    * - N10
-     - doc/interface.rst, section Meeting requests, had the returns of misses
+     - The Charmeuse-MDC interface, section Meeting requests, had the returns of misses
        outstanding when ENABLE is cleared come after the local answers
        already under way, against the free order of returns.
      - contradiction
@@ -347,8 +348,7 @@ checks of the top's layout marked planned have not been run.
        load, which puts them on different shadow lines, and did not say that
        line and entry are shadow addresses.
      - incomplete rule
-     - Documented in the specification, section Ordering, and in
-       doc/interface.rst, section Meeting requests.
+     - Documented in the specification, section Ordering, and in the Charmeuse-MDC interface, section Meeting requests.
      - +test=ordering, +test=registers+clean_basic (offset change under
        traffic), +test=enable_off
    * - N12
@@ -356,7 +356,7 @@ checks of the top's layout marked planned have not been run.
        loads of one lane could be outstanding with one tag and their returns
        could not be told apart.
      - missing rule
-     - Documented in doc/interface.rst, section West edge. A tag is held on
+     - Documented in the Charmeuse-MDC interface, section West edge. A tag is held on
        its lane from the load's acceptance until its return is at the pins
        and is free again from the next cycle, and a core reset frees every
        tag. The testbench's load-store unit follows this rule, and its
@@ -387,7 +387,7 @@ checks of the top's layout marked planned have not been run.
        port's stall assertion in every run
    * - N15
      - The specification's partition table gave the port's cfg ports 300 ps,
-       while doc/interface.rst gave cfg_offset 650 ps, the reason given for
+       while the Charmeuse-MDC interface gave cfg_offset 650 ps, the reason given for
        300 ps predated the offset copy, and the path table had no ret_hold
        path.
      - wrong budget
@@ -407,8 +407,8 @@ checks of the top's layout marked planned have not been run.
        START during a core reset.
      - documentation errors
      - Fixed in the documents (specification, sections ENABLE and Clean
-       walk, doc/interface.rst, sections Registers and Meeting requests, and
-       doc/integration.rst, section Software).
+       walk, the Charmeuse-MDC interface, sections Registers and Meeting requests, and
+       the Charmeuse-MDC integration notes, section Software).
      - +test=registers+clean_basic, +test=fabric_reset+clean_reset,
        +test=core_reset
    * - N17
@@ -424,7 +424,8 @@ checks of the top's layout marked planned have not been run.
        presents only to lanes that are free. The crossbar serves the least
        recently served bank and refuses an entry behind a refused one, so a
        FIFO's head is taken within 16 cycles free for it (specification,
-       sections Pipeline and Return crossbar).
+       sections Pipeline and Return crossbar). N19 extends the bound to
+       cycles in which the bank's own marked results have the port.
      - +test=latency+returns (L between marked streams, three phases and
        four release times), the bank's head-wait assertion in every run
    * - N18
@@ -442,3 +443,44 @@ checks of the top's layout marked planned have not been run.
        corners, and measured no loss against the partitions alone.
      - partition sign-off, the flat timing check (make -f mk/checks.mk
        flat-timing)
+   * - N19
+     - Bank X holds a lone unmarked ld0 return L, and ld1 hits resident
+       lines of bank X in every cycle, each marked. A marked result always
+       takes the bank's one return port, so L waits for as long as the ld1
+       stream lasts, although ld0 carries nothing. The head-wait assertion
+       left out every cycle with a marked result of the bank and did not
+       see it.
+     - starvation, a load that never returns
+     - Fixed in the RTL. A lane counts the cycles in which its FIFO holds an
+       entry and the bank's own marked result has the port, and at
+       RET_YIELD = 2 the bank marks no new load until that head is taken.
+       The bound RET_HEAD_WAIT = 22 counts every cycle except those in which
+       another bank's marked return or a local answer has the lane
+       (specification, sections Pipeline, Marked returns and Return
+       crossbar).
+     - +test=latency+returns+return_slots+return_own_marked (L returned
+       1,427 cycles after its fill on the previous RTL, 16 now), the bank's
+       head-wait assertion in every run
+   * - N20
+     - The workload run measured 2.401 accesses a cycle at the bench's seed,
+       and 2.344 to 2.441 over seeds 1 to 32, below the required 2.4 at 27
+       of them. The refusal of an entry behind a refused one wastes a bank's
+       return port for a cycle, and four FIFO entries a lane did not absorb
+       it.
+     - requirement missed
+     - Fixed in the RTL. RET_FIFO_DEPTH is 8. The run measures 2.424 at
+       the lowest and 2.520 on average over seeds 1 to 32 (specification,
+       section Throughput).
+     - make -f mk/checks.mk workload-seeds (in CI, with a case of four
+       entries that must fail)
+   * - N21
+     - A CTRL, SHADOW_LO or SHADOW_HI read right behind another one waits
+       for the first read's handshake to return to rest, and HREADYOUT rose
+       after 7 wait states where the table of crossing bounds allowed 5.
+     - documentation error
+     - Fixed in the Charmeuse-MDC interface, section Registers. The response table
+       says that a configuration read waits while a configuration write or
+       read is in progress, and the second read of a pair has its own bound,
+       5 hclk + 6 clk.
+     - none (documents only). The figures were measured in a short
+       simulation of the register block and the configuration core.

@@ -2,7 +2,7 @@ Charmeuse-MDC interface
 =======================
 
 This is what the block shows at its ports and registers. The operation behind
-it, and every latency rule, is in doc/spec.rst.
+it, and every latency rule, is in the Charmeuse-MDC specification.
 
 Top ports
 ---------
@@ -129,7 +129,7 @@ ready does not depend on valid in the same cycle, and a request that was not
 accepted may be changed or withdrawn. After rst_n rises, lsu_L_ready is high no
 later than the fourth rising clk edge and stays high while every lane head is
 granted each cycle. A clean command holds every lsu_L_ready low from its drain
-to its end (doc/spec.rst, section Clean and invalidate).
+to its end (Charmeuse-MDC specification, section Clean and invalidate).
 
 The load-store unit must hold every lsu_L_valid low while rst_n is low, as it
 does when it is reset by the same rst_n as the core. A request offered in the
@@ -620,7 +620,7 @@ START took effect has been written to the L2. With CLEAN_ABORTED 1, a reset
 came after the START, and software must run the command again. CLEAN_ABORTED
 can be 1 although the command finished, for example when a core reset follows
 the core domain's acknowledge, and running the command again is harmless.
-Dirty lines dropped by a core reset are lost in any case (doc/spec.rst,
+Dirty lines dropped by a core reset are lost in any case (Charmeuse-MDC specification,
 section Resets). Software reads CLEAN_ABORTED only once CLEAN_PENDING reads
 0, because CLEAN_ABORTED keeps its old value until the START takes effect.
 

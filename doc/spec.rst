@@ -16,8 +16,8 @@ Memory Management and Full Memory Safety" (sections "Shadow Memory for
 Per-Pointer Metadata", "Identifying Loads/Stores of Pointers", "Reducing Cost
 of Check: Lock Location Cache" and "Extend Metadata for Bounds Enforcement").
 
-The ports and registers are specified in doc/interface.rst, and the notes for
-the chip team are in doc/integration.rst.
+The ports and registers are specified in the Charmeuse-MDC interface, and the notes for
+the chip team are in the Charmeuse-MDC integration notes.
 
 Levels
 ------
@@ -236,7 +236,7 @@ Clean and invalidate
 
 A write of 1 to CLEAN.START writes every dirty line of the four banks back to
 the L2 and leaves every line of the cache invalid. Software uses it before a
-thread moves to another core (doc/integration.rst, section Software). The start
+thread moves to another core (Charmeuse-MDC integration notes, section Software). The start
 crosses to the core domain by its own handshake (see Crossings), and the core
 side then runs three steps.
 
@@ -285,8 +285,7 @@ sets the length, at two beats a line at least 2,048 cycles for 1,024 lines.
 CLEAN_ABORTED reports whether a reset may have cut the command. It is 1 after
 power-up and after every fabric reset, and every core reset sets it. A START
 clears it when it takes effect, two hclk cycles after its data phase, unless a
-set falls in the same cycle. What software reads from it is given in
-doc/interface.rst, section Registers.
+set falls in the same cycle. What software reads from it is given in the Charmeuse-MDC interface, section Registers.
 
 A core reset during the command empties the cache and drops the dirty lines
 that are left, as every core reset does, and the walk stops. The fabric side
@@ -862,8 +861,7 @@ Registers
 ~~~~~~~~~
 
 The AHB-Lite registers (CTRL, SHADOW_LO, SHADOW_HI, VIOL_STATUS,
-VIOL_VADDR_LO, VIOL_VADDR_HI, CFG_STATUS, CLEAN) are listed in
-doc/interface.rst. The configuration and the violation record live in the core
+VIOL_VADDR_LO, VIOL_VADDR_HI, CFG_STATUS, CLEAN) are listed in the Charmeuse-MDC interface. The configuration and the violation record live in the core
 domain and are reached through the crossings below, and the clean command runs
 there. CLEAN reads 0, and its command is reported in CFG_STATUS as
 CLEAN_PENDING and CLEAN_ABORTED, both kept on the fabric side.
@@ -1343,7 +1341,7 @@ Every lsu input lands in a register at the west edge and every lsu output
 leaves one there, with only a buffer (and for ready, the reset gate) between.
 
 The partition budgets below are external delays at the partition pins. The
-per-port lists are in doc/interface.rst.
+per-port lists are in the Charmeuse-MDC interface.
 
 .. list-table::
    :header-rows: 1
@@ -1541,8 +1539,10 @@ the cycles (four transfers a line), and the R and W channels each carry 0.24
 lines, busy 48% (two beats a line).
 
 The workload run, with REQ_QUEUE_DEPTH 8 and RET_FIFO_DEPTH 8, measures 2.491
-accesses a cycle at the testbench's own seed (9,963 pointer accesses in 4,000
-cycles, a hit rate of 89.8%, 852 writebacks). Over seeds 1 to 32 it measures
+accesses a cycle in the sign-off bench (9,963 pointer accesses in 4,000
+cycles, a hit rate of 89.8%, 852 writebacks). Without +seed the figure depends
+on the simulator's own seed, and a plain Verilator build measures 2.552. Over
+seeds 1 to 32 it measures
 2.424 at the lowest and 2.520 on average (make -f mk/checks.mk workload-seeds,
 which fails below 2.4 at any seed). With four return FIFO entries a lane the
 same run measured 2.344 at the lowest and 2.374 on average, below 2.4 at 27 of
@@ -1569,7 +1569,7 @@ These assertions hold in every run:
   the core_reset run checks that instead.
 * After a core reset in func, every lsu ready rises no earlier than the second
   clock edge and no later than the fourth.
-* The AXI4 fixed fields are as in doc/interface.rst, and a valid never falls
+* The AXI4 fixed fields are as in the Charmeuse-MDC interface, and a valid never falls
   before its ready.
 
 .. list-table::
@@ -1655,11 +1655,17 @@ These assertions hold in every run:
        in replay entries 0 to 3, the last fill 400 cycles after the others;
        every line is read from the L2 exactly once
    * - return_slots (with latency and returns)
-     - three fills in a bank's ld0 return FIFO while ld0 takes a marked hit
-       in another bank every cycle (the fourth fill's parked ld1 load returns
-       within 32 cycles of its last R beat), and an unmarked ld1 load that
-       passes the first pipeline stage while the bank's ld1 FIFO and return
-       register are full, so that a later hit still returns in eight cycles
+     - RET_FIFO_DEPTH - 1 fills in a bank's ld0 return FIFO while ld0 takes a
+       marked hit in another bank in every cycle (the last fill's parked ld1
+       load returns within 32 cycles of its last R beat), and RET_FIFO_DEPTH
+       - 1 fills in a bank's ld1 FIFO while a fill op of that lane reaches B0
+       with marked results in the return register and in B1, so that a later
+       ld0 hit still returns in eight cycles
+   * - return_own_marked (with return_slots)
+     - a lone ld0 miss whose fill completes while ld1 hits resident lines of
+       the same bank in every cycle, each marked; the miss must return
+       within 16 + RET_HEAD_WAIT cycles of its last R beat while the stream
+       runs
 
 RTL freeze
 ~~~~~~~~~~
@@ -1756,5 +1762,4 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 The Murphi models of the message protocol, the register crossings and the bank
-pipeline, with what they leave out and what they found, are described in
-doc/model_checking.rst.
+pipeline, with what they leave out and what they found, are described in Model checking.

@@ -88,7 +88,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
 
-# doc/interface.rst, section Top ports: the metadata address drops paddr[47] and paddr[2:0], and stores
+# Charmeuse-MDC interface, section Top ports: the metadata address drops paddr[47] and paddr[2:0], and stores
 # return nothing, so their tag is not used
 [[allow]]
 what = "unread_input"

@@ -78,7 +78,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
 
-# clock domain crossings, as doc/spec.rst (section Registers, crossings, resets) has them
+# clock domain crossings, as the specification has them (section Registers, crossings, resets)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.cfg_req", "u_ahb_regs.clear_req", "u_ahb_regs.clean_req", "u_ahb_regs.notice_ack",
@@ -118,7 +118,7 @@ scheme = "qualified"
 from = ["u_cfg_core.cfg_rdata", "u_port.viol_lane", "u_port.viol_size", "u_port.viol_vaddr"]
 reason = "held on the core side while the fabric side reads them: read data until cfg_ack falls, the violation record while its synchronized valid is high"
 
-# doc/interface.rst, section Top ports: fields that the AXI4 manager and the AHB-Lite registers hold
+# Charmeuse-MDC interface, section Top ports: fields that the AXI4 manager and the AHB-Lite registers hold
 # constant or leave unread by design
 [[allow]]
 what = "constant_output"

@@ -5,8 +5,8 @@ load-store unit is checked against the base and bound of its pointer, and pointe
 128-bit metadata in a shadow region that the cache keeps in 64-byte lines and fetches from the L2 over AXI4.
 The block is built for ASAP7 at 1.0 GHz as three levels: four hardened bank partitions (`mdc_bank`, two 128x64
 tag SRAMs and four 256x128 data SRAMs each), one port partition (`mdc_port`) and the top (`mdc_top`), in
-revision A (W x 1.4W) and revision B (the southern 90% of A). The specification is doc/spec.rst, the ports and
-registers are in doc/interface.rst.
+revision A (W x 1.4W) and revision B (the southern 90% of A). The Charmeuse-MDC specification, interface,
+integration notes and design review are in doc/.
 
 ![routed revision B, eighth pass](runs/mdc_top_B_routed.png)
 

@@ -776,9 +776,10 @@ results in at most RET_YIELD + 4 cycles.
 
 The wait is bounded in free cycles, those in which no other bank's marked
 return and no local answer has the lane. In a free cycle without a marked
-result of its own bank, the crossbar refuses a bank's presentation only for a
-bank it served less recently, which then goes behind it, so a bank is refused
-at most three times between two takes on a lane. A refused entry is presented
+result of its own bank, the crossbar refuses a bank's presentation for a bank
+it served less recently, which then goes behind it, or because the entry stands
+behind one refused in the previous cycle. A bank's head is therefore refused at
+most three times between two takes on a lane, and a refused entry is presented
 again within two cycles, and while the other lane holds the turn it keeps it
 for at most seven such cycles before one of its entries is taken. The head
 entry of a FIFO is therefore taken within 16 such cycles, and within
@@ -1657,15 +1658,21 @@ These assertions hold in every run:
    * - return_slots (with latency and returns)
      - RET_FIFO_DEPTH - 1 fills in a bank's ld0 return FIFO while ld0 takes a
        marked hit in another bank in every cycle (the last fill's parked ld1
-       load returns within 32 cycles of its last R beat), and RET_FIFO_DEPTH
-       - 1 fills in a bank's ld1 FIFO while a fill op of that lane reaches B0
+       load returns within 32 cycles of its last R beat), the same number of
+       fills in a bank's ld1 FIFO while a fill op of that lane reaches B0
        with marked results in the return register and in B1, so that a later
-       ld0 hit still returns in eight cycles
+       ld0 hit still returns in eight cycles, and RET_FIFO_DEPTH + 1 ld1
+       misses of one bank while a marked stream of another bank holds the
+       lane, so that a fill op waits for a return slot
    * - return_own_marked (with return_slots)
      - a lone ld0 miss whose fill completes while ld1 hits resident lines of
        the same bank in every cycle, each marked; the miss must return
        within 16 + RET_HEAD_WAIT cycles of its last R beat while the stream
        runs
+   * - return_yield (with return_own_marked)
+     - a fresh ld0 hit written into a bank's queue while the bank's ld1 head
+       waits behind other banks' unmarked returns, with no marked result of
+       its own bank, must stay marked and return in eight cycles
 
 RTL freeze
 ~~~~~~~~~~

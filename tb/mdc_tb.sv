@@ -4280,9 +4280,77 @@ module mdc_tb;
       end
     endtask
 
+    // RET_FIFO_DEPTH + 1 load misses on `lane` in fill_bank while a marked stream of stream_bank holds the lane.
+    // The first RET_FIFO_DEPTH returns take every slot of the lane, so the fill op of the last miss must wait with
+    // its line in the fill buffer until the stream has ended and an entry of the lane has been taken.
+    task automatic slot_fill_case(int lane, int fill_bank, int stream_bank);
+      localparam int LAST = mdc_pkg::RET_FIFO_DEPTH;
+      string what;
+      logic [41:0] misses [mdc_pkg::RET_FIFO_DEPTH + 1];
+      logic [41:0] hits [$];
+      int fills;
+      int sent;
+      longint last_end;
+      longint stream_last;
+      longint first_return;
+      longint last_return;
+      what = $sformatf("return slots, fill op of a load miss on ld%0d in bank %0d with every slot taken", lane, fill_bank);
+      configure(1'b1, OFFSET_A);
+      foreach (misses[index]) begin
+        misses[index] = line(32'hDC0 + index, 10 + 11 * index, fill_bank);
+      end
+      for (int index = 0; index < 16; index++) begin
+        hits.push_back(line(32'hDD0, 100 + index, stream_bank));
+        pointer(index % 2, hits[index], 0);
+      end
+      drain();
+
+      // misses beyond the miss queue wait in replay entries or at the queue head
+      fills = l2.fill_history.size();
+      l2.read_latency = 40;
+      wait_ready(3'b011);
+      foreach (misses[index]) begin
+        pointer(lane, misses[index], 0);
+      end
+      sent = 0;
+      last_end = -1;
+      while (sent < 600 && (last_end < 0 || cycle < last_end + 3 * FILL_TO_RETURN)) begin
+        if (lsu.pending_count(lane) == 0) begin
+          pointer(lane, hits[sent % hits.size()], sent % 4);
+          sent++;
+        end
+        cycles(1);
+        last_end = fill_end(misses[LAST], fills);
+      end
+      wait_accepted(lane, lsu.accepted[lane] + lsu.pending_count(lane) + lsu.presenting[lane]);
+      stream_last = lsu.accepted_at[lane];
+      drain();
+      l2.read_latency = 20;
+
+      first_return = -1;
+      for (int index = 0; index < LAST; index++) begin
+        expect_returned(misses[index], 0, model.current(entry_key(misses[index], 0)), 0, what);
+        if (first_return < 0 || scoreboard.returned_cycle[entry_key(misses[index], 0)] < first_return) begin
+          first_return = scoreboard.returned_cycle[entry_key(misses[index], 0)];
+        end
+      end
+      expect_returned(misses[LAST], 0, model.current(entry_key(misses[LAST], 0)), 0, what);
+      last_return = scoreboard.returned_cycle[entry_key(misses[LAST], 0)];
+      $display("%s: stream of %0d hits accepted up to %0d, last line in at %0d, first return at %0d, last miss returned at %0d",
+               what, sent, stream_last, last_end, first_return, last_return);
+      if (last_end < 0 || first_return <= last_end + FILL_TO_RETURN) begin
+        scoreboard.fail($sformatf("%s: the last line came in at %0d and the first return left at %0d, so the lane's slots were not all taken",
+                                  what, last_end, first_return));
+      end else if (last_return <= first_return) begin
+        scoreboard.fail($sformatf("%s: the last miss returned at %0d, before any entry of the lane at %0d", what,
+                                  last_return, first_return));
+      end
+    endtask
+
     task automatic run_return_slots();
       slot_case(0, 2, 1);
       slot_marked_case();
+      slot_fill_case(1, 0, 2);
     endtask
 
     // A lone ld0 miss L in bank 0 while ld1 hits resident lines of bank 0 in nearly every cycle, so that only
@@ -4367,6 +4435,118 @@ module mdc_tb;
       end
     endtask
 
+    // ld1 returns of banks 0 to 2 wait in their return FIFOs behind a marked ld1 stream of bank 3. Bank 0 was
+    // served last on ld1, so when the stream ends its head is refused while banks 1 and 2 take the lane, and bank 0
+    // has no marked result of its own in that wait. A fresh ld0 hit to bank 0, written into the request queue
+    // after `delay` free cycles of the wait, must still be marked and return after exactly 8 cycles.
+    localparam int YIELD_MISSES = 3;
+
+    task automatic yield_case(int delay);
+      string what;
+      logic [41:0] stream [$];
+      logic [41:0] misses [$];
+      logic [41:0] hit;
+      int served [3] = '{1, 2, 0};
+      longint planned;
+      longint on_time;
+      longint last_end;
+      longint stream_last;
+      longint written;
+      longint first_return;
+      int fills;
+      int sent;
+      what = $sformatf("fresh ld0 hit to bank 0 after %0d free cycles of its ld1 head's wait", delay);
+      configure(1'b1, OFFSET_A);
+      for (int index = 0; index < 16; index++) begin
+        stream.push_back(line(32'hE20, 100 + index, 3));
+      end
+      hit = line(32'hE21, 40 + delay, 0);
+      foreach (stream[index]) begin
+        pointer(index % 2, stream[index], 0);
+      end
+      pointer(0, hit, 0);
+      drain();
+
+      // bank 0 behind banks 1 and 2 in the ld1 order
+      foreach (served[index]) begin
+        pointer(1, line(32'hE22 + delay, 50, served[index]), 0);
+        drain();
+      end
+
+      // ld1 misses, then the stream until every line is in
+      for (int index = 0; index < YIELD_MISSES; index++) begin
+        for (int bank = 0; bank < 3; bank++) begin
+          misses.push_back(line(32'hE30 + 4 * delay + index, 60 + 8 * index, bank));
+        end
+      end
+      fills = l2.fill_history.size();
+      l2.read_latency = 40;
+      wait_ready(3'b011);
+      foreach (misses[index]) begin
+        pointer(1, misses[index], 1);
+      end
+      on_time = scoreboard.on_time[1];
+      sent = 0;
+      last_end = -1;
+      while (sent < 400 && (last_end < 0 || cycle < last_end + 20)) begin
+        if (lsu.pending_count(1) == 0) begin
+          pointer(1, stream[sent % stream.size()], sent % 4);
+          sent++;
+        end
+        cycles(1);
+        last_end = 0;
+        foreach (misses[index]) begin
+          if (fill_end(misses[index], fills) < 0 || last_end < 0) begin
+            last_end = -1;
+          end else if (fill_end(misses[index], fills) > last_end) begin
+            last_end = fill_end(misses[index], fills);
+          end
+        end
+      end
+      wait_accepted(1, lsu.accepted[1] + lsu.pending_count(1) + lsu.presenting[1]);
+      stream_last = lsu.accepted_at[1];
+
+      // the lane is free from the cycle of the last stream return, and the hit is written 3 cycles after acceptance
+      written = stream_last + scoreboard.HIT_LATENCY + delay;
+      while (cycle < written - 3) begin
+        cycles(1);
+      end
+      planned = cycle;
+      pointer(0, hit, 1);
+      cycles(1);
+      expect_accepted(0, planned, what);
+      drain();
+      l2.read_latency = 20;
+
+      first_return = -1;
+      for (int index = 0; index < YIELD_MISSES; index++) begin
+        longint returned;
+        returned = scoreboard.returned_cycle[entry_key(misses[3 * index], 1)];
+        if (first_return < 0 || returned < first_return) begin
+          first_return = returned;
+        end
+      end
+      $display("%s: stream of %0d hits up to %0d, hit accepted at %0d returned after %0d cycles, first ld1 return of bank 0 at %0d",
+               what, sent, stream_last, planned, return_latency(hit, 1), first_return);
+      if (scoreboard.on_time[1] - on_time != sent) begin
+        scoreboard.fail($sformatf("%s: %0d of %0d stream hits returned after %0d cycles, so the stream was not marked",
+                                  what, scoreboard.on_time[1] - on_time, sent, scoreboard.HIT_LATENCY));
+      end
+      if (first_return <= written) begin
+        scoreboard.fail($sformatf("%s: bank 0 returned on ld1 at %0d, so its head no longer waited when the hit was written at %0d",
+                                  what, first_return, written));
+      end else if (return_latency(hit, 1) != scoreboard.HIT_LATENCY) begin
+        scoreboard.fail($sformatf("%s: the hit accepted at %0d returned after %0d cycles, expected %0d", what, planned,
+                                  return_latency(hit, 1), scoreboard.HIT_LATENCY));
+      end
+    endtask
+
+    task automatic run_return_yield();
+      for (int delay = mdc_pkg::RET_YIELD; delay <= mdc_pkg::RET_YIELD + 2; delay++) begin
+        yield_case(delay);
+      end
+    endtask
+
     // between the tests of one run
     task automatic close_test(string name);
       traffic_stop();
@@ -4443,6 +4623,7 @@ module mdc_tb;
         "replay_parked": steps.run_replay_parked();
         "return_slots": steps.run_return_slots();
         "return_own_marked": steps.run_return_own_marked();
+        "return_yield": steps.run_return_yield();
         default: scoreboard.fail($sformatf("unknown test %s", names[index]));
       endcase
     end

@@ -216,6 +216,8 @@ module mdc_bank
 
   logic [1:0]                    fifo_available;
   logic [1:0]                    fifo_repeat;
+  logic [1:0]                    fifo_available_next;
+  logic [1:0]                    fifo_repeat_next;
   logic [1:0]                    fifo_present;
   logic [1:0]                    fifo_pending;
   logic [1:0][RET_COUNT_W-1:0]   fifo_count;
@@ -702,6 +704,8 @@ module mdc_bank
       .taken            (ret_pop),
       .available        (fifo_available[lane]),
       .repeat_available (fifo_repeat[lane]),
+      .available_next   (fifo_available_next[lane]),
+      .repeat_available_next (fifo_repeat_next[lane]),
       .pending          (fifo_pending[lane]),
       .count            (fifo_count[lane]),
       .shown_meta       (fifo_meta[lane]),
@@ -736,8 +740,37 @@ module mdc_bank
   assign ret_valid = ret_marked || (|fifo_ready) || (|fifo_again);
   assign ret_repeat = !ret_marked && fifo_again[fifo_lane];
   assign ret_lane = ret_marked ? out_mark[1] : fifo_lane;
-  assign ret_meta = ret_marked ? out_meta : fifo_meta[fifo_lane];
-  assign ret_tag = ret_marked ? out_tag : fifo_tag[fifo_lane];
+
+  // The choice above is made again a cycle ahead from the registers' next values, and the wide return
+  // multiplexer takes its selects from flops. From the FIFO state through the choice and the select's
+  // fanout, ret_meta missed its output budget by 28.4 ps at the slow corner with eight-entry FIFOs.
+  logic [1:0]                    ready_next;
+  logic [1:0]                    again_next;
+  logic                          turn_next;
+  logic                          lane_next;
+  logic                          select_marked;
+  logic [1:0]                    select_fifo;
+
+  assign ready_next = fifo_available_next & ~ret_busy_next;
+  assign again_next = fifo_repeat_next & ~ret_busy_next;
+  assign turn_next = (ret_pop && fifo_pending[ret_turn]) ? !ret_turn : ret_turn;
+  assign lane_next = (&ready_next) ? turn_next : (ready_next[1] || (!ready_next[0] && again_next[1]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      select_marked <= 1'b0;
+      select_fifo <= '0;
+    end else begin
+      select_marked <= |ret_marked_next;
+      select_fifo[0] <= !(|ret_marked_next) && !lane_next && (ready_next[0] || again_next[0]);
+      select_fifo[1] <= !(|ret_marked_next) && lane_next && (ready_next[1] || again_next[1]);
+    end
+  end
+
+  assign ret_meta = (out_meta & {META_W{select_marked}}) | (fifo_meta[0] & {META_W{select_fifo[0]}})
+                    | (fifo_meta[1] & {META_W{select_fifo[1]}});
+  assign ret_tag = (out_tag & {TAG_W{select_marked}}) | (fifo_tag[0] & {TAG_W{select_fifo[0]}})
+                   | (fifo_tag[1] & {TAG_W{select_fifo[1]}});
 
   // yield of the return port
   // A marked result always takes the port, so a FIFO head waits in every cycle in which this bank
@@ -841,6 +874,9 @@ module mdc_bank
     if (rst_sync_n && reset_seen) begin
       assert (head_wait[0] <= 8'(RET_HEAD_WAIT) && head_wait[1] <= 8'(RET_HEAD_WAIT));
       assert (!ret_valid || ret_marked || !lane_busy[ret_lane]);
+      assert (select_marked == ret_marked);
+      assert (select_fifo[0] == (!ret_marked && !fifo_lane && (fifo_ready[0] || fifo_again[0])));
+      assert (select_fifo[1] == (!ret_marked && fifo_lane && (fifo_ready[1] || fifo_again[1])));
       assert (!(b1_request && tag_match[0] && tag_match[1]));
       assert (!miss || !(b1_pending[0] && b1_pending[1]));
       assert (!replay_push || replay_count != $bits(replay_count)'(REPLAY_DEPTH));

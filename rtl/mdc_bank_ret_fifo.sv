@@ -13,6 +13,8 @@ module mdc_bank_ret_fifo
 
   output logic                     available,
   output logic                     repeat_available,
+  output logic                     available_next,
+  output logic                     repeat_available_next,
   output logic                     pending,
   output logic [index_width(RET_FIFO_DEPTH + 1)-1:0] count,
   output logic [META_W-1:0]        shown_meta,
@@ -51,6 +53,8 @@ module mdc_bank_ret_fifo
   // counts as a presentation when that answer is no.
   assign offered = present && !(repeat_available && taken);
   assign repeat_next = offered && count_next == COUNT_W'(1);
+  assign available_next = count_next > COUNT_W'(offered);
+  assign repeat_available_next = repeat_next;
   assign pending_second_next = offered && !repeat_available && pending && !pending_second && !taken;
 
   always_ff @(posedge clk) begin
@@ -70,7 +74,7 @@ module mdc_bank_ret_fifo
       count <= count_next;
       pending <= offered;
       pending_second <= pending_second_next;
-      available <= count_next > COUNT_W'(offered);
+      available <= available_next;
       repeat_available <= repeat_next;
       if (push) begin
         tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};

@@ -89,9 +89,7 @@ export ENABLE_RESISTANCE_AWARE = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/mdc_top/pre_route.tcl
 
-# Detailed routing stops after 3 iterations, so that a whole pass of the top, which starts
-# it with the global router's overflow, ends in one session (its first iteration alone
-# takes about 35 minutes on eight threads); the markers that remain are counted in the
-# final report.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Detailed routing stops after 16 iterations. From a global route without overflow, A's first three
+# took 50 minutes on six threads and left 304 markers (thirteenth pass), and the later ones are short.
+export DETAILED_ROUTE_END_ITERATION = 16
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/mdc_top/pre_final.tcl

@@ -73,6 +73,66 @@ repair_timing_helper -hold -hold_margin 10 -max_buffer_percent 8
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# The repair left u_port/scan_in[1] at -119.0 ps (RSZ-0064, A, twelfth pass), so a partition pin that
+# still misses hold gets buffers at the pin, one a round, while it keeps 100 ps of setup. The pins are
+# read by their own slack: a path object from find_timing_paths crashed the session here.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set partition_inputs {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend partition_inputs [$iterm getName]
+    }
+  }
+}
+set hold_chain 0
+for {set round 0} {$round < 16} {incr round} {
+  estimate_parasitics -global_routing
+  set pins {}
+  foreach name $partition_inputs {
+    set pin [get_pins $name]
+    set hold [get_property $pin slack_min]
+    if { $hold eq "INF" || $hold >= 10.0 } {
+      continue
+    }
+    if { [get_property $pin slack_max] < 100.0 } {
+      if { $round == 0 } {
+        utl::warn FLW 988 "$name has [format %.1f $hold] ps of hold and too little setup for a buffer"
+      }
+      continue
+    }
+    lappend pins $name
+  }
+  if { [llength $pins] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  foreach name $pins {
+    set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name hold_chain_$hold_chain \
+      -net_name hold_chain_net_$hold_chain
+    incr hold_chain
+  }
+  detailed_placement -max_displacement {60 60}
+  global_route -end_incremental
+}
+utl::info FLW 989 "hold buffers at partition pins: $hold_chain"
+
+# The hold steps left one request net at a slew of 2,362 ps and -209.5 ps (u_bank1/req_st_meta[103],
+# A, thirteenth pass), so setup is repaired once more on the final netlist.
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+file delete -force $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
 global_connect
 foreach inst $clock_gates {
   $inst setDoNotTouch 1
@@ -85,7 +145,7 @@ corner_report $::env(REPORTS_DIR)/5_1_grt_timing.rpt "global route, after repair
 # the gate to detailed routing: no overflow left after the repairs' incremental routes
 # the router writes no congestion report when nothing is congested
 set overflow 0
-set report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+set report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
 if { [file exists $report_file] } {
   set report [open $report_file]
   set overflow [regexp -all -line {^violation type:} [read $report]]

@@ -4353,9 +4353,9 @@ module mdc_tb;
       slot_fill_case(1, 0, 2);
     endtask
 
-    // A lone ld0 miss L in bank 0 while ld1 hits resident lines of bank 0 in nearly every cycle, so that only
-    // bank 0's own marked results keep L from its lane. The R beats of bank 0 are held until the stream runs and
-    // then come at the release and one cycle later. ld1 offers nothing in the cycle after the second beat, which
+    // A lone ld0 miss L in one bank while ld1 hits resident lines of the same bank in nearly every cycle, so that
+    // only that bank's own marked results keep L from its lane. The bank's R beats are held until the stream runs
+    // and then come at the release and one cycle later. ld1 offers nothing in the cycle after the second beat, which
     // lets the bank catch up after the B0 slot of the fill op, so the hits behind it are marked again. L is alone
     // in its FIFO and every cycle is free for it, so it must reach the pins within FILL_TO_RETURN, the lone-return
     // path, plus RET_HEAD_WAIT.
@@ -4365,7 +4365,7 @@ module mdc_tb;
     localparam int OWN_IDLE = OWN_RELEASE + 2;
     localparam longint OWN_MARKED_BOUND = FILL_TO_RETURN + longint'(mdc_pkg::RET_HEAD_WAIT);
 
-    task automatic run_return_own_marked();
+    task automatic own_marked_case(int bank);
       string what;
       logic [41:0] hits [$];
       logic [41:0] missing;
@@ -4377,21 +4377,21 @@ module mdc_tb;
       int history;
       int fills;
       int sent;
-      what = "lone ld0 return behind marked ld1 hits of its own bank";
+      what = $sformatf("lone ld0 return behind marked ld1 hits of its own bank %0d", bank);
       configure(1'b1, OFFSET_A);
 
-      // warm-up, sets 10 to 17 of bank 0
+      // warm-up, sets 10 to 17
       for (int set = 10; set < 18; set++) begin
-        hits.push_back(line(32'hE00, set, 0));
+        hits.push_back(line(32'hE00, set, bank));
         pointer(1, hits[$], 0);
       end
       drain();
 
-      // L, set 60 of bank 0
-      missing = line(32'hE08, 60, 0);
+      // L, set 60
+      missing = line(32'hE08, 60, bank);
       history = l2.read_history.size();
       fills = l2.fill_history.size();
-      l2.read_hold[0] = 1'b1;
+      l2.read_hold[bank] = 1'b1;
       wait_ready(3'b011);
       start = cycle;
       pointer(0, missing, 1);
@@ -4408,7 +4408,7 @@ module mdc_tb;
       for (int step = 0; step < OWN_STREAM_CYCLES; step++) begin
         planned = cycle;
         if (planned == start + OWN_RELEASE) begin
-          l2.read_hold[0] = 1'b0;
+          l2.read_hold[bank] = 1'b0;
         end
         if (planned != start + OWN_IDLE) begin
           pointer(1, hits[sent % hits.size()], sent % 4);
@@ -4435,18 +4435,28 @@ module mdc_tb;
       end
     endtask
 
-    // ld1 returns of banks 0 to 2 wait in their return FIFOs behind a marked ld1 stream of bank 3. Bank 0 was
-    // served last on ld1, so when the stream ends its head is refused while banks 1 and 2 take the lane, and bank 0
-    // has no marked result of its own in that wait. A fresh ld0 hit to bank 0, written into the request queue
-    // after `delay` free cycles of the wait, must still be marked and return after exactly 8 cycles.
+    task automatic run_return_own_marked();
+      for (int bank = 0; bank < mdc_pkg::BANKS; bank++) begin
+        own_marked_case(bank);
+      end
+    endtask
+
+    // ld1 returns of a bank and of the two banks after it wait in their return FIFOs behind a marked ld1 stream of
+    // the bank before it. The bank was served last on ld1, so when the stream ends its head is refused while the
+    // other two take the lane, and it has no marked result of its own in that wait. A fresh ld0 hit to the bank,
+    // written into the request queue after `delay` free cycles of the wait, must still be marked and return after
+    // exactly 8 cycles. Tags move with the bank, because a line left resident by an earlier case would hit, and a
+    // marked return leaves the crossbar order as it was.
     localparam int YIELD_MISSES = 3;
 
-    task automatic yield_case(int delay);
+    task automatic yield_case(int bank, int delay);
       string what;
       logic [41:0] stream [$];
       logic [41:0] misses [$];
       logic [41:0] hit;
-      int served [3] = '{1, 2, 0};
+      int served [3];
+      int stream_bank;
+      int tag;
       longint planned;
       longint on_time;
       longint last_end;
@@ -4455,28 +4465,31 @@ module mdc_tb;
       longint first_return;
       int fills;
       int sent;
-      what = $sformatf("fresh ld0 hit to bank 0 after %0d free cycles of its ld1 head's wait", delay);
+      what = $sformatf("fresh ld0 hit to bank %0d after %0d free cycles of its ld1 head's wait", bank, delay);
       configure(1'b1, OFFSET_A);
+      served = '{(bank + 1) % 4, (bank + 2) % 4, bank};
+      stream_bank = (bank + 3) % 4;
+      tag = 32'hE20 + 32'h40 * bank;
       for (int index = 0; index < 16; index++) begin
-        stream.push_back(line(32'hE20, 100 + index, 3));
+        stream.push_back(line(tag, 100 + index, stream_bank));
       end
-      hit = line(32'hE21, 40 + delay, 0);
+      hit = line(tag + 1, 40 + delay, bank);
       foreach (stream[index]) begin
         pointer(index % 2, stream[index], 0);
       end
       pointer(0, hit, 0);
       drain();
 
-      // bank 0 behind banks 1 and 2 in the ld1 order
+      // the bank behind the other two in the ld1 order
       foreach (served[index]) begin
-        pointer(1, line(32'hE22 + delay, 50, served[index]), 0);
+        pointer(1, line(tag + 2 + delay, 50, served[index]), 0);
         drain();
       end
 
       // ld1 misses, then the stream until every line is in
       for (int index = 0; index < YIELD_MISSES; index++) begin
-        for (int bank = 0; bank < 3; bank++) begin
-          misses.push_back(line(32'hE30 + 4 * delay + index, 60 + 8 * index, bank));
+        for (int step = 0; step < 3; step++) begin
+          misses.push_back(line(tag + 16 + 4 * delay + index, 60 + 8 * index, (bank + step) % 4));
         end
       end
       fills = l2.fill_history.size();
@@ -4526,15 +4539,15 @@ module mdc_tb;
           first_return = returned;
         end
       end
-      $display("%s: stream of %0d hits up to %0d, hit accepted at %0d returned after %0d cycles, first ld1 return of bank 0 at %0d",
-               what, sent, stream_last, planned, return_latency(hit, 1), first_return);
+      $display("%s: stream of %0d hits up to %0d, hit accepted at %0d returned after %0d cycles, first ld1 return of bank %0d at %0d",
+               what, sent, stream_last, planned, return_latency(hit, 1), bank, first_return);
       if (scoreboard.on_time[1] - on_time != sent) begin
         scoreboard.fail($sformatf("%s: %0d of %0d stream hits returned after %0d cycles, so the stream was not marked",
                                   what, scoreboard.on_time[1] - on_time, sent, scoreboard.HIT_LATENCY));
       end
       if (first_return <= written) begin
-        scoreboard.fail($sformatf("%s: bank 0 returned on ld1 at %0d, so its head no longer waited when the hit was written at %0d",
-                                  what, first_return, written));
+        scoreboard.fail($sformatf("%s: bank %0d returned on ld1 at %0d, so its head no longer waited when the hit was written at %0d",
+                                  what, bank, first_return, written));
       end else if (return_latency(hit, 1) != scoreboard.HIT_LATENCY) begin
         scoreboard.fail($sformatf("%s: the hit accepted at %0d returned after %0d cycles, expected %0d", what, planned,
                                   return_latency(hit, 1), scoreboard.HIT_LATENCY));
@@ -4542,8 +4555,10 @@ module mdc_tb;
     endtask
 
     task automatic run_return_yield();
-      for (int delay = mdc_pkg::RET_YIELD; delay <= mdc_pkg::RET_YIELD + 2; delay++) begin
-        yield_case(delay);
+      for (int bank = 0; bank < mdc_pkg::BANKS; bank++) begin
+        for (int delay = mdc_pkg::RET_YIELD; delay <= mdc_pkg::RET_YIELD + 2; delay++) begin
+          yield_case(bank, delay);
+        end
       end
     endtask
 

@@ -42,11 +42,11 @@ set_output_delay {*}$outside -min 0 [get_ports {ret_valid ret_lane ret_marked re
 # pop: crossbar pop register clock to output 100, wire back to the bank 260
 set_input_delay {*}$outside -max 360 [get_ports ret_pop]
 set_input_delay {*}$outside -min 0 [get_ports ret_pop]
-# busy lanes: output of the bank's B2 register and output buffer 250, wire to the crossbar, union
-# and wire back to every bank 500, busy register setup 250
-set_output_delay {*}$outside -max 750 [get_ports ret_marked_next*]
+# busy lanes: output of the bank's B2 register and output buffer 220, wire to the crossbar, union
+# and wire back to every bank 500, busy register and the return selects' next choice 280
+set_output_delay {*}$outside -max 780 [get_ports ret_marked_next*]
 set_output_delay {*}$outside -min 0 [get_ports ret_marked_next*]
-set_input_delay {*}$outside -max 750 [get_ports ret_busy_next*]
+set_input_delay {*}$outside -max 720 [get_ports ret_busy_next*]
 set_input_delay {*}$outside -min 0 [get_ports ret_busy_next*]
 
 # axi manager in the middle channel, half a cycle each side

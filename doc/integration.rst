@@ -322,11 +322,12 @@ mdc_bank, on clk:
      - crossbar pop register clock to output 100, wire back to the bank 260
    * - ret_marked_next
      -
-     - 750 ps
-     - bank B2 register and output buffer 250, wire to the crossbar, union
-       and wire back to every bank 500, busy register setup 250
+     - 780 ps
+     - bank B2 register and output buffer 220, wire to the crossbar, union
+       and wire back to every bank 500, busy register and the return
+       selects' next choice 280
    * - ret_busy_next
-     - 750 ps
+     - 720 ps
      -
      - the same path, seen from the receiving bank
    * - miss_ready, fill_valid, fill_data, evict_pop, wb_done

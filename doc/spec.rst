@@ -1370,8 +1370,8 @@ per-port lists are in the Charmeuse-MDC interface.
      -
    * - mdc_bank
      - ret_marked_next out, ret_busy_next in
-     - 750 ps
-     - 750 ps
+     - 720 ps
+     - 780 ps
    * - mdc_bank
      - miss, fill, evict and wb ports
      - 500 ps

@@ -54,11 +54,11 @@ input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "ret_marked_next*"
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.78]
 
 [[timing.port]]
 name = "ret_busy_next*"
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.72]
 
 [[timing.port]]
 name = "ret_*"

@@ -750,6 +750,46 @@ slack from extracted parasitics where the level was routed.
      - 2 after 50 iterations (-784.8 ps before repairs)
      - not run
      - placed -42.8 ps
+   * - mdc_bank, thirteenth pass, return-port yield and eight-entry FIFOs, 0f79bda (full_pass13.rst)
+     - routed, ECO
+     - -28.4 (flow's final report)
+     - not kept
+     - +4.7 (FF)
+     - 0
+     - not run
+     - 54% at the floorplan; ret_meta output budget missed
+   * - mdc_bank, thirteenth pass, registered return selects, ebdd530 and budgets 113707b (full_pass13.rst)
+     - sign-off, SIGNOFF FAIL (slack)
+     - -10.2
+     - 0.0
+     - +5.8 (FF)
+     - 0
+     - drc and lvs pass
+     - 31,879 cells, IR 0.37% VDD, 0.45% VSS; reset tree
+   * - mdc_port, thirteenth pass, layout of the twelfth pass, f6d09fe (full_pass13.rst)
+     - sign-off, SIGNOFF PASS
+     - +7.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - drc and lvs pass
+     -
+   * - mdc_top A, thirteenth pass, first detailed route, repairs on the placement estimate (full_pass13.rst)
+     - detailed route, 3 iterations
+     - -181.8
+     - -131.8
+     - -56.8 (FF)
+     - 0
+     - 304 router markers
+     - previous bank abstract and views
+   * - mdc_top A, thirteenth pass, repairs on the global route's parasitics, f6d09fe (full_pass13.rst)
+     - detailed route, 16 iterations
+     - -174.5
+     - -49.8
+     - -22.6 (FF)
+     - 0
+     - 33 router markers
+     - previous bank abstract and views; 47 hold buffers at partition pins
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

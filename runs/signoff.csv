@@ -1,20 +1,20 @@
 name,figure,value
-mdc_bank,bench_accesses_per_cycle,2.401
-mdc_bank,bench_cycles,7317
-mdc_bank,cell_area_um2,5607.16
+mdc_bank,bench_accesses_per_cycle,2.491
+mdc_bank,bench_cycles,7322
+mdc_bank,cell_area_um2,6461.05
 mdc_bank,core_area_um2,21711.4
 mdc_bank,die_area_um2,22453
 mdc_bank,excepted_endpoints,0
 mdc_bank,exceptions,2
-mdc_bank,hold_slack_ns,0.004598
+mdc_bank,hold_slack_ns,0.005755
 mdc_bank,period_ns,1
-mdc_bank,power_mw,48.9586
-mdc_bank,setup_slack_ns,0.000484
-mdc_bank,synth_cells,29638
-mdc_bank,timed_endpoints,32014
-mdc_bank,wire_length_um,323986
-mdc_port,bench_accesses_per_cycle,2.401
-mdc_port,bench_cycles,7317
+mdc_bank,power_mw,50.0452
+mdc_bank,setup_slack_ns,-0.010231
+mdc_bank,synth_cells,31879
+mdc_bank,timed_endpoints,36450
+mdc_bank,wire_length_um,363009
+mdc_port,bench_accesses_per_cycle,2.491
+mdc_port,bench_cycles,7322
 mdc_port,cell_area_um2,2484.49
 mdc_port,core_area_um2,3645.28
 mdc_port,die_area_um2,4083.44
@@ -23,7 +23,7 @@ mdc_port,exceptions,5
 mdc_port,hold_slack_ns,0.003879
 mdc_port,max_delays_ns,1.02
 mdc_port,period_ns,1
-mdc_port,power_mw,12.2814
+mdc_port,power_mw,12.3921
 mdc_port,setup_slack_ns,0.007174
 mdc_port,synth_cells,12318
 mdc_port,timed_endpoints,11664

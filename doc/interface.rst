@@ -731,8 +731,13 @@ cycle t+1.
      - always taken, and at most one per load lane in a cycle over all banks,
        so they never contend
    * - unmarked returns for one lane from several banks
-     - round robin over the banks, in the cycles that marked returns and local
-       answers leave free. The order between requests is free.
+     - least recently served bank first, in the cycles that marked returns and
+       local answers leave free. The order between requests is free.
+   * - a bank's marked results and its own waiting unmarked returns
+     - the marked result takes the bank's one return port. Once a FIFO head
+       has waited RET_YIELD = 2 such cycles, the bank marks no new load until
+       that head has been taken, and later hits of that bank return unmarked
+       for that time
    * - a local answer (ENABLE 0) and a bank return for one lane
      - ret_hold reserves the lane's return register in the local answer's
        cycle t+7, and the bank return waits for a later cycle

@@ -104,3 +104,9 @@ On a clean clone at commit e97cc01 (busy lanes and in-order return FIFOs, the
 kept START, and the ECO to the partitions' hold margin), ``bash .ci/run`` with
 an empty HOME took 13 minutes (21:10 to 21:23) and ended with "ci: every check
 passed", beside the top's global routes of A and B and the bank's sign-off.
+
+On a clean clone at commit 113707b (the return port's yield, eight-entry return
+FIFOs, registered return selects and the workload check at 32 seeds), ``bash
+.ci/run`` with an empty HOME took 18 minutes (04:03 to 04:21, beside the bank's
+reset-tree ECO) and ended with "ci: every check passed". The workload check
+passed at 32 seeds and its case with four FIFO entries failed, as it must.

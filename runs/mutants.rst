@@ -167,3 +167,19 @@ Survivors left:
   out): clean_done is read only while clean_walk is set, which the reset also
   clears. This was reasoned, not shown by a trace.
 * port 7, 11 and 107 were not studied in this round.
+
+Thirteenth pass (CI run at 113707b): bank 2 and 92, port 7, 11, 90 and 107, top
+19, 99 and 106 survive, and every level meets its bars. Two survivors are new,
+and both lie in the return port's yield:
+
+* bank 92, ret_marked stuck at 1 in the yield count, so that a FIFO head that
+  waits for any reason counts toward the yield. The case return_yield fails on
+  this fault in the project's own Verilator build with the fault in all four
+  banks (the fresh hit returns after nine cycles).
+* top 99, the count's saturation test stuck at 0 in bank 3, so that bank 3
+  never yields. return_own_marked now runs in every bank (9d88737) and fails
+  on this fault in all four banks in the project's own build with assertions
+  off; with them on, the bank's head-wait assertion fires first.
+
+Why the mutation run still counts these two as survivors, while the project's
+builds fail on them, was not found in this pass.

@@ -43,7 +43,7 @@ in flow/mdc_top/post_grt.tcl) run in every flow.
 | sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.491 in the sign-off bench (9,963 accesses in 4,000 cycles, hit rate 89.8%); lowest 2.424, mean 2.520 over seeds 1 to 32 | bench run workload; make -f mk/checks.mk workload-seeds | 0f79bda |
 | pointer-load hit latency within 8 cycles | 8 cycles for every marked hit | bench run latency+returns | 0923255 |
 | coverage of lines and branches, at least 90% | top 99.8%, bank and port 100% of lines and branches (current RTL) | signoff run --only lock,design,bench,mutants,coverage; sign-off of bank and port | 077b7eb |
-| mutant bars (85% of 30, 70% of 20) | top 29/30 and 19/20, bank 29/30 and 20/20, port 28/30 and 18/20 (function runs on the current RTL; survivors in runs/full_pass12.rst) | signoff run --only lock,design,bench,mutants,coverage; runs/mutants.rst | 077b7eb |
+| mutant bars (85% of 30, 70% of 20) | top 29/30 and 18/20, bank 29/30 and 19/20, port 28/30 and 18/20 (CI at 113707b; survivors, two of them in the return port's yield, in runs/mutants.rst) | make ci; runs/mutants.rst | 113707b |
 | core clock 1.0 GHz, setup slack at the slow corner | thirteenth pass, sign-off: bank -10.2 ps (reset tree, 3 endpoints), port +7.2 ps; top A routed on the previous bank -174.5 ps (flow's report, no sign-off) | runs/full_pass13.rst, runs/signoff.csv | 113707b, f6d09fe |
 | every level placed within 5% of the period (-50 ps) | top A +29.4 ps, B +32.7 ps placed; bank -0.4 ps, port -0.1 ps at global route (seventh pass) | runs/full_pass7.rst | 089c8cf, f61c3cf |
 | hold slack, every corner | thirteenth pass, sign-off: bank +5.8 ps (FF), port +3.9 ps (FF); top A routed -22.6 ps (FF, flow's report) | runs/full_pass13.rst | 113707b, f6d09fe |

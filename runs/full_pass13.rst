@@ -126,8 +126,14 @@ loads (93.6 and 134.1 ps) and an OA211x2 of 126.9 ps::
 The top side of that budget has no slack to give: on A's routed top (previous
 bank views) the paths from the core reset synchronizer reach u_bank1 and
 u_bank3 with +67.2 and +65.4 ps but u_bank0 and u_bank2 with -120.5 and -121.8
-ps. A reset tree with a lower fanout needs the bank placed and routed again,
-which did not fit in this pass. The abstract of both hardenings has the same
+ps. A reset-tree ECO on the routed bank (flow/mdc_bank/eco_reset.tcl, not yet
+run by any make target) resized the 13 reset buffers that drive more than 32
+loads to BUFx12f, which moved 22 cells and 45 nets. Its detailed route
+rerouted the whole bank (885 and 338 markers after the first two iterations,
+12 and 11 minutes on six threads) and stopped in the third with DRT-1231 at
+two scan inputs of u_evict.data that the ECO had not touched. The bank's
+results were put back to the state that was signed off above. Destroying the
+wires of those nets as well and routing again is the next step. The abstract of both hardenings has the same
 size and 781 pins at the same places as the twelfth pass's, and differs in the
 M6 obstructions over the bank's own signal wires and in the implant layers.
 
@@ -188,7 +194,8 @@ Not run or not met
 ------------------
 
 * The bank's sign-off: setup -10.2 ps on three endpoints of the synchronous
-  reset (above). Every other check passes.
+  reset (above). Every other check passes. The reset-tree ECO stopped in its
+  detailed route (DRT-1231).
 * The top in A and B on the new bank: not laid out. A full pass of the top
   (placement to detailed route) takes about four hours at eight threads, and
   the bank's second hardening ended with two hours of the session left.

@@ -36,7 +36,9 @@ the bank's setup miss on its reset tree, the top in A and B on the current parti
 crossbar, hold, clock tree, electrical, sign-off, flat timing, scan, hand-off), the partitions' 6 ps hold margin
 (5.8 and 3.9 ps kept), and the release. Each stands in signoff/pending with its figure. No ECO script or metal
 patch has been retired: the ECO stages in the tree (flow/common/eco.tcl, the top's hold buffers at partition pins
-in flow/mdc_top/post_grt.tcl) run in every flow.
+in flow/mdc_top/post_grt.tcl) run in every flow. flow/mdc_bank/eco_reset.tcl, a reset-tree ECO for the bank's
+setup miss, is outside the build and CI: run at f1924f8 after the bank's threshold-voltage ECO, it stopped in its
+detailed route (DRT-1231), and its result was not kept.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|

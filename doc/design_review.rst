@@ -8,7 +8,7 @@ fixed. Rows S1 to S6 come from a second review of the fixed plan. R15 to R17
 were found by the testbench on the RTL. Rows N1 to N16 come from a review of
 the changed specification (the registered return path, the offset copy and
 the clean command) made from the requirements and the specification alone,
-and each says whether the finding is fixed, documented or open. N17 to N21
+and each says whether the finding is fixed, documented or open. N17 to N23
 were found later on the RTL, the flow and the documents, each with a failing
 case. The test
 column names runs of the testbench (specification, section Verification), the
@@ -468,9 +468,9 @@ checks of the top's layout marked planned have not been run.
        return port for a cycle, and four FIFO entries a lane did not absorb
        it.
      - requirement missed
-     - Fixed in the RTL. RET_FIFO_DEPTH is 8. The run measures 2.424 at
-       the lowest and 2.520 on average over seeds 1 to 32 (specification,
-       section Throughput).
+     - Fixed in the RTL, together with N22. RET_FIFO_DEPTH is 10. The run
+       measures 2.474 at the lowest and 2.534 on average over seeds 1 to 32
+       (specification, section Throughput).
      - make -f mk/checks.mk workload-seeds (in CI, with a case of four
        entries that must fail)
    * - N21
@@ -484,3 +484,32 @@ checks of the top's layout marked planned have not been run.
        5 hclk + 6 clk.
      - none (documents only). The figures were measured in a short
        simulation of the register block and the configuration core.
+   * - N22
+     - The fill op of a load miss waited in B0 while its lane had no return
+       slot. Twelve ld1 misses of one bank, while ld1 carried another bank's
+       marked hits in every cycle, filled that bank's ld1 FIFO, and the fill
+       op of the ninth held the fill buffer. Its column's buffer then kept
+       the AXI4 manager's read register full, which stopped R for every bank,
+       and a lone ld0 miss waited about 2,900 cycles with its own lane free.
+       The hold of an unmarked load at the queue head could stop the other
+       lane's loads of the same bank in the same way.
+     - requirement missed
+     - Fixed in the RTL. The request crossbar lets at most RET_FIFO_DEPTH
+       loads of a lane into a bank, and no op in B0 waits for a return slot
+       (specification, sections Loads in a bank, Request crossbar and AXI4
+       manager). An assertion in the bank checks the limit. With that limit
+       the workload needs RET_FIFO_DEPTH 10 (N20).
+     - +test=...+return_fill_wait (on the previous RTL the last R beat of the
+       ld0 line came 2,858 to 2,939 cycles after acceptance in 12 of 16
+       cases, bound 40; now 28 to 34), the bank's and the crossbar's limit
+       assertions in every run
+   * - N23
+     - The bank's utilization at the floorplan is above the requirement of
+       52%. It was 52.7% with four return FIFO entries a lane, 54.7% with
+       eight and is 55.9% with ten. The bank's core is fixed at the outline
+       from which the top was planned. A core sized for 52% would be 7.5%
+       larger, while revision A's die (129,382 um2, mostly banks) has 0.5%
+       left below its area goal of 130,000 um2.
+     - requirement missed
+     - Open, listed as a miss (signoff/pending, mdc_bank_utilization).
+     - make -f mk/flow.mk floorplan-mdc_bank (FLW-0911 gives the figure)

@@ -275,7 +275,11 @@ The model states the bank rules as the RTL has them.
 * A request is held when its set matches a request, fill op or eviction read in B1, when both ways of its
   set are fill-pending, and when it is an unmarked load and the return slots are all taken. A slot is
   taken by every unmarked load return past B0 (a load request or load fill op in B1, B2, the return
-  register and the FIFO), and a FIFO entry keeps its slot until its pop arrives.
+  register and the FIFO), and a FIFO entry keeps its slot until its pop arrives. The RTL no longer has
+  this hold: the request crossbar keeps at most RET_FIFO_DEPTH loads of a lane in a bank, and no op in
+  B0 waits for a slot (specification, section Loads in a bank). The model was not changed, so its runs
+  check the pipeline with the earlier rule, and the crossbar's limit is checked only by assertions in
+  the testbench runs.
 * The return port presents a marked return first, which the crossbar always takes and which never
   enters the FIFO, else a FIFO entry that does not wait for the answer to the previous cycle's
   presentation, else the waiting entry again as a repeat. The crossbar ignores a repeat in the cycle
@@ -300,8 +304,8 @@ so every presentation in the cycle of an answer is a repeat. The model checks th
 count with it, while the presentation of the entry behind the waiting one, the refill of a FIFO's second
 slot and the lane turn are left to the testbench. In ``pipeline_progress`` the crossbar takes every
 presentation, so every repeat is ignored and the wait bound is the one without repeats. The RTL sizes (8
-queue entries, 4 miss-queue entries, 2 eviction buffers, 4 writeback entries, 4 replay entries and 4
-return slots per lane) were not run. The model with four lines, or with a queue of 2 entries, did not
+queue entries, 4 miss-queue entries, 2 eviction buffers, 4 writeback entries, 4 replay entries and 10
+return FIFO entries per lane) were not run. The model with four lines, or with a queue of 2 entries, did not
 finish within 300 s when run with 3 to 7 threads on the loaded host.
 
 Decisions fixed by the models

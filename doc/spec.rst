@@ -49,8 +49,8 @@ Levels
      - 16,620 of its own
 
 The cell counts are trial figures from Yosys with generic mapping, the bank's
-at REQ_QUEUE_DEPTH 8. The flow's own synthesis gives 29,876 cells for the bank
-(about 27,200 without buffers, 7,176 flip-flops), 11,600 for the port partition
+at REQ_QUEUE_DEPTH 8. The flow's own synthesis gives 32,979 cells for the bank
+(about 30,000 without buffers, 9,138 flip-flops), 11,600 for the port partition
 and 18,062 for the top's own logic (runs/index.rst).
 
 REQ_QUEUE_DEPTH stays at 8. A queue entry costs about 290 cells, so the bank
@@ -94,7 +94,7 @@ parameter overrides. Shared constants are in the package mdc_pkg.
      - 4, 4
      - miss-queue and writeback-table entries per bank
    * - RET_FIFO_DEPTH, REPLAY_DEPTH
-     - 8, 4
+     - 10, 4
      - return FIFO entries per load lane and replay entries, per bank
    * - RET_YIELD, RET_HEAD_WAIT
      - 2, 22
@@ -380,7 +380,7 @@ ENABLE 1 returns later. A local answer comes exactly eight cycles after
 acceptance. An unmarked return waits only in cycles that are not free for it.
 A cycle is free for a return when no other bank's marked return and no local
 answer has its lane. Once the return has entered its bank's return FIFO, it
-reaches the pins within RET_FIFO_DEPTH x RET_HEAD_WAIT = 176 free cycles
+reaches the pins within RET_FIFO_DEPTH x RET_HEAD_WAIT = 220 free cycles
 (section Return crossbar).
 
 Marked returns
@@ -517,8 +517,7 @@ B0
 B0 starts at most one op a cycle, chosen in this order:
 
 #. the fill op, when the fill buffer holds a complete line that is not yet
-   written, no eviction read is waiting to be issued and, for a load miss, its
-   lane has a return slot,
+   written and no eviction read is waiting to be issued,
 #. an eviction read, when an eviction buffer waits for its read,
 #. a walk op of the clean command, while the bank walks (see Clean walk),
 #. the request candidate, which is the oldest replay entry when that entry is
@@ -529,7 +528,6 @@ The request candidate is held, and enables no SRAM, when any of these is true:
 * its set matches the op in B1 (a request that is not parked, the fill op or an
   eviction read),
 * both ways of its set are fill-pending,
-* it is an unmarked load and its lane has no return slot,
 * it is the queue head and its line matches a miss-queue entry, an eviction
   buffer, a writeback-table entry or a replay entry, and it is not parked,
 * it is the queue head and no replay entry is reserved for it.
@@ -544,19 +542,17 @@ the queue head while a replay entry holds that line, or while an op to that
 line is being parked in B1, so a line never has more than one replay entry.
 Replay entries retry in order, so requests to one line keep their order.
 
-Return slots
-~~~~~~~~~~~~
+Loads in a bank
+~~~~~~~~~~~~~~~
 
-For each load lane the bank counts the entries of the lane's return FIFO and
-the unmarked returns of that lane still to reach it: a load in B1 (a request
-that is neither parked nor marked, or the fill op of a load miss), a load
-return in B2 and the bank's return register. A FIFO entry counts until its pop
-arrives, so the entry answered by ret_pop is left out in the cycle of the pop.
-The lane has a return slot while this count is below RET_FIFO_DEPTH. Marked
-loads are not counted, because the return crossbar always takes a marked
-return. Because ret_pop arrives late in the cycle, the bank works out the slots
-and every B0 decision that depends on them for both values of ret_pop, which
-then selects between the two results.
+A bank holds at most RET_FIFO_DEPTH loads of each load lane, counted from
+their grant until a marked hit is announced on ret_marked_next or an unmarked
+return is popped. The request crossbar keeps this limit (section Request
+crossbar), so every load that a bank holds has an entry in its lane's return
+FIFO, and no op in B0 waits for one. In particular the fill op never waits
+for a return, so a complete line leaves the fill buffer as soon as the
+eviction reads ahead of it have been issued. An assertion in the bank checks
+the limit in every testbench run.
 
 Replay entries
 ~~~~~~~~~~~~~~
@@ -691,7 +687,7 @@ Internal depths
      - 4
    * - return FIFO, per load lane
      - RET_FIFO_DEPTH
-     - 8
+     - 10
    * - eviction buffers
      -
      - 2
@@ -708,6 +704,19 @@ Request crossbar
 The request crossbar grants lane heads to banks as described in Ordering. The
 request fields of each lane are broadcast to all four banks, with a valid and a
 slot per lane and bank. req_grant goes back to the port in the same cycle.
+
+For each bank and load lane the crossbar also counts the loads granted and not
+yet returned. A marked hit is counted off when its bank drives
+ret_marked_next, and an unmarked return when the return crossbar sends its
+pop. While a count equals RET_FIFO_DEPTH, a head of that lane for that bank
+is not granted, and the younger heads for the same bank wait behind it, so the
+order at each bank is kept. Such a wait lasts only until one of the lane's
+returns from that bank has been taken. While the head waits, its lane issues
+nothing else, so the lane soon has free cycles. A wait for one lane's returns
+therefore never holds back a fill, and it holds back a load of the other lane
+only when that load is younger and for the same bank, and only until that
+first return. With fewer than 10 loads a lane in a bank, the workload run fell
+below 2.4 accesses a cycle at some seeds (section Throughput).
 
 Return crossbar
 ~~~~~~~~~~~~~~~
@@ -784,7 +793,7 @@ again within two cycles, and while the other lane holds the turn it keeps it
 for at most seven such cycles before one of its entries is taken. The head
 entry of a FIFO is therefore taken within 16 such cycles, and within
 RET_HEAD_WAIT = 16 + RET_YIELD + 4 = 22 free cycles in all. An entry behind
-RET_FIFO_DEPTH - 1 others is taken within 176. The bound follows from these
+RET_FIFO_DEPTH - 1 others is taken within 220. The bound follows from these
 rules and has no formal proof. An assertion in the bank checks the head
 entry's wait in every testbench run.
 
@@ -799,8 +808,9 @@ and 1 after sixteen.
 With one waiting entry at a time, a lane's FIFO can return in every cycle. A
 rule that kept a lane's FIFO from presenting in the cycle after it presented,
 or a turn that passed at every presentation, lost throughput. The refusal of
-the entry behind a refused one wastes the bank's port for a cycle, and
-RET_FIFO_DEPTH is 8 so that the FIFOs absorb those cycles (section
+the entry behind a refused one wastes the bank's port for a cycle, and the
+FIFOs absorb those cycles. RET_FIFO_DEPTH also limits the loads of a lane in a
+bank (section Loads in a bank), and it is 10 to keep the throughput (section
 Throughput).
 
 AXI4 manager
@@ -832,6 +842,11 @@ finds the buffer empty sends its low half straight to the fill register. rready
 is registered and is high in a cycle only if the read register is empty in that
 cycle or its beat enters its column then. The read register adds one cycle to
 every fill. RLAST and RRESP are not used.
+
+A full column buffer therefore stops R for every bank. It stays full only until
+its bank takes the line into its fill buffer, and a bank's fill op never waits
+for a return slot (section Loads in a bank), so R is never held by a load that
+waits for its lane.
 
 Writes are issued in eviction order. evict_push pulses enter a queue of column
 numbers (pulses of one cycle in bank-number order) and, for each column, a queue
@@ -1174,8 +1189,8 @@ recorded beside them in runs/.
      - macros
    * - bank
      - 21,976
-     - 30,567
-     - 4,212
+     - 32,979
+     - 4,793
      - 4 x 1,404.5 + 2 x 361.2 = 6,340 um2
    * - port
      - 8,356
@@ -1190,8 +1205,8 @@ recorded beside them in runs/.
 
 The request queue keeps REQ_QUEUE_DEPTH at 8, because the throughput target
 needs it. At a depth of 4 the workload run measured 2.27 accesses a cycle, below
-the 2.4 required, with a bank of about 26,000 cells. At 8 it measures 2.422
-(section Throughput).
+the 2.4 required, with a bank of about 26,000 cells. At 8 it meets 2.4 at every
+seed of the workload run (section Throughput).
 
 Outline
 ~~~~~~~
@@ -1200,7 +1215,10 @@ A bank's core is fixed at 128.250 x 169.290 um (1.32 times as high as it is
 wide), so its outline is 129.330 x 173.610 um. The core was sized from the
 netlist at 52% until the sixth pass, when it grew to 174.96 um of die height
 with nearly the same netlist and took revision A over its area goal. At the
-fixed size the bank is at 52.7% at the floorplan. The port strip's core is
+fixed size the bank is at 55.9% at the floorplan, above the requirement of
+52%, because the return FIFOs grew from four entries a lane to ten (sections
+Loads in a bank and Throughput). A core sized for 52% would be 7.5% larger,
+and revision A has 0.5% left below its area goal. The port strip's core is
 360.99 um high (1,337 rows), so that the strip with its margins is 365.31 um
 high, and the strip ends within one channel of B's north edge. Both partitions have margins of 0.54 um on their west and east
 edges and 2.16 um on their south and north edges. The top's channels are laid
@@ -1539,15 +1557,14 @@ in each direction, so its fill bus and its eviction transfers are busy 48% of
 the cycles (four transfers a line), and the R and W channels each carry 0.24
 lines, busy 48% (two beats a line).
 
-The workload run, with REQ_QUEUE_DEPTH 8 and RET_FIFO_DEPTH 8, measures 2.491
-accesses a cycle in the sign-off bench (9,963 pointer accesses in 4,000
-cycles, a hit rate of 89.8%, 852 writebacks). Without +seed the figure depends
-on the simulator's own seed, and a plain Verilator build measures 2.552. Over
-seeds 1 to 32 it measures
-2.424 at the lowest and 2.520 on average (make -f mk/checks.mk workload-seeds,
-which fails below 2.4 at any seed). With four return FIFO entries a lane the
-same run measured 2.344 at the lowest and 2.374 on average, below 2.4 at 27 of
-the 32 seeds.
+The workload run, with REQ_QUEUE_DEPTH 8 and RET_FIFO_DEPTH 10, measures
+2.474 accesses a cycle at the lowest and 2.534 on average over seeds 1 to 32
+(make -f mk/checks.mk workload-seeds, which fails below 2.4 at any seed).
+Without +seed the figure depends on the simulator's own seed. A lane may hold
+at most RET_FIFO_DEPTH loads in a bank (section Loads in a bank), and with
+that limit the same run measured 2.381 at the lowest and 2.463 on average at
+a depth of 8, and 2.366 and 2.499 at 9. With four return FIFO entries a lane
+and no such limit it measured 2.344 at the lowest.
 
 Verification
 ------------
@@ -1658,12 +1675,15 @@ These assertions hold in every run:
    * - return_slots (with latency and returns)
      - RET_FIFO_DEPTH - 1 fills in a bank's ld0 return FIFO while ld0 takes a
        marked hit in another bank in every cycle (the last fill's parked ld1
-       load returns within 32 cycles of its last R beat), the same number of
-       fills in a bank's ld1 FIFO while a fill op of that lane reaches B0
+       load returns within 32 cycles of its last R beat), RET_FIFO_DEPTH - 3
+       fills in a bank's ld1 FIFO while the lane's last fill op reaches B0
        with marked results in the return register and in B1, so that a later
-       ld0 hit still returns in eight cycles, and RET_FIFO_DEPTH + 1 ld1
-       misses of one bank while a marked stream of another bank holds the
-       lane, so that a fill op waits for a return slot
+       ld0 hit still returns in eight cycles, and RET_FIFO_DEPTH ld1 misses of
+       one bank while a marked stream of another bank holds the lane. A
+       further ld1 miss to that bank must wait at the request crossbar until
+       the bank's first ld1 return, while ld0 hits return in eight cycles from
+       a third bank and within 16 + RET_HEAD_WAIT cycles of that return from
+       the first bank
    * - return_own_marked (with return_slots)
      - a lone ld0 miss whose fill completes while ld1 hits resident lines of
        the same bank in every cycle, each marked; the miss must return
@@ -1673,6 +1693,13 @@ These assertions hold in every run:
      - a fresh ld0 hit written into a bank's queue while the bank's ld1 head
        waits behind other banks' unmarked returns, with no marked result of
        its own bank, must stay marked and return in eight cycles
+   * - return_fill_wait (with return_yield)
+     - twelve ld1 misses in one bank, whose R beats are held until ld1 takes a
+       marked hit of another bank in every cycle, so that the bank's ld1
+       returns cannot leave, and then a lone ld0 miss in each bank in turn,
+       whose last R beat must come within 40 cycles of its acceptance and
+       whose return within 16 + RET_HEAD_WAIT cycles of that beat while the
+       stream runs
 
 RTL freeze
 ~~~~~~~~~~

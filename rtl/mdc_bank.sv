@@ -286,28 +286,6 @@ module mdc_bank
   assign candidate_req = replay_ready ? replay_req : queue_req;
   assign candidate_set = candidate_req.line[6:0];
 
-  // return slots, counting every unmarked return already past B0
-  // A FIFO entry counts until its pop arrives, so the entry taken in the previous cycle is
-  // left out as soon as ret_pop is seen. ret_pop arrives late in the cycle, so the slots and
-  // every B0 decision after them are made from registers for both of its values, and ret_pop
-  // only selects between the two results.
-  logic                          b1_returns;
-  logic [1:0][1:0]               slot_free_by_pop;
-
-  assign b1_returns = (b1_request && !b1_park && !b1_req.store && !b1_mark) || (b1_fill && !b1_req.store);
-
-  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_slot
-    logic [RET_COUNT_W:0] used;
-
-    assign used = (RET_COUNT_W + 1)'(fifo_count[lane])
-                + (RET_COUNT_W + 1)'(b1_returns && b1_req.lane == 1'(lane))
-                + (RET_COUNT_W + 1)'(b2_return && !b2_mark && b2_lane == 1'(lane))
-                + (RET_COUNT_W + 1)'(out_valid[lane] && !out_mark[lane]);
-    assign slot_free_by_pop[0][lane] = used < (RET_COUNT_W + 1)'(RET_FIFO_DEPTH);
-    assign slot_free_by_pop[1][lane] = used < (RET_COUNT_W + 1)'(RET_FIFO_DEPTH)
-                                       || (used == (RET_COUNT_W + 1)'(RET_FIFO_DEPTH) && fifo_pending[lane]);
-  end
-
   // B0 holds
   logic                          hold_set;
   logic                          hold_pending;
@@ -331,47 +309,26 @@ module mdc_bank
 
   // B0 order: fill, eviction read, walk, replay, queue
   // A fill op waits while any eviction read is still to be issued, so a way is never
-  // written before its old line has been read out.
-  logic [1:0]                    hold_return_by_pop;
-  logic [1:0]                    fill_go_by_pop;
-  logic [1:0]                    evict_go_by_pop;
-  logic [1:0]                    walk_go_by_pop;
-  logic [1:0]                    request_go_by_pop;
-  logic [1:0]                    park_go_by_pop;
-  logic [1:0]                    queue_issue_by_pop;
+  // written before its old line has been read out. No op waits for a return slot, because the
+  // request crossbar keeps at most RET_FIFO_DEPTH loads of a lane in the bank.
   logic                          fill_go;
   logic                          evict_go;
   logic                          request_go;
   logic                          park_go;
 
-  for (genvar pop = 0; pop < 2; pop++) begin : g_pop
-    assign hold_return_by_pop[pop] = !candidate_req.store && !candidate_mark
-                                     && !slot_free_by_pop[pop][candidate_req.lane];
-    assign fill_go_by_pop[pop] = fill_pending && !evict_read_pending
-                                 && !(!miss_head_req.store && !slot_free_by_pop[pop][miss_head_req.lane]);
-    assign evict_go_by_pop[pop] = !fill_go_by_pop[pop] && evict_read_pending;
-    assign walk_go_by_pop[pop] = walking && (!walk_line_dirty || walk_room)
-                                 && !fill_go_by_pop[pop] && !evict_go_by_pop[pop];
+  assign fill_go = fill_pending && !evict_read_pending;
+  assign evict_go = !fill_go && evict_read_pending;
+  assign walk_go = walking && (!walk_line_dirty || walk_room) && !fill_go && !evict_go;
 
-    // the drain leaves no candidate, so the walk closes B0 to requests from its register
-    assign request_go_by_pop[pop] = !walking && candidate_valid && !hold_set && !hold_pending && !hold_line && !hold_reserve
-                                    && !fill_go_by_pop[pop] && !evict_go_by_pop[pop] && !hold_return_by_pop[pop];
+  // the drain leaves no candidate, so the walk closes B0 to requests from its register
+  assign request_go = !walking && candidate_valid && !hold_set && !hold_pending && !hold_line && !hold_reserve
+                      && !fill_go && !evict_go;
 
-    // a head whose line is still being fetched is parked in a replay entry, so the requests
-    // behind it keep going while the fill is outstanding
-    assign park_go_by_pop[pop] = !walking && !replay_ready && queue_valid && miss_match && !evict_match && !replay_match
-                                 && !park_match && !hold_set && !hold_reserve
-                                 && !fill_go_by_pop[pop] && !evict_go_by_pop[pop];
-    assign queue_issue_by_pop[pop] = (request_go_by_pop[pop] && !replay_ready) || park_go_by_pop[pop];
-  end
-
-  // ret_pop selects
-  assign fill_go = fill_go_by_pop[ret_pop];
-  assign evict_go = evict_go_by_pop[ret_pop];
-  assign walk_go = walk_go_by_pop[ret_pop];
-  assign request_go = request_go_by_pop[ret_pop];
-  assign park_go = park_go_by_pop[ret_pop];
-  assign queue_issue = queue_issue_by_pop[ret_pop];
+  // a head whose line is still being fetched is parked in a replay entry, so the requests
+  // behind it keep going while the fill is outstanding
+  assign park_go = !walking && !replay_ready && queue_valid && miss_match && !evict_match && !replay_match
+                   && !park_match && !hold_set && !hold_reserve && !fill_go && !evict_go;
+  assign queue_issue = (request_go && !replay_ready) || park_go;
 
   // B0 op
   bank_req_t                     b0_req;
@@ -854,6 +811,24 @@ module mdc_bank
     presented_tag <= ret_tag;
   end
 
+  // loads of each lane in the bank, from the grant to the announcement of a marked hit or the pop
+  // of an unmarked return
+  // The request crossbar grants a lane's load only while fewer than RET_FIFO_DEPTH of them are in
+  // the bank, so a return FIFO never lacks an entry for a load in the pipeline.
+  logic [1:0][RET_COUNT_W:0]     loads_inside;
+
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_loads_inside
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        loads_inside[lane] <= '0;
+      end else begin
+        loads_inside[lane] <= loads_inside[lane] + (RET_COUNT_W + 1)'(req_valid[lane])
+                              - (RET_COUNT_W + 1)'(ret_marked_next[lane])
+                              - (RET_COUNT_W + 1)'(ret_pop && presented_fifo && presented_lane == 1'(lane));
+      end
+    end
+  end
+
   // Wait of the entry at the head of each return FIFO, in every cycle except those in which another
   // bank's marked return or a local answer has its lane. The bound is derived in the specification,
   // section Return crossbar.
@@ -872,6 +847,7 @@ module mdc_bank
   // checks
   always_ff @(posedge clk) begin
     if (rst_sync_n && reset_seen) begin
+      assert (loads_inside[0] <= (RET_COUNT_W + 1)'(RET_FIFO_DEPTH) && loads_inside[1] <= (RET_COUNT_W + 1)'(RET_FIFO_DEPTH));
       assert (head_wait[0] <= 8'(RET_HEAD_WAIT) && head_wait[1] <= 8'(RET_HEAD_WAIT));
       assert (!ret_valid || ret_marked || !lane_busy[ret_lane]);
       assert (select_marked == ret_marked);

@@ -15,8 +15,11 @@ package mdc_pkg;
   // bank tables, depths are powers of two
   localparam int MISS_QUEUE_DEPTH = 4;
   localparam int WB_TABLE_DEPTH = 4;
-  localparam int RET_FIFO_DEPTH = 8;
   localparam int REPLAY_DEPTH = 4;
+
+  // Return FIFO entries a lane, which is also the number of a lane's loads that the request
+  // crossbar lets into one bank. Below 10 the workload fell under 2.4 accesses a cycle at some seeds.
+  localparam int RET_FIFO_DEPTH = 10;
 
   // cycles in which a return FIFO's head waits behind its own bank's marked results before the bank
   // stops marking loads

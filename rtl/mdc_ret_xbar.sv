@@ -11,6 +11,7 @@ module mdc_ret_xbar
   input  logic [BANKS-1:0][META_W-1:0]                 bank_meta,
   input  logic [BANKS-1:0][TAG_W-1:0]                  bank_tag,
   output logic [BANKS-1:0]                             bank_pop,
+  output logic [BANKS-1:0][LOAD_LANES-1:0]             bank_returned,
 
   input  logic [BANKS-1:0][LOAD_LANES-1:0]             bank_marked_next,
   output logic [LOAD_LANES-1:0]                        busy_next,
@@ -122,14 +123,19 @@ module mdc_ret_xbar
 
   // The pops go back to the banks from a register, so the wire to a far bank has the whole
   // next cycle, and a bank reads its pop as the answer to the previous cycle's presentation.
-  // A bank presents one lane at a time, so at most one lane picks it.
+  // A bank presents one lane at a time, so at most one lane picks it. The request crossbar
+  // counts each bank's unmarked loads of a lane down by the same pops.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       bank_pop <= '0;
+      bank_returned <= '0;
       taken_n_q <= '1;
       refused_q <= '0;
     end else begin
       bank_pop <= pick[0] | pick[1];
+      for (int b = 0; b < BANKS; b++) begin
+        bank_returned[b] <= {pick[1][b], pick[0][b]} & {LOAD_LANES{!bank_marked[b]}};
+      end
       taken_n_q <= ~(pick[0] | pick[1]);
       refused_q <= offered & ~bank_marked & ~(pick[0] | pick[1]);
     end

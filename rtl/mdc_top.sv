@@ -246,6 +246,8 @@ module mdc_top
   logic [BANKS-1:0]                   bank_req_credit;
   logic [BANKS-1:0][LANES-1:0]        bank_req_valid;
   logic [2*LANES-1:0]                 req_slot;
+  logic [BANKS-1:0][LOAD_LANES-1:0]   bank_ret_returned;
+  logic [BANKS-1:0][LOAD_LANES-1:0]   bank_ret_marked_next;
 
   mdc_req_xbar u_req_xbar (
     .clk         (clk),
@@ -255,6 +257,8 @@ module mdc_top
     .head_block  ({req_st_block, req_ld1_block, req_ld0_block}),
     .head_older  (req_older),
     .bank_credit (bank_req_credit),
+    .bank_returned (bank_ret_returned),
+    .bank_marked_next (bank_ret_marked_next),
     .grant       (req_grant),
     .bank_valid  (bank_req_valid),
     .slot        (req_slot)
@@ -268,7 +272,6 @@ module mdc_top
   logic [BANKS-1:0][META_W-1:0]       bank_ret_meta;
   logic [BANKS-1:0][TAG_W-1:0]        bank_ret_tag;
   logic [BANKS-1:0]                   bank_ret_pop;
-  logic [BANKS-1:0][LOAD_LANES-1:0]   bank_ret_marked_next;
   logic [LOAD_LANES-1:0]              ret_busy_next;
 
   mdc_ret_xbar u_ret_xbar (
@@ -281,6 +284,7 @@ module mdc_top
     .bank_meta        (bank_ret_meta),
     .bank_tag         (bank_ret_tag),
     .bank_pop         (bank_ret_pop),
+    .bank_returned    (bank_ret_returned),
     .bank_marked_next (bank_ret_marked_next),
     .busy_next        (ret_busy_next),
     .lane_hold        (ret_hold),

@@ -4094,9 +4094,10 @@ module mdc_tb;
       replay_parked(1);
     endtask
 
-    // fills of RET_FIFO_DEPTH - 1 misses on `lane` wait in fill_bank's return FIFO behind a marked stream of
-    // stream_bank, which leaves the lane one slot, so the last fill op must go as soon as its line is in and
-    // release the load parked on its miss, which returns 12 cycles after the line's last R beat
+    // RET_FIFO_DEPTH misses on `lane` take every load of the lane that the request crossbar lets into fill_bank,
+    // and the fills of all but the last wait in its return FIFO behind a marked stream of stream_bank. The last
+    // fill op must still go as soon as its line is in and release the load parked on its miss, which returns
+    // 12 cycles after the line's last R beat.
     localparam int STREAM_CYCLES = 240;
     localparam longint PARKED_TO_RETURN = 32;
 
@@ -4167,19 +4168,20 @@ module mdc_tb;
       end
     endtask
 
-    // fills of RET_FIFO_DEPTH - 1 ld1 misses wait in bank 3's ld1 return FIFO behind a marked stream of bank 0,
-    // and the fill op of the last miss F reaches B0 at p with the marked M in the return register and the marked
-    // K in B1, neither of which takes a slot of the lane. F held for a cycle would take the B0 slot of L, which
-    // would then lose its mark.
+    // Fills of ld1 misses wait in bank 3's ld1 return FIFO behind a marked stream of bank 0, and the fill op of
+    // the last miss F reaches B0 at p with the marked M in the return register and the marked K in B1. F held for
+    // a cycle would take the B0 slot of L, which would then lose its mark. M and K count against the lane's
+    // RET_FIFO_DEPTH loads in the bank until they are announced, so the FIFO holds RET_FIFO_DEPTH - 3 fills
+    // rather than RET_FIFO_DEPTH - 1, and the bank holds RET_FIFO_DEPTH ld1 loads at p - 2 and p - 1.
     localparam int MARKED_P = 200;
 
     // F's beats come at the release and the cycle after, and its fill op reaches B0 five cycles later
     localparam int RELEASE_TO_FILL_OP = 6;
 
     task automatic slot_marked_case();
-      localparam int LAST = mdc_pkg::RET_FIFO_DEPTH - 1;
+      localparam int LAST = mdc_pkg::RET_FIFO_DEPTH - 3;
       string what;
-      logic [41:0] misses [mdc_pkg::RET_FIFO_DEPTH];
+      logic [41:0] misses [LAST + 1];
       logic [41:0] hits [$];
       logic [41:0] line_m;
       logic [41:0] line_k;
@@ -4280,21 +4282,45 @@ module mdc_tb;
       end
     endtask
 
-    // RET_FIFO_DEPTH + 1 load misses on `lane` in fill_bank while a marked stream of stream_bank holds the lane.
-    // The first RET_FIFO_DEPTH returns take every slot of the lane, so the fill op of the last miss must wait with
-    // its line in the fill buffer until the stream has ended and an entry of the lane has been taken.
+    // RET_FIFO_DEPTH load misses on `lane` in fill_bank return into its FIFO while a marked stream of stream_bank
+    // holds the lane, so the bank holds as many loads of the lane as the request crossbar lets in. The next miss of
+    // the lane to fill_bank must then wait at the crossbar, and the lane behind it, until the bank's first return on
+    // the lane. Hits of the other lane offered during that wait are held only as their own rules allow. The hit to a
+    // third bank meets no conflict and returns in eight cycles. The hit to fill_bank is younger than the waiting head
+    // and goes after it, so the bank's first return on the lane ends its wait as a line's last R beat ends that of a
+    // lone miss, and it must return within FILL_TO_RETURN + RET_HEAD_WAIT cycles of that return.
+    localparam int SLOT_FILL_STREAM = 600;
+    localparam int SLOT_FILL_TAIL = 40;
+    localparam longint SLOT_FILL_BOUND = FILL_TO_RETURN + longint'(mdc_pkg::RET_HEAD_WAIT);
+
     task automatic slot_fill_case(int lane, int fill_bank, int stream_bank);
       localparam int LAST = mdc_pkg::RET_FIFO_DEPTH;
       string what;
       logic [41:0] misses [mdc_pkg::RET_FIFO_DEPTH + 1];
       logic [41:0] hits [$];
+      logic [41:0] behind;
+      logic [41:0] near;
+      logic [41:0] far;
+      int other;
+      int far_bank;
       int fills;
+      int history;
       int sent;
+      int read_index;
       longint last_end;
-      longint stream_last;
+      longint planned;
+      longint offered;
+      longint stopped;
       longint first_return;
-      longint last_return;
-      what = $sformatf("return slots, fill op of a load miss on ld%0d in bank %0d with every slot taken", lane, fill_bank);
+      longint last_read;
+      longint near_return;
+      other = 1 - lane;
+      far_bank = 0;
+      while (far_bank == fill_bank || far_bank == stream_bank) begin
+        far_bank++;
+      end
+      what = $sformatf("return slots, ld%0d miss beyond the lane's loads in bank %0d while bank %0d's marked stream holds the lane",
+                       lane, fill_bank, stream_bank);
       configure(1'b1, OFFSET_A);
       foreach (misses[index]) begin
         misses[index] = line(32'hDC0 + index, 10 + 11 * index, fill_bank);
@@ -4303,27 +4329,63 @@ module mdc_tb;
         hits.push_back(line(32'hDD0, 100 + index, stream_bank));
         pointer(index % 2, hits[index], 0);
       end
+      behind = line(32'hDD0, 116, stream_bank);
+      near = line(32'hDD1, 30, fill_bank);
+      far = line(32'hDD1, 31, far_bank);
+      pointer(lane, behind, 0);
+      pointer(other, near, 0);
+      pointer(other, far, 0);
       drain();
 
       // misses beyond the miss queue wait in replay entries or at the queue head
+      history = l2.read_history.size();
       fills = l2.fill_history.size();
       l2.read_latency = 40;
       wait_ready(3'b011);
-      foreach (misses[index]) begin
+      for (int index = 0; index < LAST; index++) begin
         pointer(lane, misses[index], 0);
       end
+
+      // stream until every fill is in the FIFO, then the miss beyond the limit and the other lane's hits
       sent = 0;
+      offered = -1;
+      stopped = -1;
       last_end = -1;
-      while (sent < 600 && (last_end < 0 || cycle < last_end + 3 * FILL_TO_RETURN)) begin
-        if (lsu.pending_count(lane) == 0) begin
+      while ((offered < 0 && sent < SLOT_FILL_STREAM) || (offered >= 0 && cycle < offered + SLOT_FILL_TAIL)) begin
+        planned = cycle;
+        if (offered < 0 && last_end >= 0 && planned >= last_end + FILL_TO_RETURN) begin
+          pointer(lane, misses[LAST], 0);
+          offered = planned;
+        end else if (offered >= 0 && planned == offered + 1) begin
+          pointer(lane, behind, 1);
+          pointer(other, far, 1);
+        end else if (lsu.pending_count(lane) == 0) begin
           pointer(lane, hits[sent % hits.size()], sent % 4);
           sent++;
         end
+        if (offered >= 0 && planned == offered + 2) begin
+          pointer(other, near, 1);
+        end
         cycles(1);
-        last_end = fill_end(misses[LAST], fills);
+
+        if (offered >= 0 && planned <= offered + 1) begin
+          expect_accepted(lane, planned, what);
+        end
+        if (offered >= 0 && (planned == offered + 1 || planned == offered + 2)) begin
+          expect_accepted(other, planned, what);
+        end
+        if (offered >= 0 && planned > offered && stopped < 0 && lsu.accepted_at[lane] != planned) begin
+          stopped = planned;
+        end
+        last_end = 0;
+        for (int index = 0; index < LAST; index++) begin
+          if (fill_end(misses[index], fills) < 0 || last_end < 0) begin
+            last_end = -1;
+          end else if (fill_end(misses[index], fills) > last_end) begin
+            last_end = fill_end(misses[index], fills);
+          end
+        end
       end
-      wait_accepted(lane, lsu.accepted[lane] + lsu.pending_count(lane) + lsu.presenting[lane]);
-      stream_last = lsu.accepted_at[lane];
       drain();
       l2.read_latency = 20;
 
@@ -4335,15 +4397,46 @@ module mdc_tb;
         end
       end
       expect_returned(misses[LAST], 0, model.current(entry_key(misses[LAST], 0)), 0, what);
-      last_return = scoreboard.returned_cycle[entry_key(misses[LAST], 0)];
-      $display("%s: stream of %0d hits accepted up to %0d, last line in at %0d, first return at %0d, last miss returned at %0d",
-               what, sent, stream_last, last_end, first_return, last_return);
-      if (last_end < 0 || first_return <= last_end + FILL_TO_RETURN) begin
-        scoreboard.fail($sformatf("%s: the last line came in at %0d and the first return left at %0d, so the lane's slots were not all taken",
-                                  what, last_end, first_return));
-      end else if (last_return <= first_return) begin
-        scoreboard.fail($sformatf("%s: the last miss returned at %0d, before any entry of the lane at %0d", what,
-                                  last_return, first_return));
+      expect_returned(behind, 1, model.current(entry_key(behind, 1)), 0, what);
+      expect_returned(near, 1, model.current(entry_key(near, 1)), 0, what);
+      expect_returned(far, 1, model.current(entry_key(far, 1)), 0, what);
+      read_index = first_read(misses[LAST], history);
+      last_read = (read_index < 0) ? -1 : l2.read_cycles[read_index];
+      near_return = scoreboard.returned_cycle[entry_key(near, 1)];
+      $display("%s: %0d stream hits, lines in by %0d, last miss offered at %0d, lane stopped at %0d, first return at %0d, AR of the last miss at %0d, behind it after %0d cycles, ld%0d hits after %0d (bank %0d) and %0d (bank %0d) cycles, %0d after the first return",
+               what, sent, last_end, offered, stopped, first_return, last_read, return_latency(behind, 1), other,
+               return_latency(far, 1), far_bank, return_latency(near, 1), fill_bank, near_return - first_return);
+      if (offered < 0) begin
+        scoreboard.fail($sformatf("%s: the lines of the first %0d misses were not all in after %0d stream hits", what,
+                                  LAST, sent));
+      end else if (first_return <= offered + 4) begin
+        scoreboard.fail($sformatf("%s: bank %0d returned on ld%0d at %0d, so its loads of the lane no longer filled it when the last miss and the ld%0d hits reached the crossbar after %0d",
+                                  what, fill_bank, lane, first_return, other, offered));
+      end else begin
+        if (stopped < 0) begin
+          scoreboard.fail($sformatf("%s: ld%0d accepted a load in every cycle from %0d to %0d, so the last miss was not held",
+                                    what, lane, offered, offered + SLOT_FILL_TAIL - 1));
+        end else if (stopped >= first_return) begin
+          scoreboard.fail($sformatf("%s: ld%0d first refused a load at %0d, not before the bank's first return on it at %0d",
+                                    what, lane, stopped, first_return));
+        end
+        if (last_read <= first_return) begin
+          scoreboard.fail($sformatf("%s: AR for the last miss at %0d, not after the bank's first return on ld%0d at %0d",
+                                    what, last_read, lane, first_return));
+        end
+        if (return_latency(behind, 1) <= scoreboard.HIT_LATENCY) begin
+          scoreboard.fail($sformatf("%s: the hit behind the last miss returned after %0d cycles, so it did not wait behind it",
+                                    what, return_latency(behind, 1)));
+        end
+        if (return_latency(far, 1) != scoreboard.HIT_LATENCY) begin
+          scoreboard.fail($sformatf("%s: the ld%0d hit to bank %0d returned after %0d cycles, expected %0d", what,
+                                    other, far_bank, return_latency(far, 1), scoreboard.HIT_LATENCY));
+        end
+        if (near_return <= first_return || near_return - first_return > SLOT_FILL_BOUND) begin
+          scoreboard.fail($sformatf("%s: the ld%0d hit to bank %0d returned at %0d, %0d cycles after the bank's first return on ld%0d, bound 1 to %0d",
+                                    what, other, fill_bank, near_return, near_return - first_return, lane,
+                                    SLOT_FILL_BOUND));
+        end
       end
     endtask
 
@@ -4562,6 +4655,125 @@ module mdc_tb;
       end
     endtask
 
+    // Twelve ld1 misses in bank X wait for their R beats while ld1 then offers a hit to a resident line of bank Y in
+    // every cycle. The hits are marked and fill the lane, so once the beats are released bank X's ld1 returns cannot
+    // leave. A design that lets a fill op wait for a return slot stops R for every bank here. A lone ld0 miss in
+    // bank Z, accepted 60 to 120 cycles after the release, must not wait for ld1 in any bank. Its last R beat must
+    // come within FILL_WAIT_BEAT cycles of its acceptance and its return within FILL_WAIT_BOUND cycles of that beat, while the
+    // stream still runs. ld1 may refuse loads while bank X holds RET_FIFO_DEPTH of them, so the stream is offered
+    // and counted, and it ends after a fixed number of cycles. With Z equal to Y the B0 slot of the ld0 miss leaves
+    // the later hits unmarked, and bank X's FIFO then drains in the cycles they leave free.
+    localparam int FILL_WAIT_MISSES = 12;
+    localparam int FILL_WAIT_STREAM_START = 14;
+    localparam int FILL_WAIT_STREAM_LOADS = 3000;
+    localparam int FILL_WAIT_STREAM_CYCLES = 3400;
+    localparam int FILL_WAIT_RELEASE = 50;
+    localparam longint FILL_WAIT_BEAT = 40;
+    localparam longint FILL_WAIT_BOUND = FILL_TO_RETURN + longint'(mdc_pkg::RET_HEAD_WAIT);
+    localparam int FILL_WAIT_CASE_CYCLES = 4000;
+
+    task automatic fill_wait_case(int fill_bank, int load_bank);
+      string what;
+      logic [41:0] hits [$];
+      logic [41:0] misses [FILL_WAIT_MISSES];
+      logic [41:0] missing;
+      int hit_bank;
+      int tag;
+      int fills;
+      int sent;
+      longint start;
+      longint planned;
+      longint offered;
+      longint accepted;
+      longint stream_last;
+      longint deadline;
+      longint last_beat;
+      longint returned;
+      longint latency;
+      hit_bank = (fill_bank + 1) % mdc_pkg::BANKS;
+      tag = 32'hF00 + 4 * (mdc_pkg::BANKS * fill_bank + load_bank);
+      what = $sformatf("ld0 miss in bank %0d behind twelve ld1 misses of bank %0d", load_bank, fill_bank);
+      configure(1'b1, OFFSET_A);
+
+      // warm-up, sets 10 to 17 of the hit bank
+      for (int set = 10; set < 18; set++) begin
+        hits.push_back(line(tag, set, hit_bank));
+        pointer(1, hits[$], 0);
+      end
+      drain();
+
+      // ld1 misses in sets 40 to 51, beats held
+      foreach (misses[index]) begin
+        misses[index] = line(tag + 1, 40 + index, fill_bank);
+      end
+      missing = line(tag + 2, 60, load_bank);
+      fills = l2.fill_history.size();
+      l2.read_hold[fill_bank] = 1'b1;
+      wait_ready(3'b011);
+      start = cycle;
+      foreach (misses[index]) begin
+        pointer(1, misses[index], index % 4);
+      end
+
+      // ld1 stream, with the ld0 miss after the release
+      offered = start + FILL_WAIT_RELEASE + 60 + 20 * load_bank;
+      accepted = lsu.accepted[1];
+      sent = 0;
+      while (cycle < start + FILL_WAIT_STREAM_START + FILL_WAIT_STREAM_CYCLES) begin
+        planned = cycle;
+        if (planned == start + FILL_WAIT_RELEASE) begin
+          l2.read_hold[fill_bank] = 1'b0;
+        end
+        if (planned >= start + FILL_WAIT_STREAM_START && sent < FILL_WAIT_STREAM_LOADS
+            && lsu.pending_count(1) == 0) begin
+          pointer(1, hits[sent % hits.size()], sent % 4);
+          sent++;
+        end
+        if (planned == offered) begin
+          pointer(0, missing, 1);
+        end
+        cycles(1);
+        if (planned == offered) begin
+          expect_accepted(0, planned, what);
+        end
+      end
+      lsu.clear_pending(1);
+      stream_last = lsu.accepted_at[1];
+      accepted = lsu.accepted[1] - accepted;
+      drain();
+
+      foreach (misses[index]) begin
+        expect_returned(misses[index], index % 4, model.current(entry_key(misses[index], index % 4)), start, what);
+      end
+      expect_returned(missing, 1, model.current(entry_key(missing, 1)), offered, what);
+      last_beat = fill_end(missing, fills);
+      returned = scoreboard.returned_cycle[entry_key(missing, 1)];
+      latency = fill_to_return(missing, 1, fills, offered);
+      deadline = offered + FILL_WAIT_BEAT + FILL_WAIT_BOUND;
+      $display("%s: accepted at %0d, last R beat at %0d, returned at %0d, %0d cycles after the beat and %0d after acceptance, ld1 took %0d loads up to %0d",
+               what, offered, last_beat, returned, latency, return_latency(missing, 1), accepted, stream_last);
+      if (stream_last < deadline) begin
+        scoreboard.fail($sformatf("%s: ld1 took its last load at cycle %0d, before the ld0 deadline at %0d",
+                                  what, stream_last, deadline));
+      end else if (last_beat < 0 || last_beat - offered > FILL_WAIT_BEAT) begin
+        scoreboard.fail($sformatf("%s: the last R beat of the ld0 line came at cycle %0d, %0d cycles after acceptance at %0d, bound %0d",
+                                  what, last_beat, last_beat - offered, offered, FILL_WAIT_BEAT));
+      end else if (latency < 0 || latency > FILL_WAIT_BOUND) begin
+        scoreboard.fail($sformatf("%s: the ld0 load returned at cycle %0d, %0d cycles after its last R beat at %0d, bound %0d",
+                                  what, returned, latency, last_beat, FILL_WAIT_BOUND));
+      end
+    endtask
+
+    task automatic run_return_fill_wait();
+      // sixteen streams of 3,000 cycles outrun the watchdog limit of one test
+      cycle_limit = cycle + mdc_pkg::BANKS * mdc_pkg::BANKS * FILL_WAIT_CASE_CYCLES;
+      for (int fill_bank = 0; fill_bank < mdc_pkg::BANKS; fill_bank++) begin
+        for (int load_bank = 0; load_bank < mdc_pkg::BANKS; load_bank++) begin
+          fill_wait_case(fill_bank, load_bank);
+        end
+      end
+    endtask
+
     // between the tests of one run
     task automatic close_test(string name);
       traffic_stop();
@@ -4639,6 +4851,7 @@ module mdc_tb;
         "return_slots": steps.run_return_slots();
         "return_own_marked": steps.run_return_own_marked();
         "return_yield": steps.run_return_yield();
+        "return_fill_wait": steps.run_return_fill_wait();
         default: scoreboard.fail($sformatf("unknown test %s", names[index]));
       endcase
     end

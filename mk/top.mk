@@ -34,7 +34,7 @@ TOP_VIEWS = $(BANK_VIEWS)/mdc_bank.lef $(BANK_VIEWS)/mdc_bank_slow.lib $(BANK_VI
 IDEAL_TOP_VIEWS = $(foreach p,mdc_bank mdc_port,$(addprefix $(IDEAL_VIEWS)/$(p)/$(p),.lef _slow.lib _fast.lib))
 
 .PHONY: synth-mdc_top floorplan-mdc_top place-mdc_top cts-mdc_top route-mdc_top final-mdc_top \
-	eco-mdc_top estimate-spef-mdc_top resume-repair-mdc_top resume-cts-mdc_top resume-grt-mdc_top resume-route-mdc_top timing-mdc_top picture-mdc_top \
+	eco-mdc_top estimate-spef-mdc_top swap-bank-mdc_top resume-repair-mdc_top resume-cts-mdc_top resume-grt-mdc_top resume-route-mdc_top timing-mdc_top picture-mdc_top \
 	check-mdc_top check-top-floorplan-case pin-map liberty-mdc_bank liberty-mdc_port \
 	ideal-views-mdc_bank ideal-views-mdc_port
 
@@ -119,6 +119,11 @@ final-mdc_top: route-mdc_top
 resume-repair-mdc_top:
 	$(top_orfs) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/resume_grt.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt_resumed
+
+# the routed bank's abstract in the saved global route, in place of an earlier one with the same
+# pins and size (flow/mdc_top/swap_bank.tcl); then resume-repair-mdc_top
+swap-bank-mdc_top:
+	$(top_orfs) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/swap_bank.tcl RUN_LOG_NAME_STEM=5_1_grt_swap_bank
 
 # parasitics of the globally routed top, for flat timing before the detailed route
 estimate-spef-mdc_top:

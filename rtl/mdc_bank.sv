@@ -168,6 +168,7 @@ module mdc_bank
   logic [1:0]                    b2_entry;
   logic                          b2_from_fill;
   logic                          b2_buffer;
+  logic [1:0]                    b2_marked;
 
   logic [1:0]                    out_valid;
   logic [1:0]                    out_mark;
@@ -601,13 +602,18 @@ module mdc_bank
   );
 
   // B2
+  // b2_marked copies b2_return && b2_mark per lane, so that ret_marked_next leaves from a flop
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       b2_return <= 1'b0;
       b2_evict <= 1'b0;
+      b2_marked <= '0;
     end else begin
       b2_return <= (hit || fill_done) && !b1_req.store;
       b2_evict <= b1_evict;
+      for (int lane = 0; lane < LOAD_LANES; lane++) begin
+        b2_marked[lane] <= hit && b1_mark && !b1_req.store && b1_req.lane == 1'(lane);
+      end
     end
   end
 
@@ -628,7 +634,7 @@ module mdc_bank
     end else begin
       for (int lane = 0; lane < LOAD_LANES; lane++) begin
         out_valid[lane] <= b2_return && b2_lane == 1'(lane);
-        out_mark[lane] <= b2_return && b2_mark && b2_lane == 1'(lane);
+        out_mark[lane] <= b2_marked[lane];
       end
     end
   end
@@ -675,7 +681,7 @@ module mdc_bank
   // the top sends the union back. A lane that carries a marked return or a local answer cannot
   // take a FIFO entry, so the port goes to the other lane rather than waste the cycle.
   for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : g_marked_next
-    assign ret_marked_next[lane] = b2_return && b2_mark && b2_lane == 1'(lane);
+    assign ret_marked_next[lane] = b2_marked[lane];
   end
 
   always_ff @(posedge clk) begin
@@ -851,6 +857,7 @@ module mdc_bank
       assert (head_wait[0] <= 8'(RET_HEAD_WAIT) && head_wait[1] <= 8'(RET_HEAD_WAIT));
       assert (!ret_valid || ret_marked || !lane_busy[ret_lane]);
       assert (select_marked == ret_marked);
+      assert (b2_marked[0] == (b2_return && b2_mark && !b2_lane) && b2_marked[1] == (b2_return && b2_mark && b2_lane));
       assert (select_fifo[0] == (!ret_marked && !fifo_lane && (fifo_ready[0] || fifo_again[0])));
       assert (select_fifo[1] == (!ret_marked && fifo_lane && (fifo_ready[1] || fifo_again[1])));
       assert (!(b1_request && tag_match[0] && tag_match[1]));

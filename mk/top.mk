@@ -121,9 +121,12 @@ resume-repair-mdc_top:
 		RUN_LOG_NAME_STEM=5_1_grt_resumed
 
 # the routed bank's abstract in the saved global route, in place of an earlier one with the same
-# pins and size (flow/mdc_top/swap_bank.tcl); then resume-repair-mdc_top
+# pins and size (flow/mdc_top/swap_bank.tcl); then resume-repair-mdc_top, or with SWAP_STAGE=3_place
+# in the placed top, then resume-cts-mdc_top
+SWAP_STAGE ?= 5_1_grt-global
 swap-bank-mdc_top:
-	$(top_orfs) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/swap_bank.tcl RUN_LOG_NAME_STEM=5_1_grt_swap_bank
+	$(top_orfs) SWAP_STAGE=$(SWAP_STAGE) run RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/swap_bank.tcl \
+		RUN_LOG_NAME_STEM=swap_bank_$(SWAP_STAGE)
 
 # parasitics of the globally routed top, for flat timing before the detailed route
 estimate-spef-mdc_top:

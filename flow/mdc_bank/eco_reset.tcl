@@ -3,10 +3,12 @@
 # at sign-off (thirteenth pass), so every buffer of rst_sync_n's tree that drives more than 32 loads
 # becomes a BUFx12f. The larger cells are legalized, the nets of every cell that moved or changed
 # are routed again, and the fill is placed anew.
-# No make target runs it yet. Run after eco.tcl (make ... run RUN_SCRIPT=this file), it resized 13
-# buffers, moved 22 cells and routed 45 nets again, and the detailed route, which routed the whole
-# bank again (885 and 338 markers after its first two iterations), stopped in its third with
-# DRT-1231 at two scan inputs of u_evict.data that the ECO had not touched.
+# The layout no longer needs it, since the bank's post-CTS hook resizes the same buffers before the
+# tree's repair (reset_tree.tcl). It applies to the routed bank of 113707b and is kept outside the
+# flow and CI. Run there after eco.tcl (make ... run RUN_SCRIPT=this file), it resized 13 buffers,
+# moved 22 cells and routed 45 nets again, and the detailed route, which routed the whole bank
+# again (885 and 338 markers after its first two iterations), stopped in its third with DRT-1231
+# at two scan inputs of u_evict.data that the ECO had not touched.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 5_route.sdc
 

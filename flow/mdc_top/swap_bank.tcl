@@ -1,9 +1,11 @@
-# The bank's routed abstract in place of the one that the saved global route was made on, for a
-# pass that starts the top before the bank is hardened. The bank's pins and size must be the same.
-# The guides are kept, so the detailed route meets the new M6 obstructions over the banks where
+# The bank's routed abstract in place of the one that the top was placed on, for a pass that
+# starts the top before the bank is hardened. The bank's pins and size must be the same.
+# SWAP_STAGE 3_place swaps before the clock tree. On the saved global route (5_1_grt-global)
+# the guides are kept, so the detailed route meets the new M6 obstructions over the banks where
 # a guide crosses them.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt-global.odb 4_cts.sdc
+set stage [expr {[info exists ::env(SWAP_STAGE)] ? $::env(SWAP_STAGE) : "5_1_grt-global"}]
+load_design $stage.odb [expr {$stage eq "3_place" ? "3_place.sdc" : "4_cts.sdc"}]
 
 # a library of its own, since the database keeps the old abstract under the name mdc_bank
 set lef_copy $::env(OBJECTS_DIR)/mdc_bank_routed.lef
@@ -39,4 +41,4 @@ if { $swapped != 4 } {
   utl::error FLW 997 "$swapped banks swapped, 4 expected"
 }
 utl::info FLW 998 "4 banks on $lef_copy"
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt-global.odb
+orfs_write_db $::env(RESULTS_DIR)/$stage.odb

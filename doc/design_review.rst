@@ -8,7 +8,7 @@ fixed. Rows S1 to S6 come from a second review of the fixed plan. R15 to R17
 were found by the testbench on the RTL. Rows N1 to N16 come from a review of
 the changed specification (the registered return path, the offset copy and
 the clean command) made from the requirements and the specification alone,
-and each says whether the finding is fixed, documented or open. N17 to N23
+and each says whether the finding is fixed, documented or open. N17 to N24
 were found later on the RTL, the flow and the documents, each with a failing
 case. The test
 column names runs of the testbench (specification, section Verification), the
@@ -513,3 +513,19 @@ checks of the top's layout marked planned have not been run.
      - requirement missed
      - Open, listed as a miss (signoff/pending, mdc_bank_utilization).
      - make -f mk/flow.mk floorplan-mdc_bank (FLW-0911 gives the figure)
+   * - N24
+     - The table of crossing bounds gave a CTRL, SHADOW_LO or SHADOW_HI read
+       4 hclk + 3 clk "with no configuration write or read in progress", but
+       did not say how long a write stays in progress. A read placed right
+       after the CFG_STATUS read that shows UPDATE_PENDING 0 waits while the
+       write's request and acknowledge return to rest, 6 wait states at
+       hclk 2.5 ns and clk 1.0 ns where the row gave 5.
+     - documentation error
+     - Fixed in the Charmeuse-MDC interface, section Registers. The first
+       row counts from 1 hclk + 3 clk after the end that software sees, a
+       row of its own gives a read right after that CFG_STATUS read
+       4 hclk + 6 clk, and the text says when a write or read is seen to
+       end.
+     - none (documents only). The figures were measured in a short
+       simulation of the register block and the configuration core at five
+       clock ratios and 100 phases each, outside the repository.

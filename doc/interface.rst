@@ -582,10 +582,15 @@ late adds one cycle of its receiving clock.
      - 5 hclk + 3 clk
      - 15.5 ns
    * - HREADYOUT rises for a CTRL, SHADOW_LO or SHADOW_HI read
-     - end of the read's address phase, with no configuration write or read
-       in progress
+     - end of the read's address phase, 1 hclk + 3 clk or more after the
+       last configuration write or read was seen to end
      - 4 hclk + 3 clk
      - 13 ns, 5 wait states
+   * - HREADYOUT rises for a CTRL, SHADOW_LO or SHADOW_HI read placed right
+       after a CFG_STATUS read that showed UPDATE_PENDING 0
+     - end of the read's address phase
+     - 4 hclk + 6 clk
+     - 16 ns, 6 wait states
    * - HREADYOUT rises for a CTRL, SHADOW_LO or SHADOW_HI read right behind
        another of them
      - end of the read's address phase
@@ -603,6 +608,11 @@ late adds one cycle of its receiving clock.
      - every lsu ready high at the end of a command, with no START kept
      - 3 hclk - 1 clk
      - 6.5 ns
+
+Software sees a configuration write end in the address phase of the
+CFG_STATUS read that shows UPDATE_PENDING 0, and a configuration read at the
+end of its data phase. The write or read stays in progress for up to
+1 hclk + 3 clk after that, while its request and acknowledge return to zero.
 
 A fabric reset clears CLEAN_PENDING, although a command that had reached the
 core domain still runs to its end there. CLEAN_ABORTED is 1 after a fabric

@@ -32,6 +32,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/mdc_bank/post_cts.tcl
 
 # routing: more of the vertical layers for the channels between the srams
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdc_bank/pre_grt.tcl
+export GRT_REROUTE_AFTER_REPAIR = 1
 
 # the fakerams have no layout, so the GDS holds them as empty cells
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -69,7 +69,7 @@
       "+test=workload",
       "+test=ordering",
       "+test=misses +seed=5",
-      "+test=bank_full+replay_parked",
+      "+test=bank_full+replay_parked+replay_evicted",
       "+test=core_reset",
       "+test=fabric_reset+clean_reset",
       "+test=registers+clean_basic",

@@ -1672,6 +1672,12 @@ These assertions hold in every run:
      - four misses in one bank with a second load of each line parked on them
        in replay entries 0 to 3, the last fill 400 cycles after the others;
        every line is read from the L2 exactly once
+   * - replay_evicted (with replay_parked)
+     - in each bank, a load parked on the store miss of line X behind two
+       misses of X's set that wait in replay entries, and AW and W held. The
+       second of those retries evicts X again after its fill, while the parked
+       load is the oldest replay entry. The bank must send no AR for X until
+       X's B response, and the parked load must return the stored metadata
    * - return_slots (with latency and returns)
      - RET_FIFO_DEPTH - 1 fills in a bank's ld0 return FIFO while ld0 takes a
        marked hit in another bank in every cycle (the last fill's parked ld1
@@ -1685,10 +1691,12 @@ These assertions hold in every run:
        a third bank and within 16 + RET_HEAD_WAIT cycles of that return from
        the first bank
    * - return_own_marked (with return_slots)
-     - a lone ld0 miss whose fill completes while ld1 hits resident lines of
-       the same bank in every cycle, each marked; the miss must return
+     - a lone miss on one load lane whose fill completes while the other lane
+       hits resident lines of the same bank in every cycle, each marked, in
+       every bank with the miss on ld0 and then on ld1. The miss must return
        within 16 + RET_HEAD_WAIT cycles of its last R beat while the stream
-       runs
+       runs, and every hit of the stream within
+       8 + RET_FIFO_DEPTH x RET_HEAD_WAIT = 228 cycles of its acceptance
    * - return_yield (with return_own_marked)
      - a fresh ld0 hit written into a bank's queue while the bank's ld1 head
        waits behind other banks' unmarked returns, with no marked result of

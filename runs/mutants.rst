@@ -183,3 +183,91 @@ and both lie in the return port's yield:
 
 Why the mutation run still counts these two as survivors, while the project's
 builds fail on them, was not found in this pass.
+
+Yield count and replay line check
+---------------------------------
+
+The top's mutation run at the current RTL left two control survivors, 99 (the
+yield count's saturation test stuck at 0 in u_bank3) and 107
+(replay_line_busy stuck at 0 in the registered line check of u_bank2). The
+mutation run reads the RTL into Yosys without assertions, flattens the top and
+writes one netlist in which each drawn mutant sits behind its own select bit,
+set by +signoff_mutant. The bench is built against that netlist in place of
+mdc_top. A mutant therefore stands in one instance and in one cell of a
+generate loop, and no assertion of the RTL is in the build.
+
+Mutant 99 is the test of lane 1 (g_yield[1]) in bank 3. return_own_marked
+had its lone miss on ld0, which relies on lane 0's count, so the miss returned
+16 cycles after its last R beat as in the other banks. The fault still showed
+in that case. One ld1 hit delayed by the fill op's B0 slot waited in bank 3's
+ld1 FIFO behind the bank's own marked hits until the stream ended, 1,414
+cycles later. The bench checked only that the hit returned. In an RTL build
+with the fault placed in bank 3's lane 1 alone, the bank's head-wait
+assertion stops the run at that point (Assertion failed in
+mdc_tb.dut.u_bank3, cycle 5,331 of return_own_marked). The earlier
+reproduction had edited the RTL, which put the fault in both lanes of all
+four banks.
+
+return_own_marked now runs twice in each bank, with the lone miss on ld0 and
+then on ld1, and after each stream the longest wait of a return on the stream's
+lane must be at most 8 + RET_FIFO_DEPTH x RET_HEAD_WAIT = 228 cycles. The
+scoreboard keeps that longest wait for each lane. Either check catches
+mutant 99.
+
+Mutant 107 needs a replay entry whose line is in an eviction buffer or the
+writeback table when that entry becomes the oldest and could retry. That is a
+parked entry released by its fill whose line is then evicted again. No queue
+miss can allocate while a released entry waits to retry, so the eviction must
+come from the retry of an older replay entry. With the term stuck at 0 the
+line check covers only the cycle after evict_alloc, and the parked entry
+retries while its line still waits for AW, misses, and reads the L2's old
+line. In every bank, the new case replay_evicted fills the miss queue with a
+store miss to X and three load misses while R is held. Two misses B and E of
+X's set then go to replay entries 0 and 1, and a load of X parks in entry 2.
+AW and W are held. After the fills, B takes the free way and E's retry evicts X. No AR
+for X may follow until the writeback's B response, and the load must return
+the stored value (specification, section Replay entries). The case is chained
+into the bank_full run as +test=bank_full+replay_parked+replay_evicted at all
+three levels.
+
+Lines from the runs of the two mutants in the mutation run:
+
+.. code-block:: text
+
+   99:  BENCH FAIL cycle 24180: lone ld0 return behind marked ld1 hits of its own bank 3: an ld1 hit accepted at 22726 returned after 1414 cycles, bound 228, while the stream ran to 24132
+   99:  BENCH FAIL cycle 25766: lone ld1 return behind marked ld0 hits of its own bank 3: L returned 1427 cycles after its last R beat at cycle 24299, bound 38, while ld1 carried nothing else and the stream ran to 25718
+   107: BENCH FAIL cycle 5679: ld0 tag 59 accepted at 5578 returned f6c59e01bcfed97fecd16f89210e885b, expected 345db02eb23e11095c156a60571128b0
+   107: BENCH FAIL cycle 5685: parked load whose line is evicted before its retry, bank 2: 2 AR for X by cycle 5685 while its eviction waited for AW, expected 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mdc_top mutation run
+     - before
+     - after
+   * - all, caught of 30
+     - 30
+     - 30
+   * - control, caught of 20
+     - 18
+     - 20
+   * - latency run, cycles
+     - 83,132
+     - 89,475
+   * - bank_full run, cycles
+     - 5,031
+     - 6,039
+   * - latency run on the RTL, simulation
+     - 3.2 to 3.3 s
+     - 3.7 to 3.9 s
+   * - latency run on the mutated netlist, simulation
+     - 11.3 s
+     - 11.6 s
+
+The draw is the same in both runs, and every other verdict is unchanged. The
+bench passes at all three levels. With the new bench the bank's mutation run
+catches 30 of 30 and 19 of 20, with bank 92 (ret_marked stuck at 1 in the
+yield count) left. The port's catches 28 of 30 and 18 of 20, with port 7, 11,
+90 and 107 left as in the thirteenth pass. The gate-level runs and coverage
+were not repeated.

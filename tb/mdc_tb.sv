@@ -4094,6 +4094,107 @@ module mdc_tb;
       replay_parked(1);
     endtask
 
+    // A load P of line X parks on X's store miss behind two misses B and E of X's set, which find the miss queue
+    // full and wait in replay entries 0 and 1. X's fill releases P, B's retry takes the free way, and E's retry then
+    // finds that way fill-pending and evicts X, which is dirty, while AW and W are held. P is now the oldest replay
+    // entry and has a miss-queue entry and an eviction buffer free, but X is still in an eviction buffer. P must wait
+    // for X's B response and only then read X again, or it reads from the L2 the line that the writeback has not
+    // yet written.
+    localparam int EVICTED_SET = 70;
+
+    task automatic replay_evicted(int bank);
+      string what;
+      logic [41:0] target;
+      logic [41:0] others [3];
+      logic [41:0] waiting [2];
+      logic [127:0] value;
+      longint start;
+      int tag;
+      int reads;
+      int fills;
+      int writes;
+      int responses;
+      int read_index;
+      int response_index;
+      what = $sformatf("parked load whose line is evicted before its retry, bank %0d", bank);
+      configure(1'b1, OFFSET_A);
+      tag = 32'hDC0 + 32'h10 * bank;
+      target = line(tag, EVICTED_SET, bank);
+      foreach (others[index]) begin
+        others[index] = line(tag + 1 + index, EVICTED_SET + 1 + index, bank);
+      end
+      foreach (waiting[index]) begin
+        waiting[index] = line(tag + 4 + index, EVICTED_SET, bank);
+      end
+      value = random_meta();
+      reads = l2.read_history.size();
+      fills = l2.fill_history.size();
+      writes = l2.write_history.size();
+      responses = l2.response_history.size();
+
+      // store miss to X and three load misses fill the miss queue
+      l2.read_hold[bank] = 1'b1;
+      l2.aw_ready_percent = 0;
+      l2.w_ready_percent = 0;
+      wait_ready(3'b101);
+      start = cycle;
+      pointer(2, target, 0, 1'b0, value);
+      cycles(1);
+      expect_accepted(2, start, what);
+      foreach (others[index]) begin
+        pointer(0, others[index], 0);
+      end
+      for (int waited = 0; waited < 100 && reads_of(others[2], reads) == 0; waited++) begin
+        cycles(1);
+      end
+
+      // B and E to replay, P parked on X's miss
+      foreach (waiting[index]) begin
+        pointer(0, waiting[index], 0);
+      end
+      pointer(0, target, 0);
+      cycles(30);
+      if (l2.read_history.size() - reads != 4 || scoreboard.loads[0].count() != 6) begin
+        scoreboard.fail($sformatf("%s: %0d AR and %0d ld0 loads outstanding with R held, expected 4 and 6", what,
+                                  l2.read_history.size() - reads, scoreboard.loads[0].count()));
+      end
+
+      // fills in miss-queue order, with the retries of B and E between them
+      l2.read_hold[bank] = 1'b0;
+      for (int waited = 0; waited < 400 && fill_end(waiting[1], fills) < 0; waited++) begin
+        cycles(1);
+      end
+      cycles(40);
+      if (fill_end(waiting[1], fills) < 0) begin
+        scoreboard.fail($sformatf("%s: E was never read, so its retry did not allocate", what));
+      end
+      if (reads_of(target, reads) != 1) begin
+        scoreboard.fail($sformatf("%s: %0d AR for X by cycle %0d while its eviction waited for AW, expected 1", what,
+                                  reads_of(target, reads), cycle));
+      end
+
+      // the writeback, then P's read of X
+      release_writes();
+      read_index = first_read(target, first_read(target, reads) + 1);
+      response_index = first_response(target, responses);
+      if (l2.write_history.size() == writes || l2.write_history[writes] != target) begin
+        scoreboard.fail($sformatf("%s: the first writeback after AW was released was not X, so X was not evicted", what));
+      end else if (read_index < 0 || response_index < 0 || l2.read_cycles[read_index] <= l2.response_cycles[response_index]) begin
+        scoreboard.fail($sformatf("%s: AR index %0d and B index %0d for X, the second AR must follow the B", what,
+                                  read_index, response_index));
+      end
+      expect_returned(target, 0, value, start, what);
+      $display("%s: X written back with B at cycle %0d and read again at %0d", what,
+               (response_index < 0) ? -1 : l2.response_cycles[response_index],
+               (read_index < 0) ? -1 : l2.read_cycles[read_index]);
+    endtask
+
+    task automatic run_replay_evicted();
+      for (int bank = 0; bank < mdc_pkg::BANKS; bank++) begin
+        replay_evicted(bank);
+      end
+    endtask
+
     // RET_FIFO_DEPTH misses on `lane` take every load of the lane that the request crossbar lets into fill_bank,
     // and the fills of all but the last wait in its return FIFO behind a marked stream of stream_bank. The last
     // fill op must still go as soon as its line is in and release the load parked on its miss, which returns
@@ -4446,22 +4547,27 @@ module mdc_tb;
       slot_fill_case(1, 0, 2);
     endtask
 
-    // A lone ld0 miss L in one bank while ld1 hits resident lines of the same bank in nearly every cycle, so that
-    // only that bank's own marked results keep L from its lane. The bank's R beats are held until the stream runs
-    // and then come at the release and one cycle later. ld1 offers nothing in the cycle after the second beat, which
-    // lets the bank catch up after the B0 slot of the fill op, so the hits behind it are marked again. L is alone
-    // in its FIFO and every cycle is free for it, so it must reach the pins within FILL_TO_RETURN, the lone-return
-    // path, plus RET_HEAD_WAIT.
+    // A lone miss L on one load lane in one bank while the other lane hits resident lines of the same bank in nearly
+    // every cycle, so that only that bank's own marked results keep L from its lane. The bank's R beats are held
+    // until the stream runs and then come at the release and one cycle later. The stream offers nothing in the cycle
+    // after the second beat, which lets the bank catch up after the B0 slot of the fill op, so the hits behind it are
+    // marked again. L is alone in its FIFO and every cycle is free for it, so it must reach the pins within
+    // FILL_TO_RETURN, the lone-return path, plus RET_HEAD_WAIT. The hits that the fill op delays wait in the stream
+    // lane's FIFO behind the marked hits after them, and each must return within HIT_LATENCY plus OWN_FIFO_BOUND.
+    // Each lane has its own yield count, so both lanes take the part of L in every bank.
     localparam int OWN_STREAM_CYCLES = 1460;
     localparam int OWN_STREAM_START = 22;
     localparam int OWN_RELEASE = 62;
     localparam int OWN_IDLE = OWN_RELEASE + 2;
     localparam longint OWN_MARKED_BOUND = FILL_TO_RETURN + longint'(mdc_pkg::RET_HEAD_WAIT);
+    localparam longint OWN_FIFO_BOUND = longint'(mdc_pkg::RET_FIFO_DEPTH * mdc_pkg::RET_HEAD_WAIT);
 
-    task automatic own_marked_case(int bank);
+    task automatic own_marked_case(int bank, int lane);
       string what;
       logic [41:0] hits [$];
       logic [41:0] missing;
+      int stream_lane;
+      longint stream_bound;
       longint start;
       longint planned;
       longint on_time;
@@ -4470,33 +4576,36 @@ module mdc_tb;
       int history;
       int fills;
       int sent;
-      what = $sformatf("lone ld0 return behind marked ld1 hits of its own bank %0d", bank);
+      stream_lane = 1 - lane;
+      stream_bound = scoreboard.HIT_LATENCY + OWN_FIFO_BOUND;
+      what = $sformatf("lone ld%0d return behind marked ld%0d hits of its own bank %0d", lane, stream_lane, bank);
       configure(1'b1, OFFSET_A);
 
       // warm-up, sets 10 to 17
       for (int set = 10; set < 18; set++) begin
         hits.push_back(line(32'hE00, set, bank));
-        pointer(1, hits[$], 0);
+        pointer(stream_lane, hits[$], 0);
       end
       drain();
 
-      // L, set 60
-      missing = line(32'hE08, 60, bank);
+      // L, set 60, a new tag for each lane
+      missing = line(32'hE08 + 32'h10 * lane, 60, bank);
       history = l2.read_history.size();
       fills = l2.fill_history.size();
       l2.read_hold[bank] = 1'b1;
       wait_ready(3'b011);
       start = cycle;
-      pointer(0, missing, 1);
+      pointer(lane, missing, 1);
       cycles(1);
-      expect_accepted(0, start, what);
+      expect_accepted(lane, start, what);
       cycles(OWN_STREAM_START - 1);
       if (reads_of(missing, history) != 1) begin
         scoreboard.fail($sformatf("%s: no AR for L by cycle %0d", what, cycle));
       end
 
-      // ld1 stream, sets 10 to 17 in turn
-      on_time = scoreboard.on_time[1];
+      // stream, sets 10 to 17 in turn
+      on_time = scoreboard.on_time[stream_lane];
+      scoreboard.longest_wait = '{0, 0};
       sent = 0;
       for (int step = 0; step < OWN_STREAM_CYCLES; step++) begin
         planned = cycle;
@@ -4504,33 +4613,40 @@ module mdc_tb;
           l2.read_hold[bank] = 1'b0;
         end
         if (planned != start + OWN_IDLE) begin
-          pointer(1, hits[sent % hits.size()], sent % 4);
+          pointer(stream_lane, hits[sent % hits.size()], sent % 4);
           sent++;
         end
         cycles(1);
         if (planned != start + OWN_IDLE) begin
-          expect_accepted(1, planned, what);
+          expect_accepted(stream_lane, planned, what);
         end
       end
       finished = cycle;
       drain();
 
       latency = fill_to_return(missing, 1, fills, start);
-      $display("%s: L returned %0d cycles after its last R beat at cycle %0d, %0d after acceptance, %0d of %0d ld1 hits after %0d cycles, stream ended at %0d",
-               what, latency, fill_end(missing, fills), return_latency(missing, 1), scoreboard.on_time[1] - on_time,
-               sent, scoreboard.HIT_LATENCY, finished);
+      $display("%s: L returned %0d cycles after its last R beat at cycle %0d, %0d after acceptance, %0d of %0d ld%0d hits after %0d cycles, longest %0d, stream ended at %0d",
+               what, latency, fill_end(missing, fills), return_latency(missing, 1), scoreboard.on_time[stream_lane] - on_time,
+               sent, stream_lane, scoreboard.HIT_LATENCY, scoreboard.longest_wait[stream_lane], finished);
       if (fill_end(missing, fills) != start + OWN_IDLE - 1 || fill_end(missing, fills) + OWN_MARKED_BOUND >= finished) begin
-        scoreboard.fail($sformatf("%s: the last R beat of L came at cycle %0d, planned %0d just before the idle ld1 cycle and at least %0d cycles before the end of the stream",
+        scoreboard.fail($sformatf("%s: the last R beat of L came at cycle %0d, planned %0d just before the idle cycle of the stream and at least %0d cycles before its end",
                                   what, fill_end(missing, fills), start + OWN_IDLE - 1, OWN_MARKED_BOUND));
       end else if (latency < 0 || latency > OWN_MARKED_BOUND) begin
-        scoreboard.fail($sformatf("%s: L returned %0d cycles after its last R beat at cycle %0d, bound %0d, while ld0 carried nothing else and the stream ran to %0d",
-                                  what, latency, fill_end(missing, fills), OWN_MARKED_BOUND, finished));
+        scoreboard.fail($sformatf("%s: L returned %0d cycles after its last R beat at cycle %0d, bound %0d, while ld%0d carried nothing else and the stream ran to %0d",
+                                  what, latency, fill_end(missing, fills), OWN_MARKED_BOUND, lane, finished));
+      end
+      if (scoreboard.longest_wait[stream_lane] > stream_bound) begin
+        scoreboard.fail($sformatf("%s: an ld%0d hit accepted at %0d returned after %0d cycles, bound %0d, while the stream ran to %0d",
+                                  what, stream_lane, scoreboard.longest_wait_accepted[stream_lane],
+                                  scoreboard.longest_wait[stream_lane], stream_bound, finished));
       end
     endtask
 
     task automatic run_return_own_marked();
       for (int bank = 0; bank < mdc_pkg::BANKS; bank++) begin
-        own_marked_case(bank);
+        for (int lane = 0; lane < 2; lane++) begin
+          own_marked_case(bank, lane);
+        end
       end
     endtask
 
@@ -4848,6 +4964,7 @@ module mdc_tb;
         "clean_reset": steps.run_clean_reset();
         "clean_drain": steps.run_clean_drain();
         "replay_parked": steps.run_replay_parked();
+        "replay_evicted": steps.run_replay_evicted();
         "return_slots": steps.run_return_slots();
         "return_own_marked": steps.run_return_own_marked();
         "return_yield": steps.run_return_yield();

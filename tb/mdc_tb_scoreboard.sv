@@ -43,6 +43,10 @@ module mdc_tb_scoreboard;
   int return_streak [2];
   int longest_streak [2];
 
+  // longest wait of a return, per load lane, cleared by the directed cases
+  longint longest_wait [2];
+  longint longest_wait_accepted [2];
+
   // check results, one expectation per accepted access
   typedef struct {
     longint due;
@@ -381,6 +385,10 @@ module mdc_tb_scoreboard;
     end
     loads_returned++;
     latency = mdc_tb.cycle - load.accepted;
+    if (latency > longest_wait[lane]) begin
+      longest_wait[lane] = latency;
+      longest_wait_accepted[lane] = load.accepted;
+    end
     returned_meta[load.key] = meta;
     returned_accepted[load.key] = load.accepted;
     returned_cycle[load.key] = mdc_tb.cycle;
@@ -639,6 +647,8 @@ module mdc_tb_scoreboard;
     local_outstanding = '{0, 0};
     return_streak = '{0, 0};
     longest_streak = '{0, 0};
+    longest_wait = '{0, 0};
+    longest_wait_accepted = '{0, 0};
     predict = 1'b0;
     unpredictable_until = 0;
     for (int bank = 0; bank < 4; bank++) begin

@@ -5,7 +5,8 @@ set name $::env(DESIGN_NAME)
 set out_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::env(RESULTS_DIR)}]
 
 # latest placed or routed database
-# VIEW_STAGE names a stage for views that must match ideal clocks at the top's placement
+# VIEW_STAGE names a stage for views that must match ideal clocks at the top's placement, or
+# 5_1_grt for early views with the partition's clock tree on global-route parasitics
 set stage 0
 set stems {6_final 5_route 4_cts 3_place}
 if { [info exists ::env(VIEW_STAGE)] } {
@@ -70,6 +71,8 @@ read_sdc $view_sdc
 
 if { $stage == 6 && [file exists $::env(RESULTS_DIR)/6_final.spef] } {
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif { $stem eq "5_1_grt" } {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -1698,9 +1698,11 @@ These assertions hold in every run:
        runs, and every hit of the stream within
        8 + RET_FIFO_DEPTH x RET_HEAD_WAIT = 228 cycles of its acceptance
    * - return_yield (with return_own_marked)
-     - a fresh ld0 hit written into a bank's queue while the bank's ld1 head
-       waits behind other banks' unmarked returns, with no marked result of
-       its own bank, must stay marked and return in eight cycles
+     - a fresh hit on one load lane written into a bank's queue while the
+       bank's head of the other lane waits behind other banks' unmarked
+       returns, with no marked result of its own bank, must stay marked and
+       return in eight cycles, in every bank, first ld0 hits against an ld1
+       head and then ld1 hits against an ld0 head
    * - return_fill_wait (with return_yield)
      - twelve ld1 misses in one bank, whose R beats are held until ld1 takes a
        marked hit of another bank in every cycle, so that the bank's ld1

@@ -271,3 +271,70 @@ catches 30 of 30 and 19 of 20, with bank 92 (ret_marked stuck at 1 in the
 yield count) left. The port's catches 28 of 30 and 18 of 20, with port 7, 11,
 90 and 107 left as in the thirteenth pass. The gate-level runs and coverage
 were not repeated.
+
+Yield count of ld0
+------------------
+
+With the bench above, the bank's mutation run left one control survivor, 92
+(ret_marked stuck at 1 in the yield count). With this fault a lane counts
+every cycle in which its FIFO head waits on a lane that is not busy, also when
+the bank presents no marked result of its own. The count then reaches
+RET_YIELD while the head waits behind other banks' unmarked returns, and the
+bank stops marking loads that must be marked.
+
+At the bank level the mutated netlist takes the place of mdc_bank, so the
+mutant is in all four banks. It is the cell of lane 0 (g_yield[0]), whose
+condition reads out_mark[0] and lane_busy[0]. return_yield made only the ld1
+head wait and sent the fresh hit on ld0, so the ld0 FIFO was empty and lane
+0's count never moved. In every other case the fault only makes a bank yield
+early, and a load left unmarked may legally return late. No assertion is in
+the netlist build.
+
+return_yield now runs its case on both lanes. After the twelve cases with an
+ld1 head, twelve more let a marked ld0 stream of the bank before the tested
+one hold ld0 while ld0 misses fill the FIFOs of the tested bank and the two
+after it. The tested bank is served last on ld0, so its head waits behind the
+other two, and a fresh ld1 hit written into its queue after 2, 3 or 4 free
+cycles of that wait must return after exactly eight cycles (specification,
+sections Marked returns and Return crossbar). The new cases take tags from
+0xA20, so none of their lines is resident from the ld1 cases.
+
+Lines from the run of mutant 92 in the mutation run, and the same case on the
+RTL:
+
+.. code-block:: text
+
+   92:  BENCH FAIL cycle 32517: fresh ld1 hit to bank 0 after 2 free cycles of its ld0 head's wait: the hit accepted at 32466 returned after 9 cycles, expected 8
+   92:  BENCH FAIL 12 errors
+   RTL: fresh ld1 hit to bank 0 after 2 free cycles of its ld0 head's wait: stream of 78 hits up to 32459, hit accepted at 32466 returned after 8 cycles, first ld0 return of bank 0 at 32472
+
+All twelve cases with an ld0 head fail on the mutant, and the twelve with an
+ld1 head still pass on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mdc_bank mutation run
+     - before
+     - after
+   * - all, caught of 30
+     - 30
+     - 30
+   * - control, caught of 20
+     - 19
+     - 20
+   * - latency run, cycles
+     - 89,475
+     - 95,492
+   * - latency run on the RTL, simulation
+     - 2.4 to 2.7 s
+     - 3.1 to 3.9 s
+   * - latency run with mutant 92, simulation
+     - 14.1 s
+     - 16.1 s
+
+The draw is the same in both runs, and every other verdict is unchanged. The
+simulation times vary with the load on the machine. The bench passes at all
+three levels. The top's and the port's mutation runs, the gate-level runs and
+coverage were not repeated.

@@ -4650,21 +4650,22 @@ module mdc_tb;
       end
     endtask
 
-    // ld1 returns of a bank and of the two banks after it wait in their return FIFOs behind a marked ld1 stream of
-    // the bank before it. The bank was served last on ld1, so when the stream ends its head is refused while the
-    // other two take the lane, and it has no marked result of its own in that wait. A fresh ld0 hit to the bank,
-    // written into the request queue after `delay` free cycles of the wait, must still be marked and return after
-    // exactly 8 cycles. Tags move with the bank, because a line left resident by an earlier case would hit, and a
-    // marked return leaves the crossbar order as it was.
+    // Returns of a bank and of the two banks after it wait in their return FIFOs of one load lane behind a marked
+    // stream of the bank before it on that lane. The bank was served last on the lane, so when the stream ends its
+    // head is refused while the other two take the lane, and it has no marked result of its own in that wait. A fresh
+    // hit of the other lane to the bank, written into the request queue after `delay` free cycles of the wait, must
+    // still be marked and return after exactly 8 cycles. Tags move with the bank and the lane, because a line left
+    // resident by an earlier case would hit, and a marked return leaves the crossbar order as it was.
     localparam int YIELD_MISSES = 3;
 
-    task automatic yield_case(int bank, int delay);
+    task automatic yield_case(int bank, int delay, int lane);
       string what;
       logic [41:0] stream [$];
       logic [41:0] misses [$];
       logic [41:0] hit;
       int served [3];
       int stream_bank;
+      int hit_lane;
       int tag;
       longint planned;
       longint on_time;
@@ -4674,11 +4675,12 @@ module mdc_tb;
       longint first_return;
       int fills;
       int sent;
-      what = $sformatf("fresh ld0 hit to bank %0d after %0d free cycles of its ld1 head's wait", bank, delay);
+      hit_lane = 1 - lane;
+      what = $sformatf("fresh ld%0d hit to bank %0d after %0d free cycles of its ld%0d head's wait", hit_lane, bank, delay, lane);
       configure(1'b1, OFFSET_A);
       served = '{(bank + 1) % 4, (bank + 2) % 4, bank};
       stream_bank = (bank + 3) % 4;
-      tag = 32'hE20 + 32'h40 * bank;
+      tag = ((lane == 1) ? 32'hE20 : 32'hA20) + 32'h40 * bank;
       for (int index = 0; index < 16; index++) begin
         stream.push_back(line(tag, 100 + index, stream_bank));
       end
@@ -4686,16 +4688,16 @@ module mdc_tb;
       foreach (stream[index]) begin
         pointer(index % 2, stream[index], 0);
       end
-      pointer(0, hit, 0);
+      pointer(hit_lane, hit, 0);
       drain();
 
-      // the bank behind the other two in the ld1 order
+      // the bank behind the other two in the lane's order
       foreach (served[index]) begin
-        pointer(1, line(tag + 2 + delay, 50, served[index]), 0);
+        pointer(lane, line(tag + 2 + delay, 50, served[index]), 0);
         drain();
       end
 
-      // ld1 misses, then the stream until every line is in
+      // misses, then the stream until every line is in
       for (int index = 0; index < YIELD_MISSES; index++) begin
         for (int step = 0; step < 3; step++) begin
           misses.push_back(line(tag + 16 + 4 * delay + index, 60 + 8 * index, (bank + step) % 4));
@@ -4705,14 +4707,14 @@ module mdc_tb;
       l2.read_latency = 40;
       wait_ready(3'b011);
       foreach (misses[index]) begin
-        pointer(1, misses[index], 1);
+        pointer(lane, misses[index], 1);
       end
-      on_time = scoreboard.on_time[1];
+      on_time = scoreboard.on_time[lane];
       sent = 0;
       last_end = -1;
       while (sent < 400 && (last_end < 0 || cycle < last_end + 20)) begin
-        if (lsu.pending_count(1) == 0) begin
-          pointer(1, stream[sent % stream.size()], sent % 4);
+        if (lsu.pending_count(lane) == 0) begin
+          pointer(lane, stream[sent % stream.size()], sent % 4);
           sent++;
         end
         cycles(1);
@@ -4725,8 +4727,8 @@ module mdc_tb;
           end
         end
       end
-      wait_accepted(1, lsu.accepted[1] + lsu.pending_count(1) + lsu.presenting[1]);
-      stream_last = lsu.accepted_at[1];
+      wait_accepted(lane, lsu.accepted[lane] + lsu.pending_count(lane) + lsu.presenting[lane]);
+      stream_last = lsu.accepted_at[lane];
 
       // the lane is free from the cycle of the last stream return, and the hit is written 3 cycles after acceptance
       written = stream_last + scoreboard.HIT_LATENCY + delay;
@@ -4734,9 +4736,9 @@ module mdc_tb;
         cycles(1);
       end
       planned = cycle;
-      pointer(0, hit, 1);
+      pointer(hit_lane, hit, 1);
       cycles(1);
-      expect_accepted(0, planned, what);
+      expect_accepted(hit_lane, planned, what);
       drain();
       l2.read_latency = 20;
 
@@ -4748,25 +4750,28 @@ module mdc_tb;
           first_return = returned;
         end
       end
-      $display("%s: stream of %0d hits up to %0d, hit accepted at %0d returned after %0d cycles, first ld1 return of bank %0d at %0d",
-               what, sent, stream_last, planned, return_latency(hit, 1), bank, first_return);
-      if (scoreboard.on_time[1] - on_time != sent) begin
+      $display("%s: stream of %0d hits up to %0d, hit accepted at %0d returned after %0d cycles, first ld%0d return of bank %0d at %0d",
+               what, sent, stream_last, planned, return_latency(hit, 1), lane, bank, first_return);
+      if (scoreboard.on_time[lane] - on_time != sent) begin
         scoreboard.fail($sformatf("%s: %0d of %0d stream hits returned after %0d cycles, so the stream was not marked",
-                                  what, scoreboard.on_time[1] - on_time, sent, scoreboard.HIT_LATENCY));
+                                  what, scoreboard.on_time[lane] - on_time, sent, scoreboard.HIT_LATENCY));
       end
       if (first_return <= written) begin
-        scoreboard.fail($sformatf("%s: bank %0d returned on ld1 at %0d, so its head no longer waited when the hit was written at %0d",
-                                  what, bank, first_return, written));
+        scoreboard.fail($sformatf("%s: bank %0d returned on ld%0d at %0d, so its head no longer waited when the hit was written at %0d",
+                                  what, bank, lane, first_return, written));
       end else if (return_latency(hit, 1) != scoreboard.HIT_LATENCY) begin
         scoreboard.fail($sformatf("%s: the hit accepted at %0d returned after %0d cycles, expected %0d", what, planned,
                                   return_latency(hit, 1), scoreboard.HIT_LATENCY));
       end
     endtask
 
+    // the ld1 wait first, then the ld0 wait with ld1 hits
     task automatic run_return_yield();
-      for (int bank = 0; bank < mdc_pkg::BANKS; bank++) begin
-        for (int delay = mdc_pkg::RET_YIELD; delay <= mdc_pkg::RET_YIELD + 2; delay++) begin
-          yield_case(bank, delay);
+      for (int lane = 1; lane >= 0; lane--) begin
+        for (int bank = 0; bank < mdc_pkg::BANKS; bank++) begin
+          for (int delay = mdc_pkg::RET_YIELD; delay <= mdc_pkg::RET_YIELD + 2; delay++) begin
+            yield_case(bank, delay, lane);
+          end
         end
       end
     endtask

@@ -13,18 +13,18 @@ mdc_bank,setup_slack_ns,-0.010231
 mdc_bank,synth_cells,31879
 mdc_bank,timed_endpoints,36450
 mdc_bank,wire_length_um,363009
-mdc_port,bench_accesses_per_cycle,2.491
-mdc_port,bench_cycles,7322
+mdc_port,bench_accesses_per_cycle,2.555
+mdc_port,bench_cycles,7314
 mdc_port,cell_area_um2,2484.49
 mdc_port,core_area_um2,3645.28
 mdc_port,die_area_um2,4083.44
 mdc_port,excepted_endpoints,6
 mdc_port,exceptions,5
-mdc_port,hold_slack_ns,0.003879
+mdc_port,hold_slack_ns,0.00401
 mdc_port,max_delays_ns,1.02
 mdc_port,period_ns,1
-mdc_port,power_mw,12.3921
-mdc_port,setup_slack_ns,0.007174
+mdc_port,power_mw,12.4893
+mdc_port,setup_slack_ns,0.007077
 mdc_port,synth_cells,12318
 mdc_port,timed_endpoints,11664
 mdc_port,wire_length_um,123327

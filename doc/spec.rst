@@ -1609,7 +1609,9 @@ These assertions hold in every run:
        consecutive cycles, a load after a store, heads that compete for one
        bank with older entries waiting in another lane, and a store to the
        entry of a load that waits behind its lane's head (each position and
-       ring start)
+       ring start). A fresh hit on each load lane, younger than an entry of
+       its bank at position 1, 2 or 3 of the other load lane whose head waits
+       for another bank, must not return in eight cycles
    * - misses
      - a store to the victim line right after the miss, three misses to one
        set, a miss to a line being written back, and the L2 slow to answer B

@@ -338,3 +338,110 @@ The draw is the same in both runs, and every other verdict is unchanged. The
 simulation times vary with the load on the machine. The bench passes at all
 three levels. The top's and the port's mutation runs, the gate-level runs and
 coverage were not repeated.
+
+Block terms and lane queue resets
+---------------------------------
+
+The port's mutation run left four survivors: 7 and 11 of the draw over all
+modules and 90 and 107 of the control draw. Mutant 90 was left as before.
+
+Mutant 7 holds one term of a load head's block candidate at 0. In
+u_ld1_queue it is the candidate for a cycle in which neither ld0 nor ld1 is
+granted, and the term is position 2 of ld0. An ld1 head whose only same-bank
+match is the ld0 entry two places behind ld0's head, older than the head, is
+then not blocked, and the crossbar grants it ahead of that entry. Two loads
+that swap order return the same data, which is why this term was recorded
+earlier as having no visible effect. The swap shows in latency instead. A load
+granted at t+2 past an older blocking entry of another lane can be marked and
+return in eight cycles, while the specification requires every load that meets
+such an entry to return later (section Pipeline).
+
+The ordering run now contains head_behind_elder_entry, for both load lanes
+and for the older entry at positions 1, 2 and 3. With the L2's read latency at
+60 cycles, the other load lane sends RET_FIFO_DEPTH + 1 loads of a missing line
+in bank 1, so the last of them (A) waits at its head for the bank's load limit.
+Fillers to banks 2 and 3 and then C, a load of a resident line in bank 0,
+follow A, which places C at the position under test. H, a load of another
+resident line in bank 0, then enters the empty lane as a fresh hit, younger
+than C. H must not return in eight cycles. On the RTL each H returns after 71
+cycles, once the fill has let A, the fillers and C go.
+
+Mutant 11 resets the ld1 age of buffer slot 2 in u_ld0_queue to 4 instead of
+0. A slot's age is read only as the age of the next head (buffer_age[first]),
+and only when the head is granted. If the queue holds two or more entries,
+that slot holds a live entry, whose age was written with new_age when it
+entered. If it holds one entry and nothing enters, the age passes to a head
+that is no longer valid. Slot 2 can only be first after two grants, and it holds a live entry
+only after an entry has been written into it. The age of an empty ld0 head
+reaches only req_ld0_block, because no req_older bit reads the ages of ld0,
+and the next entry into the empty queue overwrites it with new_age. The
+request crossbar reads a block bit only for a valid head.
+
+Mutant 107 resets the store queue's first to 2 instead of 0. The buffer never
+moves, and every live entry sits at wrap(first + position - 1) with its own
+ages. The mutant therefore rotates the ring by two slots, and because all three
+slot ages are reset, the rotated state is the one that two grants leave in an
+empty queue. Only the stale contents of free slots differ. They reach the issue
+register of an empty queue (req_st_line, req_st_entry, req_st_meta and
+req_st_block while req_st_valid is 0), and the banks beyond the last entry in
+bank_next, which other lanes read only below their own ages, and so never.
+Note that the free-slot write on an entry into an empty queue, at
+wrap(first - 1), goes to slot 0 for first 0 and to slot 1 for first 2. It does
+not follow the rotation, but it writes a free slot in both cases.
+
+To support both arguments, the twelve runs were repeated on the mutation run's
+netlist with a monitor that hashes every output of the port in every cycle,
+with mutant 11, with 107 and with none. The monitor lived only in a scratch
+copy of the testbench. A second hash sets to zero the fields of an invalid
+head and each req_older bit whose two heads are not both valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - mutant, 204,443 cycles in twelve runs
+     - cycles with any output different
+     - cycles with a valid head's fields or other outputs different
+   * - 11
+     - 102, in the misses and bank_full runs
+     - 0
+   * - 107
+     - 15,198, in ten runs
+     - 0
+
+Every run passed with both mutants. Lines from the ordering run with mutant 7,
+and from the same case on the RTL:
+
+.. code-block:: text
+
+   7:   BENCH FAIL cycle 11661: fresh hit on ld1 behind an older entry of bank 0 at position 2 of ld0: H accepted at 11541 returned after 8 cycles, so it passed C
+   7:   BENCH FAIL 1 errors
+   RTL: fresh hit on ld1 behind an older entry of bank 0 at position 2 of ld0: H accepted at 11582 returned after 71 cycles
+
+The other five cases pass on mutant 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mdc_port mutation run
+     - before
+     - after
+   * - all, caught of 30
+     - 28
+     - 29
+   * - control, caught of 20
+     - 18
+     - 18
+   * - ordering run, cycles
+     - 10,753
+     - 12,334
+   * - ordering run, simulation on the RTL and on the mutated netlist
+     - 0.3 to 0.6 s
+     - 0.4 to 0.6 s
+
+The draw is the same in both runs, and every other verdict is unchanged,
+although three mutants are now caught first by another run. The bench passes
+at all three levels. Mutants 11, 107 and 90 remain port survivors. The top's
+and the bank's mutation runs, the gate-level runs and coverage were not
+repeated.

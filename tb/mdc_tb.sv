@@ -1122,6 +1122,11 @@ module mdc_tb;
       for (int shift = 0; shift < 3; shift++) begin
         load_behind_waiting_store(shift);
       end
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int position = 1; position < 4; position++) begin
+          head_behind_elder_entry(lane, position, 3 * lane + position - 1);
+        end
+      end
       l2.read_latency = 20;
 
       readback(200);
@@ -1214,6 +1219,52 @@ module mdc_tb;
         pointer(0, target, (shift + 1) % 4);
       end
       drain();
+    endtask
+
+    // The other load lane fills bank 1 with RET_FIFO_DEPTH loads of a missing line, and one more A
+    // waits at its head. Fillers to banks 2 and 3 and then C to bank 0 follow A, so C stands at the
+    // position under test. H to bank 0 then enters the empty lane as a fresh hit, younger than C.
+    // H must wait at its head for C, so it can never return in eight cycles.
+    task automatic head_behind_elder_entry(int lane, int position, int number);
+      logic [41:0] elder;
+      logic [41:0] head;
+      logic [41:0] missing_line;
+      longint start;
+      longint latency;
+      string what;
+      what = $sformatf("fresh hit on ld%0d behind an older entry of bank 0 at position %0d of ld%0d",
+                       lane, position, 1 - lane);
+      elder = line(32'h3A0 + number, 31, 0);
+      head = line(32'h3B0 + number, 32, 0);
+      missing_line = line(32'h260 + number, 27, 1);
+      pointer(2, elder, 1);
+      pointer(2, head, 2);
+      drain();
+
+      for (int step = 0; step <= mdc_pkg::RET_FIFO_DEPTH; step++) begin
+        pointer(1 - lane, missing_line, step % 4);
+      end
+      wait_accepted(1 - lane, lsu.accepted[1 - lane] + mdc_pkg::RET_FIFO_DEPTH + 1);
+      cycles(4);
+      for (int filler = 1; filler < position; filler++) begin
+        pointer(1 - lane, line(32'h4E, 29, 1 + filler), 0);
+      end
+      pointer(1 - lane, elder, 1);
+      wait_accepted(1 - lane, lsu.accepted[1 - lane] + position);
+      wait_ready(3'(1 << lane));
+      start = cycle;
+      pointer(lane, head, 2);
+      cycles(1);
+      expect_accepted(lane, start, what);
+      drain();
+
+      latency = return_latency(head, 2);
+      if (latency <= scoreboard.HIT_LATENCY) begin
+        scoreboard.fail($sformatf("%s: H accepted at %0d returned after %0d cycles, so it passed C",
+                                  what, start, latency));
+      end else begin
+        $display("%s: H accepted at %0d returned after %0d cycles", what, start, latency);
+      end
     endtask
 
     // store misses to X and Z of one set a cycle apart, then a load of Y in that set, slow l2

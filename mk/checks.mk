@@ -199,7 +199,7 @@ check-case-workload:
 	mkdir -p $(CHECKS_SHALLOW)/src
 	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_ROOT)/sim $(CHECKS_ROOT)/designs $(CHECKS_ROOT)/tb $(CHECKS_ROOT)/model \
 		$(CHECKS_ROOT)/scripts $(CHECKS_SHALLOW)/src/
-	sed -i 's/RET_FIFO_DEPTH = 8;/RET_FIFO_DEPTH = 4;/' $(CHECKS_SHALLOW)/src/rtl/mdc_pkg.sv
+	sed -i -E 's/RET_FIFO_DEPTH = [0-9]+;/RET_FIFO_DEPTH = 4;/' $(CHECKS_SHALLOW)/src/rtl/mdc_pkg.sv
 	! cmp -s $(CHECKS_ROOT)/rtl/mdc_pkg.sv $(CHECKS_SHALLOW)/src/rtl/mdc_pkg.sv
 	! $(CHECKS_SCRIPTS)/workload_seeds.sh $(CHECKS_SHALLOW)/src $(CHECKS_SHALLOW)/run 1 8 $(WORKLOAD_JOBS) \
 		> $(CHECKS_SHALLOW)/workload.log 2>&1

@@ -110,3 +110,13 @@ FIFOs, registered return selects and the workload check at 32 seeds), ``bash
 .ci/run`` with an empty HOME took 18 minutes (04:03 to 04:21, beside the bank's
 reset-tree ECO) and ended with "ci: every check passed". The workload check
 passed at 32 seeds and its case with four FIFO entries failed, as it must.
+
+On a clean clone at commit 205565a (the request crossbar's load limit, ten-entry
+return FIFOs and the new bench cases), ``bash .ci/run`` with an empty HOME
+stopped after 19 minutes in the workload case: its sed set RET_FIFO_DEPTH to 4
+only from 8, so the copy equalled the RTL and the case's own guard failed.
+With the sed taking any depth (0499607), ``bash .ci/run`` took 24 minutes
+(10:08 to 10:32, beside the top's global routes of A and B) and ended with
+"ci: every check passed". The workload check passed at 32 seeds (lowest 2.474,
+mean 2.534), and its case with four FIFO entries failed, as it must (1.835 to
+1.955 over seeds 1 to 8).

@@ -1,18 +1,18 @@
 name,figure,value
-mdc_bank,bench_accesses_per_cycle,2.491
-mdc_bank,bench_cycles,7322
-mdc_bank,cell_area_um2,6461.05
+mdc_bank,bench_accesses_per_cycle,2.555
+mdc_bank,bench_cycles,7314
+mdc_bank,cell_area_um2,6804.91
 mdc_bank,core_area_um2,21711.4
 mdc_bank,die_area_um2,22453
 mdc_bank,excepted_endpoints,0
 mdc_bank,exceptions,2
-mdc_bank,hold_slack_ns,0.005755
+mdc_bank,hold_slack_ns,0.000552
 mdc_bank,period_ns,1
-mdc_bank,power_mw,50.0452
-mdc_bank,setup_slack_ns,-0.010231
-mdc_bank,synth_cells,31879
-mdc_bank,timed_endpoints,36450
-mdc_bank,wire_length_um,363009
+mdc_bank,power_mw,50.2759
+mdc_bank,setup_slack_ns,-0.020668
+mdc_bank,synth_cells,33149
+mdc_bank,timed_endpoints,38654
+mdc_bank,wire_length_um,372341
 mdc_port,bench_accesses_per_cycle,2.555
 mdc_port,bench_cycles,7314
 mdc_port,cell_area_um2,2484.49

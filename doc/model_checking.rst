@@ -11,8 +11,9 @@ checked by explicit-state models written in Murphi and run with Rumur. There are
   either domain at any edge.
 * ``mdc_pipeline.m`` is one bank cycle by cycle: B0, B1 and B2 with the request queue head, miss queue,
   fill buffer and its fill op, eviction buffers and their eviction reads, writeback table, replay
-  entries (parked and retrying), marked loads, the return port with its registered pop, return
-  slots, and the valid, dirty, fill-pending and LRU state.
+  entries (parked and retrying), marked loads, the return port with its registered pop, the return
+  FIFO, the request crossbar's count of the loads in the bank, and the valid, dirty, fill-pending and
+  LRU state.
 
 Each model runs at the smallest size at which requests collide. ``make model`` runs them outside CI.
 
@@ -23,12 +24,12 @@ Running the models
 a limit of 300 s. The generated sources, verifiers and logs are placed in ``build/model``. A run that
 exceeds the limit, crashes or fails to build fails the target.
 
-Some runs change one constant of a model with ``sed`` before it is built. The passing runs check the
-protocol as specified. The failing runs put back one fault that a rule of the specification removes,
-and each must stop with one of the errors that the fault can cause. Rumur also reports a cover property
-that is never reached as an error, so a run that changes a size deletes the covers that size cannot
-reach. Because the verifiers run several
-threads, the first error found, and the state count at which it is found, can differ from run to run.
+Some runs change one constant of a model, or delete one line, with ``sed`` before it is built. The
+passing runs check the protocol as specified. The failing runs put back one fault that a rule of the
+specification removes, and each must stop with one of the errors that the fault can cause. Rumur also
+reports a cover property that is never reached as an error, so a run that changes a size deletes the
+covers that size cannot reach. Because the verifiers run several threads, the first error found, and
+the state count at which it is found, can differ from run to run.
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -51,18 +52,18 @@ threads, the first error found, and the state count at which it is found, can di
    * - pipeline
      - ``mdc_pipeline.m``
      - pass
-     - 1,717,987
-     - 73
+     - 870,601
+     - 126
    * - pipeline_miss1
      - one miss-queue entry
      - pass
-     - 949,795
-     - 47
+     - 602,521
+     - 87
    * - pipeline_progress
-     - L2 that answers at once and a crossbar that takes every presentation, wait bound of 15 cycles
+     - L2 that answers at once and a crossbar that takes every presentation, wait bound of 7 cycles
      - pass
-     - 163,999
-     - 2
+     - 37,459
+     - 1
    * - message_no_wb_hold
      - B0 does not match the writeback table
      - fail
@@ -96,40 +97,46 @@ threads, the first error found, and the state count at which it is found, can di
    * - pipeline_no_pending
      - a miss leaves the victim valid and sets no fill-pending
      - fail
-     - 29,827
-     - 0
+     - 8,547
+     - 1
    * - pipeline_no_wb_hold
      - B0 does not match the writeback table
      - fail
-     - 135,837
-     - 4
+     - 154,770
+     - 14
    * - pipeline_early_release
      - a parked head is pushed as ready to retry
      - fail
-     - 4,483
+     - 2,384
      - 0
    * - pipeline_no_reserve
      - the queue head issues without a reserved replay entry
      - fail
-     - 78,943
-     - 1
-   * - pipeline_return_count
-     - the return slot count leaves out the return register
+     - 29,399
+     - 3
+   * - pipeline_load_limit
+     - the crossbar lets in one load more than the return FIFO holds
      - fail
-     - 822
+     - 15,668
+     - 1
+   * - pipeline_no_admission
+     - the crossbar lets loads in without checking its count
+     - fail
+     - 337
      - 0
    * - pipeline_short_limit
-     - wait bound of 14 cycles
+     - wait bound of 6 cycles
      - fail
-     - 121,673
-     - 1
+     - 18,967
+     - 0
 
 The figures were measured with Rumur 2025.02.02 on a 15-thread host that was also running other jobs
 (load average about 19), and the whole target took 198 s including the builds. The pipeline rows are
-from a later run of the model with the registered return pop, marked loads and the repeated return
-entry, on the same kind of host at a load average of about 9, in which the whole target took 281 s. Run
-times on a loaded host vary, and the 300 s limit leaves the pipeline run about four times its measured
-time.
+from a later run of the pipeline targets alone, with the load limit of the request crossbar in the
+model. Its verifiers were limited to two threads (``RUMUR="rumur --threads 2"``) on the same kind of
+host at a load average of about 4, and the pipeline targets took 285 s including the builds. Run times
+on a loaded host vary, and with two threads the 300 s limit is a little more than twice the time of the
+pipeline run.
 
 Properties
 ----------
@@ -157,9 +164,10 @@ is served, as an invariant over every reachable state, or as a bound on waiting.
    * - deadlock
      - Rumur's deadlock check, and the progress checks below.
    * - resources
-     - A request that needs a replay entry always finds one, a retry from a replay entry always finds
-       the miss-queue entry and eviction buffer it was issued for, and a return is never pushed into
-       a full return FIFO (pipeline model).
+     - A request that needs a replay entry always finds one, and a retry from a replay entry always
+       finds the miss-queue entry and eviction buffer it was issued for. A bank never holds more loads
+       of its lane than its return FIFO has entries, and a return is never pushed into a full return
+       FIFO (pipeline model).
 
 In the message model every request carries the number of older requests still in flight, so the order
 check is a comparison of two small counts. In the pipeline model a request carries only the number of
@@ -171,14 +179,15 @@ line out of date.
 Progress is checked in three ways. The message model has a Rumur liveness property: from every
 reachable state, a state with no request in flight can be reached. The pipeline run
 ``pipeline_progress`` uses an L2 that answers AR, W and B in the cycle they are offered and a crossbar
-that takes every presentation, lets requests arrive freely, and asserts that the oldest request in
-flight is served within 15 cycles of the previous oldest one, so every request is served. The bound is
-the smallest that passes. It is 13 cycles without marked loads, which skip the return slot hold and
-take the return port ahead of the FIFO. The crossing model asserts that, while a write is posted or waiting, a
-handshake finishes or the waiting transfer is answered at least every 16 hclk edges, unless a reset
-intervenes. The pipeline
-runs with an L2 of any latency are checked for safety and Rumur deadlock only, because Rumur's liveness
-proof did not finish within the time limit for that state space.
+that takes every presentation, lets requests arrive freely within the credits and the load limit, and
+asserts that the oldest request in flight is served within 7 cycles of the previous oldest one, so every
+request is served. The bound is the smallest that passes, and it is the same without marked loads,
+because no op in B0 waits for the return path. A load held by the crossbar at the limit has not yet
+arrived, so its wait is not part of the bound. That wait lasts until one of the lane's returns from the
+bank has been taken. The crossing model asserts that, while a write is posted or waiting, a handshake
+finishes or the waiting transfer is answered at least every 16 hclk edges, unless a reset intervenes.
+The pipeline runs with an L2 of any latency are checked for safety and Rumur deadlock only, because
+Rumur's liveness proof did not finish within the time limit for that state space.
 
 Message model
 -------------
@@ -248,20 +257,25 @@ Pipeline model
 --------------
 
 The pipeline model has one set with two ways, three lines in that set, a request queue of 1 entry, a miss
-queue of 2 entries, one eviction buffer, a writeback table of 1 entry, two replay entries and one return
-slot, for a single load lane. At most one request arrives a cycle, and the credit check keeps the queue
-from overflowing. The bank's input register is a delay in front of the queue inside the credit loop
-and changes no rule of the bank, so a request is written into the queue in the cycle it arrives. A load
-may arrive fresh, and a fresh load written into an empty queue is marked at the head. The environment
-chooses in every cycle whether a fill transfer, an eviction transfer (AW and W) and a B response
-happen, and whether the crossbar takes the return presented in that cycle, whose pop arrives in the
-next cycle. A line is one R transfer and one W transfer, and R may come in any cycle after the miss is
-allocated, so AR is not modelled.
+queue of 2 entries, one eviction buffer, a writeback table of 1 entry, two replay entries and a return
+FIFO of 2 entries (RET_ENTRIES), for a single load lane. At most one request arrives a cycle, and the
+credit check keeps the queue from overflowing. The bank's input register is a delay in front of the
+queue inside the credit loop and changes no rule of the bank, so a request is written into the queue in
+the cycle it arrives. A load may arrive fresh, and a fresh load written into an empty queue is marked at
+the head. The environment chooses in every cycle whether a fill transfer, an eviction transfer (AW and
+W) and a B response happen, and whether the crossbar takes the return presented in that cycle, whose
+pop arrives in the next cycle. A line is one R transfer and one W transfer, and R may come in any cycle
+after the miss is allocated, so AR is not modelled.
 
 The model states the bank rules as the RTL has them.
 
+* The request crossbar counts the loads of the lane in the bank. A load is counted from its arrival
+  until its marked hit leaves B2, where the bank announces it, or until the pop of its FIFO entry
+  arrives. No load arrives while the count equals LOAD_LIMIT, which is RET_ENTRIES as in the RTL.
+  Stores are not counted and arrive freely, so a store may also pass a held load, which the crossbar
+  does not allow. This only adds behaviours.
 * B0 takes the fill op, else an eviction read, else one request candidate. The fill op waits while any
-  eviction read is still to be injected, and while a load miss has no return slot.
+  eviction read is still to be injected.
 * The candidate is the oldest replay entry when it is ready, else the queue head. A replay entry is
   ready when it is not parked, a miss-queue entry and an eviction buffer are free, its retry is not
   already in B1, no entry was pushed or popped in the last cycle, and its line did not match an eviction
@@ -272,14 +286,8 @@ The model states the bank rules as the RTL has them.
 * The queue head issues only with a reserved replay entry: fewer than REPLAY_DEPTH - 1 entries in use, or
   REPLAY_DEPTH - 1 in use and no queue op in B1. Without one it still issues when two miss-queue entries
   and every eviction buffer are free, no entry is ready to retry, and B1 holds no fill op, retry or park.
-* A request is held when its set matches a request, fill op or eviction read in B1, when both ways of its
-  set are fill-pending, and when it is an unmarked load and the return slots are all taken. A slot is
-  taken by every unmarked load return past B0 (a load request or load fill op in B1, B2, the return
-  register and the FIFO), and a FIFO entry keeps its slot until its pop arrives. The RTL no longer has
-  this hold: the request crossbar keeps at most RET_FIFO_DEPTH loads of a lane in a bank, and no op in
-  B0 waits for a slot (specification, section Loads in a bank). The model was not changed, so its runs
-  check the pipeline with the earlier rule, and the crossbar's limit is checked only by assertions in
-  the testbench runs.
+* A request is held when its set matches a request, fill op or eviction read in B1, and when both ways
+  of its set are fill-pending. No op in B0 waits for a return FIFO entry.
 * The return port presents a marked return first, which the crossbar always takes and which never
   enters the FIFO, else a FIFO entry that does not wait for the answer to the previous cycle's
   presentation, else the waiting entry again as a repeat. The crossbar ignores a repeat in the cycle
@@ -289,8 +297,8 @@ The model states the bank rules as the RTL has them.
   fill-pending, else the other way. It allocates when the resources are free and, for a queue op, no
   replay entry is ready to retry. Otherwise a queue op is pushed into a replay entry.
 
-Two replay entries are enough for the replay rules to collide. Two parked loads to two pending lines fill
-both entries, and the queue head, a third line, then needs the reservation rule. With three replay
+Two replay entries are enough for the replay rules to collide. Two parked requests to two pending lines
+fill both entries, and the queue head, a third line, then needs the reservation rule. With three replay
 entries and three lines every head is already held by a line match when the entries are full, so the
 reservation could not be shown to matter. A miss queue of 2 lets both ways be fill-pending, so parking
 and the hold on pending ways both occur. The run ``pipeline_miss1`` repeats the check with one
@@ -299,14 +307,19 @@ miss-queue entry, where a second miss finds the queue full and is replayed.
 The way state is read in B1 rather than in B0. The set hold keeps every op that changes the state of a
 set out of B1 while a request to that set is in B0, so the two reads give the same value, but the model
 cannot show that the set hold is needed. The second load lane and the split of the data into entries are
-left out. With one return slot the FIFO never holds an entry behind the one that waits for its answer,
-so every presentation in the cycle of an answer is a repeat. The model checks the repeat and the slot
-count with it, while the presentation of the entry behind the waiting one, the refill of a FIFO's second
-slot and the lane turn are left to the testbench. In ``pipeline_progress`` the crossbar takes every
-presentation, so every repeat is ignored and the wait bound is the one without repeats. The RTL sizes (8
-queue entries, 4 miss-queue entries, 2 eviction buffers, 4 writeback entries, 4 replay entries and 10
-return FIFO entries per lane) were not run. The model with four lines, or with a queue of 2 entries, did not
-finish within 300 s when run with 3 to 7 threads on the loaded host.
+left out.
+
+A return FIFO of 2 entries is the smallest in which an entry stands behind the waiting one, so the model
+presents that entry in the cycle of the answer and repeats the waiting entry only when it is alone. The
+model's crossbar may take any presentation but an ignored repeat, including the entry behind a refused
+one, which the RTL refuses. This adds pops that the RTL does not make, and the lane turn is left to the
+testbench. Because a marked load is still counted in B2, a marked return in the return register never
+stands beside a full FIFO, so the model covers a marked return beside one FIFO entry instead.
+
+The RTL sizes (8 queue entries, 4 miss-queue entries, 2 eviction buffers, 4 writeback entries, 4 replay
+entries and 10 return FIFO entries per lane) were not run. The earlier model, with return slots in B0,
+did not finish within 300 s with four lines or with a queue of 2 entries when run with 3 to 7 threads on
+the loaded host. These sizes were not tried with the load limit.
 
 Decisions fixed by the models
 -----------------------------
@@ -315,8 +328,7 @@ The architecture leaves the following points open. The models use these rules, a
 them.
 
 #. B0 first chooses one op by priority (fill op, eviction read, request candidate) and then applies the
-   holds to that op. A held request leaves B0 idle for the cycle, and a fill op held for a return slot
-   lets the request candidate go.
+   holds to that op. A held request leaves B0 idle for the cycle.
 #. A fill op writes the whole line in one B0 slot, sets valid, clears fill-pending, sets dirty for a store
    miss (whose entry is merged into the line), frees the miss-queue entry and the fill buffer, returns the
    entry of a load miss, and ends the wait of the entry parked on that line.
@@ -350,18 +362,22 @@ entry is ready to retry at once, and it is issued again two cycles later. It mis
 is still pending, and allocates a second miss for line 0 while the first fill is outstanding. With the
 rule, the entry waits until the fill op of line 0 is in B1 and then hits.
 
-Queue head without a reserved entry (pipeline_no_reserve). A load to line 2 and a store to line 0 miss, so
-both ways are fill-pending. A load to line 0 and a load to line 2 are parked, which fills both replay
-entries. R arrives for line 2, and its fill op ends the wait of the parked load. A store to line 1 then
+Queue head without a reserved entry (pipeline_no_reserve). A store to line 0 and a load to line 1 miss, so
+both ways are fill-pending. A load to line 1 and a store to line 0 are parked, which fills both replay
+entries. R arrives for line 0, and its fill op ends the wait of the parked store. A store to line 2 then
 reaches the head. In this fault it issues, misses, and, because a replay entry is ready to retry, may not
 allocate. It finds no free replay entry and is lost. With the rule, the head waits until an entry is
 freed.
 
-Return slot count (pipeline_return_count). A store to line 1 misses and a load to line 1 is parked. After
-the fill, the parked load retries and hits, and a second load to line 1 hits while the first return is
-still in the return register. The crossbar takes no return. With the return register left out of the
-count, the second load is let through, the first return takes the only FIFO slot, and the second is
-pushed into the full FIFO.
+Load limit above the FIFO depth (pipeline_load_limit). The crossbar lets in three loads of the lane.
+Loads to lines 2 and 0 miss, and a second load to line 2 hits after the first fill. The crossbar takes no
+return. Two returns fill the FIFO while the third is in the return register, from which it is pushed at
+the next edge. With the limit equal to the FIFO depth, the third load waits at the crossbar until a pop
+arrives.
+
+Loads without a limit (pipeline_no_admission). Without the check of the count, the crossbar lets in a
+third load while the first two still wait for a fill. Because no op in B0 waits for a return FIFO entry,
+the count is the only thing that keeps the returns within the FIFO.
 
 Refetch before the writeback lands (pipeline_no_wb_hold, message_no_wb_hold). Line 1 is dirty in way 0.
 A miss to line 0 evicts it. The eviction buffer is read, AW and W are sent, and line 1 moves to the

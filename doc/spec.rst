@@ -1735,7 +1735,7 @@ These RTL changes have been made since the freeze, each with its reason.
   corner, and with the gate the top's placed slack is -30.0 ps
   (runs/full_pass3.rst).
 * The return crossbar's pop is registered, and the bank answers it one cycle
-  later (sections Marked returns, Return slots and Return crossbar). Sign-off
+  later (sections Marked returns and Return crossbar). Sign-off
   of the top gave setup -580.0 ps at the slow corner on the path from one
   bank's ret_lane through the crossbar into another bank's ret_pop, about
   650 um of wire against 250 ps of budget (runs/full_pass3.rst).
@@ -1770,13 +1770,13 @@ These RTL changes have been made since the freeze, each with its reason.
   at the W data registers, because the W load logic, which also fed the evict
   columns' take, was placed with the columns 300 um south of them
   (runs/full_pass6.rst).
-* Each bank makes its B0 decisions for both values of ret_pop and selects
-  with ret_pop after them (section Return slots). In the sixth pass the bank
-  had setup -77.5 ps after the clock tree and -90.6 ps at global route at the
-  slow corner, from ret_pop through the slot count and the B0 decisions into
-  the request queue's head copy (u_queue.shadow_line). The behaviour is
-  unchanged, and a sequential equivalence check in Yosys proves the new bank
-  equivalent to the previous one.
+* Each bank made its B0 decisions for both values of ret_pop and selected
+  with ret_pop after them. In the sixth pass the bank had setup -77.5 ps
+  after the clock tree and -90.6 ps at global route at the slow corner, from
+  ret_pop through the slot count and the B0 decisions into the request
+  queue's head copy (u_queue.shadow_line). The slot count and these copies
+  went when the request crossbar took over the limit of a lane's loads in a
+  bank (below).
 * The B handshake of the AXI4 manager is registered beside the north pins, and
   wb_done is decoded from that register (section AXI4 manager), still one
   cycle after the response. The top's placement gave setup -142.5 ps at the
@@ -1803,6 +1803,22 @@ These RTL changes have been made since the freeze, each with its reason.
   (section Return crossbar). The same sign-off's worst path, -293.0 ps, ran
   from the pop register out to bank 3's side of the die and back into the
   lane choice. An assertion holds the copy equal to the inverse of bank_pop.
+* A bank yields its return port to a FIFO entry that has waited behind the
+  bank's own marked results (section Return crossbar). A lone unmarked return
+  waited for as long as its bank returned marked hits of the other lane
+  (design review N19).
+* The return FIFOs hold RET_FIFO_DEPTH = 10 entries a lane (section Loads in a
+  bank), so that the workload run keeps 2.4 accesses a cycle at every seed
+  (design review N20, section Throughput).
+* The return multiplexer's selects and the marked return flags come from
+  registers of their own. The bank's layouts of the thirteenth and
+  fourteenth passes missed the ret_meta and ret_marked_next output budgets
+  by 28.4 and 41.7 ps with the selects decoded in the cycle.
+* The request crossbar lets at most RET_FIFO_DEPTH loads of a lane into a bank,
+  and no op in B0 waits for a return slot (sections Loads in a bank and
+  Request crossbar). A fill op that waited for a slot kept its line in the
+  AXI4 manager's column buffer and stopped R for every bank (design review
+  N22).
 
 Protocol models
 ~~~~~~~~~~~~~~~

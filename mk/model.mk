@@ -38,7 +38,7 @@ $(eval $(call model_case,message,mdc_message,,pass,))
 $(eval $(call model_case,crossing,mdc_crossing,,pass,))
 $(eval $(call model_case,pipeline,mdc_pipeline,,pass,))
 $(eval $(call model_case,pipeline_miss1,mdc_pipeline,-e 's/^  MISS_ENTRIES: 2;/  MISS_ENTRIES: 1;/' -e '/cover "both ways fill-pending"/d' -e '/cover "fill op held by an eviction read"/d',pass,))
-$(eval $(call model_case,pipeline_progress,mdc_pipeline,-e 's/^  EAGER_L2: false;/  EAGER_L2: true;/' -e '/cover "replay entries all in use"/d' -e '/cover "retry behind a parked entry"/d' -e '/cover "return FIFO entry not taken"/d',pass,))
+$(eval $(call model_case,pipeline_progress,mdc_pipeline,-e 's/^  EAGER_L2: false;/  EAGER_L2: true;/' -e '/cover "replay entries all in use"/d' -e '/cover "retry behind a parked entry"/d' -e '/cover "return FIFO entry not taken"/d' -e '/cover "fill op held by an eviction read"/d',pass,))
 
 # each check must catch the fault it was written for
 $(eval $(call model_case,message_no_wb_hold,mdc_message,-e 's/^  FAULT: 0;/  FAULT: 1;/',fail,writeback\|other than the last))
@@ -51,8 +51,9 @@ $(eval $(call model_case,pipeline_no_pending,mdc_pipeline,-e 's/^  FAULT: 0;/  F
 $(eval $(call model_case,pipeline_no_wb_hold,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 3;/',fail,stale value\|being written back\|L2 current))
 $(eval $(call model_case,pipeline_early_release,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 4;/',fail,already being filled\|waits for a fill\|older request\|valid copy))
 $(eval $(call model_case,pipeline_no_reserve,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 5;/',fail,no replay entry))
-$(eval $(call model_case,pipeline_return_count,mdc_pipeline,-e 's/^  FAULT: 0;/  FAULT: 6;/',fail,return FIFO overflow))
-$(eval $(call model_case,pipeline_short_limit,mdc_pipeline,-e 's/^  EAGER_L2: false;/  EAGER_L2: true;/' -e 's/^  WAIT_LIMIT: 15;/  WAIT_LIMIT: 14;/',fail,wait limit))
+$(eval $(call model_case,pipeline_load_limit,mdc_pipeline,-e 's/^  LOAD_LIMIT: RET_ENTRIES;/  LOAD_LIMIT: RET_ENTRIES + 1;/',fail,return FIFO overflow))
+$(eval $(call model_case,pipeline_no_admission,mdc_pipeline,-e '/^    & (kind = STORE | lane_loads < LOAD_LIMIT)/d',fail,loads of the lane within\|return FIFO overflow))
+$(eval $(call model_case,pipeline_short_limit,mdc_pipeline,-e 's/^  EAGER_L2: false;/  EAGER_L2: true;/' -e 's/^  WAIT_LIMIT: 7;/  WAIT_LIMIT: 6;/',fail,wait limit))
 
 .PHONY: model
 model: $(MODEL_RESULTS)

@@ -10,9 +10,10 @@ const
   EVICT_BUFFERS: 1;
   WB_ENTRIES: 1;
   REPLAY_ENTRIES: 2;
-  RET_ENTRIES: 1;
+  RET_ENTRIES: 2;
+  LOAD_LIMIT: RET_ENTRIES;
   IN_FLIGHT: QUEUE_ENTRIES + 1 + REPLAY_ENTRIES + MISS_ENTRIES;
-  WAIT_LIMIT: 15;
+  WAIT_LIMIT: 7;
 
 type
   line_t: 0..LINES - 1;
@@ -131,6 +132,9 @@ var
   ret_out: return_t;
   ret_fifo: 0..RET_ENTRIES;
   ret_answer: answer_t;
+
+  -- one past the limit, so that a load let in over it fails the invariant and not the range check
+  lane_loads: 0..LOAD_LIMIT + 1;
 
   l2: array [line_t] of datum_t;
 
@@ -360,28 +364,37 @@ begin
   return EVICT_BUFFERS;
 end;
 
--- every unmarked return already past B0 holds a slot, a FIFO entry until its pop arrives
-function slot_free(): boolean;
+-- loads of the lane from their arrival to a marked return leaving B2 or the pop of a FIFO entry
+function loads_inside(): 0..IN_FLIGHT + 2 + RET_ENTRIES;
 var
-  used: 0..RET_ENTRIES + 3;
+  n: 0..IN_FLIGHT + 2 + RET_ENTRIES;
 begin
-  used := ret_fifo;
-  if b1.op = OP_REQUEST & b1.req.kind = LOAD & !b1.mark then
-    used := used + 1;
+  n := ret_fifo;
+  for i: queue_t do
+    if i < queue_count & queue[i].kind = LOAD then
+      n := n + 1;
+    endif;
+  endfor;
+  for i: replay_t do
+    if i < replay_count & replay[i].req.kind = LOAD then
+      n := n + 1;
+    endif;
+  endfor;
+  for i: miss_t do
+    if i < miss_count & miss[i].req.kind = LOAD then
+      n := n + 1;
+    endif;
+  endfor;
+  if (b1.op = OP_REQUEST | b1.op = OP_PARK) & !b1.from_replay & b1.req.kind = LOAD then
+    n := n + 1;
   endif;
-  if b1.op = OP_FILL & miss[0].req.kind = LOAD then
-    used := used + 1;
+  if ret_b2 != RET_NONE then
+    n := n + 1;
   endif;
-  if ret_b2 = RET_PLAIN then
-    used := used + 1;
+  if ret_out = RET_PLAIN then
+    n := n + 1;
   endif;
-  if ret_out = RET_PLAIN & FAULT != 6 then
-    used := used + 1;
-  endif;
-  if ret_answer = ANSWER_TAKEN then
-    used := used - 1;
-  endif;
-  return used < RET_ENTRIES;
+  return n;
 end;
 
 function b1_set(): set_t;
@@ -608,8 +621,7 @@ var
   evict_alloc: boolean;
 begin
   -- B0, from the values before the edge
-  fill_go := fill.full & !fill.issued & evict_to_read() = EVICT_BUFFERS
-             & !(miss[0].req.kind = LOAD & !slot_free());
+  fill_go := fill.full & !fill.issued & evict_to_read() = EVICT_BUFFERS;
   evict_slot := evict_to_read();
   evict_go := !fill_go & evict_slot != EVICT_BUFFERS;
 
@@ -655,8 +667,7 @@ begin
       head_replay := replay_match(candidate.line);
     endif;
     hold_line := head_miss | head_evict | head_replay;
-    request_go := !hold_set & !all_pending(candidate_set) & !hold_line & !hold_reserve
-                  & !(candidate.kind = LOAD & !candidate_mark & !slot_free());
+    request_go := !hold_set & !all_pending(candidate_set) & !hold_line & !hold_reserve;
     park_go := !replay_ready & head_miss & !head_evict & !head_replay & !hold_set & !hold_reserve;
   endif;
 
@@ -703,6 +714,19 @@ begin
     else
       presented := ret_answer = ANSWER_LOST;
     endif;
+  endif;
+
+  -- crossbar count of the lane's loads
+  -- A marked hit is counted off in B2, where the bank announces it, and an unmarked load
+  -- when its pop arrives.
+  if ret_b2 = RET_MARKED then
+    lane_loads := lane_loads - 1;
+  endif;
+  if ret_answer = ANSWER_TAKEN then
+    lane_loads := lane_loads - 1;
+  endif;
+  if arrive & kind = LOAD then
+    lane_loads := lane_loads + 1;
   endif;
 
   -- return FIFO and the stages ahead of it; the crossbar's pop arrives a cycle after the
@@ -870,6 +894,7 @@ begin
   ret_out := RET_NONE;
   ret_fifo := 0;
   ret_answer := ANSWER_NONE;
+  lane_loads := 0;
   for x: line_t do
     l2[x] := current(x);
   endfor;
@@ -882,6 +907,7 @@ end;
 ruleset kind: kind_t; line: line_t; fresh: boolean; fill_valid: boolean; evict_pop: boolean; wb_done: boolean; take: boolean do
   rule "cycle with a request"
     queue_count < QUEUE_ENTRIES
+    & (kind = STORE | lane_loads < LOAD_LIMIT)
     & (kind = LOAD | !fresh)
     & (!EAGER_L2 | (fill_valid & evict_pop & wb_done & take))
   ==>
@@ -929,6 +955,18 @@ invariant "a parked entry waits for a fill of its line"
     (i < replay_count & replay[i].waiting) -> miss_match(replay[i].req.line)
   endforall;
 
+-- resources
+
+invariant "loads of the lane within the limit"
+  loads_inside() <= LOAD_LIMIT;
+
+invariant "crossbar count equals the loads in the bank"
+  lane_loads = loads_inside();
+
+-- the return register is pushed at the next edge whether or not a pop arrives
+invariant "no return FIFO overflow at the next push"
+  ret_fifo + (ret_out = RET_PLAIN ? 1 : 0) <= RET_ENTRIES;
+
 -- data
 
 invariant "valid ways hold current data"
@@ -954,8 +992,9 @@ cover "replay entries all in use" replay_count = REPLAY_ENTRIES;
 cover "retry behind a parked entry" replay_count > 1 & replay[0].waiting & !replay[1].waiting;
 cover "both ways fill-pending" all_pending(0);
 cover "fill op held by an eviction read" fill.full & !fill.issued & evict_to_read() != EVICT_BUFFERS;
-cover "return slots all in use" ret_fifo = RET_ENTRIES;
-cover "marked return beside a full return FIFO" ret_out = RET_MARKED & ret_fifo = RET_ENTRIES;
+cover "loads of the lane at the limit" lane_loads = LOAD_LIMIT;
+cover "return FIFO full" ret_fifo = RET_ENTRIES;
+cover "marked return beside a FIFO entry" ret_out = RET_MARKED & ret_fifo > 0;
 cover "return FIFO entry not taken" ret_answer = ANSWER_LOST;
 cover "waiting entry presented again" ret_answer != ANSWER_NONE & ret_fifo = 1 & ret_out != RET_MARKED;
 cover "writeback waiting for B" wb_count > 0;

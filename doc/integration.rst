@@ -912,7 +912,8 @@ chip's coherence, which this block does not provide.
 Open items
 ----------
 
-The bank and the port are signed off. The top is not, so the design is not.
+The port is signed off. The bank misses setup on its return outputs and its
+utilization target, and the top is not signed off, so the design is not.
 These items stand open in sign-off's pending list, with the figures of the
 runs that left them open. Setup is in func at the slow corner unless another
 corner is named.
@@ -925,22 +926,37 @@ corner is named.
      - state
      - run record
    * - mdc_rtl_not_signed_off
-     - The top is not signed off on the current RTL. The bank and the port
-       were signed off on it in the twelfth pass (SIGNOFF PASS, 27 checks
-       each; setup +0.5 and +7.2 ps at the slow corner, hold +4.6 and
-       +3.9 ps at the fast corner). Both revisions of the top were placed
-       and given their trees on these partitions. A's global route ended
-       without overflow (-39.7 ps before repairs). Neither revision was
-       detail-routed.
-     - "Twelfth pass"
+     - The top is not signed off on the current RTL. The port was signed
+       off on it again in the fourteenth pass (SIGNOFF PASS, 26 checks;
+       setup +7.1 ps, hold +4.0 ps at the fast corner), and the bank
+       failed only on slack (mdc_bank_setup). Both
+       revisions of the top were placed on these partitions and took the
+       routed bank's abstract and views ahead of the clock tree. After the
+       tree A reads -136.6 ps and B -156.2 ps. Their global routes kept 3
+       (A) and 2 (B) gcells over capacity beside the port strip after 40
+       congestion iterations, and neither was detail-routed.
+     - "Fourteenth pass"
+   * - mdc_bank_setup
+     - Output setup -20.7 ps on 53 of 359 outputs, from the return FIFOs'
+       shown registers into ret_tag and ret_meta against their 650 ps
+       budget, and setup -18.6 ps at one endpoint (req_valid[2] to
+       clean_idle). The threshold-voltage ECO found no more swaps.
+     - "Fourteenth pass"
+   * - mdc_bank_utilization
+     - 55.9% at the floorplan against the requirement's 52%. The core stays
+       at the outline from which the top was planned.
+     - "Fourteenth pass"
    * - mdc_top_routing
      - The eighth pass's B had 455 router markers, 216 deck markers and 51
        LVS shorts. The global routes of the ninth and tenth passes ended
        with 23 to 30 overflows after 50 congestion iterations, and the
        tenth pass's A read -2,418.0 ps at u_bank3/req_valid[0] before its
        repairs. The eleventh pass's routes keep the worst 10% of nets
-       critical and assign them by resistance.
-     - "Tenth pass" and "Eleventh pass"
+       critical and assign them by resistance. In the fourteenth pass, on
+       the routed bank's abstract, A and B kept 3 and 2 gcells one track
+       over capacity in the west channel beside the port strip after 40
+       congestion iterations.
+     - "Tenth pass", "Eleventh pass" and "Fourteenth pass"
    * - mdc_top_return_crossbar
      - Setup -293.0 ps from u_ret_xbar.bank_pop[3] into
        u_port/ret_ld0_meta[102] at B's sign-off (2,788 endpoints). The
@@ -1001,10 +1017,10 @@ corner is named.
        the fast corner). Not run on a detail-routed top.
      - "Twelfth pass"
    * - mdc_partition_hold_margin
-     - The partitions' ECO keeps hold at +3.9 ps (port) and +4.6 ps (bank)
-       at the fast corner, short of the flow's 6 ps margin. The flat runs
-       measured no loss inside the partitions at the tops' tree stage.
-     - "Twelfth pass"
+     - The partitions' ECO keeps hold at +4.0 ps (port) and +0.6 ps (bank)
+       at the fast corner, short of the flow's 6 ps margin. The loss on a
+       routed top is not measured.
+     - "Twelfth pass" and "Fourteenth pass"
    * - mdc_targets
      - TARGETS FAIL, 19 of 45 lines in the third pass. Not run since, as A
        is not routed.

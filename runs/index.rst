@@ -790,6 +790,38 @@ slack from extracted parasitics where the level was routed.
      - 0
      - 33 router markers
      - previous bank abstract and views; 47 hold buffers at partition pins
+   * - mdc_bank, fourteenth pass, load limit at the crossbar and ten-entry FIFOs, f4c6f4f, sign-off at 205565a (full_pass14.rst)
+     - sign-off, SIGNOFF FAIL (slack)
+     - -20.7 (outputs), -18.6 (clean_idle)
+     - -0.39
+     - +0.6 (FF)
+     - 0 (after a second route of every net)
+     - drc and lvs pass
+     - 33,149 cells, 55.9% at the floorplan, IR 0.41% VDD, 0.38% VSS
+   * - mdc_port, fourteenth pass, built again on unchanged RTL, sign-off at 205565a (full_pass14.rst)
+     - sign-off, SIGNOFF PASS
+     - +7.1
+     - 0
+     - +4.0 (FF)
+     - 0
+     - drc and lvs pass
+     - 12,318 cells, IR 0.58% VDD, 0.55% VSS
+   * - mdc_top A, fourteenth pass, routed bank swapped in before the tree (full_pass14.rst)
+     - global route, 40 of 50 congestion iterations
+     - -136.6 (after the tree)
+     - -34.6
+     - -42.5 (FF, after the tree)
+     - 3 after 40 iterations
+     - not run
+     - placed -116.8 ps; with the placed bank abstract 0 after 24 iterations
+   * - mdc_top B, fourteenth pass, routed bank swapped in before the tree (full_pass14.rst)
+     - global route, 40 of 50 congestion iterations
+     - -156.2 (after the tree)
+     - -25.2
+     - -60.3 (SS, after the tree)
+     - 2 after 40 iterations
+     - not run
+     - placed -134.1 ps
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

@@ -8,59 +8,66 @@ tag SRAMs and four 256x128 data SRAMs each), one port partition (`mdc_port`) and
 revision A (W x 1.4W) and revision B (the southern 90% of A). The Charmeuse-MDC specification, interface,
 integration notes and design review are in doc/.
 
-![routed revision A, thirteenth pass, on the previous bank abstract](runs/mdc_top_A_routed.png)
+![revision A placed on the current partitions, fourteenth pass](runs/mdc_top_A_placed.png)
 
 ## Status
 
-Nothing is signed off as a whole. The thirteenth pass (runs/full_pass13.rst) changed the bank's return path: a
-bank yields its return port to a FIFO entry that waits behind the bank's own marked results (design review N19),
-the return FIFOs hold eight entries a lane so that the workload run meets 2.4 accesses a cycle at every one of 32
-seeds (N20), and the return multiplexer takes its selects from flops. The bank was hardened twice on that RTL, the
-port's layout (its RTL is unchanged) was signed off again, and revision A of the top was detail-routed for the
-first time, against the previous bank abstract. No top was laid out on the new bank.
+Nothing is signed off as a whole. The fourteenth pass (runs/full_pass14.rst) changed the return path again: the
+request crossbar lets at most RET_FIFO_DEPTH loads of a lane into a bank, so no op in a bank's B0 waits for a return
+slot and no fill holds the AXI4 manager's read path (design review N22), and the return FIFOs hold ten entries a lane
+so that the workload run keeps 2.4 accesses a cycle at every seed (N20). Every level was built again from the
+committed files on that RTL, and the top was laid out in A and B with one bank at all four places.
 
-- mdc_bank (113707b): SIGNOFF FAIL, 26 checks pass, slack fails: setup -10.2 ps at the slow corner on three
-  endpoints of the synchronous reset (rst_sync_n through buffers with 63 and 71 loads into u_evict.pops[3] and two
-  line-state flops); hold +5.8 ps (FF), IR drop 0.37% (VDD) and 0.45% (VSS), drc and lvs pass, 31,879 cells.
-- mdc_port (f6d09fe, layout of the twelfth pass): SIGNOFF PASS, 26 checks; setup +7.2 ps, hold +3.9 ps (FF).
-- mdc_top A, routed from its saved global route with the previous bank's abstract and views: 33 router markers
-  after 16 iterations, setup -174.5 ps (TNS -49.8 ns) on the return crossbar into the port and the AXI4 address
-  register, hold -15.8 ps (SS) and -22.6 ps (FF). No ECO, sign-off, scan or flat timing ran on it. B was not run.
-- Bench: 16 of 16 at every level; workload 2.491 in the sign-off bench, 2.424 to 2.602 (mean 2.520) over seeds 1
-  to 32 (`make -f mk/checks.mk workload-seeds`, in CI).
+- mdc_bank (layout of f4c6f4f, sign-off at 205565a): SIGNOFF FAIL, 26 checks pass, slack fails: output setup -20.7 ps
+  at the slow corner on 53 of 359 outputs (ret_tag and ret_meta from the return FIFOs' shown registers) and setup
+  -18.6 ps at one endpoint (req_valid[2] to clean_idle); hold +0.6 ps (FF), IR drop 0.41% (VDD) and 0.38% (VSS),
+  drc and lvs pass, 33,149 cells. Utilization 55.9% at the floorplan against 52%, a miss (N23).
+- mdc_port (sign-off at 205565a, RTL unchanged): SIGNOFF PASS, 26 checks; setup +7.1 ps, hold +4.0 ps (FF).
+- mdc_top A and B: placed on this pass's partitions, then given the routed bank's abstract and views ahead of the clock
+  tree. After the tree A reads -136.6 ps (TNS -34.6 ns) and B -156.2 ps at the slow corner, on the request crossbar
+  into bank 3 and the return crossbar into the port, with hold -41.3 ps (A) and -60.3 ps (B) before the repairs
+  that follow global routing. Their global routes kept 3 (A) and 2 (B) gcells one track over capacity in the west
+  channel beside the port strip after 40 congestion iterations, so neither was detail-routed, and no ECO,
+  sign-off, scan or flat timing ran on them.
+- Bench: 16 of 16 at every level; workload 2.555 in the sign-off bench, 2.474 to 2.587 (mean 2.534) over seeds 1
+  to 32 (`make -f mk/checks.mk workload-seeds`, in CI). Mutants caught: top 30 of 30 and 20 of 20, bank 30 and 20,
+  port 29 and 18.
 
 Closed: the port's sign-off, the bench, coverage and mutant bars at every level, the throughput target at 32 seeds,
-the hit-latency target for marked hits, the bound on an unmarked return's wait (including waits behind the bank's
-own marked results), the configuration read's documented wait, the Murphi models and the four-state check. Open:
-the bank's setup miss on its reset tree, the top in A and B on the current partitions (routing, the return
-crossbar, hold, clock tree, electrical, sign-off, flat timing, scan, hand-off), the partitions' 6 ps hold margin
-(5.8 and 3.9 ps kept), and the release. Each stands in signoff/pending with its figure. No ECO script or metal
-patch has been retired: the ECO stages in the tree (flow/common/eco.tcl, the top's hold buffers at partition pins
-in flow/mdc_top/post_grt.tcl) run in every flow. flow/mdc_bank/eco_reset.tcl, a reset-tree ECO for the bank's
-setup miss, is outside the build and CI: run at f1924f8 after the bank's threshold-voltage ECO, it stopped in its
-detailed route (DRT-1231), and its result was not kept.
+the hit-latency target for marked hits, the bound on an unmarked return's wait, the configuration read's documented
+waits (N24), the bank's reset-tree miss of the thirteenth pass, the Murphi models (the pipeline model on the
+crossbar's load limit), scan shift and the four-state check on the partitions. Open: the bank's setup on its return outputs and its utilization, the top in A and B (global-route overflow beside the port strip, setup on the request and return
+crossbars, hold, clock tree, electrical, routing, sign-off, flat timing, scan and hand-off), the partitions' 6 ps hold
+margin (+0.6 and +4.0 ps kept), and the release.
+Each stands in signoff/pending with its figure.
+
+No ECO script or metal patch of the current layout has been retired: the ECO stages in the tree
+(flow/common/eco.tcl, the top's hold buffers at partition pins in flow/mdc_top/post_grt.tcl) run in every flow.
+flow/mdc_bank/eco_reset.tcl, a reset-tree ECO for the thirteenth pass's bank, is kept outside the build and CI; it
+runs at 9201bf0 (the bank's layout of 113707b) after the threshold-voltage ECO, where it stopped in its detailed route
+(DRT-1231). The current flow makes the same resize in the bank's post-CTS hook, so the layout no longer needs it.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.491 in the sign-off bench (9,963 accesses in 4,000 cycles, hit rate 89.8%); lowest 2.424, mean 2.520 over seeds 1 to 32 | bench run workload; make -f mk/checks.mk workload-seeds | 0f79bda |
+| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.555 in the sign-off bench (10,221 accesses in 4,000 cycles, hit rate 89.8%); lowest 2.474, mean 2.534 over seeds 1 to 32 | bench run workload; make -f mk/checks.mk workload-seeds (CI at 0499607) | 0499607 |
 | pointer-load hit latency within 8 cycles | 8 cycles for every marked hit | bench run latency+returns | 0923255 |
-| coverage of lines and branches, at least 90% | top 99.8%, bank and port 100% of lines and branches (current RTL) | signoff run --only lock,design,bench,mutants,coverage; sign-off of bank and port | 077b7eb |
-| mutant bars (85% of 30, 70% of 20) | top 29/30 and 18/20, bank 29/30 and 19/20, port 28/30 and 18/20 (CI at 113707b; survivors, two of them in the return port's yield, in runs/mutants.rst) | make ci; runs/mutants.rst | 113707b |
-| core clock 1.0 GHz, setup slack at the slow corner | thirteenth pass, sign-off: bank -10.2 ps (reset tree, 3 endpoints), port +7.2 ps; top A routed on the previous bank -174.5 ps (flow's report, no sign-off) | runs/full_pass13.rst, runs/signoff.csv | 113707b, f6d09fe |
-| every level placed within 5% of the period (-50 ps) | top A +29.4 ps, B +32.7 ps placed; bank -0.4 ps, port -0.1 ps at global route (seventh pass) | runs/full_pass7.rst | 089c8cf, f61c3cf |
-| hold slack, every corner | thirteenth pass, sign-off: bank +5.8 ps (FF), port +3.9 ps (FF); top A routed -22.6 ps (FF, flow's report) | runs/full_pass13.rst | 113707b, f6d09fe |
-| bank partition utilization 52% | 54.7% at the floorplan (core fixed at the freeze outline, eight-entry return FIFOs), 60% routed (thirteenth pass) | runs/full_pass13.rst | ebdd530 |
+| coverage of lines and branches, at least 90% | top 99.8% of lines and branches, bank and port 100% (current RTL and bench) | make ci (function runs of every level) | 0499607 |
+| mutant bars (85% of 30, 70% of 20) | top 30/30 and 20/20, bank 30/30 and 20/20, port 29/30 and 18/20 (CI at 0499607; port survivors 11 and 107 shown unexposable, 90 reasoned, in runs/mutants.rst) | make ci; runs/mutants.rst | 0499607 |
+| core clock 1.0 GHz, setup slack at the slow corner | fourteenth pass, sign-off: bank -20.7 ps (53 outputs) and -18.6 ps (1 endpoint), port +7.1 ps; top after the tree A -136.6 ps, B -156.2 ps (flow's report, not routed) | runs/full_pass14.rst, runs/signoff.csv | 205565a, f4c6f4f |
+| every level placed within 5% of the period (-50 ps) | fourteenth pass, placed: top A -116.8 ps, B -134.1 ps (u_bank3/req_valid, a miss); bank -28.1 ps after the tree; port as in the seventh pass (-0.1 ps at global route) | runs/full_pass14.rst, runs/full_pass7.rst | f4c6f4f, f61c3cf |
+| hold slack, every corner | fourteenth pass, sign-off: bank +0.6 ps (FF), port +4.0 ps (FF); top after the tree A -42.5 ps (FF), B -60.3 ps (SS), before the repairs after global routing | runs/full_pass14.rst | 205565a, f4c6f4f |
+| bank partition utilization 52% | 55.9% at the floorplan, a miss (core fixed at the outline from which the top was planned, ten-entry return FIFOs; signoff/pending mdc_bank_utilization) | runs/full_pass14.rst | f4c6f4f |
 | port partition utilization 57% (61% allowed in B) | 57% at the floorplan, 69.7% routed (seventh pass) | runs/full_pass7.rst | f61c3cf |
 | top channels at most 12 um | 11.880 to 11.988 um (seventh pass, placed A and B) | make -f mk/top.mk check-mdc_top | 775792b |
 | outline 1.4 W (A), southern 90% (B), A at most 130,000 um2 | A 304.00 x 425.60 um (129,382 um2), B 304.00 x 383.04 um (seventh pass, placed) | runs/full_pass7.rst | 089c8cf, f61c3cf |
 | B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in order (seventh pass, placed); doc/pin_map.rst | make -f mk/top.mk check-mdc_top pin-map | 775792b |
 | SLVT at most 25% of cells | bank 5.9%, port 13.4%, all levels 6.3% (third pass, routed) | make -f mk/checks.mk targets | 740261a |
-| static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.37% (VDD), 0.45% (VSS) (thirteenth pass), port 0.58% (VDD), 0.55% (VSS) (twelfth pass), top B 0.96% (eighth pass) | runs/full_pass13.rst, runs/full_pass12.rst, runs/full_pass8.rst | 113707b, e97cc01, 3d95060 |
-| cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis bank 31,885 (thirteenth pass), port 12,318 (twelfth pass), top 18,342 (fourth pass); routed bank 37,873, port 19,488 (seventh pass) | runs/full_pass13.rst, runs/full_pass12.rst, runs/full_pass7.rst | ebdd530, 70b5838, f61c3cf |
-| DRC and LVS | bank and port: drc and lvs pass (thirteenth pass); top A 33 router markers after 16 iterations (not run through the decks); top B 455 router markers, 216 deck markers, 51 LVS shorts (eighth pass) | runs/full_pass13.rst, runs/full_pass8.rst | 113707b, 3d95060 |
+| static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.41% (VDD), 0.38% (VSS), port 0.58% (VDD), 0.55% (VSS) (fourteenth pass), top B 0.96% (eighth pass) | runs/full_pass14.rst, runs/full_pass8.rst | 205565a, 3d95060 |
+| cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis bank 32,979, port 12,318 (fourteenth pass), top 18,342 (fourth pass); sign-off count bank 33,149 (fourteenth pass) | runs/full_pass14.rst, runs/full_pass7.rst | f4c6f4f, f61c3cf |
+| DRC and LVS | bank and port: drc and lvs pass (fourteenth pass); top not detail-routed in this pass (global routes with 3 and 2 gcells over capacity); top B 455 router markers, 216 deck markers, 51 LVS shorts (eighth pass, previous RTL) | runs/full_pass14.rst, runs/full_pass8.rst | 205565a, 3d95060 |
 | flat timing across the levels | twelfth pass, A and B at the tree stage without top parasitics: FLAT FAIL on the top's own paths; hold inside every partition passes at FF and TT in func and shift | make -f mk/checks.mk flat-timing; runs/full_pass12.rst | a77beca |
-| scan shift through every chain | pass on routed B and the p10 partitions (23 chains in the top, eighth pass) | make -f mk/checks.mk scan-mdc_top REVISION=B | 3d95060 |
-| sign-off | thirteenth pass: bank SIGNOFF FAIL (slack only), port SIGNOFF PASS, 26 checks; top not run on the current partitions; top B SIGNOFF FAIL, 21 passed (eighth pass, previous RTL) | runs/signoff.csv, runs/full_pass13.rst, runs/full_pass8.rst | 113707b, f6d09fe, 3d95060 |
+| scan shift through every chain | pass on the routed bank and port (fourteenth pass, 4 chains each); top not run on this pass (pass on routed B, eighth pass) | make -f mk/checks.mk scan-mdc_bank scan-mdc_port | 0499607, 3d95060 |
+| sign-off | fourteenth pass: bank SIGNOFF FAIL (slack only), port SIGNOFF PASS, 26 checks each; top not signed off (not detail-routed); top B SIGNOFF FAIL, 21 passed (eighth pass, previous RTL) | runs/signoff.csv, runs/full_pass14.rst, runs/full_pass8.rst | 205565a, 3d95060 |
 
 Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
 typical timing view, so those figures are estimates.
@@ -79,6 +86,7 @@ The project needs the machine's EDA tools where they are installed: OpenROAD and
 | `make -f mk/flow.mk final-mdc_bank views-mdc_bank` | a partition to GDS, its threshold-voltage ECO (`eco-mdc_bank`), then its abstract and timing views (also `mdc_port`) |
 | `make -f mk/top.mk final-mdc_top REVISION=A` | the top to GDS (revision A or B), from the partitions' views |
 | `make -f mk/top.mk resume-repair-mdc_top REVISION=A` | the top's repairs after global routing, started again from its saved global route |
+| `make -f mk/top.mk swap-bank-mdc_top REVISION=A SWAP_STAGE=3_place` | the routed bank's abstract in a top that was placed on the placed bank's, before `resume-cts-mdc_top` |
 | `make -f mk/checks.mk checks` | the project's own checks: scan shift per chain, four-state reset, flat timing, targets |
 | `make signoff` | every level to GDS with its ECO, `signoff run` at every level and on revision B, and the own checks (hours) |
 | `make handoff` | the hand-off views of A and B from the routed tops, read back by the tools that consume them (`handoff-A`, `handoff-B`) |

@@ -932,9 +932,10 @@ corner is named.
        failed only on slack (mdc_bank_setup). Both
        revisions of the top were placed on these partitions and took the
        routed bank's abstract and views ahead of the clock tree. After the
-       tree A reads -136.6 ps and B -156.2 ps. Their global routes kept 3
-       (A) and 2 (B) gcells over capacity beside the port strip after 40
-       congestion iterations, and neither was detail-routed.
+       tree A reads -136.6 ps and B -156.2 ps. Both global routes ended
+       without overflow after 50 congestion iterations, B's repairs left
+       -290.8 ps on one request net into bank 1, and neither top was
+       detail-routed.
      - "Fourteenth pass"
    * - mdc_bank_setup
      - Output setup -20.7 ps on 53 of 359 outputs, from the return FIFOs'
@@ -953,9 +954,9 @@ corner is named.
        tenth pass's A read -2,418.0 ps at u_bank3/req_valid[0] before its
        repairs. The eleventh pass's routes keep the worst 10% of nets
        critical and assign them by resistance. In the fourteenth pass, on
-       the routed bank's abstract, A and B kept 3 and 2 gcells one track
-       over capacity in the west channel beside the port strip after 40
-       congestion iterations.
+       the routed bank's abstract, both revisions' global routes ended
+       without overflow after 50 congestion iterations, about three hours
+       each, and neither was detail-routed.
      - "Tenth pass", "Eleventh pass" and "Fourteenth pass"
    * - mdc_top_return_crossbar
      - Setup -293.0 ps from u_ret_xbar.bank_pop[3] into

@@ -197,15 +197,30 @@ routed.
      - 611.5 to 638.7 ps
      - not read
    * - global route, gcells over capacity
-     - 575 after 10 iterations, 32 after 20, 3 after 30 and 40
-     - 945 after 10, 34 after 20, 9 after 30, 2 after 40
+     - 575 after 10 iterations, 32 after 20, 3 after 30 and 40, none at
+       the end of 50 (2 h 59 min)
+     - 945 after 10, 34 after 20, 9 after 30, 2 after 40, none at the end
+       of 50 (2 h 57 min)
+   * - repairs on the global route
+     - setup -19.4 ps (TNS -9.07 ns) at u_port/ret_ld1_meta[70] after the
+       setup repair, before the hold repair; the end of the repairs is not
+       in this record
+     - -290.8 ps (TNS -7.12 ns) at u_bank1/req_st_meta[22], next -109.2 ps
+       at u_port/ret_ld0_meta[31]; hold +21.6 ps (SS), +3.1 ps (FF); no
+       overflow after the repairs' routes
 
 After the tree the worst paths are the request crossbar into bank 3
 (req_valid, -136.6 ps) and the return crossbar into the port (ret_ld1_meta
 and ret_ld1_tag, -110 to -114 ps), as in the earlier passes (signoff/pending,
-mdc_top_return_crossbar). The gcells that stay over capacity lie in the west
-channel beside the port strip, at (9.7, 176.1), (37.1 to 41.0, 156.2) and
-(33.1, 221.7) um, each one track over.
+mdc_top_return_crossbar). The last gcells over capacity, from the 30th to the
+40th iteration, lay in the west channel beside the port strip, at (9.7,
+176.1), (37.1 to 41.0, 156.2) and (33.1, 221.7) um, each one track over, and
+both routes cleared them in their last ten iterations. B's worst path after
+the repairs is one request net into bank 1, as in the thirteenth pass's A
+(u_bank1/req_st_meta[103], a slew of 2,362 ps after the hold steps); the
+return crossbar follows at about -110 ps. B's repaired global route
+(5_1_grt.odb) passes the flow's gate before detailed routing, and A's repairs
+were still running when this record was written.
 
 Not run or not met
 ------------------
@@ -213,10 +228,9 @@ Not run or not met
 * The bank's sign-off: setup -20.7 ps on 53 outputs and -18.6 ps at one input
   path (above). Its utilization of 55.9% against 52% is listed as a miss.
 * The top in A and B: placed, tree built and globally routed on the routed
-  bank, but both routes kept gcells over capacity (3 in A, 2 in B, after 40 of
-  50 congestion iterations), so the flow's gate before detailed routing stops
-  both. The repairs on those routes, the detailed route, the ECO, the top's
-  sign-off and its scan check are not in this record.
+  bank without overflow, B repaired on its global route (-290.8 ps). Neither
+  was detail-routed in this pass, so the ECO, the top's sign-off and its scan
+  check did not run.
 * Flat timing, the targets check, the top's scan shift and the hand-off views
   were not run on this pass's tops, since neither was detail-routed.
 * The message and crossing models were not run again (their RTL did not

@@ -807,19 +807,19 @@ slack from extracted parasitics where the level was routed.
      - drc and lvs pass
      - 12,318 cells, IR 0.58% VDD, 0.55% VSS
    * - mdc_top A, fourteenth pass, routed bank swapped in before the tree (full_pass14.rst)
-     - global route, 40 of 50 congestion iterations
+     - global route, 50 congestion iterations, repairs not ended at the record
      - -136.6 (after the tree)
      - -34.6
      - -42.5 (FF, after the tree)
-     - 3 after 40 iterations
+     - 0 after 50 iterations
      - not run
      - placed -116.8 ps; with the placed bank abstract 0 after 24 iterations
    * - mdc_top B, fourteenth pass, routed bank swapped in before the tree (full_pass14.rst)
-     - global route, 40 of 50 congestion iterations
-     - -156.2 (after the tree)
-     - -25.2
-     - -60.3 (SS, after the tree)
-     - 2 after 40 iterations
+     - global route, repaired
+     - -290.8 (u_bank1/req_st_meta[22])
+     - -7.1
+     - +3.1 (FF)
+     - 0 after 50 iterations and the repairs
      - not run
      - placed -134.1 ps
 

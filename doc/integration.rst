@@ -933,9 +933,10 @@ corner is named.
        revisions of the top were placed on these partitions and took the
        routed bank's abstract and views ahead of the clock tree. After the
        tree A reads -136.6 ps and B -156.2 ps. Both global routes ended
-       without overflow after 50 congestion iterations, B's repairs left
-       -290.8 ps on one request net into bank 1, and neither top was
-       detail-routed.
+       without overflow after 50 congestion iterations, B was then
+       detail-routed with no router markers and reads -308.8 ps and hold
+       -18.3 ps at the fast corner, and A's repairs stopped with RSZ-0060
+       after 3,087 hold buffers.
      - "Fourteenth pass"
    * - mdc_bank_setup
      - Output setup -20.7 ps on 53 of 359 outputs, from the return FIFOs'

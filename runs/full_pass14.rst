@@ -203,8 +203,8 @@ routed.
        of 50 (2 h 57 min)
    * - repairs on the global route
      - setup -19.4 ps (TNS -9.07 ns) at u_port/ret_ld1_meta[70] after the
-       setup repair, before the hold repair; the end of the repairs is not
-       in this record
+       setup repair; the hold repair then stopped with RSZ-0060 after 3,087
+       buffers
      - -290.8 ps (TNS -7.12 ns) at u_bank1/req_st_meta[22], next -109.2 ps
        at u_port/ret_ld0_meta[31]; hold +21.6 ps (SS), +3.1 ps (FF); no
        overflow after the repairs' routes
@@ -220,17 +220,28 @@ the repairs is one request net into bank 1, as in the thirteenth pass's A
 (u_bank1/req_st_meta[103], a slew of 2,362 ps after the hold steps); the
 return crossbar follows at about -110 ps. B's repaired global route
 (5_1_grt.odb) passes the flow's gate before detailed routing, and A's repairs
-were still running when this record was written.
+were still running when the record above was first written.
+
+B was then detail-routed from that route on 13 threads: 16,602 markers after
+the first iteration, 3,731 after the second and none at the end (35 minutes).
+Its final report, on extracted parasitics, reads setup -308.8 ps (TNS -45.9
+ns) at u_bank1/req_st_meta[22], -232.2 ps at u_port/ret_ld0_meta[31], hold
+-1.2 ps (SS) and -18.3 ps (FF). No ECO, sign-off or scan check ran on it. A's
+repairs stopped with RSZ-0060 (maximum buffer count) after 3,087 hold buffers,
+so A has no repaired route; its saved global route (5_1_grt-global.odb) ended
+without overflow. The hold repair had to cover -42.5 ps at the fast corner on
+thousands of endpoints after the tree, which points at the tree's balance
+between the top's registers and the partitions rather than at single paths.
 
 Not run or not met
 ------------------
 
 * The bank's sign-off: setup -20.7 ps on 53 outputs and -18.6 ps at one input
   path (above). Its utilization of 55.9% against 52% is listed as a miss.
-* The top in A and B: placed, tree built and globally routed on the routed
-  bank without overflow, B repaired on its global route (-290.8 ps). Neither
-  was detail-routed in this pass, so the ECO, the top's sign-off and its scan
-  check did not run.
+* The top: B detail-routed with no markers (setup -308.8 ps, hold -18.3 ps at
+  the fast corner, flow's report); A stopped in its hold repair after global
+  routing (RSZ-0060). The ECO, the top's sign-off and its scan check did not
+  run on either.
 * Flat timing, the targets check, the top's scan shift and the hand-off views
   were not run on this pass's tops, since neither was detail-routed.
 * The message and crossing models were not run again (their RTL did not

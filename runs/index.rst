@@ -807,7 +807,7 @@ slack from extracted parasitics where the level was routed.
      - drc and lvs pass
      - 12,318 cells, IR 0.58% VDD, 0.55% VSS
    * - mdc_top A, fourteenth pass, routed bank swapped in before the tree (full_pass14.rst)
-     - global route, 50 congestion iterations, repairs not ended at the record
+     - global route, 50 congestion iterations; repairs stopped (RSZ-0060)
      - -136.6 (after the tree)
      - -34.6
      - -42.5 (FF, after the tree)
@@ -815,12 +815,12 @@ slack from extracted parasitics where the level was routed.
      - not run
      - placed -116.8 ps; with the placed bank abstract 0 after 24 iterations
    * - mdc_top B, fourteenth pass, routed bank swapped in before the tree (full_pass14.rst)
-     - global route, repaired
-     - -290.8 (u_bank1/req_st_meta[22])
-     - -7.1
-     - +3.1 (FF)
+     - detailed route, 0 markers (35 minutes on 13 threads)
+     - -308.8 (u_bank1/req_st_meta[22])
+     - -45.9
+     - -18.3 (FF)
      - 0 after 50 iterations and the repairs
-     - not run
+     - 0 router markers, decks not run
      - placed -134.1 ps
 
 The top's first runs used a stand-in abstract for the port strip at the size

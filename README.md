@@ -27,9 +27,9 @@ committed files on that RTL, and the top was laid out in A and B with one bank a
   tree. After the tree A reads -136.6 ps (TNS -34.6 ns) and B -156.2 ps at the slow corner, on the request crossbar
   into bank 3 and the return crossbar into the port, with hold -41.3 ps (A) and -60.3 ps (B) before the repairs
   that follow global routing. Both global routes ended without overflow after 50 congestion iterations (about
-  three hours each). B's repairs on its route left -290.8 ps on one request net into bank 1 and -109.2 ps on the
-  return crossbar, hold +3.1 ps (FF). Neither top was detail-routed, and no ECO, sign-off, scan or flat timing
-  ran on them.
+  three hours each). B was detail-routed with no router markers and reads setup -308.8 ps (TNS -45.9 ns) on a
+  request net into bank 1 and the return crossbar, hold -18.3 ps (FF), in the flow's report. A's repairs stopped
+  with RSZ-0060 after 3,087 hold buffers. No ECO, sign-off, scan or flat timing ran on either top.
 - Bench: 16 of 16 at every level; workload 2.555 in the sign-off bench, 2.474 to 2.587 (mean 2.534) over seeds 1
   to 32 (`make -f mk/checks.mk workload-seeds`, in CI). Mutants caught: top 30 of 30 and 20 of 20, bank 30 and 20,
   port 29 and 18.
@@ -53,7 +53,7 @@ runs at 9201bf0 (the bank's layout of 113707b) after the threshold-voltage ECO, 
 | pointer-load hit latency within 8 cycles | 8 cycles for every marked hit | bench run latency+returns | 0923255 |
 | coverage of lines and branches, at least 90% | top 99.8% of lines and branches, bank and port 100% (current RTL and bench) | make ci (function runs of every level) | 0499607 |
 | mutant bars (85% of 30, 70% of 20) | top 30/30 and 20/20, bank 30/30 and 20/20, port 29/30 and 18/20 (CI at 0499607; port survivors 11 and 107 shown unexposable, 90 reasoned, in runs/mutants.rst) | make ci; runs/mutants.rst | 0499607 |
-| core clock 1.0 GHz, setup slack at the slow corner | fourteenth pass, sign-off: bank -20.7 ps (53 outputs) and -18.6 ps (1 endpoint), port +7.1 ps; top after the tree A -136.6 ps, B -156.2 ps, B after its global-route repairs -290.8 ps (flow's reports, not detail-routed) | runs/full_pass14.rst, runs/signoff.csv | 205565a, f4c6f4f |
+| core clock 1.0 GHz, setup slack at the slow corner | fourteenth pass, sign-off: bank -20.7 ps (53 outputs) and -18.6 ps (1 endpoint), port +7.1 ps; top after the tree A -136.6 ps, B -156.2 ps, B routed -308.8 ps (flow's reports, no sign-off) | runs/full_pass14.rst, runs/signoff.csv | 205565a, f4c6f4f |
 | every level placed within 5% of the period (-50 ps) | fourteenth pass, placed: top A -116.8 ps, B -134.1 ps (u_bank3/req_valid, a miss); bank -28.1 ps after the tree; port as in the seventh pass (-0.1 ps at global route) | runs/full_pass14.rst, runs/full_pass7.rst | f4c6f4f, f61c3cf |
 | hold slack, every corner | fourteenth pass, sign-off: bank +0.6 ps (FF), port +4.0 ps (FF); top after the tree A -42.5 ps (FF), B -60.3 ps (SS), before the repairs after global routing | runs/full_pass14.rst | 205565a, f4c6f4f |
 | bank partition utilization 52% | 55.9% at the floorplan, a miss (core fixed at the outline from which the top was planned, ten-entry return FIFOs; signoff/pending mdc_bank_utilization) | runs/full_pass14.rst | f4c6f4f |
@@ -64,10 +64,10 @@ runs at 9201bf0 (the bank's layout of 113707b) after the threshold-voltage ECO, 
 | SLVT at most 25% of cells | bank 5.9%, port 13.4%, all levels 6.3% (third pass, routed) | make -f mk/checks.mk targets | 740261a |
 | static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.41% (VDD), 0.38% (VSS), port 0.58% (VDD), 0.55% (VSS) (fourteenth pass), top B 0.96% (eighth pass) | runs/full_pass14.rst, runs/full_pass8.rst | 205565a, 3d95060 |
 | cells: bank 22,000, port 19,000, top 11,000 (estimates) | after synthesis bank 32,979, port 12,318 (fourteenth pass), top 18,342 (fourth pass); sign-off count bank 33,149 (fourteenth pass) | runs/full_pass14.rst, runs/full_pass7.rst | f4c6f4f, f61c3cf |
-| DRC and LVS | bank and port: drc and lvs pass (fourteenth pass); top globally routed without overflow, not detail-routed in this pass; top B 455 router markers, 216 deck markers, 51 LVS shorts (eighth pass, previous RTL) | runs/full_pass14.rst, runs/full_pass8.rst | 205565a, 3d95060 |
+| DRC and LVS | bank and port: drc and lvs pass (fourteenth pass); top B detail-routed with 0 router markers (not run through the decks), A not detail-routed (fourteenth pass); top B 455 router markers, 216 deck markers, 51 LVS shorts (eighth pass, previous RTL) | runs/full_pass14.rst, runs/full_pass8.rst | 205565a, 3d95060 |
 | flat timing across the levels | twelfth pass, A and B at the tree stage without top parasitics: FLAT FAIL on the top's own paths; hold inside every partition passes at FF and TT in func and shift | make -f mk/checks.mk flat-timing; runs/full_pass12.rst | a77beca |
 | scan shift through every chain | pass on the routed bank and port (fourteenth pass, 4 chains each); top not run on this pass (pass on routed B, eighth pass) | make -f mk/checks.mk scan-mdc_bank scan-mdc_port | 0499607, 3d95060 |
-| sign-off | fourteenth pass: bank SIGNOFF FAIL (slack only), port SIGNOFF PASS, 26 checks each; top not signed off (not detail-routed); top B SIGNOFF FAIL, 21 passed (eighth pass, previous RTL) | runs/signoff.csv, runs/full_pass14.rst, runs/full_pass8.rst | 205565a, 3d95060 |
+| sign-off | fourteenth pass: bank SIGNOFF FAIL (slack only), port SIGNOFF PASS, 26 checks each; top not signed off (B detail-routed, no sign-off run; A not detail-routed); top B SIGNOFF FAIL, 21 passed (eighth pass, previous RTL) | runs/signoff.csv, runs/full_pass14.rst, runs/full_pass8.rst | 205565a, 3d95060 |
 
 Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
 typical timing view, so those figures are estimates.

@@ -77,7 +77,7 @@
       "+test=enable_off+clean_drain",
       "+test=axi_random",
       "+test=axi_random+clean_traffic +seed=1",
-      "+test=latency+returns+return_slots+return_own_marked+return_yield+return_fill_wait"
+      "+test=latency+returns+return_slots+return_own_marked+return_yield+return_fill_wait+limit_wait_enable_off"
     ]
   },
   "flow": {

@@ -8,7 +8,7 @@ fixed. Rows S1 to S6 come from a second review of the fixed plan. R15 to R17
 were found by the testbench on the RTL. Rows N1 to N16 come from a review of
 the changed specification (the registered return path, the offset copy and
 the clean command) made from the requirements and the specification alone,
-and each says whether the finding is fixed, documented or open. N17 to N24
+and each says whether the finding is fixed, documented or open. N17 to N25
 were found later on the RTL, the flow and the documents, each with a failing
 case. The test
 column names runs of the testbench (specification, section Verification), the
@@ -529,3 +529,20 @@ checks of the top's layout marked planned have not been run.
      - none (documents only). The figures were measured in a short
        simulation of the register block and the configuration core at five
        clock ratios and 100 phases each, outside the repository.
+   * - N25
+     - A head that waits at its lane's limit in a bank waits until one of the
+       lane's returns from that bank is taken, which needs a cycle without a
+       local answer on the lane. With ENABLE 0 the lane kept accepting
+       pointer loads while its head waited, since local answers skip the lane
+       queue, so a pointer load on ld1 in every cycle held the head, and every
+       younger ld0 load and store of that bank, for as long as the stream
+       went on. The same held with the lanes exchanged.
+     - requirement missed
+     - Fixed in the RTL. While ENABLE is 0, a load lane's ready falls in the
+       cycle after its head waits (specification, sections Port and Request
+       crossbar, and the interface's ready rule). An assertion in the port
+       checks the fall.
+     - +test=...+limit_wait_enable_off (on the previous RTL the ld0 load or
+       the last store was served 384 to 421 cycles after the release of the
+       bank's reads, after the 400-cycle stream ended, in all 12 cases; now
+       within 17 to 91 cycles, bounds 50 and 130)

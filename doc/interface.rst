@@ -128,8 +128,11 @@ A request is accepted in a cycle in which its valid and ready are both high.
 ready does not depend on valid in the same cycle, and a request that was not
 accepted may be changed or withdrawn. After rst_n rises, lsu_L_ready is high no
 later than the fourth rising clk edge and stays high while every lane head is
-granted each cycle. A clean command holds every lsu_L_ready low from its drain
-to its end (Charmeuse-MDC specification, section Clean and invalidate).
+granted each cycle. While ENABLE is 0, lsu_ld0_ready and lsu_ld1_ready are
+also low in the cycle after one in which their lane's head waited for a grant
+(Charmeuse-MDC specification, section Port). A clean command holds every
+lsu_L_ready low from its drain to its end (Charmeuse-MDC specification,
+section Clean and invalidate).
 
 The load-store unit must hold every lsu_L_valid low while rst_n is low, as it
 does when it is reset by the same rst_n as the core. A request offered in the

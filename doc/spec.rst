@@ -454,7 +454,10 @@ Port
 Each request lane has an accept register at the west edge, its own copy of the
 shadow offset, the t+1 stage and a lane queue of four entries, whose head is
 the issue register. ready is registered and never lets the queue overflow, and
-when the head is granted every cycle the lane accepts every cycle.
+when the head is granted every cycle the lane accepts every cycle. While ENABLE
+is 0, a load lane's ready is also low in the cycle after one in which its head
+was not granted, because a head that waits at its lane's limit in a bank needs
+cycles without local answers (section Request crossbar).
 
 The offset copy (36 bits) is loaded from cfg_offset in every cycle and is
 placed with the lane's shadow address adder, which takes the offset only from
@@ -712,10 +715,18 @@ pop. While a count equals RET_FIFO_DEPTH, a head of that lane for that bank
 is not granted, and the younger heads for the same bank wait behind it, so the
 order at each bank is kept. Such a wait lasts only until one of the lane's
 returns from that bank has been taken. While the head waits, its lane issues
-nothing else, so the lane soon has free cycles. A wait for one lane's returns
-therefore never holds back a fill, and it holds back a load of the other lane
-only when that load is younger and for the same bank, and only until that
-first return. With fewer than 10 loads a lane in a bank, the workload run fell
+nothing else from its queue. With ENABLE 0 the lane would still accept pointer
+loads, whose local answers skip the queue and take the lane's return register,
+so the port lowers a load lane's ready in every cycle after one in which
+ENABLE is 0 and the lane's head is not granted (section Port). The last local
+answer accepted before the wait began leaves the lane at most eight cycles
+later. From then on every cycle is free for the lane, and the wait ends at
+most RET_HEAD_WAIT + 2 cycles after that cycle or after the first of the
+lane's loads in that bank has entered the bank's return FIFO, whichever is
+later. A wait for one lane's returns therefore
+never holds back a fill, and it holds back a load or store of another lane only
+when that request is younger and for the same bank, and only until that first
+return. With fewer than 10 loads a lane in a bank, the workload run fell
 below 2.4 accesses a cycle at some seeds (section Throughput).
 
 Return crossbar
@@ -1712,6 +1723,15 @@ These assertions hold in every run:
        whose last R beat must come within 40 cycles of its acceptance and
        whose return within 16 + RET_HEAD_WAIT cycles of that beat while the
        stream runs
+   * - limit_wait_enable_off (with return_fill_wait)
+     - eleven ld1 misses in one bank with its R beats held, so that the
+       eleventh waits at ld1's limit, then a younger ld0 miss, an ld0 hit or
+       eight stores of that bank, then ENABLE cleared and a pointer load
+       offered on ld1 in every cycle for 400 cycles, with the beats released
+       30 cycles into that stream, in every bank. The ld0 hit and the last
+       store must be served within 16 + RET_HEAD_WAIT + 12 = 50 cycles of the
+       release and the ld0 miss, whose read follows that of an ld1 miss,
+       within 50 + 2 x 40 = 130
 
 RTL freeze
 ~~~~~~~~~~
@@ -1819,6 +1839,12 @@ These RTL changes have been made since the freeze, each with its reason.
   Request crossbar). A fill op that waited for a slot kept its line in the
   AXI4 manager's column buffer and stopped R for every bank (design review
   N22).
+* While ENABLE is 0, a load lane's ready falls in the cycle after its head waits
+  (sections Port and Request crossbar). A lane that kept accepting pointer
+  loads with ENABLE 0 while its head waited at its limit in a bank filled its
+  return register with local answers, so the bank's returns of that lane, and
+  the other lanes' younger requests for the bank, waited for as long as the
+  stream went on (design review N25).
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -128,6 +128,7 @@ module mdc_port
   logic [TAG_W-1:0]             ld1_tag;
   logic [META_W-1:0]            st_meta;
   logic [LOAD_LANES-1:0]        local_valid;
+  logic [LANES-1:0]             head_wait;
   logic [LANES-1:0][2:0]        ready_count;
 
   assign scan_out = '0;
@@ -142,8 +143,16 @@ module mdc_port
 
   // A stall for the clean command shows every request lane a full queue, so its ready
   // register falls in the next cycle and the lane keeps its own ready logic.
+  // With ENABLE 0 a load lane's pointer loads skip its queue and take its return register for
+  // their local answers. Its ready therefore also falls while its head waits, because the head
+  // may wait for one of the lane's own returns, which is only taken in a cycle without a local
+  // answer.
+  assign head_wait[LD0] = !cfg_enable && req_ld0_valid && !req_grant[LD0];
+  assign head_wait[LD1] = !cfg_enable && req_ld1_valid && !req_grant[LD1];
+  assign head_wait[ST] = 1'b0;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ready_count
-    assign ready_count[lane] = clean_stall ? 3'd4 : count[lane];
+    assign ready_count[lane] = (clean_stall || head_wait[lane]) ? 3'd4 : count[lane];
   end
 
   // request lanes
@@ -402,6 +411,12 @@ module mdc_port
     !(req_ld0_valid && req_st_valid) || (req_older[1] != (head_age[LD0][1] != 3'd0)));
   older_ld1_st: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
     !(req_ld1_valid && req_st_valid) || (req_older[2] != (head_age[LD1][1] != 3'd0)));
+
+  // with ENABLE 0 a load lane accepts nothing in the cycle after its head waited
+  wait_closes_ld0_ready: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
+    !($past(head_wait[LD0]) && ready[LD0]));
+  wait_closes_ld1_ready: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)
+    !($past(head_wait[LD1]) && ready[LD1]));
 
   // a stall closes every ready from its second cycle on
   stall_closes_ready: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen)

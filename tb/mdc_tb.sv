@@ -4946,6 +4946,170 @@ module mdc_tb;
       end
     endtask
 
+    // Eleven ld1 misses in bank X, whose R beats are held, exceed the lane's RET_FIFO_DEPTH loads in the bank, so
+    // the eleventh waits at the request crossbar, and a younger ld0 load (a miss, or a hit to the resident line L)
+    // or eight stores of bank X wait behind it. ENABLE is then cleared, ld1 is offered a pointer load in every
+    // cycle, and the beats are released during that stream. A lane that kept taking those loads would fill its
+    // return port with local answers, and bank X's ld1 returns, which end the wait, could not leave.
+    localparam int LIMIT_WAIT_MISSES = mdc_pkg::RET_FIFO_DEPTH + 1;
+    localparam int LIMIT_WAIT_STORES = 8;
+    localparam int LIMIT_WAIT_STREAM = 400;
+    localparam int LIMIT_WAIT_RELEASE = 30;
+
+    // Bank X's held reads are due at the release, so with no local answer left on ld1 the wait at the crossbar
+    // ends within FILL_TO_RETURN + RET_HEAD_WAIT + 2 cycles, and the held hit or stores get 8 more and 2 spare.
+    // The ld0 miss takes the miss-queue entry that the eighth ld1 fill frees, so it also gets FILL_WAIT_BEAT for
+    // each of two reads in series, that of the eighth ld1 miss and its own.
+    localparam longint LIMIT_WAIT_BOUND = FILL_TO_RETURN + longint'(mdc_pkg::RET_HEAD_WAIT) + 2 + 8 + 2;
+    localparam longint LIMIT_WAIT_MISS_BOUND = LIMIT_WAIT_BOUND + 2 * FILL_WAIT_BEAT;
+
+    task automatic limit_wait_case(int form, int bank);
+      string what;
+      string names [3];
+      logic [41:0] misses [LIMIT_WAIT_MISSES];
+      logic [41:0] stores [LIMIT_WAIT_STORES];
+      logic [41:0] resident;
+      logic [41:0] target;
+      int tag;
+      longint bound;
+      longint start;
+      longint planned;
+      longint offered;
+      longint released;
+      longint finished;
+      longint stores_before;
+      longint stores_held;
+      longint stream_before;
+      longint first_return;
+      longint served;
+      names = '{"ld0 miss", "ld0 hit", "stores"};
+      what = $sformatf("%s in bank %0d behind ld1's head at its limit, ENABLE cleared", names[form], bank);
+      tag = 32'hB00 + 16 * (mdc_pkg::BANKS * form + bank);
+      bound = (form == 0) ? LIMIT_WAIT_MISS_BOUND : LIMIT_WAIT_BOUND;
+      configure(1'b1, OFFSET_A);
+
+      // line L
+      resident = line(tag, 90, bank);
+      if (form == 1) begin
+        pointer(0, resident, 0);
+        drain();
+      end
+
+      // ld1 misses in sets 40 to 50, beats held
+      foreach (misses[index]) begin
+        misses[index] = line(tag + 1, 40 + index, bank);
+      end
+      foreach (stores[index]) begin
+        stores[index] = line(tag + 2, 60 + index, bank);
+      end
+      target = (form == 1) ? resident : line(tag + 3, 60, bank);
+      l2.read_hold[bank] = 1'b1;
+      wait_ready(3'b111);
+      start = cycle;
+      foreach (misses[index]) begin
+        planned = cycle;
+        pointer(1, misses[index], index % 4);
+        cycles(1);
+        expect_accepted(1, planned, what);
+      end
+
+      // younger ld0 load or stores
+      while (cycle < start + 13) begin
+        cycles(1);
+      end
+      offered = cycle;
+      stores_before = lsu.accepted[2];
+      if (form == 2) begin
+        foreach (stores[index]) begin
+          pointer(2, stores[index], index % 4);
+        end
+      end else begin
+        pointer(0, target, 1);
+      end
+      cycles(1);
+      if (form != 2) begin
+        expect_accepted(0, offered, what);
+      end
+
+      // ENABLE cleared, no new store presented meanwhile
+      while (cycle < start + 20) begin
+        cycles(1);
+      end
+      lsu.pause[2] = 1'b1;
+      scoreboard.configuration_begin(1'b0, model.offset);
+      register_write(CTRL, 32'h0);
+      wait_update();
+      scoreboard.configuration_end();
+      lsu.pause[2] = 1'b0;
+
+      // ld1 stream, beats released
+      stream_before = lsu.accepted[1];
+      released = -1;
+      stores_held = -1;
+      for (int step = 0; step < LIMIT_WAIT_STREAM; step++) begin
+        planned = cycle;
+        if (step == LIMIT_WAIT_RELEASE) begin
+          l2.read_hold[bank] = 1'b0;
+          released = planned;
+          stores_held = lsu.accepted[2] - stores_before;
+        end
+        if (lsu.pending_count(1) == 0) begin
+          pointer(1, line(tag + 4, step % 128, step % 4), step % 4);
+        end
+        cycles(1);
+      end
+      finished = cycle;
+      lsu.clear_pending(1);
+      drain();
+
+      first_return = -1;
+      foreach (misses[index]) begin
+        logic [43:0] key;
+        key = entry_key(misses[index], index % 4);
+        expect_returned(misses[index], index % 4, model.current(key), start, what);
+        if (scoreboard.returned_cycle.exists(key)
+            && (first_return < 0 || scoreboard.returned_cycle[key] < first_return)) begin
+          first_return = scoreboard.returned_cycle[key];
+        end
+      end
+      if (form == 2) begin
+        served = (lsu.accepted[2] - stores_before == LIMIT_WAIT_STORES) ? lsu.accepted_at[2] : -1;
+      end else begin
+        expect_returned(target, 1, model.current(entry_key(target, 1)), offered, what);
+        served = scoreboard.returned_cycle.exists(entry_key(target, 1)) ? scoreboard.returned_cycle[entry_key(target, 1)] : -1;
+      end
+      $display("%s: offered at %0d, released at %0d with %0d stores in, first ld1 return of the bank %0d and served %0d cycles after the release, ld1 took %0d stream loads up to %0d",
+               what, offered, released, stores_held, first_return - released, served - released,
+               lsu.accepted[1] - stream_before, finished);
+      if (finished < released + bound) begin
+        scoreboard.fail($sformatf("%s: the ld1 stream ended at %0d, before the deadline at %0d", what, finished,
+                                  released + bound));
+      end else if (served >= 0 && served <= released) begin
+        scoreboard.fail($sformatf("%s: served at %0d, before the release at %0d, so nothing waited", what, served,
+                                  released));
+      end else if (served < 0 || served - released > bound) begin
+        scoreboard.fail($sformatf("%s: served at cycle %0d, %0d cycles after the release at %0d, bound %0d, while the ld1 stream ran to %0d",
+                                  what, served, served - released, released, bound, finished));
+      end
+
+      // stores made with ENABLE 1 are in the cache, the later ones wrote nothing
+      configure(1'b1, OFFSET_A);
+      if (form == 2) begin
+        foreach (stores[index]) begin
+          pointer(0, stores[index], index % 4);
+        end
+        drain();
+      end
+    endtask
+
+    task automatic run_limit_wait_enable_off();
+      for (int form = 0; form < 3; form++) begin
+        for (int bank = 0; bank < mdc_pkg::BANKS; bank++) begin
+          limit_wait_case(form, bank);
+        end
+      end
+    endtask
+
     // between the tests of one run
     task automatic close_test(string name);
       traffic_stop();
@@ -5025,6 +5189,7 @@ module mdc_tb;
         "return_own_marked": steps.run_return_own_marked();
         "return_yield": steps.run_return_yield();
         "return_fill_wait": steps.run_return_fill_wait();
+        "limit_wait_enable_off": steps.run_limit_wait_enable_off();
         default: scoreboard.fail($sformatf("unknown test %s", names[index]));
       endcase
     end

@@ -912,9 +912,9 @@ chip's coherence, which this block does not provide.
 Open items
 ----------
 
-The port is signed off. The bank misses setup on its return outputs and its
-utilization target, and neither revision of the top is signed off, so the
-design is not. These items stand open in sign-off's pending list, with the
+The bank misses setup on its return outputs and its utilization target, the
+port misses setup on its store grant, and neither revision of the top is laid
+out on the current RTL, so the design is not signed off. These items stand open in sign-off's pending list, with the
 figures of the runs that left them open. Setup is in func at the slow corner
 unless another corner is named.
 
@@ -926,21 +926,33 @@ unless another corner is named.
      - state
      - run record
    * - mdc_rtl_not_signed_off
-     - The top is not signed off on the current RTL. On the fourteenth
-       pass's partitions (the port SIGNOFF PASS, the bank failing only
+     - The top is not laid out on the current RTL, whose port has the ready
+       rule of design review N25. On it the bank and the port were built
+       again and signed off, each failing on slack only, and both tops were
+       placed and given their clock trees (setup -148.0 ps in A and
+       -166.1 ps in B after the tree), but their global routes were
+       stopped. The last finished layout of the top is on the fourteenth
+       pass's partitions, whose port lacks the rule. On those partitions (the port SIGNOFF PASS, the bank failing only
        on slack), B was routed, given the threshold-voltage ECO and
        the wire and hold steps of the buffer ECO, and signed off with
        SIGNOFF FAIL: 26 checks pass, and slack (-212.1 ps on the
        return crossbar), electrical (slew) and levels (the bank) fail.
        A was routed with 44 router markers and given the threshold-voltage
        ECO; its sign-off failed with 24 checks passing: slack (-213.1 ps, and hold -2.7 ps at the fast corner), routing and lvs (44 router markers, 2 shorts), electrical and levels.
-     - "Fifteenth pass" and "Fourteenth pass"
+     - "Sixteenth pass", "Fifteenth pass" and "Fourteenth pass"
+   * - mdc_port_setup
+     - Setup -70.7 ps on 176 endpoints, from req_grant[2] into the store
+       queue's head payload. The grant's enable reaches the 128 payload
+       bits through four buffers along the strip, and their leaf clocks
+       them 46.9 ps before the reference register. The previous port, on
+       the RTL without the ready rule, passed with +7.1 ps.
+     - "Sixteenth pass"
    * - mdc_bank_setup
-     - Output setup -20.7 ps on 53 of 359 outputs, from the return FIFOs'
+     - Output setup -18.4 ps on 38 of 359 outputs, from the return FIFOs'
        shown registers into ret_tag and ret_meta against their 650 ps
-       budget, and setup -18.6 ps at one endpoint (req_valid[2] to
+       budget, and setup -20.9 ps at two endpoints (req_valid[2] to
        clean_idle). The threshold-voltage ECO found no more swaps.
-     - "Fourteenth pass"
+     - "Sixteenth pass" and "Fourteenth pass"
    * - mdc_bank_utilization
      - 55.9% at the floorplan against the requirement's 52%. The core stays
        at the outline from which the top was planned.
@@ -991,10 +1003,10 @@ unless another corner is named.
        A routed: FLAT FAIL in func at the slow corner (-269.4 ps, the return crossbar) and the typical corner (-17.7 ps), and on hold at the fast corner (-2.7 ps, the top's own credit registers).
      - "Fifteenth pass"
    * - mdc_partition_hold_margin
-     - The partitions' ECO keeps hold at +4.0 ps (port) and +0.6 ps (bank)
+     - The partitions' ECO keeps hold at +5.0 ps (port) and +1.8 ps (bank)
        at the fast corner, short of the flow's 6 ps margin. The loss on a
        routed top is not measured.
-     - "Twelfth pass" and "Fourteenth pass"
+     - "Twelfth pass" and "Sixteenth pass"
    * - mdc_targets
      - TARGETS FAIL, 9 of 45 lines on the routed levels: the routed
        partitions' utilization, the tops' own cell counts and the spread of

@@ -839,6 +839,38 @@ slack from extracted parasitics where the level was routed.
      - 0
      - routing, drc and lvs pass
      - IR 1.10% VDD, 0.97% VSS; 504 inputs over the slew limit; flat timing func slow -331.4 ps
+   * - mdc_bank, sixteenth pass, built again on unchanged RTL and flow, sign-off at e8807de (full_pass16.rst)
+     - sign-off, SIGNOFF FAIL (slack), 26 passed
+     - -18.4 (outputs), -20.9 (clean_idle)
+     - -0.28
+     - +1.8 (FF)
+     - 0 (after a second route of every net)
+     - drc and lvs pass
+     - 33,149 cells, IR 0.41% VDD, 0.38% VSS; flow's figures as in the fourteenth pass
+   * - mdc_port, sixteenth pass, ready rule with ENABLE 0 (N25), e8807de (full_pass16.rst)
+     - sign-off, SIGNOFF FAIL (slack), 25 passed
+     - -70.7 (req_grant[2] into u_st_queue.head_payload)
+     - -8.52
+     - +5.0 (FF)
+     - 0
+     - drc and lvs pass
+     - 12,295 cells, IR 0.45% VDD, 0.51% VSS; -71.6 ps after the tree, -73.4 ps at global route
+   * - mdc_top A, sixteenth pass, on the sixteenth pass's partitions (full_pass16.rst)
+     - clock tree; global route stopped in its 4th congestion iteration
+     - -148.0 (after the tree, u_bank3/req_valid[1])
+     - -19.0
+     - -40.1 (SS), -39.6 (FF), after the tree
+     - not reached
+     - not run
+     - placed -118.0 ps
+   * - mdc_top B, sixteenth pass, on the sixteenth pass's partitions (full_pass16.rst)
+     - clock tree; global route stopped in its 6th congestion iteration
+     - -166.1 (after the tree, u_bank2/req_valid[2])
+     - -25.1
+     - -62.1 (SS), -50.4 (FF), after the tree
+     - not reached
+     - not run
+     - placed -140.0 ps
 
 The top's first runs used a stand-in abstract for the port strip at the size
 that the outline needs (mdc_top_outline.rst), and the last two the real strip. The bench and mutant figures are in the

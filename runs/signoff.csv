@@ -6,28 +6,28 @@ mdc_bank,core_area_um2,21711.4
 mdc_bank,die_area_um2,22453
 mdc_bank,excepted_endpoints,0
 mdc_bank,exceptions,2
-mdc_bank,hold_slack_ns,0.000552
+mdc_bank,hold_slack_ns,0.001798
 mdc_bank,period_ns,1
-mdc_bank,power_mw,50.2759
-mdc_bank,setup_slack_ns,-0.020668
+mdc_bank,power_mw,50.276
+mdc_bank,setup_slack_ns,-0.020892
 mdc_bank,synth_cells,33149
 mdc_bank,timed_endpoints,38654
 mdc_bank,wire_length_um,372341
 mdc_port,bench_accesses_per_cycle,2.555
 mdc_port,bench_cycles,7314
-mdc_port,cell_area_um2,2484.49
+mdc_port,cell_area_um2,2470.49
 mdc_port,core_area_um2,3645.28
 mdc_port,die_area_um2,4083.44
 mdc_port,excepted_endpoints,6
 mdc_port,exceptions,5
-mdc_port,hold_slack_ns,0.00401
+mdc_port,hold_slack_ns,0.005014
 mdc_port,max_delays_ns,1.02
 mdc_port,period_ns,1
-mdc_port,power_mw,12.4893
-mdc_port,setup_slack_ns,0.007077
-mdc_port,synth_cells,12318
+mdc_port,power_mw,12.4385
+mdc_port,setup_slack_ns,-0.070656
+mdc_port,synth_cells,12295
 mdc_port,timed_endpoints,11664
-mdc_port,wire_length_um,123327
+mdc_port,wire_length_um,118565
 mdc_top,bench_accesses_per_cycle,2.555
 mdc_top,bench_cycles,7314
 mdc_top,cell_area_um2,3768.57

@@ -12,41 +12,52 @@ integration notes and design review are in doc/.
 
 ## Status
 
-Nothing is signed off as a whole. The RTL and the partitions are those of the fourteenth pass
-(runs/full_pass14.rst): the request crossbar lets at most RET_FIFO_DEPTH loads of a lane into a bank (design review
-N22), and the return FIFOs hold ten entries a lane (N20). The fifteenth pass (runs/full_pass15.rst) took both tops
-through detailed routing, the routed ECO and sign-off on those partitions, with one bank at all four places.
+Nothing is signed off as a whole. The RTL at the head adds a ready rule to the port (design review N25, e8807de):
+while ENABLE is 0, a load lane's ready falls in the cycle after its head waits for a grant. On that RTL the sixteenth
+pass (runs/full_pass16.rst) built the bank (RTL unchanged) and the port again and signed both off, and placed both tops
+and gave them their clock trees. The top is not routed on the RTL at the head. The last finished layout of the top is
+that of the fifteenth pass (runs/full_pass15.rst), made on the fourteenth pass's partitions (runs/full_pass14.rst),
+whose port RTL does not have the N25 rule: A signed off at 3b76e23, B at a563ad5.
 
-- mdc_bank (layout of f4c6f4f, sign-off at 205565a): SIGNOFF FAIL, 26 checks pass, slack fails: output setup -20.7 ps
-  at the slow corner on 53 of 359 outputs (ret_tag and ret_meta from the return FIFOs' shown registers) and setup
-  -18.6 ps at one endpoint (req_valid[2] to clean_idle); hold +0.6 ps (FF), IR drop 0.41% (VDD) and 0.38% (VSS),
-  drc and lvs pass, 33,149 cells. Utilization 55.9% at the floorplan against 52%, a miss (N23).
-- mdc_port (sign-off at 205565a, RTL unchanged): SIGNOFF PASS, 26 checks; setup +7.1 ps, hold +4.0 ps (FF).
-- mdc_top B (routed in the fourteenth pass; in this pass the threshold-voltage ECO and the wire and hold steps of an
-  earlier form of the buffer ECO, runs/full_pass15.rst): SIGNOFF FAIL, 26 checks pass; setup -212.1 ps at the slow
-  corner on the return crossbar (u_bank3/ret_lane into u_port/ret_ld0_meta, 287 endpoints), electrical (504 inputs
-  over the 320 ps slew limit, 4 outputs over their capacitance), and levels (the bank). Hold +7.8 ps, drc, lvs,
+- mdc_bank (sixteenth pass, built again on the RTL of f4c6f4f, sign-off at e8807de): SIGNOFF FAIL, 26 checks pass,
+  slack fails: output setup -18.4 ps at the slow corner on 38 of 359 outputs (ret_tag and ret_meta from the return
+  FIFOs' shown registers) and setup -20.9 ps at 2 endpoints (req_valid[2] to clean_idle); hold +1.8 ps (FF), IR drop
+  0.41% (VDD) and 0.38% (VSS), drc and lvs pass, 33,149 cells. The flow's reports repeat the fourteenth pass's
+  layout. Utilization 55.9% at the floorplan against 52%, a miss (N23).
+- mdc_port (sixteenth pass, e8807de): SIGNOFF FAIL, 25 checks pass, slack fails: setup -70.7 ps at the slow corner on
+  176 of 5,192 endpoints, from req_grant[2] into the store queue's head payload; hold +5.0 ps (FF), IR drop 0.45%
+  (VDD) and 0.51% (VSS), drc and lvs pass. The fourteenth pass's port passed with +7.1 ps. Scan shift and the
+  four-state reset check pass.
+- mdc_top on the sixteenth pass's partitions: placed A -118.0 ps, B -140.0 ps (u_bank3/req_valid); after the tree
+  A -148.0 ps (TNS -19.0 ns), hold -40.1 ps, B -166.1 ps (TNS -25.1 ns), hold -62.1 ps (flow's reports, slow
+  corner). The global routes were stopped in their congestion iterations, so neither revision is routed.
+- mdc_top B (fifteenth pass, on the fourteenth pass's partitions; the threshold-voltage ECO and the wire and hold steps
+  of an earlier form of the buffer ECO, runs/full_pass15.rst): SIGNOFF FAIL, 26 checks pass; setup -212.1 ps at the
+  slow corner on the return crossbar (u_bank3/ret_lane into u_port/ret_ld0_meta, 287 endpoints), electrical (504
+  inputs over the 320 ps slew limit, 4 outputs over their capacitance), and levels (the bank). Hold +7.8 ps, drc, lvs,
   routing, macros, clocks (port skew 37.0 ps) and IR (1.10% VDD, 0.97% VSS) pass. Scan shift passes through all 23
   chains. Flat timing fails in func at the slow (-331.4 ps) and typical (-121.0 ps) corners, on a port-to-bank path
   whose slew the bank's view does not see.
-- mdc_top A (routed with 44 router markers after 16 iterations, threshold-voltage ECO): setup -213.1 ps at the slow
-  corner (TNS -47.1 ns) and hold -10.6 ps (FF) in the flow's report. Sign-off: SIGNOFF FAIL, 24 checks pass; slack
-  (setup -213.1 ps on the return crossbar at 315 endpoints, hold -2.7 ps at the fast corner at 2 endpoints), routing
-  and lvs (the 44 markers, 2 of them shorts), electrical (425 inputs over the slew limit) and levels (the bank) fail.
-  drc, macros, clocks (port skew 19.2 ps), IR (1.05% VDD, 1.08% VSS) and the outline goal (129,380 um2) pass. Scan
-  shift passes. Flat timing fails in func at the slow (-269.4 ps) and typical (-17.7 ps) corners and on hold at the
-  fast corner (-2.7 ps).
-- Bench: 16 of 16 at every level; workload 2.555 in the sign-off bench, 2.474 to 2.587 (mean 2.534) over seeds 1
-  to 32 (`make -f mk/checks.mk workload-seeds`, in CI). Mutants caught: top 30 of 30 and 20 of 20, bank 30 and 20,
-  port 29 and 18.
+- mdc_top A (fifteenth pass, routed with 44 router markers after 16 iterations, threshold-voltage ECO): setup
+  -213.1 ps at the slow corner (TNS -47.1 ns) and hold -10.6 ps (FF) in the flow's report. Sign-off: SIGNOFF FAIL,
+  24 checks pass; slack (setup -213.1 ps on the return crossbar at 315 endpoints, hold -2.7 ps at the fast corner at 2
+  endpoints), routing and lvs (the 44 markers, 2 of them shorts), electrical (425 inputs over the slew limit) and
+  levels (the bank) fail. drc, macros, clocks (port skew 19.2 ps), IR (1.05% VDD, 1.08% VSS) and the outline goal
+  (129,380 um2) pass. Scan shift passes. Flat timing fails in func at the slow (-269.4 ps) and typical (-17.7 ps)
+  corners and on hold at the fast corner (-2.7 ps).
+- Bench: every line passes at every level, among them limit_wait_enable_off, which fails in all 12 cases on the RTL
+  before N25. Workload 2.555 in the sign-off bench, 2.474 to 2.587 (mean 2.534) over seeds 1 to 32
+  (`make -f mk/checks.mk workload-seeds`, in CI), as before the rule. Mutants caught: bank 30 of 30 and 20 of 20,
+  port 29 and 18 (the same survivors as before, runs/mutants.rst), top 30 and 20 (CI at 0499607).
 
-Closed: the port's sign-off, the bench, coverage and mutant bars at every level, the throughput target at 32 seeds,
-the hit-latency target for marked hits, the bound on an unmarked return's wait, the configuration read's documented
-waits (N24), the Murphi models, scan shift on every level, the four-state check on the partitions, on both tops the
-clock tree, drc, macros, IR drop and the outline goal, and on B the top's hold, lvs and routing. Open: the bank's
-setup on its return outputs and its utilization, the top's setup on the return crossbar (about -212 ps in A and B),
-the top's slew limit, A's router markers and hold (-2.7 ps), flat timing, the partitions' 6 ps hold margin (+0.6 and
-+4.0 ps kept), hand-off, and the release.
+Closed: the bench, coverage and mutant bars at every level, the throughput target at 32 seeds, the hit-latency
+target for marked hits, the bound on an unmarked return's wait, the bound on a wait at a lane's limit with ENABLE 0
+(N25), the configuration read's documented waits (N24), the Murphi models, scan shift on every level, the four-state
+check on the partitions, on both tops of the fifteenth pass the clock tree, drc, macros, IR drop and the outline goal,
+and on B the top's hold, lvs and routing. Open: the layout of the top on the RTL at the head, the port's setup (-70.7
+ps), the bank's setup on its return outputs and its utilization, the top's setup on the return crossbar (about -212
+ps in A and B), the top's slew limit, A's router markers and hold (-2.7 ps), flat timing, the partitions' 6 ps hold
+margin (+1.8 and +5.0 ps kept), hand-off, and the release.
 Each stands in signoff/pending with its figure.
 
 No ECO script or metal patch of the current layout has been retired: the ECO stages in the tree
@@ -55,7 +66,7 @@ run in every flow. flow/mdc_bank/eco_reset.tcl, a reset-tree ECO for the thirtee
 build and CI; it runs at 9201bf0 (the bank's layout of 113707b) after the threshold-voltage ECO, where it stopped in its
 detailed route (DRT-1231). The current flow makes the same resize in the bank's post-CTS hook, so the layout no longer
 needs it. The slew step of flow/mdc_top/eco_setup.tcl is off by default (ECO_SLEW=0), since its incremental route
-did not end in this pass.
+did not end in the fifteenth pass.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -63,21 +74,21 @@ did not end in this pass.
 | pointer-load hit latency within 8 cycles | 8 cycles for every marked hit | bench run latency+returns | 0923255 |
 | coverage of lines and branches, at least 90% | top 99.8% of lines and branches, bank and port 100% (current RTL and bench) | make ci (function runs of every level) | 0499607 |
 | mutant bars (85% of 30, 70% of 20) | top 30/30 and 20/20, bank 30/30 and 20/20, port 29/30 and 18/20 (CI at 0499607; port survivors 11 and 107 shown unexposable, 90 reasoned, in runs/mutants.rst) | make ci; runs/mutants.rst | 0499607 |
-| core clock 1.0 GHz, setup slack at the slow corner | sign-off: bank -20.7 ps (53 outputs) and -18.6 ps (1 endpoint), port +7.1 ps (fourteenth pass); top B -212.1 ps (287 endpoints, return crossbar), top A -213.1 ps (315 endpoints, return crossbar) (fifteenth pass) | runs/full_pass15.rst, runs/full_pass14.rst, runs/signoff.csv | a563ad5, 205565a |
-| every level placed within 5% of the period (-50 ps) | fourteenth pass, placed: top A -116.8 ps, B -134.1 ps (u_bank3/req_valid, a miss); bank -28.1 ps after the tree; port as in the seventh pass (-0.1 ps at global route) | runs/full_pass14.rst, runs/full_pass7.rst | f4c6f4f, f61c3cf |
-| hold slack, every corner | sign-off: bank +0.6 ps (FF), port +4.0 ps (FF) (fourteenth pass); top B +7.8 ps, top A -2.7 ps (FF, 2 endpoints) (fifteenth pass) | runs/full_pass15.rst, runs/full_pass14.rst | a563ad5, 205565a |
+| core clock 1.0 GHz, setup slack at the slow corner | sign-off: bank -18.4 ps (38 outputs) and -20.9 ps (2 endpoints), port -70.7 ps (176 endpoints, req_grant[2] into the store queue's head) (sixteenth pass); top B -212.1 ps (287 endpoints, return crossbar), top A -213.1 ps (315 endpoints, return crossbar) (fifteenth pass, on the fourteenth pass's partitions) | runs/full_pass16.rst, runs/full_pass15.rst, runs/signoff.csv | e8807de, a563ad5 |
+| every level placed within 5% of the period (-50 ps) | sixteenth pass: top A -118.0 ps, B -140.0 ps placed (u_bank3/req_valid, a miss); bank -28.1 ps and port -71.6 ps after the tree (the port a miss) | runs/full_pass16.rst | e8807de |
+| hold slack, every corner | sign-off: bank +1.8 ps (FF), port +5.0 ps (FF) (sixteenth pass); top B +7.8 ps, top A -2.7 ps (FF, 2 endpoints) (fifteenth pass) | runs/full_pass16.rst, runs/full_pass15.rst | e8807de, a563ad5 |
 | bank partition utilization 52% | 55.9% at the floorplan, a miss (core fixed at the outline from which the top was planned, ten-entry return FIFOs; signoff/pending mdc_bank_utilization) | runs/full_pass14.rst | f4c6f4f |
 | port partition utilization 57% (61% allowed in B) | 57% at the floorplan, 69.7% routed (seventh pass) | runs/full_pass7.rst | f61c3cf |
-| top channels at most 12 um | 11.880 to 11.988 um (seventh pass, placed A and B) | make -f mk/top.mk check-mdc_top | 775792b |
+| top channels at most 12 um | 11.880 to 11.988 um (sixteenth pass, placed A and B) | make -f mk/top.mk check-mdc_top | e8807de |
 | outline 1.4 W (A), southern 90% (B), A at most 130,000 um2 | A 304.00 x 425.60 um (129,382 um2), B 304.00 x 383.04 um (seventh pass, placed); sign-off's goals check passes on routed A (die 129,380 um2) and B (116,440 um2) (fifteenth pass) | runs/full_pass15.rst, runs/full_pass7.rst | a563ad5, 089c8cf |
-| B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in order (seventh pass, placed); doc/pin_map.rst | make -f mk/top.mk check-mdc_top pin-map | 775792b |
+| B's west and south pins at A's coordinates | 1,288 pins identical, 690 AXI4 pins in A (sixteenth pass, placed); doc/pin_map.rst (seventh pass) | make -f mk/top.mk check-mdc_top pin-map | e8807de, 775792b |
 | SLVT at most 25% of cells | bank 8.2%, port 3.6%, top A 18.4%, top B 10.7%, all levels 9.1% (A) and 8.1% (B) (fifteenth pass, routed) | make -f mk/checks.mk targets | 3b76e23 |
-| static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.41% (VDD), 0.38% (VSS), port 0.58% (VDD), 0.55% (VSS) (fourteenth pass), top B 1.10% (VDD), 0.97% (VSS), top A top A 1.05% (VDD), 1.08% (VSS) (fifteenth pass) | runs/full_pass15.rst, runs/full_pass14.rst | a563ad5, 205565a |
-| cells: bank 22,000, port 19,000, top 11,000 (estimates) | routed (fifteenth pass): bank 43,942, port 19,510, top A 28,390, top B 30,257, all levels 223,668 (A) within twice the estimate of 118,000, the tops' own counts over it (targets check); after synthesis bank 32,979, port 12,318 (fourteenth pass) | make -f mk/checks.mk targets; runs/full_pass15.rst | 3b76e23, f4c6f4f |
-| DRC and LVS | bank and port: drc and lvs pass (fourteenth pass); top B: drc, lvs and routing pass (fifteenth pass); top A: 44 router markers after 16 iterations, drc passes, routing and lvs fail on those markers (2 shorts) (fifteenth pass) | runs/full_pass15.rst, runs/full_pass14.rst | a563ad5, 205565a |
-| flat timing across the levels | B routed (fifteenth pass): FLAT FAIL in func at the slow (-331.4 ps) and typical (-121.0 ps) corners, u_port head_age into u_bank2/clean_idle; func fast and every shift corner pass; hold inside every partition passes; A A routed: FLAT FAIL in func slow (-269.4 ps) and typical (-17.7 ps) and on hold at FF (-2.7 ps) | make -f mk/checks.mk flat-timing; runs/full_pass15.rst | a563ad5 |
-| scan shift through every chain | pass on the routed bank and port (fourteenth pass, 4 chains each) and on routed B and A (fifteenth pass, 23 chains each) | make -f mk/checks.mk scan-mdc_bank scan-mdc_port scan-mdc_top | a563ad5, 0499607 |
-| sign-off | bank SIGNOFF FAIL (slack only), port SIGNOFF PASS, 26 checks each (fourteenth pass); top B SIGNOFF FAIL, 26 passed (slack, electrical, levels); top A SIGNOFF FAIL, 24 passed (routing, lvs, slack, electrical, levels) (fifteenth pass) | runs/signoff.csv, runs/full_pass15.rst, runs/full_pass14.rst | a563ad5, 205565a |
+| static IR drop, 3% in all, 1.5% share per level rail | sign-off ir: bank 0.41% (VDD), 0.38% (VSS), port 0.45% (VDD), 0.51% (VSS) (sixteenth pass), top B 1.10% (VDD), 0.97% (VSS), top A 1.05% (VDD), 1.08% (VSS) (fifteenth pass) | runs/full_pass16.rst, runs/full_pass15.rst | e8807de, a563ad5 |
+| cells: bank 22,000, port 19,000, top 11,000 (estimates) | routed (fifteenth pass): bank 43,942, port 19,510, top A 28,390, top B 30,257, all levels 223,668 (A) within twice the estimate of 118,000, the tops' own counts over it (targets check); after synthesis bank 32,979 (fourteenth pass), port 12,295 (sixteenth pass) | make -f mk/checks.mk targets; runs/full_pass15.rst, runs/full_pass16.rst | 3b76e23, e8807de |
+| DRC and LVS | bank and port: drc and lvs pass (sixteenth pass); top B: drc, lvs and routing pass (fifteenth pass); top A: 44 router markers after 16 iterations, drc passes, routing and lvs fail on those markers (2 shorts) (fifteenth pass) | runs/full_pass16.rst, runs/full_pass15.rst | e8807de, a563ad5 |
+| flat timing across the levels | B routed (fifteenth pass): FLAT FAIL in func at the slow (-331.4 ps) and typical (-121.0 ps) corners, u_port head_age into u_bank2/clean_idle; func fast and every shift corner pass; hold inside every partition passes; A routed: FLAT FAIL in func slow (-269.4 ps) and typical (-17.7 ps) and on hold at FF (-2.7 ps) | make -f mk/checks.mk flat-timing; runs/full_pass15.rst | a563ad5 |
+| scan shift through every chain | pass on the routed bank and port (sixteenth pass, 4 chains each) and on routed B and A (fifteenth pass, 23 chains each) | make -f mk/checks.mk scan-mdc_bank scan-mdc_port scan-mdc_top | e8807de, a563ad5 |
+| sign-off | bank SIGNOFF FAIL, 26 passed, port SIGNOFF FAIL, 25 passed, slack only in both (sixteenth pass); top B SIGNOFF FAIL, 26 passed (slack, electrical, levels); top A SIGNOFF FAIL, 24 passed (routing, lvs, slack, electrical, levels) (fifteenth pass, on the fourteenth pass's partitions) | runs/signoff.csv, runs/full_pass16.rst, runs/full_pass15.rst | e8807de, a563ad5 |
 
 Slack and utilization from placement come with ideal clocks and estimated parasitics, and the SRAMs have only a
 typical timing view, so those figures are estimates.

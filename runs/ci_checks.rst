@@ -125,3 +125,12 @@ On a clean clone at commit a563ad5 (the top's buffer ECO stage, the hold
 repair limit of 12% and the removal of the placed bank abstract), ``bash
 .ci/run`` with an empty HOME took 19 minutes (18:33 to 18:52, beside A's
 sign-off and scan check) and ended with "ci: every check passed".
+
+On a clean clone at commit e8807de (the port's ready rule with ENABLE 0 and the
+bench case limit_wait_enable_off), ``bash .ci/run`` with an empty HOME took 29
+minutes (04:09 to 04:38, beside the bank's sign-off) and ended with "ci: every
+check passed". Mutants: top 30 of 30 and 20 of 20, bank 30 and 20, port 29 and
+18 (the survivors 11, 90 and 107 of runs/mutants.rst). Coverage: top 99.8% of
+lines and branches, bank and port 100%. The workload check passed at 32 seeds
+(lowest 2.474, mean 2.534), and its case with four FIFO entries failed, as it
+must.

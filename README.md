@@ -48,7 +48,7 @@ whose port RTL does not have the N25 rule: A signed off at 3b76e23, B at a563ad5
 - Bench: every line passes at every level, among them limit_wait_enable_off, which fails in all 12 cases on the RTL
   before N25. Workload 2.555 in the sign-off bench, 2.474 to 2.587 (mean 2.534) over seeds 1 to 32
   (`make -f mk/checks.mk workload-seeds`, in CI), as before the rule. Mutants caught: bank 30 of 30 and 20 of 20,
-  port 29 and 18 (the same survivors as before, runs/mutants.rst), top 30 and 20 (CI at 0499607).
+  port 29 and 18 (the same survivors as before, runs/mutants.rst), top 30 and 20 (CI at e8807de).
 
 Closed: the bench, coverage and mutant bars at every level, the throughput target at 32 seeds, the hit-latency
 target for marked hits, the bound on an unmarked return's wait, the bound on a wait at a lane's limit with ENABLE 0
@@ -70,10 +70,10 @@ did not end in the fifteenth pass.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.555 in the sign-off bench (10,221 accesses in 4,000 cycles, hit rate 89.8%); lowest 2.474, mean 2.534 over seeds 1 to 32 | bench run workload; make -f mk/checks.mk workload-seeds (CI at 0499607) | 0499607 |
+| sustained accesses a cycle with 8 queue entries, at least 2.4 | 2.555 in the sign-off bench (10,221 accesses in 4,000 cycles, hit rate 89.8%); lowest 2.474, mean 2.534 over seeds 1 to 32 | bench run workload; make -f mk/checks.mk workload-seeds (CI at e8807de) | e8807de |
 | pointer-load hit latency within 8 cycles | 8 cycles for every marked hit | bench run latency+returns | 0923255 |
-| coverage of lines and branches, at least 90% | top 99.8% of lines and branches, bank and port 100% (current RTL and bench) | make ci (function runs of every level) | 0499607 |
-| mutant bars (85% of 30, 70% of 20) | top 30/30 and 20/20, bank 30/30 and 20/20, port 29/30 and 18/20 (CI at 0499607; port survivors 11 and 107 shown unexposable, 90 reasoned, in runs/mutants.rst) | make ci; runs/mutants.rst | 0499607 |
+| coverage of lines and branches, at least 90% | top 99.8% of lines and branches, bank and port 100% (current RTL and bench) | make ci (function runs of every level, CI at e8807de) | e8807de |
+| mutant bars (85% of 30, 70% of 20) | top 30/30 and 20/20, bank 30/30 and 20/20, port 29/30 and 18/20 (CI at e8807de; port survivors 11 and 107 shown unexposable, 90 reasoned, in runs/mutants.rst) | make ci; runs/mutants.rst | e8807de |
 | core clock 1.0 GHz, setup slack at the slow corner | sign-off: bank -18.4 ps (38 outputs) and -20.9 ps (2 endpoints), port -70.7 ps (176 endpoints, req_grant[2] into the store queue's head) (sixteenth pass); top B -212.1 ps (287 endpoints, return crossbar), top A -213.1 ps (315 endpoints, return crossbar) (fifteenth pass, on the fourteenth pass's partitions) | runs/full_pass16.rst, runs/full_pass15.rst, runs/signoff.csv | e8807de, a563ad5 |
 | every level placed within 5% of the period (-50 ps) | sixteenth pass: top A -118.0 ps, B -140.0 ps placed (u_bank3/req_valid, a miss); bank -28.1 ps and port -71.6 ps after the tree (the port a miss) | runs/full_pass16.rst | e8807de |
 | hold slack, every corner | sign-off: bank +1.8 ps (FF), port +5.0 ps (FF) (sixteenth pass); top B +7.8 ps, top A -2.7 ps (FF, 2 endpoints) (fifteenth pass) | runs/full_pass16.rst, runs/full_pass15.rst | e8807de, a563ad5 |
